@@ -1,0 +1,464 @@
+Stonefish-ZSD interface
+=======================
+
+This document gives what is seen at the ports and registers of ``stonefish_zsd``
+and of its hardened slice ``zsd_slice``. It is written so that a testbench can
+be built from it alone. Where two requests can meet on one address or
+resource, the outcome is stated, or the order is stated to be free.
+
+All times are in cycles of ``clk`` (888.8 ps) unless ``hclk`` (2.0 ns) is named.
+A transfer happens at a rising edge of its clock. ``LANES`` is 8, so the top has
+32 dispatch lanes, numbered ``L = 8 * s + l`` for lane ``l`` of slice ``s``.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``act_valid``
+     - in
+     - 1
+     - clk
+     - an activation beat is offered
+   * - ``act_ready``
+     - out
+     - 1
+     - clk
+     - the beat is taken at this edge if ``act_valid`` is also 1
+   * - ``act_data``
+     - in
+     - 512
+     - clk
+     - 64 INT8 channels, channel ``c`` of the beat in bits ``8c+7:8c``
+   * - ``act_tag``
+     - in
+     - 8
+     - clk
+     - token tag, read on the first beat only
+   * - ``act_tile``
+     - in
+     - 1
+     - clk
+     - weight tile of the token, read on the first beat only
+   * - ``act_last``
+     - in
+     - 1
+     - clk
+     - 1 on the second beat of a token, 0 on the first
+   * - ``wgt_valid``
+     - in
+     - 1
+     - clk
+     - write one weight row into every lane's weight bank
+   * - ``wgt_addr``
+     - in
+     - 8
+     - clk
+     - row address ``{tile, channel[6:0]}``
+   * - ``wgt_data``
+     - in
+     - 64
+     - clk
+     - eight INT8 weights, output ``j`` in bits ``8j+7:8j``
+   * - ``mac_value``
+     - out
+     - 256
+     - clk
+     - lane ``L`` in bits ``8L+7:8L``, signed INT8, 0 when the lane issues nothing
+   * - ``mac_weight``
+     - out
+     - 2048
+     - clk
+     - lane ``L`` in bits ``64L+63:64L``, the weight row of the pair
+   * - ``mac_slot``
+     - out
+     - 128
+     - clk
+     - lane ``L`` in bits ``4L+3:4L``, the token slot of the pair in its slice
+   * - ``mac_done_valid``
+     - out
+     - 4
+     - clk
+     - bit ``s``: slice ``s`` reports a completed token this cycle
+   * - ``mac_done_slot``
+     - out
+     - 16
+     - clk
+     - bits ``4s+3:4s``: the slot of that token
+   * - ``mac_done_tag``
+     - out
+     - 32
+     - clk
+     - bits ``8s+7:8s``: the tag of that token
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB-Lite clock, 500 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - AHB reset, active low
+   * - ``hsel``, ``haddr[31:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
+       ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite subordinate inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - hclk
+     - AHB-Lite subordinate outputs
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 1 bypasses the reset synchronizers for test, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 40
+     -
+     - scan chains: 0 to 7 in slice 0, 8 to 15 slice 1, 16 to 23 slice 2,
+       24 to 31 slice 3, 32 to 38 the spine's ``clk`` domain, 39 its ``hclk`` domain
+
+``hburst`` and ``hprot`` are accepted and not used. In functional mode
+``scan_en``, ``test_mode`` and ``scan_in`` must be 0, and ``scan_out`` has no
+meaning.
+
+Activation tokens
+-----------------
+
+A token is 128 INT8 channels sent as two beats on ``act_``. The first beat
+carries channels 0 to 63 and the second channels 64 to 127. The spine frames
+tokens by counting accepted beats, so every odd beat after a core reset is a
+first beat. ``act_last`` is checked against that count. A first beat with
+``act_last = 1``, or a second beat with ``act_last = 0``, sets the sticky
+``PROTO_ERR`` bit and changes neither the framing nor the data.
+
+``act_ready`` is a registered signal, gated with the core reset. It is 0 in
+every cycle in which the core is in reset, so no beat is taken by logic that is
+being reset. It can also fall when the chosen slice has no room, so a beat can
+wait for any number of cycles. ``act_valid`` may fall again without a transfer,
+and ``act_data`` may change while a beat waits.
+
+Every nonzero channel of a token leaves the top exactly once as a pair on one
+lane of one slice. The whole token goes to one slice, which the spine chooses
+when the first beat is taken. The choice is free to the testbench. A zero
+channel gives no pair.
+
+Pairs
+-----
+
+In every cycle, each lane ``L`` either issues one pair or issues nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - value
+   * - ``mac_value[8L+7:8L]``
+     - the channel's nonzero value, or 0 when the lane issues nothing
+   * - ``mac_weight[64L+63:64L]``
+     - the weight row at address ``{tile, channel}`` of the token, as written by ``wgt_``
+   * - ``mac_slot[4L+3:4L]``
+     - the token's slot in slice ``s = L / 8``
+
+When ``mac_value`` of a lane is 0, its weight and slot fields are also 0. After
+a core reset every field is 0 until the first pair.
+
+A token's pairs may come out on any lanes of its slice, in any order, and over
+any number of cycles, because idle lanes take part of another lane's list.
+Only the set of pairs of a token is specified.
+
+Done reports
+------------
+
+Each slice reports each completed token once on ``mac_done_valid[s]``, with
+its slot and tag. A token is complete when its last channel has been accepted
+and all its pairs have been issued. A token with no nonzero channel issues no
+pair and completes when its second beat has passed through the slice.
+
+A report comes 1 to 16 cycles after the token's last pair leaves on ``mac_``
+(the first cycle after the pair is 1). Reports of one slice come one a cycle,
+oldest token first. No pair of a slot appears after that slot's report, until
+a later token is given the same slot. Every pair of a token appears before its
+report. A testbench can therefore collect the pairs that carry slot ``k`` of
+slice ``s`` and close that set at the report for ``(s, k)``.
+
+Weight rows
+-----------
+
+``wgt_valid`` writes ``wgt_data`` at ``wgt_addr`` into all 32 lane weight
+banks. There is no ready, so a write is taken in every cycle in which
+``wgt_valid`` is 1 and the core is not in reset. Writes during a core reset are
+dropped.
+
+A weight row written at or before the edge that takes a token's first beat is
+the one that the token's pairs carry. A write to a row that a token in flight
+uses may give that token's pair either the old or the new row, so software
+loads one tile while tokens use the other.
+
+A weight bank has one port, so a write takes the bank's port in every lane for
+that cycle, and every lane loses an issue cycle. A 128-row tile loaded during
+full traffic costs up to 32 pairs a row. Latency and rate targets are measured
+with no weight write in flight.
+
+Latency and rate
+----------------
+
+With no other traffic and no weight write, a token's first pair leaves on
+``mac_`` at most 14 edges after the edge that takes its first beat. This holds
+when the token's first nonzero channel lies in the second beat.
+
+With weights loaded beforehand and tokens of 50% density offered on every
+cycle, the top issues at least 28,800 pairs in every 1,000 cycles after warm-up.
+
+AHB-Lite registers
+------------------
+
+The register file answers every address with ``hsel = 1``. A transfer is a
+``NONSEQ`` or ``SEQ`` cycle (``htrans[1] = 1``) with ``hready = 1``. Only word
+accesses (``hsize = 2``) are defined. Any other size gets an ERROR response and
+has no effect. An ERROR response is the usual two cycles, with ``hresp = 1`` and
+``hreadyout`` 0 then 1. Register addresses are ``haddr[11:0]``, and
+``haddr[31:12]`` is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x5A5D0108
+     - bits 31:16 0x5A5D, bits 15:8 version 1, bits 7:0 ``LANES``
+   * - 0x004
+     - ``STATUS``
+     - R, W1C
+     - bit 0 set
+     - see below
+   * - 0x008
+     - ``SNAPSHOT``
+     - W
+     - 0
+     - a write of any value copies both counters into ``TOKEN_COUNT`` and ``PAIR_COUNT``
+   * - 0x010
+     - ``TOKEN_COUNT``
+     - R
+     - 0
+     - tokens whose second beat was taken at ``act_``, at the last snapshot
+   * - 0x014
+     - ``PAIR_COUNT``
+     - R
+     - 0
+     - pairs issued on ``mac_``, at the last snapshot
+   * - 0x400 + 0x100 s + 4 a
+     - slice ``s`` window
+     - W
+     -
+     - writes ``hwdata[15:0]`` to configuration address ``a`` (0 to 63) of slice ``s`` (0 to 3)
+   * - 0x800 + 4 a
+     - broadcast window
+     - W
+     -
+     - writes ``hwdata[15:0]`` to address ``a`` of all four slices in the same cycle
+
+Reads of the windows and of ``SNAPSHOT`` return 0. Reads of an address not in
+the table return 0, and writes to one are ignored, both with an OKAY response.
+
+.. list-table:: ``STATUS``
+   :header-rows: 1
+
+   * - bit
+     - name
+     - access
+     - meaning
+   * - 0
+     - ``CORE_RESET``
+     - R, W1C
+     - set by every core reset and held until software writes 1 here
+   * - 1
+     - ``PROTO_ERR``
+     - R, W1C
+     - set when ``act_last`` disagrees with the beat count
+   * - 2
+     - ``CORE_IN_RESET``
+     - R
+     - the core is in reset now
+   * - 3
+     - ``BUSY``
+     - R
+     - a window write, a clear or a snapshot is still crossing to ``clk``
+   * - 31:4
+     -
+     - R
+     - 0
+
+``CORE_RESET`` and ``PROTO_ERR`` are held in the ``clk`` domain and read through
+a synchronizer. An AHB reset therefore never clears them, and a core reset that
+is shorter than an ``hclk`` cycle is never lost. A write of 1 clears a bit by a
+handshake into ``clk``, so the read value falls a few ``hclk`` cycles later.
+``CORE_RESET`` tells software that weight rows and slice registers were lost,
+and that both must be written again.
+
+Counters count in the ``clk`` domain from the end of a core reset and wrap at
+2^32. ``SNAPSHOT`` copies them by a handshake and the new values can be read once
+``BUSY`` is 0.
+
+Window writes
+~~~~~~~~~~~~~
+
+A window write crosses to ``clk`` by a request and acknowledge handshake, with
+its address and data held stable. The slice sees it as one ``cfg_valid`` cycle.
+A second window write, clear or snapshot that arrives while ``BUSY`` is 1 is held
+with ``hreadyout = 0`` until the first has crossed. Writes therefore reach the
+slices in the order they were issued. A configuration write during traffic
+takes effect at one clock edge, and tokens in flight may see the old or the new
+value.
+
+Slice configuration registers
+-----------------------------
+
+Each slice decodes all 64 configuration addresses. Addresses without a register
+ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - reset
+     - contents
+   * - 0x00
+     - ``CONTROL``
+     - 0x0001
+     - bit 0 ``STEAL_EN``: 1 lets an idle lane take part of another lane's list
+
+Resets
+------
+
+``rst_n`` and ``hresetn`` are asynchronous and active low. Each is taken into its
+own clock domain by a synchronizer. The logic behind it enters reset within
+three edges of its clock after the pin falls, and leaves it four edges after the
+pin rises. A reset pulse of any length is seen, because the synchronizer's
+first stages clear at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what it does
+   * - core (``rst_n``)
+     - Every ``clk`` register is reset: tokens in flight and their pairs are
+       lost, weight writes are dropped and the weight banks' contents are lost,
+       slice registers return to their reset values and the counters clear.
+       ``act_ready``, every ``mac_`` output and ``mac_done_valid`` are 0 in every
+       cycle of the reset. ``CORE_RESET`` and ``CORE_IN_RESET`` are set. AHB
+       writes to a window, to ``SNAPSHOT`` or to ``STATUS`` get an ERROR
+       response, and reads answer as usual. A window write that was crossing
+       when the reset began is either dropped or applied after the reset ends.
+   * - AHB (``hresetn``)
+     - Every ``hclk`` register is reset: ``TOKEN_COUNT`` and ``PAIR_COUNT``
+       read 0 until the next snapshot, and a transfer in progress is lost. The
+       core keeps running with its configuration and its weight rows. A window
+       write that was crossing when the reset began either takes effect once or
+       not at all.
+
+The first transfer after either reset ends is served as usual: a beat offered
+in the first cycle in which ``act_ready`` is 1 is taken, and an AHB transfer in
+the first ``hclk`` cycle after ``hresetn`` rises gets a correct response.
+
+Slice ports
+-----------
+
+Every slice port is timed against ``clk``. The spine drives the inputs from
+registers and registers the outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock, and the reset already synchronous to ``clk``
+   * - ``in_valid``
+     - in
+     - 1
+     - a block is offered, and it is taken at this edge (the spine holds a credit for it)
+   * - ``in_data``
+     - in
+     - 128
+     - 16 INT8 channels, channel ``16 b + i`` in bits ``8i+7:8i``
+   * - ``in_tag``, ``in_tile``
+     - in
+     - 8, 1
+     - the token's tag and weight tile, on every block
+   * - ``in_block``
+     - in
+     - 3
+     - block number ``b``, 0 to 7
+   * - ``in_last``
+     - in
+     - 1
+     - the token's last block (block 7), which is always sent
+   * - ``in_credit``
+     - out
+     - 1
+     - one block of input buffer space is free again
+   * - ``wgt_valid``, ``wgt_addr``, ``wgt_data``
+     - in
+     - 1, 8, 64
+     - weight row write, as at the top
+   * - ``out_value``, ``out_weight``, ``out_slot``
+     - out
+     - 64, 512, 32
+     - the slice's eight lanes, as at the top
+   * - ``out_done_valid``, ``out_done_slot``, ``out_done_tag``
+     - out
+     - 1, 4, 8
+     - the slice's done report
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 6, 16
+     - one configuration write
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - the slice's eight scan chains
+
+A slice holds an input buffer of eight blocks, and after reset the spine holds
+eight credits for it. A block is sent only with a credit, and each
+``in_credit`` pulse returns one. Blocks of one token come in increasing block
+order. Empty blocks other than block 7 are not sent. Blocks of the next token
+may follow the last block of a token in the next cycle.
