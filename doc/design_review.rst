@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it and who worked concrete cases through it by
+reading and arithmetic. A second reading of the plan added the cases D1 to D3.
+Every case below was shown to fail on the plan as first written, and the plan
+was changed. The last column names the testbench run (``+test=NAME``) or the
+flow run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 27 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Done was tied to the stored end flag. After two steals of one list
+       (lane 1 takes entries 37 to 63, lane 2 then takes 51 to 63), lane 2
+       issues entry 63 first and the report leaves while lane 0 still issues
+       30 to 36 under the same slot, which may already be given to a new token.
+     - high
+     - A token is complete when its slot is closed and its issued count equals
+       its written count. The slot and its rows are freed when the report leaves.
+     - ``steal`` with double steals on long lists. The scoreboard rejects any
+       pair of a slot after its report and any pair missing at the report.
+   * - R2
+     - A token with no nonzero channel stored no entry, so nothing issued, no
+       report came, its slot and row held the ring head, and after about 127
+       rows the slice stopped returning credits.
+     - high
+     - A written count of 0 completes at close, with no row.
+     - ``zeros`` with all-zero tokens in every slice, and tokens whose only
+       nonzero channel is in the last block.
+   * - R3
+     - Lanes ended a list on the stored end flag. When the last block is empty,
+       the row with the newest entry is written again with the flag after the
+       lane has read it, or in the same cycle, so the lane waited for ever.
+     - high
+     - Lanes end on counts. A read of a word in the cycle it is written
+       returns the old data. The stored flag is kept and checked, never used
+       for control.
+     - ``zeros`` with trailing empty blocks and a gap between the two beats.
+       An assertion in the slice checks that the flag sits on each token's
+       last entry.
+   * - R4
+     - Two lanes going idle in the same cycle were both given the upper half
+       of the longest list, so entries issued twice. A steal of entries that
+       the victim already held in its buffer also issued them twice.
+     - high
+     - One steal a cycle, to the lowest-numbered idle lane. The split falls on
+       a word boundary past the victim's read pointer after this cycle's read,
+       and no list with fewer than two words past that pointer is stolen from.
+     - ``steal`` with bursts that end so that several lanes go idle together,
+       and a directed short-list case. Each entry must issue exactly once.
+   * - R5
+     - The slice had one done port but up to eight tokens could finish in one
+       cycle, so a report was lost and its slot never freed.
+     - high
+     - A pending-done bit for each slot, one report a cycle, oldest first, 1
+       to 16 cycles after the token's last pair.
+     - ``done_burst`` with many short tokens finishing together. Every token
+       must get exactly one report within the window.
+   * - R6
+     - A gated idle egress register kept its last nonzero value, or a random
+       one after power-up or scan, and the MAC array would add it every cycle.
+     - high
+     - The egress register of an idle lane is loaded with zero before its gate
+       closes and is cleared in reset.
+     - Four-state reset simulation (no unknown control output or
+       ``mac_value`` bit). The scoreboard checks that an idle lane shows zero
+       in every run.
+   * - R7
+     - A lane claimed its next token only when idle, losing two cycles a
+       token, which left 31.0 pairs a cycle at the top and no margin.
+     - medium
+     - A lane claims its next token once its current token is closed and its
+       last word is in the lane buffer.
+     - ``workload``, figure ``pairs_per_kcycle`` (goal 28,800).
+   * - R8
+     - A weight write takes every lane's single-port bank for a cycle and no
+       rate was given, so a tile loaded during traffic costs 4,096 pairs and
+       delays a new token by up to 128 cycles.
+     - medium
+     - A weight write counts as contention. The loss is stated in the
+       interface document, and latency and rate are measured with no write in
+       flight.
+     - ``weight_load`` loads a tile during traffic, checks every pair and
+       prints the loss.
+   * - R9
+     - A core reset alone dropped weight rows and cleared the slice registers,
+       and the status bit lasted only as long as the reset.
+     - medium
+     - A sticky ``CORE_RESET`` bit, cleared by writing 1.
+     - ``core_reset`` in mid-traffic and mid-weight-load, with an access in the
+       first cycle after the reset.
+   * - R10
+     - ``act_ready`` from a plain register was still 1 at the first edge of a
+       core reset, so a beat could be taken by logic being reset.
+     - medium
+     - ``act_ready`` is gated by the synchronized reset.
+     - ``core_reset``: no transfer completes while the core is in reset.
+   * - R11
+     - The latency table claimed two spare cycles, but a token whose first
+       nonzero channel lies in the second beat reaches edge 13, and the
+       floorplan named a weight-address register that the table lacked.
+     - high
+     - The margin is one cycle. The weight bank's address comes from the lane
+       buffer through logic.
+     - ``latency``, figure ``first_pair_latency_cycles`` for both cases (goal 14).
+   * - R12
+     - A 2% share of the drop at the top is exceeded over the weight-bank rows
+       (about 3.4 W/mm2, about 2.8% at a 50 um bump pitch), while 1% inside the
+       slice is five times what such blocks show.
+     - medium
+     - The 3% is split 0.75% in the slice and 2.25% at the top. The bump pitch
+       over the bank rows is at most 35 um, with sources on the straps under
+       each pad.
+     - Sign-off ``ir`` at both levels with the bump array as sources.
+   * - R13
+     - The spine's 7,700 scan flip-flops alone filled its planned 2,800 um2,
+       before port buffers, block selects and the clock tree.
+     - low
+     - The spine was restated as about 16,000 cells and 3,600 um2, 30 to 40 um high.
+     - First synthesis cell count of each level, in ``runs/``.
+   * - D1
+     - Rows are freed in token order, so 16 slots of 8 rows do not bound the
+       ring. A 128-entry token on lane 0 holds rows 0 to 7 while seven short
+       tokens finish, a 128-row weight load then stops every lane, and fifteen
+       dense tokens need rows 15 to 134. The last seven wrap onto rows 0 to 6
+       and overwrite the first token's unread entries, whose counts still match.
+     - high
+     - The slice stops taking blocks from its input buffer before allocation
+       would reach the first row of the oldest live token, counting the blocks
+       already between the buffer and allocation. Credits then stop, and so
+       does ``act_ready``.
+     - ``ring_full`` builds the case with a weight load and checks every pair.
+   * - D2
+     - The reset synchronizer's output falls at any point in a cycle. Falling
+       300 ps before an edge, it resets the spine's registers at that edge while
+       the global buffer, 400 ps away, still sees ``act_ready`` high and counts
+       a beat that is lost. A slightly different moment breaks setup in the
+       global buffer.
+     - high
+     - Two plain flip-flops follow the synchronizer, so the reset asserts and
+       releases on clock edges, and ``act_ready`` and every synchronous reset
+       come from the last one.
+     - ``core_reset`` applies the reset at many phases against ``clk`` and
+       checks that no taken beat is lost unnoticed.
+   * - D3
+     - The sticky bit lived in the ``hclk`` domain. An AHB reset before software
+       read it cleared it, a core reset inside a longer AHB reset was never
+       seen, and a two-cycle core reset could fall between two ``hclk`` edges.
+     - medium
+     - The flag is held in the ``clk`` domain, set by the core reset and cleared
+       only by a handshaken write, and its level is synchronized into the
+       status register.
+     - ``ahb_reset`` and ``core_reset`` cover each of the three orders.
+
+Cases that were suspected and not shown are left to the design and are tested
+where they can be: a core reset between a token's two beats (``core_reset``),
+``act_last`` held at 0 (``regs``, through ``PROTO_ERR``), an AHB reset during a
+handshake (``ahb_reset``), the spine's horizontal routing capacity and the M7
+room beside the egress wires (top global route), hold buffers for the SRAM
+inputs (slice clock tree run), and the balance of the clock trunk between the
+slice clock pins and the spine's registers (flat timing).
