@@ -1,0 +1,296 @@
+Stonefish-ZSD integration notes
+===============================
+
+A chip places ``stonefish_zsd`` once in each compute tile, between the tile's
+global buffer (south) and its MAC array (north), with the AHB-Lite fabric on
+the west. The block is hardened and signed off as a whole, with its four
+slices inside. Its ports, registers and reset behaviour are specified in the
+Stonefish-ZSD interface document, and its design in the Stonefish-ZSD
+specification. These notes give what the chip must provide and what it can
+rely on.
+
+Outline and pins
+----------------
+
+The die is about 424 x 240 um, drawn in R0. Its final size is fixed by the
+top's floorplan and recorded in ``runs/``. Every pin lies on the edge that
+faces its neighbour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - south
+     - ``act_``, ``wgt_``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+   * - north
+     - ``mac_`` (2,484 pins)
+   * - west
+     - AHB-Lite, ``hclk``, ``hresetn``
+   * - east
+     - none
+
+The block routes signals on M1 to M7 and its supply on M8 and M9, so the chip
+routes no signal over it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - south
+     - 888.8 ps (1.125 GHz)
+     - 10 ns
+   * - ``hclk``
+     - west
+     - 2.0 ns (500 MHz), asynchronous to ``clk``
+     - 10 ns
+
+The block is signed off with 25 ps of setup and 8 ps of hold uncertainty on
+both clocks, in both modes. ``hclk`` needs no phase or frequency relation to
+``clk``, because every crossing is a handshake or a synchronized level.
+
+Inside, ``clk`` runs from its pin up the channel between the two south slices
+to the middle of the spine, where a trunk feeds the slices and the spine. The
+port budgets below count from the mean arrival of the clock at the block's
+port registers, not from the pin. They hold as written when the registers of
+the global buffer and the MAC array are clocked at that same arrival, which is
+the block's insertion delay of ``clk``. The Liberty view's arcs count from the
+``clk`` pin and include it. The figure comes from the first routed top, in
+``runs/``.
+
+Resets
+------
+
+``rst_n`` (core) and ``hresetn`` (AHB) are asynchronous and active low, and
+either may be applied alone, in any order, at any time. Each is synchronized
+inside, so the logic enters reset within three edges of its clock after the
+pin falls and leaves it four edges after the pin rises. What each reset alone
+does is given in the interface document.
+
+The last stages of each synchronizer have no reset of their own. At power-up
+the outputs are therefore defined only once each clock has run for three
+edges with its reset applied. Keep ``rst_n`` and ``hresetn`` low until then.
+
+In functional mode ``test_mode`` must be 0. With ``test_mode`` at 1 the reset
+pins drive the resets directly, for the tester.
+
+Port timing budgets
+-------------------
+
+Each budget is the time that the chip may use outside the block, measured
+from the mean clock arrival at the block's port registers. The block keeps the
+rest of the cycle, less the setup uncertainty. The minimum delay is 0 on every
+port, so an input may change right at the clock edge, and the block's hold
+checks include it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - direction
+     - clock
+     - outside
+     - inside
+   * - ``act_valid``, ``act_data``, ``act_tag``, ``act_tile``, ``act_last``
+     - in
+     - ``clk``
+     - 400 ps
+     - 888.8 - 400 - 25 = 463.8 ps
+   * - ``act_ready``
+     - out
+     - ``clk``
+     - 400 ps
+     - 463.8 ps
+   * - ``wgt_``
+     - in
+     - ``clk``
+     - 450 ps
+     - 888.8 - 450 - 25 = 413.8 ps
+   * - ``mac_``
+     - out
+     - ``clk``
+     - 350 ps
+     - 888.8 - 350 - 25 = 513.8 ps
+   * - AHB-Lite inputs
+     - in
+     - ``hclk``
+     - 1.0 ns
+     - 2,000 - 1,000 - 25 = 975 ps
+   * - AHB-Lite outputs
+     - out
+     - ``hclk``
+     - 1.0 ns
+     - 975 ps
+
+The block is timed with a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on
+each output. The inside time covers the trip of 100 to 120 um across a slice
+on M7 between the pin and the spine's port register. ``scan_`` ports are timed
+in ``shift`` only, against the 10 ns clock. ``rst_n`` and ``hresetn`` are
+asynchronous and have no budget outside.
+Inside, each is bounded to one ``clk`` period on its way to the first stages of
+its synchronizer.
+
+The slice ports are inside the block, so the chip does not see them. Each is
+budgeted 180 ps outside the slice, because the spine's register for it sits
+beside the slice's edge, and flat timing across both levels checks the
+split.
+
+Slices and their orientation
+----------------------------
+
+The four slices are one hardened partition, ``zsd_slice``, placed four times
+with one abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+     - edge that faces the spine
+   * - ``u_slice_0``
+     - south-west
+     - R0
+     - north
+   * - ``u_slice_1``
+     - south-east
+     - R0
+     - north
+   * - ``u_slice_2``
+     - north-west
+     - MX
+     - south
+   * - ``u_slice_3``
+     - north-east
+     - MX
+     - south
+
+Mirroring about the x axis keeps the pin order along x, so a pin of one slice
+lies directly across the spine from the same pin of the slice opposite. The
+slice's height is a whole number of row pairs and its M6 supply straps are
+symmetric about its centre line, so rows, straps and pins line up in both
+orientations. Whoever reads the views of one slice (for flat timing, say)
+reads each instance's parasitics under its own instance path.
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``. The block's grid ends in M8 and M9
+straps, which take the chip's bumps. Sign-off takes the bumps as sources on the
+straps under each pad, and the bump array that it uses is part of the top's
+sign-off configuration. The chip's bumps must match it.
+
+Each rail's bumps are at most 35 um apart over the four rows of weight banks.
+These rows lie along the die's south and north edges, each about 166 x 42 um,
+and draw about 3.4 W/mm2, the densest load in the block. The specification
+allows 3% of static drop from the bump to the cells, shared as 2.25% in the
+top's grid and 0.75% inside each slice. Drop outside the block, up to the
+bumps, is the chip's.
+
+The SRAMs are taken at 3 mW each, 144 mW for the block's 48. The block's
+total power, with the activity of the testbench's workload run, comes from the
+routed top, in ``runs/``. It rests on typical-only SRAM views and is an
+estimate.
+
+Scan
+----
+
+The block has 40 scan chains, each in one clock domain, on ``scan_in`` and
+``scan_out``. The interface document gives which chain lies where. For
+shifting, both clocks run at 10 ns (100 MHz), ``scan_en`` is 1 and
+``test_mode`` is 1. Every clock gate opens while ``scan_en`` is 1, and
+``test_mode`` lets the reset pins drive the resets, so the tester controls
+both. No chain crosses between ``clk`` and ``hclk``, and no lockup latch is
+needed.
+
+The chain lengths and the shift time follow from the first synthesis with
+scan, in ``runs/``.
+
+In functional mode ``scan_en``, ``test_mode`` and ``scan_in`` must be 0, and
+``scan_out`` has no meaning.
+
+Hand-off views
+--------------
+
+The Makefile builds every view below from a clean checkout. Timing views are
+written for the slow corner (SS, 0.63 V, 100 C), where setup is signed off, and
+for the fast corner (FF, 0.77 V, 0 C), where hold is also signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - level
+     - contents
+   * - GDS
+     - top
+     - the whole block with the slices merged in. The kit's SRAMs have no
+       layout, so their cells stay empty, and memories of the same outline
+       and pins take their place in the chip.
+   * - LEF
+     - top, slice
+     - abstract with pins, obstructions and supply pins, in R0
+   * - Liberty
+     - top, slice
+     - timing model for each corner in ``func``
+   * - netlist
+     - top, slice
+     - Verilog after routing, with scan, the top instantiating the slice
+   * - SPEF
+     - top, slice
+     - parasitics for each corner, the slice's read once for each instance
+   * - SDC
+     - top, slice
+     - constraints for each mode, ``func`` and ``shift``
+
+Arcs that pass through an SRAM rest on the kit's typical-only views and carry
+a 10% derate, so they are estimates.
+
+What software does after a core reset
+-------------------------------------
+
+A core reset loses every token in flight, the weight rows in all 32 lane
+banks, and the slice configuration registers. The AHB side keeps running, and
+``CORE_RESET`` in ``STATUS`` tells software that a core reset happened. After
+a core reset, or when it finds ``CORE_RESET`` set, software does the following.
+
+#. Wait until ``CORE_IN_RESET`` reads 0. Until then, writes to a window, to
+   ``SNAPSHOT`` or to ``STATUS`` get an ERROR response.
+#. Write 1 to ``CORE_RESET`` and wait until it reads 0. Clearing it first means
+   that a second core reset during the steps below is seen.
+#. Write the slice configuration registers again, through the broadcast window
+   where all four slices take the same value.
+#. Have the global buffer load both weight tiles again (256 rows on ``wgt_``)
+   before it offers a token.
+#. Write ``SNAPSHOT`` to start the counters' baseline again, since the core
+   reset cleared them.
+#. Read ``STATUS`` once more. If ``CORE_RESET`` is set again, start over.
+
+The spine frames tokens by counting beats from the end of the reset, so the
+global buffer must send the next token from its first beat. A token cut by the
+reset is sent again whole. Tokens that had no done report before the reset
+never get one. The MAC array drops what it gathered for them, and they are
+sent again. Slot numbers seen before the reset
+mean nothing after it.
+
+An AHB reset alone needs less. The core keeps running with its configuration
+and weights. ``TOKEN_COUNT`` and ``PAIR_COUNT`` read 0 until the next
+``SNAPSHOT``, and a window write that was crossing when the reset began took
+effect once or not at all, so software writes it again.
+
+Weight tiles
+------------
+
+Software loads one tile while tokens use the other, because a token in flight
+may see either row of a tile that is being written. A weight write takes one
+issue cycle from every lane, so a row written during traffic costs up to 32
+pairs and a whole tile up to 4,096. The latency bound and the rate goal hold
+only with no weight write in flight.

@@ -1,0 +1,848 @@
+Stonefish-ZSD specification
+===========================
+
+Stonefish-ZSD is the zero-skip dispatcher of one compute tile of an inference
+accelerator. It sits between the tile's global buffer and its 256-MAC INT8
+array, takes activation tokens of 128 INT8 channels, drops the zero channels,
+and hands each nonzero value with its weight row to a dispatch lane, so the
+MAC array spends no cycle on a zero. The accelerator carries 48 copies, one per
+tile. The design is built in ASAP7 for a core clock of 1.125 GHz (888.8 ps).
+
+What is seen at the ports and registers is specified in the Stonefish-ZSD
+interface document, which wins wherever the two seem to differ.
+
+Levels
+------
+
+The top level ``stonefish_zsd`` holds the spine and four hardened copies of
+the slice ``zsd_slice``. The spine is the top's own logic, not a level of its
+own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instance
+     - place on the die
+     - orientation
+   * - top
+     - ``stonefish_zsd``
+     - one
+     - whole die
+     - R0
+   * - slice
+     - ``zsd_slice``
+     - ``u_slice_0``, ``u_slice_1``
+     - south-west, south-east
+     - R0
+   * - slice
+     - ``zsd_slice``
+     - ``u_slice_2``, ``u_slice_3``
+     - north-west, north-east
+     - MX
+
+The spine registers the activation beats, deals each token to one slice,
+broadcasts weight rows, registers the 2,432-bit egress to the MAC array and
+holds the AHB-Lite register file. A slice does the zero skipping proper. It
+finds the nonzero channels, packs them into lists, and drains the lists
+through its dispatch lanes.
+
+The number of lanes in a slice is the parameter ``LANES``. It was planned at
+8 and may be set between 6 and 10 after the first synthesis. Every figure in
+this document is for ``LANES = 8``, except in the section on sizing with
+``LANES``.
+
+Data flow
+---------
+
+Ingress and dealing
+~~~~~~~~~~~~~~~~~~~
+
+A token arrives as two 512-bit beats on ``act_``, channels 0 to 63 first. The
+spine registers each beat and forms one presence bit for each 16-channel
+block. This is the first level of the two-level bitmap of the G3DMA paper (an
+energy-efficient 3D-stacked accelerator for deep GNN inference, section 3.1).
+The spine then deals the whole token to one slice, block by block, over that
+slice's 128-bit link.
+
+The slice for the next token is chosen a cycle ahead, round robin among the
+slices whose deal buffer has room for a whole token, so both the choice and
+``act_ready`` come from registers. Each slice has its own deal buffer of three
+beats. Two entries are reserved when a token's first beat is dealt there, and
+one is given back if that beat turns out empty, so a second beat never waits.
+``act_ready`` falls only when no deal buffer has room for a token.
+
+The link register takes the present blocks of the buffer's oldest beat, lowest
+first, one a cycle. A block travels only against a credit. The spine starts
+with eight credits for each slice, one for each block of the slice's input
+buffer, and the slice returns one on ``in_credit`` for each block it moves
+out.
+
+Empty blocks are not sent, with one exception. The token's last block (block
+7) always goes, because it closes the token in the slice. A link therefore
+spends no cycle on any other empty block, and a token whose leading blocks are
+empty still meets the latency bound.
+
+Zero detect and compaction
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice compares the 16 values of a block against zero. The result is the
+position bitmap, the second level of the bitmap, and a block that turns out
+empty is dropped here. The bitmap's exclusive prefix sum gives each nonzero
+channel its offset among the block's entries, in the manner of the decoder in the
+G3DMA paper (section 4.2). The offsets steer a 16-lane compaction crossbar.
+
+Each nonzero channel becomes one 16-bit entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+   * - value
+     - 8
+   * - channel index
+     - 7
+   * - end flag
+     - 1
+
+The crossbar places a block's entries into a 32-entry staging window at the
+token's write pointer. The window holds two rows, because a block of up to 16
+entries can start anywhere in a row. One row of 16 entries is written every
+cycle, as one 64-bit word in each of the four entry banks, so each token's list
+is striped across all four banks. When the token closes, the row that holds
+its newest entry is written once more with the end flag set on that entry.
+
+The write pointer adds the block's popcount in every cycle, because the blocks
+of a token arrive back to back. This add must close in one cycle.
+
+Token slots and the entry ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice keeps 16 token slots. A slot holds the token's tag, weight tile, first
+row, written count, issued count and a closed flag. Rows are allocated from a
+ring of 128, and every token starts on a new row. A token with no nonzero
+channel takes a slot but no row.
+
+Rows are freed in token order, so an old token holds the head of the ring
+while younger tokens finish around it. The slice stops taking blocks out of
+its input buffer before allocation would reach the first row of the oldest
+live token, counting the blocks already on their way from the buffer to
+allocation. Credits then stop, and ``act_ready`` falls at the top.
+
+Dispatch lanes and stealing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the eight lanes takes the oldest token that no lane has claimed and
+reads its list four entries (one word) at a time. Reads go through a bank-read
+arbiter that serves four reads a cycle, which is twice what eight lanes issuing
+one pair a cycle need. A lane claims its next token once its current token is
+closed and the lane holds that token's last word, so it issues without a gap
+between tokens.
+
+A lane never reads past its token's written count. It ends a list when the slot
+is closed and its read pointer reaches the written count or the end of its
+range. Control never waits on the stored end flag, which is kept and checked by
+an assertion only. A read of a word in the cycle it is written returns the old
+data. That is harmless, because the written count covers only entries that are
+already stored.
+
+When a lane is idle and no token is waiting, the steal arbiter gives it part
+of the longest remaining list among closed tokens, as in the load-balancing
+unit of the IR-GCN paper (a binary GCN inference accelerator, sections 2.4 and
+3.3). The rules below keep every entry issued exactly once.
+
+* One steal is granted a cycle, to the lowest-numbered idle lane.
+* The split falls on a word boundary past the victim's read pointer after this
+  cycle's read. The thief takes the upper half, and the victim's range end is
+  cut in the same cycle.
+* A list with fewer than two words past that pointer is not stolen from.
+
+The thief's pairs carry the victim's slot, so the MAC array sees no difference.
+
+Each lane has its own weight bank, read at ``{tile, channel index}``, and issues
+one pair a cycle. Because every lane holds both tiles, any lane can serve any
+token of its slice.
+
+Egress and done
+~~~~~~~~~~~~~~~
+
+A lane's egress field is 76 bits (value 8, weight row 64, slot 4). Eight
+lanes make 608 bits a slice and 2,432 at the top. A lane with value 0 issues
+nothing, because zero detect never passes a zero value. An idle lane's egress
+register is loaded with zero once before its clock gate closes, and it is
+cleared during reset.
+
+A token is complete when its slot is closed and its issued count equals its
+written count, however many lanes shared it. A token with no nonzero channel
+completes when it closes. Each slot has a pending-done bit, and the done port
+reports one slot a cycle, oldest first, with the slot and the 8-bit tag. The
+slot and its rows are freed when the report leaves.
+
+Weight rows
+~~~~~~~~~~~
+
+The spine broadcasts each weight row to all 32 lane banks at once. The weight
+banks are single-port, so a write takes the port of every lane for that cycle
+and every lane loses one issue cycle. A row costs up to 32 pairs, and a
+128-row tile loaded during full traffic costs up to 4,096. Software loads one
+tile between layers while tokens use the other. A weight write counts as
+contention, so latency and rate are measured with no write in flight.
+
+One token, step by step
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Take a token with tag 0x2A and weight tile 1 whose only nonzero channels are
+3 (value 5), 7 (value -2), 18 (12), 21 (-7), 25 (9), 30 (1) and 70 (-3). The
+spine deals it to slice 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - channels
+     - nonzero
+     - sent
+     - position bitmap
+     - entries
+   * - 0
+     - 0 to 15
+     - 3, 7
+     - yes
+     - 0x0088
+     - 0 and 1
+   * - 1
+     - 16 to 31
+     - 18, 21, 25, 30
+     - yes
+     - 0x4224
+     - 2 to 5
+   * - 2, 3
+     - 32 to 63
+     - none
+     - no
+     -
+     -
+   * - 4
+     - 64 to 79
+     - 70
+     - yes
+     - 0x0040
+     - 6
+   * - 5, 6
+     - 80 to 111
+     - none
+     - no
+     -
+     -
+   * - 7
+     - 112 to 127
+     - none
+     - yes, as the last block
+     - 0x0000
+     -
+
+The first beat is accepted at edge 0 and the spine finds blocks 0 and 1
+present. Block 0 crosses the link and reaches zero detect, which gives
+popcount 2. The prefix sum gives channel 3 offset 0 and channel 7 offset 1,
+and the crossbar puts both at the start of the token's first row. That row is
+written at edge 7, and the slot shows a written count of 2.
+
+Block 1 follows in the next cycle. With the write pointer at 2, its four
+entries go to positions 2 to 5. Blocks 2 and 3 are never sent. Block 4 comes
+from the second beat and adds entry 6. Block 7 is sent empty, is dropped at
+zero detect and closes the token with a written count of 7. The row is then
+written again with the end flag on entry 6. The list now sits in one row, with
+entries 0 to 3 in one entry bank and entries 4 to 6 in the next.
+
+Say lane 3 is the idle lane that claims the slot at edge 8. It reads the first
+word and looks up ``{1, 3}`` in its weight bank. The first pair (value 5, weight row 3 of tile 1,
+the slot's number) leaves the slice at edge 11 and the top at edge 12, on top
+lane 19 (``8 * 2 + 3``). The other six pairs follow on lane 3 in list order.
+Even if other lanes are idle, none may steal from this list, because once lane
+3 has made its first read at most one word lies past its read pointer. Once the seventh pair is issued, the
+issued count equals the written count, the pending-done bit is set, and slice
+2 reports the slot with tag 0x2A within 16 cycles. The slot and its row are
+then free.
+
+Had blocks 0 and 1 been empty too, the first block sent would have been
+block 4 from the second beat, and the first pair would have left at edge 13.
+
+Pipeline and latency
+--------------------
+
+Latency is counted in ``clk`` edges from the edge that accepts a token's first
+beat at ``act_`` to the edge that puts its first pair on ``mac_``. The
+specification's bound is 14, with no other traffic and no weight write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - level
+     - stage
+   * - 0
+     - spine
+     - ingress register, with the slice chosen a cycle before
+   * - 1
+     - spine
+     - block presence, deal buffer written
+   * - 2
+     - spine
+     - link register toward the slice
+   * - 3
+     - slice
+     - input register
+   * - 4
+     - slice
+     - zero detect, position bitmap and popcount
+   * - 5
+     - slice
+     - prefix-sum offsets
+   * - 6
+     - slice
+     - crossbar into the staging window
+   * - 7
+     - slice
+     - row written to the entry banks, slot visible to the lanes
+   * - 8
+     - slice
+     - lane claims the slot and issues the entry-bank read
+   * - 9
+     - slice
+     - entry word in the lane buffer
+   * - 10
+     - slice
+     - weight-bank read issued
+   * - 11
+     - slice
+     - egress register
+   * - 12
+     - spine
+     - egress register
+
+The weight bank's address comes from the lane buffer through logic, with no
+register of its own. A token whose first nonzero channel lies in the second
+beat reaches the egress one edge later, at edge 13. The margin is therefore
+one cycle (888.8 ps), and a stage added for placed timing must be paid for
+elsewhere in the table. The bench's latency run measures both cases.
+
+Entry-bank read, steal and weight-bank read form the path from edge 8 to edge
+11. It runs macro to macro toward the spine edge of the slice, so each of its
+three cycles begins or ends at a macro. The macros' views give 218 ps from
+clock to data and 50 ps of setup, 240 ps and 55 ps with the 10% derate that a
+typical-only view carries. The table below is an estimate for that reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - from
+     - to
+     - left for logic and wire (estimate)
+   * - 8 to 9
+     - entry bank
+     - lane buffer
+     - 624 ps less the register's setup
+   * - 9 to 10
+     - lane buffer
+     - weight bank
+     - 809 ps less the register's clock to output
+   * - 10 to 11
+     - weight bank
+     - slice egress register
+     - 624 ps less the register's setup
+
+These come from the 888.8 ps period less 25 ps of setup uncertainty and the
+macro's own figure. The placed figures come from the first placed slice, in
+``runs/``.
+
+Issue rate
+----------
+
+The spine takes one 512-bit beat a cycle, which is half a token. At 50% density
+a token has 64 nonzero channels on average, so the top receives 32 nonzero
+channels a cycle. Four slices each accept one block of 16 channels a cycle
+and issue eight pairs a cycle, so at 50% density neither side of a slice
+waits. A token reaches each slice every eight cycles on average, and each lane
+spends 64 cycles on one token, so eight lanes keep pace.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - arithmetic
+     - value
+   * - pairs a cycle at the top, ideal
+     - 4 slices x 8 lanes
+     - 32
+   * - pairs in 1,000 cycles, ideal
+     - 32 x 1,000
+     - 32,000
+   * - pairs in 1,000 cycles, the specification's goal
+     - 90% of 32,000
+     - 28,800
+   * - allowance for losses
+     - 32,000 - 28,800
+     - 3,200 (10%)
+   * - entry-bank reads needed a cycle in a slice
+     - 8 lanes / 4 entries a word
+     - 2 of 4
+   * - token slots held in a slice
+     - 71 to 86 cycles a token / 8 cycles
+     - 9 to 11 of 16
+   * - entry rows held in a slice
+     - 11 tokens x 4 rows
+     - about 44 of 128
+
+A token holds its slot from allocation (edge 4) through its 64 pairs to its
+report, which comes 1 to 16 cycles after the last pair. That gives the 71 to 86
+cycles in the table. The 10% allowance covers tokens that differ from the mean
+density, the word granularity of steals and the cycles that a thief waits for
+its first word.
+
+The reference model (``model/zsd_model.py``) gives 8,000 pairs in 1,000 cycles
+for a slice, 32,000 at the top, with stealing on or off. Its tokens all hold
+exactly 64 nonzero channels, so it shows that the pipeline keeps pace but does
+not exercise the allowance. The measured figure comes from the bench's
+workload run, in ``runs/``.
+
+Memories
+--------
+
+Both memories are the kit's fake SRAMs, used through wrappers. Their pins are
+all on one vertical edge on M4, and they block M1 to M4. Both have typical
+views only, so every timing figure through them is an estimate and carries the
+10% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - wrapper
+     - macro
+     - size (um)
+     - area (um2)
+     - per slice
+     - contents
+   * - entry bank
+     - ``zsd_entry_bank``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 281
+     - 4
+     - 128 rows of four entries, one write and one read port
+   * - weight bank
+     - ``zsd_weight_bank``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 702
+     - 8
+     - two tiles of 128 channels, eight INT8 weights a row, one port
+
+A slice holds 32 Kbit of entries (2,048 entries, enough for 16 dense tokens)
+and 128 Kbit of weights. The die holds 48 macros. Every lane's weight bank
+holds the same rows, so the 32 copies cost area but let any lane serve any
+token without a shared read port.
+
+The macros need 50 ps of hold on every input (55 ps with the derate), an
+estimate from the typical views. A slice has 1,168 such inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - inputs each
+     - count
+     - inputs
+   * - ``fakeram_256x64``
+     - 74 (address 8, enables 2, data 64)
+     - 8
+     - 592
+   * - ``fakeregfile_128x64``
+     - 144 (addresses 14, enables 2, data 64, mask 64)
+     - 4
+     - 576
+
+A planned clock offset at the macros, or delay cells, is chosen from placed
+timing.
+
+Floorplan
+---------
+
+The spine runs east to west across the middle of the die. The south pair of
+slices sits below it in R0 and the north pair above it in MX, so all four face
+the spine with their pins, and the pin order along x is the same in all four.
+Ingress and weights enter on the south edge and cross the south slices on M7.
+The egress leaves on the north edge and crosses the north slices on M7.
+AHB-Lite enters at the spine's west end, where the register file sits.
+
+Inside a slice (drawn in R0, spine edge north), the eight weight banks stand in
+a row along the south edge as four facing pairs, pins inward across an 8 um
+channel, lanes 0 to 7 from west to east. The four entry banks form two facing
+pairs in the middle of the logic band, under the ``in_`` pins. The input
+buffer, zero detect, prefix sum, crossbar and staging sit between the entry
+banks and the north edge. Token slots, lane control and the steal arbiter sit
+beside the entry banks. Each lane's buffer, issue logic and egress register
+sit above its weight bank, under its ``out_`` pins.
+
+The pins are on M5, all on the north edge, from west to east in this order:
+
+#. ``out_`` lanes 0 to 3
+#. ``cfg_``
+#. ``in_``
+#. ``clk`` and ``rst_n``
+#. ``scan_``
+#. ``wgt_``
+#. done (``out_done_valid``, ``out_done_slot``, ``out_done_tag``)
+#. ``out_`` lanes 4 to 7
+
+The slice's height is a multiple of two rows (0.54 um), and its M6 supply
+straps are symmetric about its horizontal centre line, so one abstract fits
+both R0 and MX.
+
+Slice outline
+~~~~~~~~~~~~~
+
+Utilization here is standard-cell and macro area over core area, measured from
+the synthesized netlist at the floorplan. The cell count and the average cell
+area below are estimates. Their measured values come from the first synthesis,
+in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - arithmetic
+     - value
+   * - standard cells
+     - 23,000 x 0.16 um2
+     - 3,680 um2
+   * - weight banks
+     - 8 x 16.72 x 42.0
+     - 5,618 um2
+   * - entry banks
+     - 4 x 8.36 x 33.6
+     - 1,124 um2
+   * - core at 50%
+     - (3,680 + 6,742) / 0.5
+     - 20,844 um2
+   * - height at 2:1
+     - square root of 20,844 / 2, to a multiple of 0.54 um
+     - 102.06 um
+   * - width
+     - 20,844 / 102.06 = 204.2, rounded up to the 0.054 um site
+     - 205.2 um
+   * - utilization of 205.2 x 102.06
+     - 10,422 / 20,943
+     - 49.8%
+   * - cell density outside the macros
+     - 3,680 / (20,943 - 6,742)
+     - 26%
+
+The bank row is four pairs of 2 x 16.72 + 8 um, 165.8 um of the 205.2 um
+width, and 42 um of the height. Lanes 0 to 3 stand at the west edge and lanes
+4 to 7 at the east edge, which leaves 39.4 um between the two groups under the
+middle of the pin row. Above the banks a 60 um band holds the logic and the
+entry banks (33.6 um high). The low density outside the macros leaves room
+for the crowding under the pins and for the hold cells at the macro inputs.
+The outline is set from the first synthesis and fixed at RTL freeze.
+
+Pins on the slice edge
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slice has 879 pins, counted from the ports of the Stonefish-ZSD interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+   * - ``out_`` (8 lanes of 76)
+     - 608
+   * - done
+     - 13
+   * - ``in_``
+     - 143
+   * - ``wgt_``
+     - 73
+   * - ``cfg_``
+     - 23
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 19
+   * - total
+     - 879
+
+The pins are spread evenly along the edge, each on an M5 track. The edge has
+4,274 tracks at 0.048 um, so the 879 pins fall about every 4.86 tracks
+(4,274 / 880), an average pitch of 0.233 um. The ``out_`` pins of lanes 0 to 3
+take the first 71 um of the edge, above the 83 um group of their banks, and
+lanes 4 to 7 take the last 71 um in the same way.
+
+Spine height
+~~~~~~~~~~~~
+
+The spine's height is set by its horizontal buses, not by its cells. Its RTL
+holds about 10,400 flip-flops, 7,000 of them in the four deal buffers and
+their links and 2,484 in the egress register. As scan flip-flops of 0.36 um2
+they take 3,800 um2, so the spine's cells come to about 5,000 um2, a little
+over a third of a 424 x 32 um strip. The measured figure comes from the first
+synthesis, in ``runs/``. The ``act_`` pins are spread along the south edge in channel order, so the worst
+cut is at the die's centre line, where each half of a beat crosses to the deal
+buffers of the two slices in the other half of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus across the centre line
+     - wires
+   * - activation beat, half each way
+     - 512
+   * - tag, tile, last, valid and ready
+     - 12
+   * - weight row to the other half
+     - 73
+   * - configuration writes to the two east slices
+     - 46
+   * - total, rounded
+     - 650
+
+The horizontal layers M4 (0.048 um pitch) and M6 (0.064 um) offer 20.8 and
+15.6 tracks a micrometre, 36.5 together. M2 serves the cells, and M6 also
+carries part of the spine's grid. If the buses can use half of the M4 and M6
+tracks, they need 650 / 18.2 = 35.7 um, and 29.7 um at 60%. The spine is
+therefore 30 to 36 um high. The figure is fixed by the top's first global
+route, recorded in ``runs/``.
+
+Die
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - arithmetic
+     - value
+   * - width
+     - 2 slices x 205.2 + 10 um channel + 2 x 2 um edge margin
+     - 424.4 um
+   * - height
+     - 2 slices x 102.06 + spine 32 + 2 x 2 um edge margin
+     - 240 um
+
+The channel between the slices of a row is 10 um, inside the specification's
+12 um. With a spine of 36 um the die is 424.4 x 244 um.
+
+The egress crosses each north slice on M7. Each carries the egress of two
+slices, 2 x 621 = 1,242 wires, against 205.2 / 0.064 = 3,206 M7 tracks, which is
+39% of the layer beside the top's M7 straps. The ingress, weights, reset and
+test pins cross the south slices in about 680 wires over 410 um, about 11% of
+M7.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reaches
+   * - ``clk``
+     - 888.8 ps
+     - the spine's datapath and the whole of every slice
+   * - ``hclk``
+     - 2.0 ns, asynchronous to ``clk``
+     - the AHB-Lite register file
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
+``scan_en`` is 1 and each chain stays in one clock domain. Uncertainty is 25 ps
+for setup and 8 ps for hold in every mode.
+
+``clk`` enters on the south edge and runs up the 10 um channel between the two
+south slices to the middle of the spine. There a trunk feeds the
+four slice clock pins and the spine's registers. A slice's ``clk`` pin follows
+470 other pins in the pin order, about 110 um from the slice's west end. All
+four slices keep that order, so the east slices' pins lie about 14 um further
+from the centre than the west slices' pins, and the trunk balances that
+difference. The insertion delay and the skew between the trunk's branches
+come from the first routed top, in ``runs/``.
+
+``rst_n`` and ``hresetn`` are asynchronous and active low. Each passes a reset
+synchronizer in its own domain, followed by two plain flip-flops, so the reset
+both asserts and releases on clock edges. The core reset reaches each slice
+already synchronous to ``clk``, and each slice registers it again. All other
+flip-flops reset synchronously or not at all, because ASAP7 has no scan
+flip-flop with an asynchronous reset. ``act_ready`` is gated by the
+synchronized reset itself, so no beat is taken by logic that is being reset.
+
+Configuration writes cross from ``hclk`` to ``clk`` by a request and
+acknowledge handshake with the data held stable, and counters cross back as
+snapshots in the same way. The core-reset flag is held in the ``clk`` domain
+and read through a synchronizer. What a reset of either domain alone does is
+specified in the Stonefish-ZSD interface document.
+
+Power
+-----
+
+The slice's grid has M1 and M2 rails, M5 straps that also cross the macros' M4
+supply stripes, and M6 straps that are its supply pins. The top's grid has M5
+and M6 in the spine, M7 straps over the slices that land on their M6 straps,
+and M8 and M9 fed from a bump array. Sign-off takes the bumps as sources on
+the straps under each pad.
+
+Each SRAM is taken at 3 mW, which is 36 mW a slice and 144 mW for the die. The
+power of the logic comes from the routed design with the activity of the
+bench's workload run, in ``runs/``. Clock gates (``zsd_clock_gate``) stop the
+clock to an idle lane's egress register, the staging window, the lane buffers
+and the spine's deal buffers.
+
+IR drop
+~~~~~~~
+
+The specification allows 3% of static drop per rail. The drop inside a slice
+adds to the drop of the top's grid above it, so the 3% is shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - at the typical 0.7 V
+   * - slice
+     - 0.75%
+     - 5.3 mV
+   * - top
+     - 2.25%
+     - 15.8 mV
+   * - total
+     - 3%
+     - 21 mV
+
+The slice's supply pins are fed from above by the top's M7 straps, so its own
+drop stays local to a few micrometres of M6, M5 and the rails. The 0.75% is
+several times what such a grid shows (Design review, R12), and the rest goes
+to the top, where the current gathers.
+
+Bump pitch
+~~~~~~~~~~
+
+The densest load is a slice's row of weight banks. The figures are estimates,
+because they rest on the specification's 3 mW per SRAM rather than on a
+characterized view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - arithmetic
+     - value
+   * - bank row area
+     - 4 x (2 x 16.72 + 8) x 42
+     - 6,962 um2
+   * - bank row power
+     - 8 x 3 mW
+     - 24 mW
+   * - power density
+     - 24 mW / 6,962 um2
+     - 3.4 W/mm2
+   * - top's drop at a 50 um pitch
+     - from the design review, R12
+     - about 2.8%
+   * - top's drop at a 35 um pitch
+     - 2.8% x (35 / 50) squared
+     - 1.4%
+   * - largest pitch within 2.25%
+     - 50 x square root of (2.25 / 2.8)
+     - 45 um
+
+A grid fed from a square array of bumps drops in proportion to the power
+density and to the square of the pitch. Each rail's bumps are at most 35 um
+apart over the four bank rows, which lie along the die's south and north
+edges. At that pitch the banks take about 1.4%, and the rest of the top's share
+is left for the logic above and beside them.
+
+Test
+----
+
+Full scan uses the kit's scan flip-flops, with eight chains in each slice and
+eight in the spine (seven in ``clk``, one in ``hclk``), 40 in all, each brought
+to the top's pins. Every clock gate has its test enable on ``scan_en``.
+Synchronizers are behind ``zsd_sync`` and ``zsd_reset_sync``, and ``test_mode``
+bypasses the reset synchronizers so that the tester drives the reset from the
+pin. Shift runs at 100 MHz. The chain lengths, and with them the shift time,
+come from the first synthesis with scan, in ``runs/``.
+
+The self-checking top-level testbench is written from the interface document.
+Its runs are named in the design review, each with the case it covers. Two of
+them give the figures that sign-off judges against the specification's goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - figure
+     - goal
+   * - ``workload``
+     - pairs in 1,000 cycles at 50% density
+     - at least 28,800
+   * - ``latency``
+     - first pair after the first beat, in cycles
+     - at most 14
+
+The workload run also gives the activity for the power figures.
+
+Sizing with ``LANES``
+---------------------
+
+The egress width, the slice's pins and the number of weight banks follow
+``LANES``. A slice issues at most ``LANES`` pairs a cycle and takes at most
+eight nonzero channels a cycle at 50% density, so below eight lanes the issue
+side limits the rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - slice pins (271 + 76 ``LANES``)
+     - macros on the die (4 x (4 + ``LANES``))
+     - egress bits at the top (4 x 76 ``LANES``)
+     - pairs a cycle at 50% density
+   * - 6
+     - 727
+     - 40
+     - 1,824
+     - 24
+   * - 8
+     - 879
+     - 48
+     - 2,432
+     - 32
+   * - 10
+     - 1,031
+     - 56
+     - 3,040
+     - 32
+
+At 10 lanes the bank row (five pairs, 207.2 um) no longer fits a 205.2 um slice,
+so the outline grows with it.
+
+Conditional stealing
+--------------------
+
+After closure, stealing becomes conditional. A lane will steal only from a list
+that holds more than a 7-bit threshold. The threshold is a slice register at a
+configuration address that is unused today, with a reset value of 0, so the
+behaviour before it is written stays as it is now. The change is an ECO on the
+closed slice database, in all four placements, with outline and pins
+unchanged. Placement near the steal arbiter and the configuration decoder is
+kept below 60% density so that the new cells fit without moving others.
+
+References
+----------
+
+* The G3DMA paper, an energy-efficient 3D-stacked accelerator for deep GNN
+  inference. Section 3.1 (two-level bitmap) and section 4.2 (decoder).
+* The IR-GCN paper, a binary GCN inference accelerator. Sections 2.4 and 3.3
+  (load-balancing unit).
