@@ -1,0 +1,40 @@
+# Power grid of the top: M1 to M6 in the spine, M7 over everything, M8 and M9 under the bumps
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Spine rows and straps
+# M5 and M6 exist only in the spine band, because the slices obstruct M1 to M6.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 straps
+# They cross the slices and land on the slices' M6 supply straps. A pair every 10.8 um takes about
+# 13% of the M7 tracks, which leaves room for the egress wires over the north slices.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
+
+# M8 and M9 straps
+# Every M9 strap runs under one column of bumps of its own net. Columns alternate between VDD
+# and VSS every 17.5 um, so the bumps of one net are 35 um apart, the most that the weight-bank
+# rows allow.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 17.28 -offset 4.32
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 35.0 -offset 7.95
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen's default cuts between M6 and M7, and between M8 and M9, stand closer than the kit's
+# via spacing allows, so both connects set their own cut pitch.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Slices
+# Each slice's supply pins are its M6 straps, joined from the M7 straps above.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells zsd_slice -halo 0.5
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
