@@ -285,7 +285,7 @@ module stonefish_zsd #(
     .scan_out       (scan_out[31:24])
   );
 
-  // The spine's own chains are stitched in layout.
+  // Spine chains, stitched in layout
   assign scan_out[39:32] = '0;
 
   // Egress

@@ -113,7 +113,7 @@ module zsd_ahb_regs #(
   // ERROR, because the reset does not hold the phase through wait states.
   assign error_first = phase_valid & (~phase_word | (command_write & (~core_running | (busy & ~rst_n))));
 
-  // Response. ERROR takes two cycles, the first with hreadyout low.
+  // Response
   always_ff @(posedge hclk) begin
     error_tail <= error_first;
   end

@@ -162,10 +162,8 @@ module zsd_deal_buffer #(
     end
   end
 
-  // Room for a whole token. It is judged on the registered count, so an entry
-  // freed in this cycle counts from the next one, and the block presence of
-  // the ingress register stays off the path to act_ready. The reservation
-  // arrives late from act_valid and only selects between two sums.
+  // Room for a whole token is judged on the registered count, which keeps block
+  // presence off the path to act_ready. The late reservation only selects a sum.
   assign used_kept = used - COUNT_WIDTH'(skip) - COUNT_WIDTH'(pop);
   assign room      = used <= COUNT_WIDTH'(DEPTH - 2);
 

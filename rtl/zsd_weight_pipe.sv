@@ -10,7 +10,7 @@ module zsd_weight_pipe (
   output logic [63:0] row_data
 );
 
-  // A write offered during a core reset is dropped here.
+  // Writes dropped in core reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_valid <= 1'b0;
