@@ -59,6 +59,18 @@ set_output_delay {*}$clk_outside -min 0 [get_ports mac_*]
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 888.8 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+# The reset synchronizer's test bypass is closed by test_mode at 0, but synthesis merges it into the
+# gates behind it, where the timer still finds paths from rst_n. Only the synchronizer's clear pins
+# take rst_n in this mode, so its paths to data pins, outputs and slice pins are cut.
+set slice_inputs [get_pins -of_objects [get_cells u_slice_*] -filter "direction == input"]
+set clear_pins [all_registers -async_pins]
+set data_pins [lmap pin [all_registers -data_pins] {
+    if {$pin in $clear_pins} continue
+    set pin
+}]
+set_false_path -from [get_ports rst_n] -to $data_pins
+set_false_path -from [get_ports rst_n] -to [all_outputs]
+set_false_path -from [get_ports rst_n] -to $slice_inputs
 
 # hclk: AHB-Lite
 set hclk_outside [at_mean_arrival hclk]
@@ -74,6 +86,10 @@ set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
 set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay -ignore_clock_latency 888.8 -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
+# As for rst_n, test_mode at 0 closes the bypass, and only the clear pins take hresetn.
+set_false_path -from [get_ports hresetn] -to $data_pins
+set_false_path -from [get_ports hresetn] -to [all_outputs]
+set_false_path -from [get_ports hresetn] -to $slice_inputs
 
 # Crossings between clk and hclk
 # The clocks are asynchronous. Every crossing enters a synchronizer or carries data held stable

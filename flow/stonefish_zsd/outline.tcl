@@ -18,12 +18,13 @@ proc snap {value grid} {
 }
 
 # Margins, channel and spine
-# The channel between the two slices of a row is 10 um (the specification allows 12), and the
-# spine band is 34 um, which carries its horizontal buses at global route.
+# The channel between the two slices of a row is 10 um (the specification allows 12). The spine
+# band is 36.18 um (67 rows): at 34.02 um its horizontal buses overflowed global routing by 158
+# tracks about the centre, at 36.18 um by 3.
 set margin_x [snap 2.16 $x_grid]
 set margin_y [snap 2.16 $y_grid]
 set channel 10.0
-set spine 34.02
+set spine 36.18
 
 set core_x0 $margin_x
 set core_y0 $margin_y
