@@ -1,0 +1,103 @@
+{
+  "top": "stonefish_zsd",
+  "files": [
+    "rtl/stonefish_zsd.sv",
+    "rtl/zsd_ahb_regs.sv",
+    "rtl/zsd_bank_arbiter.sv",
+    "rtl/zsd_claim_queue.sv",
+    "rtl/zsd_clock_gate.sv",
+    "rtl/zsd_compact.sv",
+    "rtl/zsd_core_status.sv",
+    "rtl/zsd_deal_buffer.sv",
+    "rtl/zsd_deal_entry.sv",
+    "rtl/zsd_dealer.sv",
+    "rtl/zsd_done_report.sv",
+    "rtl/zsd_egress.sv",
+    "rtl/zsd_entry_bank.sv",
+    "rtl/zsd_ingress.sv",
+    "rtl/zsd_lane.sv",
+    "rtl/zsd_oldest_select.sv",
+    "rtl/zsd_prefix_sum.sv",
+    "rtl/zsd_reset_sync.sv",
+    "rtl/zsd_slice.sv",
+    "rtl/zsd_slice_config.sv",
+    "rtl/zsd_slice_input.sv",
+    "rtl/zsd_slot_table.sv",
+    "rtl/zsd_staging.sv",
+    "rtl/zsd_steal_arbiter.sv",
+    "rtl/zsd_sync.sv",
+    "rtl/zsd_weight_bank.sv",
+    "rtl/zsd_weight_pipe.sv",
+    "rtl/zsd_zero_detect.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "stonefish_zsd_tb",
+    "files": [
+      "tb/zsd_tb_pkg.sv",
+      "tb/stonefish_zsd_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=core_reset",
+      "+test=ahb_reset",
+      "+test=regs",
+      "+test=steal",
+      "+test=zeros",
+      "+test=done_burst",
+      "+test=ring_full",
+      "+test=weight_load"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/zsd_model.py",
+  "macros": [
+    "zsd_slice",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/stonefish_zsd/config.mk",
+    "sdc": [
+      "constraints/stonefish_zsd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pairs_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
