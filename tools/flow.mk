@@ -1,0 +1,149 @@
+# Rules that call gatesyn, laypnr (in the stock ORFS flow), poppy and eqcheck
+
+GATESYN := gatesyn
+LAYPNR := /usr/local/bin/laypnr
+POPPY := poppy
+EQCHECK := eqcheck
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+SYNTH_VT := RVT LVT SLVT
+
+# DFFHQx4 and DFFLQx4 have no scan twin, so no flop may map to them
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# Cell libraries of a corner (SS, FF or TT) in every Vt flavour, then the macros
+corner_libs = $(foreach vt,RVT LVT SLVT,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+SLOW_LIBS = $(call corner_libs,SS)
+FAST_LIBS = $(call corner_libs,FF)
+TYP_LIBS = $(call corner_libs,TT)
+
+TOOL_VERSIONS := $(shell $(GATESYN) --version; $(LAYPNR) -version 2>/dev/null | tail -1; $(POPPY) --version; $(EQCHECK) --version)
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+logs = $(BUILD)/$(1)/logs/asap7/$(1)/base
+
+# Synthesis
+# $(1) level
+define synth_rules
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.key
+	rm -rf $(BUILD)/$(1)/synth
+	mkdir -p $(BUILD)/$(1)/synth
+	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_SDC=$(SDC_$(1)) \
+	SYNTH_SOURCES="$(RTL)" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS_$(1))" SYNTH_MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+	SYNTH_VT="$(SYNTH_VT)" PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	$(TIME) $(GATESYN) --run-record $(BUILD)/$(1)/synth/run.json tools/synth.tcl \
+	  > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(BUILD)/$(1)/synth/synth.log
+endef
+
+# Layout stages in the stock flow, with the synthesized netlist in place of
+# its own synthesis step
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+  SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth/$(1).v) \
+  -o $(abspath $(call results,$(1)))/1_2_yosys.v -o $(abspath $(call results,$(1)))/1_2_yosys.sdc
+
+# $(1) level
+define layout_rules
+$(call results,$(1))/2_floorplan.odb: $(BUILD)/$(1)/floorplan.key
+	rm -rf $(call results,$(1)) $(call logs,$(1)) $(BUILD)/$(1)/reports $(BUILD)/$(1)/objects
+	mkdir -p $(call results,$(1))
+	cp $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
+	cp $(SDC_$(1)) $(call results,$(1))/1_2_yosys.sdc
+	$(call ORFS,$(1)) floorplan
+
+$(call results,$(1))/3_3_place_gp.odb: $(BUILD)/$(1)/global_place.key
+	rm -f $(call results,$(1))/3_*
+	$(call ORFS,$(1)) -o $(abspath $(call results,$(1)))/2_floorplan.odb \
+	  -o $(abspath $(call results,$(1)))/2_floorplan.sdc 3_3_place_gp
+
+$(call results,$(1))/3_place.odb: $(BUILD)/$(1)/place.key
+	rm -f $(call results,$(1))/3_4_* $(call results,$(1))/3_5_* $(call results,$(1))/3_place.*
+	$(call ORFS,$(1)) -o $(abspath $(call results,$(1)))/2_floorplan.odb \
+	  -o $(abspath $(call results,$(1)))/2_floorplan.sdc \
+	  -o $(abspath $(call results,$(1)))/3_3_place_gp.odb place
+
+# DEF copies for the picture and the early sign-off, which cannot read the database
+$(call results,$(1))/%.def: $(call results,$(1))/%.odb
+	echo 'read_db $$<; write_def $$@' > $$@.tcl
+	$(LAYPNR) -exit $$@.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+
+# CI checks after global placement, in each mode. Besides the script's own
+# faults, the run fails on an SDC name that matches nothing (STA "... not
+# found") and on any warning of check_setup ("Warning: There are N ...").
+$(BUILD)/$(1)/ci_place.log: $(call results,$(1))/3_3_place_gp.odb flow/$(1)/ci_check.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1))
+	rm -f $$@ $$@.part
+	@for sdc in $(SDC_$(1)) $(SHIFT_SDC_$(1)); do \
+	  echo "checks of $$< in $$$$sdc"; \
+	  LIB_FILES="$(SLOW_LIBS)" DESIGN_DB=$$< CHECK_SDC=$$$$sdc \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/$(1)/ci_check.tcl > $$@.tmp 2>&1 \
+	  || { grep -E "ERROR|FAULT|Error" $$@.tmp; exit 1; }; \
+	  if grep -E "WARNING STA-[0-9]+\] .* not found|^Warning: There (is|are) [0-9]+" $$@.tmp; then exit 1; fi; \
+	  grep "^ci_check:" $$@.tmp >> $$@.part || exit 1; \
+	done
+	mv $$@.part $$@
+	cat $$@
+
+# Placed timing at the slow corner, cell counts, utilization and ECO areas
+$(BUILD)/$(1)/place_report.txt: $(call results,$(1))/3_place.odb flow/$(1)/report_place.tcl $(SDC_$(1))
+	@echo "report of $$<"
+	@LIB_FILES="$(SLOW_LIBS)" DESIGN_DB=$$< REPORT_SDC=$(SDC_$(1)) \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/$(1)/report_place.tcl > $$@.tmp 2>&1 || { tail $$@.tmp; exit 1; }
+	grep -v "^read " $$@.tmp > $$@
+	rm $$@.tmp
+	grep -E "^(wns|tns|core|cells|utilization|ECO)" $$@
+
+# Block views for the level above: a timing model of each corner, in a
+# session of its own from constraints without port drivers, and the abstract
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib ;
+endef
+
+# $(1) level, $(2) corner, $(3) its libraries
+define view_rules
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $(call results,$(1))/3_place.odb flow/$(1)/views.tcl $(SDC_$(1))
+	mkdir -p $(BUILD)/$(1)/views
+	grep -v set_driving_cell $(SDC_$(1)) > $(BUILD)/$(1)/views/$(1).sdc
+	@echo "timing view $$@"
+	@VIEW_CORNER=$(2) VIEW_LIB_FILES="$(3)" DESIGN_DB=$$< VIEW_SDC=$(BUILD)/$(1)/views/$(1).sdc \
+	  VIEW_DIR=$(BUILD)/$(1)/views DESIGN_NAME=$(1) \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/$(1)/views.tcl > $(BUILD)/$(1)/views/$(2).log 2>&1 \
+	  || { tail $(BUILD)/$(1)/views/$(2).log; exit 1; }
+endef
+
+# Equivalence of a level's netlist with its RTL, scan held off
+# $(1) level, $(2) netlist
+define equivalence_rules
+$(BUILD)/$(1)/equivalence/pass: $(2) $(BUILD)/$(1)/synth/$(1).v
+	rm -rf $(BUILD)/$(1)/equivalence
+	mkdir -p $(BUILD)/$(1)/equivalence/in
+	cp $(BUILD)/$(1)/synth/reference.v $(BUILD)/$(1)/synth/reference.v.boxes $(BUILD)/$(1)/equivalence/in/
+	cp $(2) $(BUILD)/$(1)/equivalence/in/netlist.v
+	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equivalence/in/stages
+	printf '%s\n' \
+	  "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(SLOW_LIBS))))]" \
+	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [clk]" \
+	  "constants: {scan_en: 0}" "hints: ['in/stages']" "budget_wall_s: 3600" \
+	  "threads: $(NUM_CORES)" "report_json: report.json" > $(BUILD)/$(1)/equivalence/job.yaml
+	cd $(BUILD)/$(1)/equivalence && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
+	touch $$@
+endef
+
+# Simulation of a testbench from its file list tb/NAME.f, top module NAME
+$(BUILD)/sim/%.log: tb/%.f $(RTL)
+	mkdir -p $(@D)
+	$(POPPY) sim -f $< --top $* --seed $(SEED) > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@
