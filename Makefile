@@ -1,0 +1,85 @@
+# Stonefish-ZSD: synthesis and layout of the slice and the top level
+
+NUM_CORES ?= 4
+BUILD := build
+SEED ?= 1
+TIME := env time -f 'elapsed %e s, peak memory %M kB'
+LEVELS := zsd_slice stonefish_zsd
+LAYOUT_LEVELS := $(filter $(LEVELS),$(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk)))
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+# Sources and constraints of each level
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC_zsd_slice := constraints/zsd_slice_func.sdc
+SHIFT_SDC_zsd_slice := constraints/zsd_slice_shift.sdc
+SDC_stonefish_zsd := constraints/stonefish_zsd_func.sdc
+SHIFT_SDC_stonefish_zsd := constraints/stonefish_zsd_shift.sdc
+KIT_MACROS := $(FLOW_HOME)/platforms/asap7
+MACRO_LIBS_zsd_slice := $(KIT_MACROS)/lib/NLDM/fakeram_256x64.lib $(KIT_MACROS)/lib/NLDM/fakeregfile_128x64.lib
+MACRO_LEFS_zsd_slice := $(KIT_MACROS)/lef/fakeram_256x64.lef $(KIT_MACROS)/lef/fakeregfile_128x64.lef
+BLACKBOXES_stonefish_zsd := zsd_slice
+MACRO_LIBS_stonefish_zsd := $(BUILD)/zsd_slice/views/zsd_slice_slow.lib
+MACRO_LEFS_stonefish_zsd := $(BUILD)/zsd_slice/views/zsd_slice.lef
+
+# Hooks read by each layout stage
+FLOORPLAN_HOOKS_zsd_slice := pins macros taps pdn scan_swap
+GLOBAL_PLACE_HOOKS_zsd_slice := first_place scan_stitch eco_room eco_release
+FLOORPLAN_HOOKS_stonefish_zsd := outline floorplan pdn bumps pins scan_swap
+GLOBAL_PLACE_HOOKS_stonefish_zsd := first_place scan_stitch
+hooks = $(addprefix flow/$(1)/,$(addsuffix .tcl,$(2)))
+
+include tools/flow.mk
+
+# Content keys
+# A stage is redone when the hash of its inputs changes, whatever the files'
+# dates; each key also holds the key of the stage before it.
+.PHONY: FORCE
+update_key = mkdir -p $(dir $@); { $(1); } | sha256sum > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define key_rules
+$(BUILD)/$(1)/synth.key: FORCE
+	@$$(call update_key,sha256sum $(RTL) tools/synth.tcl $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LEFS_$(1)); echo '$(TOOL_VERSIONS) $(SYNTH_VT)')
+
+$(BUILD)/$(1)/floorplan.key: $(BUILD)/$(1)/synth/$(1).v FORCE
+	@$$(call update_key,sha256sum $(BUILD)/$(1)/synth/$(1).v $(SDC_$(1)) flow/$(1)/config.mk $(call hooks,$(1),$(FLOORPLAN_HOOKS_$(1))); echo '$(DONT_USE)')
+
+$(BUILD)/$(1)/global_place.key: $(call results,$(1))/2_floorplan.odb FORCE
+	@$$(call update_key,cat $(BUILD)/$(1)/floorplan.key; sha256sum flow/$(1)/config.mk $(call hooks,$(1),$(GLOBAL_PLACE_HOOKS_$(1))))
+
+$(BUILD)/$(1)/place.key: $(call results,$(1))/3_3_place_gp.odb FORCE
+	@$$(call update_key,cat $(BUILD)/$(1)/global_place.key; sha256sum flow/$(1)/config.mk)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call key_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level),slow,$(SLOW_LIBS))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level),fast,$(FAST_LIBS))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level),typ,$(TYP_LIBS))))
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level),$(BUILD)/$(level)/synth/$(level).v)))
+
+# Targets by level
+define level_targets
+.PHONY: synth-$(1) equivalence-$(1)
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+equivalence-$(1): $(BUILD)/$(1)/equivalence/pass
+endef
+
+define layout_targets
+.PHONY: floorplan-$(1) place-$(1) ci-place-$(1) views-$(1)
+floorplan-$(1): $(call results,$(1))/2_floorplan.odb
+place-$(1): $(call results,$(1))/3_place.odb $(BUILD)/$(1)/place_report.txt $(BUILD)/$(1)/place.png
+ci-place-$(1): $(BUILD)/$(1)/ci_place.log
+views-$(1): $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _fast.lib _typ.lib)
+
+# Placed layout picture, drawn by OpenROAD from the DEF
+$(BUILD)/$(1)/place.png: $(call results,$(1))/3_place.def flow/$(1)/picture.tcl
+	PICTURE_DEF=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/$(1)/picture.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_targets,$(level))))

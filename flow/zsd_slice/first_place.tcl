@@ -1,0 +1,9 @@
+# With every pin fixed the flow places no cells before pin placement, so a
+# first global placement here gives the scan flops their places for the stitch
+# and marks where the ECO areas go
+global_placement -density [place_density_with_lb_addon] \
+  -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] eco_room.tcl]
