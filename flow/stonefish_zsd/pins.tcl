@@ -174,6 +174,8 @@ place_edge_pins north M7 $north 1.0 [expr {$die_x1 - 1.0}]
 # South edge: ingress, weights, clock, reset and scan
 # Chains 0 to 31 enter straight below their slice's scan pins. The rest form one group about the
 # channel between the south slices, with clk in its middle, so that clk goes straight up the channel.
+# act_valid and wgt_valid reach every deal buffer or every weight register within the cycle, so the
+# controls sit next to clk, and the data bits, the reset and the spine's scan pins further out.
 set south {}
 foreach bus {scan_in scan_out} {
     foreach name [bits $ports $bus] {
@@ -183,27 +185,18 @@ foreach bus {scan_in scan_out} {
         }
     }
 }
-set west_of_clock [list rst_n test_mode scan_en]
-foreach bus {scan_in scan_out} {
-    foreach name [lrange [bits $ports $bus] 32 39] {
-        lappend west_of_clock $name
-    }
-}
-set ingress [concat act_valid act_ready [bits $ports act_tag] act_tile act_last [bits $ports act_data]]
-set half [expr {[llength $ingress] / 2}]
-set west_of_clock [concat $west_of_clock [lrange $ingress 0 [expr {$half - 1}]]]
-set east_of_clock [concat [lrange $ingress $half end] wgt_valid [bits $ports wgt_addr] [bits $ports wgt_data]]
+set act_data [bits $ports act_data]
+set west_of_clock [concat act_valid act_ready act_last act_tile [bits $ports act_tag] [lrange $act_data 0 255] \
+    rst_n test_mode scan_en [lrange [bits $ports scan_in] 32 39] [lrange [bits $ports scan_out] 32 39]]
+set east_of_clock [concat wgt_valid [bits $ports wgt_addr] [bits $ports wgt_data] [lrange $act_data 256 511]]
 set channel_x [expr {$die_x1 / 2}]
-set offset 0
-foreach name [lreverse $west_of_clock] {
-    incr offset
-    lappend south [list $name [expr {$channel_x - $offset * 0.128}]]
-}
 lappend south [list clk $channel_x]
-set offset 0
-foreach name $east_of_clock {
-    incr offset
-    lappend south [list $name [expr {$channel_x + $offset * 0.128}]]
+foreach side {-1 1} names [list $west_of_clock $east_of_clock] {
+    set offset 0
+    foreach name $names {
+        incr offset
+        lappend south [list $name [expr {$channel_x + $side * $offset * 0.128}]]
+    }
 }
 place_edge_pins south M7 $south 1.0 [expr {$die_x1 - 1.0}]
 
