@@ -6,9 +6,8 @@ module zsd_compact (
   input  logic [127:0]      data,
   input  logic [15:0]       bitmap,
   input  logic [15:0][3:0]  distance,
-  input  logic [2:0]        block,
-  output logic [15:0]       packed_valid,
-  output logic [15:0][14:0] packed_entry
+  output logic [15:0][7:0]  packed_value,
+  output logic [15:0][3:0]  packed_channel
 );
 
   logic [15:0]       step_valid    [5];
@@ -47,10 +46,8 @@ module zsd_compact (
       end
     end
 
-    for (int i = 0; i < 16; i++) begin
-      packed_valid[i] = step_valid[4][i];
-      packed_entry[i] = {block, step_channel[4][i], step_value[4][i]};
-    end
+    packed_value   = step_value[4];
+    packed_channel = step_channel[4];
   end
 
 endmodule

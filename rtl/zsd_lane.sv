@@ -49,7 +49,7 @@ module zsd_lane (
   output logic            list_tile,
   output logic [6:0]      list_row_base,
 
-  output logic            issue_fire,
+  output logic            issue_valid,
   output logic [3:0]      issue_slot,
 
   output logic [7:0]      egress_value,
@@ -65,8 +65,9 @@ module zsd_lane (
   logic [7:0] read_pointer;
   logic [7:0] limit;
   logic       closed;
+  logic       more;
 
-  assign ready = closed && read_pointer == limit;
+  assign ready = closed && !more;
 
   // A claim supplies the context for this cycle's read as well. The read
   // stops at the written count already stored, because a row written at this
@@ -83,53 +84,73 @@ module zsd_lane (
   assign context_slot    = claim ? claim_slot : slot;
   assign context_tile    = claim ? claim_tile : tile;
 
-  // Read request, never past the limit and never past the current word
+  // Read request, never past the limit and never past the current word. The
+  // pointer never passes the limit, so equality tests stand for the order,
+  // and whether entries are left is kept in a register of its own.
   logic [1:0] word_valid;
   logic       pending_valid;
   logic       buffer_space;
+  logic       limit_in_word;
   logic [7:0] word_end;
   logic [7:0] next_pointer;
   logic [6:0] next_row;
 
-  assign buffer_space = 2'(word_valid[0]) + 2'(word_valid[1]) + 2'(pending_valid) < 2'd2;
-  assign read_request = buffer_space && context_pointer < context_limit;
-  assign read_bank    = context_pointer[3:2];
-  assign read_row     = context_row;
-  assign word_end     = {context_pointer[7:2] + 6'd1, 2'b00};
-  assign next_pointer = (context_limit < word_end) ? context_limit : word_end;
-  assign next_row     = (next_pointer[3:0] == 4'd0) ? context_row + 7'd1 : context_row;
+  assign buffer_space  = 2'(word_valid[0]) + 2'(word_valid[1]) + 2'(pending_valid) < 2'd2;
+  assign read_request  = buffer_space && (claim || more);
+  assign read_bank     = context_pointer[3:2];
+  assign read_row      = context_row;
+  assign limit_in_word = context_limit[7:2] == context_pointer[7:2];
+  assign word_end      = {context_pointer[7:2] + 6'd1, 2'b00};
+  assign next_pointer  = limit_in_word ? context_limit : word_end;
+  assign next_row      = (next_pointer[3:0] == 4'd0) ? context_row + 7'd1 : context_row;
 
   // Context update
-  logic snoop;
+  logic       snoop;
+  logic [7:0] pointer_next;
+  logic [7:0] limit_next;
+  logic       closed_next;
 
   assign snoop = update_valid && update_slot == slot && !closed;
+
+  always_comb begin
+    pointer_next = read_pointer;
+    limit_next   = limit;
+    closed_next  = closed;
+    if (steal_take) begin
+      pointer_next = steal_split;
+      limit_next   = steal_limit;
+      closed_next  = 1'b1;
+    end else begin
+      if (read_grant)
+        pointer_next = next_pointer;
+      else if (claim)
+        pointer_next = 8'd0;
+
+      if (steal_cut)
+        limit_next = steal_split;
+      else if (claim)
+        limit_next = claim_limit;
+      else if (snoop)
+        limit_next = update_count;
+
+      if (claim)
+        closed_next = claim_closed;
+      else if (snoop)
+        closed_next = update_close;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pointer <= 8'd0;
       limit        <= 8'd0;
       closed       <= 1'b1;
-    end else if (steal_take) begin
-      read_pointer <= steal_split;
-      limit        <= steal_limit;
-      closed       <= 1'b1;
+      more         <= 1'b0;
     end else begin
-      if (read_grant)
-        read_pointer <= next_pointer;
-      else if (claim)
-        read_pointer <= 8'd0;
-
-      if (steal_cut)
-        limit <= steal_split;
-      else if (claim)
-        limit <= claim_limit;
-      else if (snoop)
-        limit <= update_count;
-
-      if (claim)
-        closed <= claim_closed;
-      else if (snoop)
-        closed <= update_close;
+      read_pointer <= pointer_next;
+      limit        <= limit_next;
+      closed       <= closed_next;
+      more         <= pointer_next != limit_next;
     end
   end
 
@@ -243,8 +264,6 @@ module zsd_lane (
   // A weight write holds the bank's only port
   assign fire = head_valid && !weight_write;
 
-  assign issue_fire = fire;
-  assign issue_slot = head_slot;
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < 2; w++) begin
@@ -287,7 +306,6 @@ module zsd_lane (
   );
 
   // Issue stage
-  logic       issue_valid;
   logic [7:0] issue_value;
   logic [3:0] issue_slot_held;
 
@@ -302,6 +320,8 @@ module zsd_lane (
     issue_value     <= head_entry[7:0];
     issue_slot_held <= head_slot;
   end
+
+  assign issue_slot = issue_slot_held;
 
   // Egress register. Its gate stays open for one cycle after the last pair,
   // and through reset, so that it is left holding zero.

@@ -76,15 +76,7 @@ module zsd_slice #(
     weight_data    <= wgt_data;
   end
 
-  // Input buffer
-  logic         pop;
-  logic         head_start;
-  logic         head_nonempty;
-  logic [127:0] head_data;
-  logic [7:0]   head_tag;
-  logic         head_tile;
-  logic [2:0]   head_block;
-  logic         head_last;
+  // Input buffer, zero detect and the detect register
   logic [3:0]   free_slot;
   logic [4:0]   free_count;
   logic [6:0]   used_rows;
@@ -97,18 +89,14 @@ module zsd_slice #(
   logic [2:0]   detect_block;
   logic [127:0] detect_data;
   logic [15:0]  detect_bitmap;
-  logic [4:0]   detect_count;
 
-  logic             prefix_valid;
-  logic             prefix_start;
-  logic             prefix_last;
-  logic [7:0]       prefix_tag;
-  logic             prefix_tile;
-  logic [2:0]       prefix_block;
-  logic [127:0]     prefix_data;
-  logic [15:0]      prefix_bitmap;
-  logic [15:0][3:0] prefix_distance;
-  logic [4:0]       prefix_count;
+  logic              prefix_valid;
+  logic              prefix_start;
+  logic              prefix_last;
+  logic [7:0]        prefix_tag;
+  logic              prefix_tile;
+  logic [4:0]        prefix_count;
+  logic [15:0][14:0] packed_entry;
 
   zsd_slice_input u_input (
     .clk           (clk),
@@ -120,34 +108,24 @@ module zsd_slice #(
     .in_block      (in_block),
     .in_last       (in_last),
     .in_credit     (in_credit),
-    .head_nonempty (head_nonempty),
     .free_slots    (free_count),
     .used_rows     (used_rows),
-    .detect_valid  (detect_valid),
-    .detect_start  (detect_start),
     .prefix_valid  (prefix_valid),
     .prefix_start  (prefix_start),
-    .pop           (pop),
-    .head_start    (head_start),
-    .head_data     (head_data),
-    .head_tag      (head_tag),
-    .head_tile     (head_tile),
-    .head_block    (head_block),
-    .head_last     (head_last)
+    .detect_valid  (detect_valid),
+    .detect_start  (detect_start),
+    .detect_last   (detect_last),
+    .detect_tag    (detect_tag),
+    .detect_tile   (detect_tile),
+    .detect_block  (detect_block),
+    .detect_data   (detect_data),
+    .detect_bitmap (detect_bitmap)
   );
 
-  // Zero detect
-  zsd_zero_detect u_zero_detect (
+  // Prefix sum and compaction
+  zsd_prefix_sum u_prefix_sum (
     .clk           (clk),
     .reset         (reset),
-    .pop           (pop),
-    .head_start    (head_start),
-    .head_data     (head_data),
-    .head_tag      (head_tag),
-    .head_tile     (head_tile),
-    .head_block    (head_block),
-    .head_last     (head_last),
-    .head_nonempty (head_nonempty),
     .detect_valid  (detect_valid),
     .detect_start  (detect_start),
     .detect_last   (detect_last),
@@ -156,45 +134,13 @@ module zsd_slice #(
     .detect_block  (detect_block),
     .detect_data   (detect_data),
     .detect_bitmap (detect_bitmap),
-    .detect_count  (detect_count)
-  );
-
-  // Prefix sum
-  zsd_prefix_sum u_prefix_sum (
-    .clk             (clk),
-    .reset           (reset),
-    .detect_valid    (detect_valid),
-    .detect_start    (detect_start),
-    .detect_last     (detect_last),
-    .detect_tag      (detect_tag),
-    .detect_tile     (detect_tile),
-    .detect_block    (detect_block),
-    .detect_data     (detect_data),
-    .detect_bitmap   (detect_bitmap),
-    .detect_count    (detect_count),
-    .prefix_valid    (prefix_valid),
-    .prefix_start    (prefix_start),
-    .prefix_last     (prefix_last),
-    .prefix_tag      (prefix_tag),
-    .prefix_tile     (prefix_tile),
-    .prefix_block    (prefix_block),
-    .prefix_data     (prefix_data),
-    .prefix_bitmap   (prefix_bitmap),
-    .prefix_distance (prefix_distance),
-    .prefix_count    (prefix_count)
-  );
-
-  // Compaction crossbar
-  logic [15:0]       packed_valid;
-  logic [15:0][14:0] packed_entry;
-
-  zsd_compact u_compact (
-    .data         (prefix_data),
-    .bitmap       (prefix_bitmap),
-    .distance     (prefix_distance),
-    .block        (prefix_block),
-    .packed_valid (packed_valid),
-    .packed_entry (packed_entry)
+    .prefix_valid  (prefix_valid),
+    .prefix_start  (prefix_start),
+    .prefix_last   (prefix_last),
+    .prefix_tag    (prefix_tag),
+    .prefix_tile   (prefix_tile),
+    .prefix_count  (prefix_count),
+    .packed_entry  (packed_entry)
   );
 
   // Staging window and row writes
@@ -223,7 +169,6 @@ module zsd_slice #(
     .prefix_tag    (prefix_tag),
     .prefix_tile   (prefix_tile),
     .prefix_count  (prefix_count),
-    .packed_valid  (packed_valid),
     .packed_entry  (packed_entry),
     .free_slot     (free_slot),
     .alloc_valid   (alloc_valid),
@@ -243,11 +188,10 @@ module zsd_slice #(
   );
 
   // Token slots
-  logic [LANES-1:0]      issue_fire;
+  logic [LANES-1:0]      issue_valid;
   logic [LANES-1:0][3:0] issue_slot;
   logic [15:0]           report_slot;
   logic [15:0]           slot_pending;
-  logic [15:0]           slot_visible;
   logic [15:0]           slot_closed;
   logic [15:0][7:0]      slot_tag;
   logic [15:0][7:0]      slot_written;
@@ -267,7 +211,7 @@ module zsd_slice #(
     .update_slot  (update_slot),
     .update_count (update_count),
     .update_close (update_close),
-    .issue_fire   (issue_fire),
+    .issue_valid  (issue_valid),
     .issue_slot   (issue_slot),
     .report_slot  (report_slot),
     .ring_tail    (ring_tail),
@@ -275,7 +219,6 @@ module zsd_slice #(
     .free_count   (free_count),
     .used_rows    (used_rows),
     .slot_pending (slot_pending),
-    .slot_visible (slot_visible),
     .slot_closed  (slot_closed),
     .slot_tag     (slot_tag),
     .slot_written (slot_written),
@@ -315,7 +258,6 @@ module zsd_slice #(
     .push_slot     (alloc_slot),
     .push_row      (alloc_row),
     .push_tile     (alloc_tile),
-    .slot_visible  (slot_visible),
     .slot_closed   (slot_closed),
     .slot_written  (slot_written),
     .update_valid  (row_write),
@@ -447,7 +389,7 @@ module zsd_slice #(
       .list_slot      (list_slot[l]),
       .list_tile      (list_tile[l]),
       .list_row_base  (list_row_base[l]),
-      .issue_fire     (issue_fire[l]),
+      .issue_valid    (issue_valid[l]),
       .issue_slot     (issue_slot[l]),
       .egress_value   (out_value[8*l +: 8]),
       .egress_weight  (out_weight[64*l +: 64]),

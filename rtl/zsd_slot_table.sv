@@ -1,7 +1,7 @@
 // Token slots. A slot is taken by a token's first block at allocation and
 // freed when its done report leaves. The written count follows the row writes
-// and the issued count the lanes' issues, and a closed slot whose counts meet
-// is pending done. The slots' allocation order gives the oldest live token,
+// and the issued count the pairs entering the lanes' egress registers, and a
+// closed slot whose counts meet is pending done from the next cycle on. The slots' allocation order gives the oldest live token,
 // whose first row is the head of the row ring.
 module zsd_slot_table #(
   parameter int LANES = 8
@@ -20,7 +20,7 @@ module zsd_slot_table #(
   input  logic [7:0]            update_count,
   input  logic                  update_close,
 
-  input  logic [LANES-1:0]      issue_fire,
+  input  logic [LANES-1:0]      issue_valid,
   input  logic [LANES-1:0][3:0] issue_slot,
 
   input  logic [15:0]           report_slot,
@@ -30,7 +30,6 @@ module zsd_slot_table #(
   output logic [4:0]            free_count,
   output logic [6:0]            used_rows,
   output logic [15:0]           slot_pending,
-  output logic [15:0]           slot_visible,
   output logic [15:0]           slot_closed,
   output logic [15:0][7:0]      slot_tag,
   output logic [15:0][7:0]      slot_written,
@@ -39,7 +38,6 @@ module zsd_slot_table #(
 
   logic [15:0]      live;
   logic [15:0]      closed;
-  logic [15:0]      pending;
   logic [15:0][7:0] tag;
   logic [15:0][6:0] first_row;
   logic [15:0][7:0] written;
@@ -119,7 +117,7 @@ module zsd_slot_table #(
     for (int s = 0; s < 16; s++) begin
       increment[s] = 4'd0;
       for (int l = 0; l < LANES; l++)
-        increment[s] = increment[s] + 4'(issue_fire[l] && issue_slot[l] == 4'(s));
+        increment[s] = increment[s] + 4'(issue_valid[l] && issue_slot[l] == 4'(s));
     end
   end
 
@@ -132,14 +130,12 @@ module zsd_slot_table #(
     end
   end
 
-  // Completion
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      pending <= '0;
-    end else begin
-      for (int s = 0; s < 16; s++)
-        pending[s] <= live[s] && closed[s] && issued[s] == written[s] && !report_slot[s];
-    end
+  // Completion. The issued count has taken a token's last pair at the edge
+  // that put it in the egress register, so the pending bit follows it by a
+  // cycle at least.
+  always_comb begin
+    for (int s = 0; s < 16; s++)
+      slot_pending[s] = live[s] && closed[s] && issued[s] == written[s];
   end
 
   // Allocation order
@@ -194,12 +190,6 @@ module zsd_slot_table #(
   assign used_rows = ring_tail - ring_head;
 
   // Outputs
-  always_comb begin
-    for (int s = 0; s < 16; s++)
-      slot_visible[s] = written[s] != 8'd0;
-  end
-
-  assign slot_pending = pending;
   assign slot_closed  = closed;
   assign slot_tag     = tag;
   assign slot_written = written;

@@ -15,7 +15,6 @@ module zsd_staging (
   input  logic [7:0]        prefix_tag,
   input  logic              prefix_tile,
   input  logic [4:0]        prefix_count,
-  input  logic [15:0]       packed_valid,
   input  logic [15:0][14:0] packed_entry,
 
   input  logic [3:0]        free_slot,
@@ -53,7 +52,7 @@ module zsd_staging (
   logic       first_half;
   logic       second_half;
 
-  assign base          = prefix_start ? 8'd0 : write_pointer;
+  assign base          = write_pointer;
   assign slot_now      = prefix_start ? free_slot : token_slot;
   assign pointer_after = base + {3'd0, prefix_count};
   assign has_entries   = prefix_count != 5'd0;
@@ -64,11 +63,17 @@ module zsd_staging (
   assign first_half    = first_row[0];
   assign second_half   = tail[0];
 
+  // The pointer returns to zero as its token closes, ready for the next one
   always_ff @(posedge clk) begin
-    if (prefix_valid) begin
-      write_pointer <= pointer_after;
-      token_slot    <= slot_now;
-    end
+    if (reset)
+      write_pointer <= 8'd0;
+    else if (prefix_valid)
+      write_pointer <= prefix_last ? 8'd0 : pointer_after;
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefix_valid)
+      token_slot <= slot_now;
     if (new_row)
       newest_row <= tail;
   end
@@ -92,35 +97,36 @@ module zsd_staging (
   assign alloc_closed  = prefix_last && !has_entries;
 
   // Rotation to the write pointer
-  logic [15:0]       rotate_valid [5];
   logic [15:0][14:0] rotate_entry [5];
 
   always_comb begin
-    rotate_valid[0] = packed_valid;
     rotate_entry[0] = packed_entry;
     for (int step = 0; step < 4; step++) begin
       for (int i = 0; i < 16; i++) begin
-        if (base[step]) begin
-          rotate_valid[step+1][i] = rotate_valid[step][(i + 16 - (1 << step)) % 16];
+        if (base[step])
           rotate_entry[step+1][i] = rotate_entry[step][(i + 16 - (1 << step)) % 16];
-        end else begin
-          rotate_valid[step+1][i] = rotate_valid[step][i];
+        else
           rotate_entry[step+1][i] = rotate_entry[step][i];
-        end
       end
     end
   end
 
+  // Column i takes packed entry (i - pointer) mod 16 when that entry exists.
   // Entries at or above the pointer's column stay in the first row, and the
-  // ones that wrapped below it belong to the next row
+  // ones that wrapped below it belong to the next row.
   logic [31:0] write_enable;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      logic half;
-      half = (4'(i) >= base[3:0]) ? first_half : second_half;
-      write_enable[i]      = prefix_valid && rotate_valid[4][i] && !half;
-      write_enable[16 + i] = prefix_valid && rotate_valid[4][i] && half;
+      logic [3:0] entry_index;
+      logic       occupied;
+      logic       half;
+
+      entry_index = 4'(i) - base[3:0];
+      occupied    = {1'b0, entry_index} < prefix_count;
+      half        = (4'(i) >= base[3:0]) ? first_half : second_half;
+      write_enable[i]      = prefix_valid && occupied && !half;
+      write_enable[16 + i] = prefix_valid && occupied && half;
     end
   end
 

@@ -1,9 +1,9 @@
 // Steal arbiter, after the load-balancing unit of the IR-GCN paper (sections
-// 2.4 and 3.3). The longest closed list is chosen a cycle ahead from the
-// lanes' registers. In the next cycle the steal is decided on that lane's
-// current state: the thief is the lowest-numbered ready lane, and the split
-// falls on a word boundary past the end of the victim's current word, which
-// is as far as the victim's read of this cycle can go.
+// 2.4 and 3.3), in three cycles. The longest closed list is chosen from the
+// lanes' registers, then the split of that list is planned from its present
+// state, and then the plan is granted to the lowest-numbered ready lane. The
+// split lies at least two words past the victim's read pointer, which its
+// reads in the planning and the granting cycle cannot pass.
 module zsd_steal_arbiter #(
   parameter int LANES = 8
 ) (
@@ -33,18 +33,13 @@ module zsd_steal_arbiter #(
 
   localparam int LEAVES = 1 << $clog2(LANES);
 
-  // Words of each closed list from the current word to the last
-  logic [LANES-1:0][5:0] limit_word;
+  // Whole words of each closed list from the current word on. A pointer never
+  // passes its limit.
   logic [LANES-1:0][5:0] remaining;
 
   always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      limit_word[l] = list_limit[l][7:2] + 6'(list_limit[l][1:0] != 2'd0);
-      if (list_closed[l] && limit_word[l] > list_pointer[l][7:2])
-        remaining[l] = limit_word[l] - list_pointer[l][7:2];
-      else
-        remaining[l] = 6'd0;
-    end
+    for (int l = 0; l < LANES; l++)
+      remaining[l] = list_closed[l] ? list_limit[l][7:2] - list_pointer[l][7:2] : 6'd0;
   end
 
   // Longest list, ties to the lower lane
@@ -72,13 +67,13 @@ module zsd_steal_arbiter #(
     end
   end
 
-  // Two words past the current one are needed, so three from it
+  // Candidate, which needs four words from its current one
   logic [LANES-1:0] candidate;
 
   always_ff @(posedge clk) begin
     if (reset)
       candidate <= '0;
-    else if (node_words[1] >= 6'd3)
+    else if (node_words[1] >= 6'd4)
       candidate <= node_lane[1];
     else
       candidate <= '0;
@@ -88,42 +83,70 @@ module zsd_steal_arbiter #(
   logic [7:0] victim_pointer;
   logic [7:0] victim_limit;
   logic       victim_closed;
+  logic [3:0] victim_slot;
+  logic       victim_tile;
+  logic [6:0] victim_row_base;
 
   always_comb begin
-    victim_pointer = 8'd0;
-    victim_limit   = 8'd0;
-    victim_closed  = 1'b0;
-    steal_slot     = 4'd0;
-    steal_tile     = 1'b0;
-    steal_row_base = 7'd0;
+    victim_pointer  = 8'd0;
+    victim_limit    = 8'd0;
+    victim_closed   = 1'b0;
+    victim_slot     = 4'd0;
+    victim_tile     = 1'b0;
+    victim_row_base = 7'd0;
     for (int l = 0; l < LANES; l++) begin
       if (candidate[l]) begin
-        victim_pointer = victim_pointer | list_pointer[l];
-        victim_limit   = victim_limit | list_limit[l];
-        victim_closed  = victim_closed | list_closed[l];
-        steal_slot     = steal_slot | list_slot[l];
-        steal_tile     = steal_tile | list_tile[l];
-        steal_row_base = steal_row_base | list_row_base[l];
+        victim_pointer  = victim_pointer | list_pointer[l];
+        victim_limit    = victim_limit | list_limit[l];
+        victim_closed   = victim_closed | list_closed[l];
+        victim_slot     = victim_slot | list_slot[l];
+        victim_tile     = victim_tile | list_tile[l];
+        victim_row_base = victim_row_base | list_row_base[l];
       end
     end
   end
 
-  // Split in words
+  // Split in words. The victim may read its current word in this cycle and
+  // the next word in the granting cycle, so the boundary is two words on.
   logic [5:0] boundary_word;
   logic [5:0] victim_limit_word;
   logic [6:0] victim_words;
   logic [6:0] word_sum;
   logic [5:0] split_word;
+  logic       list_long_enough;
 
-  assign boundary_word     = victim_pointer[7:2] + 6'd1;
+  assign boundary_word     = victim_pointer[7:2] + 6'd2;
   assign victim_limit_word = victim_limit[7:2] + 6'(victim_limit[1:0] != 2'd0);
   assign victim_words      = {1'b0, victim_limit_word} - {1'b0, boundary_word};
   assign word_sum          = {1'b0, boundary_word} + {1'b0, victim_limit_word};
   assign split_word        = word_sum[6:1];
+  assign list_long_enough  = !victim_words[6] && victim_words[5:0] >= 6'd2;
 
-  assign steal_split = {split_word, 2'b00};
-  assign steal_limit = victim_limit;
-  assign steal_row   = steal_row_base + {3'd0, split_word[5:2]};
+  // Plan. A steal granted in this cycle may cut the same victim, so it voids
+  // the plan being made.
+  logic             steal;
+  logic             plan_valid;
+  logic [LANES-1:0] plan_victim;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      plan_valid <= 1'b0;
+    else
+      plan_valid <= candidate != '0
+                 && victim_closed
+                 && list_long_enough
+                 && !steal;
+  end
+
+  always_ff @(posedge clk) begin
+    plan_victim    <= candidate;
+    steal_split    <= {split_word, 2'b00};
+    steal_limit    <= victim_limit;
+    steal_slot     <= victim_slot;
+    steal_tile     <= victim_tile;
+    steal_row_base <= victim_row_base;
+    steal_row      <= victim_row_base + {3'd0, split_word[5:2]};
+  end
 
   // Thief
   logic [LANES-1:0] thief;
@@ -136,20 +159,13 @@ module zsd_steal_arbiter #(
     end
   end
 
-  // Steal conditions, each a term of its own
-  logic list_long_enough;
-  logic steal;
-
-  assign list_long_enough = !victim_words[6] && victim_words[5:0] >= 6'd2;
-
-  assign steal = steal_enable
+  // Grant
+  assign steal = plan_valid
+              && steal_enable
               && !token_waiting
-              && thief != '0
-              && candidate != '0
-              && victim_closed
-              && list_long_enough;
+              && thief != '0;
 
   assign steal_take = steal ? thief : '0;
-  assign steal_cut  = steal ? candidate : '0;
+  assign steal_cut  = steal ? plan_victim : '0;
 
 endmodule
