@@ -46,6 +46,7 @@ close $summary
 # Slice boundary
 # Arrival at each slice input pin from the spine's link registers, and from each slice output pin
 # to the spine's egress registers, for the slice's port budgets.
+report_checks -path_delay max -to [get_pins -filter "direction == input" u_slice_*/*] -fields {fanout cap slew} -digits 1 > $out/place_slice_in.txt
 foreach slice {u_slice_0 u_slice_1 u_slice_2 u_slice_3} {
     report_checks -path_delay max -to [get_pins $slice/in_*] -digits 1 -format full_clock_expanded > $out/place_${slice}_in.txt
     report_checks -path_delay max -through [get_pins $slice/out_*] -digits 1 -format full_clock_expanded > $out/place_${slice}_out.txt
