@@ -92,17 +92,17 @@ module zsd_lane (
   logic       buffer_space;
   logic       limit_in_word;
   logic [7:0] word_end;
-  logic [7:0] next_pointer;
-  logic [6:0] next_row;
+  logic [7:0] after_read;
+  logic [6:0] row_after_read;
 
-  assign buffer_space  = 2'(word_valid[0]) + 2'(word_valid[1]) + 2'(pending_valid) < 2'd2;
-  assign read_request  = buffer_space && (claim || more);
-  assign read_bank     = context_pointer[3:2];
-  assign read_row      = context_row;
-  assign limit_in_word = context_limit[7:2] == context_pointer[7:2];
-  assign word_end      = {context_pointer[7:2] + 6'd1, 2'b00};
-  assign next_pointer  = limit_in_word ? context_limit : word_end;
-  assign next_row      = (next_pointer[3:0] == 4'd0) ? context_row + 7'd1 : context_row;
+  assign buffer_space   = 2'(word_valid[0]) + 2'(word_valid[1]) + 2'(pending_valid) < 2'd2;
+  assign read_request   = buffer_space && (claim || more);
+  assign read_bank      = context_pointer[3:2];
+  assign read_row       = context_row;
+  assign limit_in_word  = context_limit[7:2] == context_pointer[7:2];
+  assign word_end       = {context_pointer[7:2] + 6'd1, 2'b00};
+  assign after_read     = limit_in_word ? context_limit : word_end;
+  assign row_after_read = (after_read[3:0] == 4'd0) ? context_row + 7'd1 : context_row;
 
   // Context update
   logic       snoop;
@@ -122,7 +122,7 @@ module zsd_lane (
       closed_next  = 1'b1;
     end else begin
       if (read_grant)
-        pointer_next = next_pointer;
+        pointer_next = after_read;
       else if (claim)
         pointer_next = 8'd0;
 
@@ -167,7 +167,7 @@ module zsd_lane (
         row_base <= claim_row;
       end
       if (read_grant)
-        fetch_row <= next_row;
+        fetch_row <= row_after_read;
       else if (claim)
         fetch_row <= claim_row;
     end
@@ -197,7 +197,7 @@ module zsd_lane (
   always_ff @(posedge clk) begin
     pending_bank  <= read_bank;
     pending_start <= context_pointer[1:0];
-    pending_end   <= {next_pointer[1:0] == 2'd0, next_pointer[1:0]};
+    pending_end   <= {after_read[1:0] == 2'd0, after_read[1:0]};
     pending_slot  <= context_slot;
     pending_tile  <= context_tile;
   end

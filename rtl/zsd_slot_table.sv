@@ -1,8 +1,9 @@
 // Token slots. A slot is taken by a token's first block at allocation and
 // freed when its done report leaves. The written count follows the row writes
-// and the issued count the pairs entering the lanes' egress registers, and a
-// closed slot whose counts meet is pending done from the next cycle on. The slots' allocation order gives the oldest live token,
-// whose first row is the head of the row ring.
+// and the issued count the pairs entering the lanes' egress registers, so a
+// closed slot whose counts meet is pending done a cycle after its last pair.
+// The allocation order gives the oldest live token, whose first row is the
+// head of the row ring.
 module zsd_slot_table #(
   parameter int LANES = 8
 ) (

@@ -1,9 +1,10 @@
 // Staging window of two rows of 16 entries. A block's packed entries are
 // rotated to the token's write pointer and land in the row that holds the
 // pointer and, when they cross its end, in the next row. One row goes to the
-// entry banks each cycle, the older of the two when both are dirty, and its
-// write publishes the token's written count and, for the token's newest row,
-// its closing.
+// entry banks each cycle, the older one first, and its write publishes the
+// token's written count and, for the token's newest row, its closing. A block
+// adds at most one row, so no more than two rows ever wait, and a half takes a
+// new row only while its old row is being written out.
 module zsd_staging (
   input  logic              clk,
   input  logic              reset,
@@ -41,7 +42,6 @@ module zsd_staging (
   logic [6:0] newest_row;
 
   // Write pointer
-  logic [7:0] base;
   logic [3:0] slot_now;
   logic [7:0] pointer_after;
   logic       has_entries;
@@ -52,12 +52,11 @@ module zsd_staging (
   logic       first_half;
   logic       second_half;
 
-  assign base          = write_pointer;
   assign slot_now      = prefix_start ? free_slot : token_slot;
-  assign pointer_after = base + {3'd0, prefix_count};
+  assign pointer_after = write_pointer + {3'd0, prefix_count};
   assign has_entries   = prefix_count != 5'd0;
-  assign row_open      = base[3:0] != 4'd0;
-  assign crossing      = row_open && ({1'b0, base[3:0]} + prefix_count > 5'd16);
+  assign row_open      = write_pointer[3:0] != 4'd0;
+  assign crossing      = row_open && ({1'b0, write_pointer[3:0]} + prefix_count > 5'd16);
   assign new_row       = prefix_valid && has_entries && (!row_open || crossing);
   assign first_row     = row_open ? newest_row : tail;
   assign first_half    = first_row[0];
@@ -103,7 +102,7 @@ module zsd_staging (
     rotate_entry[0] = packed_entry;
     for (int step = 0; step < 4; step++) begin
       for (int i = 0; i < 16; i++) begin
-        if (base[step])
+        if (write_pointer[step])
           rotate_entry[step+1][i] = rotate_entry[step][(i + 16 - (1 << step)) % 16];
         else
           rotate_entry[step+1][i] = rotate_entry[step][i];
@@ -122,9 +121,9 @@ module zsd_staging (
       logic       occupied;
       logic       half;
 
-      entry_index = 4'(i) - base[3:0];
+      entry_index = 4'(i) - write_pointer[3:0];
       occupied    = {1'b0, entry_index} < prefix_count;
-      half        = (4'(i) >= base[3:0]) ? first_half : second_half;
+      half        = (4'(i) >= write_pointer[3:0]) ? first_half : second_half;
       write_enable[i]      = prefix_valid && occupied && !half;
       write_enable[16 + i] = prefix_valid && occupied && half;
     end
@@ -185,7 +184,7 @@ module zsd_staging (
 
   assign write_half    = (half_dirty[0] && half_dirty[1]) ? older_half : half_dirty[1];
   assign close_only    = prefix_valid && prefix_last && !has_entries && !prefix_start;
-  assign first_row_end = {base[7:4] + 4'd1, 4'd0};
+  assign first_row_end = {write_pointer[7:4] + 4'd1, 4'd0};
 
   logic [1:0] touch_first;
   logic [1:0] touch_second;
@@ -231,8 +230,8 @@ module zsd_staging (
       half_dirty <= touch_first | touch_second | touch_close | (half_dirty & ~written_now);
   end
 
-  // Row write. New entries may land in the half being written at the same
-  // edge: the bank takes the half's contents from before that edge.
+  // Row write. New entries may land in the half that is written at the same
+  // edge, and the bank then takes the half as it was before that edge.
   assign row_write    = half_dirty != 2'b00;
   assign row_address  = half_row[write_half];
   assign update_slot  = half_slot[write_half];

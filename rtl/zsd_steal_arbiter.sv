@@ -2,8 +2,8 @@
 // 2.4 and 3.3), in three cycles. The longest closed list is chosen from the
 // lanes' registers, then the split of that list is planned from its present
 // state, and then the plan is granted to the lowest-numbered ready lane. The
-// split lies at least two words past the victim's read pointer, which its
-// reads in the planning and the granting cycle cannot pass.
+// split lies past the end of the word after the victim's current one, which
+// its reads in the planning and the granting cycle cannot pass.
 module zsd_steal_arbiter #(
   parameter int LANES = 8
 ) (
