@@ -96,6 +96,10 @@ $(BUILD)/$(1)/ci_place.log: $(call results,$(1))/3_3_place_gp.odb flow/$(1)/ci_c
 	mv $$@.part $$@
 	cat $$@
 
+# Netlist of the globally placed design for its equivalence check in CI
+$(BUILD)/$(1)/ci_netlist.v: $(call results,$(1))/3_3_place_gp.odb flow/$(1)/ci_netlist.tcl
+	DESIGN_DB=$$< NETLIST=$$@ $(LAYPNR) -exit flow/$(1)/ci_netlist.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+
 # Placed timing at the slow corner, cell counts, utilization and ECO areas
 $(BUILD)/$(1)/place_report.txt: $(call results,$(1))/3_place.odb flow/$(1)/report_place.tcl $(SDC_$(1))
 	@echo "report of $$<"
@@ -123,22 +127,28 @@ $(BUILD)/$(1)/views/$(1)_$(2).lib: $(call results,$(1))/3_place.odb flow/$(1)/vi
 endef
 
 # Equivalence of a level's netlist with its RTL, scan held off
-# $(1) level, $(2) netlist
+# $(1) level, $(2) netlist, $(3) folder of the check, $(4) output ports that
+# the netlist lacks
 define equivalence_rules
-$(BUILD)/$(1)/equivalence/pass: $(2) $(BUILD)/$(1)/synth/$(1).v
-	rm -rf $(BUILD)/$(1)/equivalence
-	mkdir -p $(BUILD)/$(1)/equivalence/in
-	cp $(BUILD)/$(1)/synth/reference.v $(BUILD)/$(1)/synth/reference.v.boxes $(BUILD)/$(1)/equivalence/in/
-	cp $(2) $(BUILD)/$(1)/equivalence/in/netlist.v
-	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equivalence/in/stages
+$(BUILD)/$(1)/$(3)/pass: $(2) $(BUILD)/$(1)/synth/$(1).v
+	rm -rf $(BUILD)/$(1)/$(3)
+	mkdir -p $(BUILD)/$(1)/$(3)/in
+	$(if $(4),$(GATESYN) ref --top $(1) --ignore-assertions $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	  $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) $(foreach port,$(4),--remove-port $(port)) \
+	  --findings $(BUILD)/$(1)/$(3)/in/reference.findings -o $(BUILD)/$(1)/$(3)/in/reference.v $(RTL) \
+	  > $(BUILD)/$(1)/$(3)/reference.log 2>&1 || { tail $(BUILD)/$(1)/$(3)/reference.log; exit 1; },\
+	  cp $(BUILD)/$(1)/synth/reference.v $(BUILD)/$(1)/synth/reference.v.boxes $(BUILD)/$(1)/$(3)/in/)
+	cp $(2) $(BUILD)/$(1)/$(3)/in/netlist.v
+	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/$(3)/in/stages
 	printf '%s\n' \
 	  "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/netlist.v', 'in/reference.v.boxes']" \
 	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(SLOW_LIBS))))]" \
 	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [clk]" \
 	  "constants: {scan_en: 0}" "hints: ['in/stages']" "budget_wall_s: 3600" \
-	  "threads: $(NUM_CORES)" "report_json: report.json" > $(BUILD)/$(1)/equivalence/job.yaml
-	cd $(BUILD)/$(1)/equivalence && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
+	  "threads: $(NUM_CORES)" "report_json: report.json" > $(BUILD)/$(1)/$(3)/job.yaml
+	cd $(BUILD)/$(1)/$(3) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
+	grep Verdict $(BUILD)/$(1)/$(3)/eqcheck.log
 	touch $$@
 endef
 
