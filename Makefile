@@ -59,7 +59,8 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level),slow,$(SLOW_LIBS))))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level),fast,$(FAST_LIBS))))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level),typ,$(TYP_LIBS))))
-$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level),$(BUILD)/$(level)/synth/$(level).v)))
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level),$(BUILD)/$(level)/synth/$(level).v,equivalence)))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call equivalence_rules,$(level),$(BUILD)/$(level)/ci_netlist.v,ci_equivalence,scan_out)))
 
 # Targets by level
 define level_targets
@@ -72,7 +73,7 @@ define layout_targets
 .PHONY: floorplan-$(1) place-$(1) ci-place-$(1) views-$(1)
 floorplan-$(1): $(call results,$(1))/2_floorplan.odb
 place-$(1): $(call results,$(1))/3_place.odb $(BUILD)/$(1)/place_report.txt $(BUILD)/$(1)/place.png
-ci-place-$(1): $(BUILD)/$(1)/ci_place.log
+ci-place-$(1): $(BUILD)/$(1)/ci_place.log $(BUILD)/$(1)/ci_equivalence/pass
 views-$(1): $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _fast.lib _typ.lib)
 
 # Placed layout picture, drawn by OpenROAD from the DEF

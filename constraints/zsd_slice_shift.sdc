@@ -9,10 +9,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
-# The fake SRAMs have a typical view only, so they carry twice the derate
-set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells */fakeram_256x64]
+# The fake SRAMs have a typical view only, so they carry twice the derate. Their
+# setup checks grow with it, and their hold checks keep the view's figures,
+# since an early derate would shorten them.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_256x64]
-set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # scan_en is 1 throughout shift, which selects every flop's scan input and opens every clock gate
