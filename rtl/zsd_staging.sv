@@ -182,7 +182,6 @@ module zsd_staging (
   logic             close_only;
   logic [7:0]       first_row_end;
 
-  assign write_half    = (half_dirty[0] && half_dirty[1]) ? older_half : half_dirty[1];
   assign close_only    = prefix_valid && prefix_last && !has_entries && !prefix_start;
   assign first_row_end = {write_pointer[7:4] + 4'd1, 4'd0};
 
@@ -217,17 +216,29 @@ module zsd_staging (
       if (touch_close[h])
         half_close[h] <= 1'b1;
     end
+  end
 
-    // A new row always goes to the tail's half, so the other half is older
-    if (new_row)
-      older_half <= !tail[0];
+  // Dirty rows and the half to write next. A new row always goes to the
+  // tail's half, so the other half is older. The choice is kept in a register
+  // because it selects every bit of the row write.
+  logic [1:0] dirty_next;
+  logic       older_next;
+
+  assign dirty_next = touch_first | touch_second | touch_close | (half_dirty & ~written_now);
+  assign older_next = new_row ? !tail[0] : older_half;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      half_dirty <= 2'b00;
+      write_half <= 1'b0;
+    end else begin
+      half_dirty <= dirty_next;
+      write_half <= (dirty_next[0] && dirty_next[1]) ? older_next : dirty_next[1];
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
-      half_dirty <= 2'b00;
-    else
-      half_dirty <= touch_first | touch_second | touch_close | (half_dirty & ~written_now);
+    older_half <= older_next;
   end
 
   // Row write. New entries may land in the half that is written at the same
