@@ -1,27 +1,21 @@
-# Timing of the placed top at the slow corner, with placement parasitics
-# Inputs: PLATFORM_DIR, SLICE_LEF, SLICE_SLOW_LIB, ODB_FILE, SDC_FILE and REPORT_DIR in the environment.
+# Placed timing of the top at the slow corner, its interfaces and its figures
+# Inputs: LIB_FILES, DESIGN_DB and REPORT_SDC in the environment, and SLICE_SLOW_LIB if the slice's
+# view is not at build/zsd_slice/views/zsd_slice_slow.lib.
 
-set platform $::env(PLATFORM_DIR)
-foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
 }
-read_liberty $::env(SLICE_SLOW_LIB)
-read_db $::env(ODB_FILE)
-read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
+set slice_lib [expr {[info exists ::env(SLICE_SLOW_LIB)] ? $::env(SLICE_SLOW_LIB) : "build/zsd_slice/views/zsd_slice_slow.lib"}]
+read_liberty $slice_lib
+read_db $::env(DESIGN_DB)
+read_sdc $::env(REPORT_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
-set out $::env(REPORT_DIR)
-file mkdir $out
-report_worst_slack -max > $out/place_slack.txt
-report_tns >> $out/place_slack.txt
-report_worst_slack -min >> $out/place_slack.txt
-report_checks -path_delay max -group_path_count 20 -fields {capacitance slew fanout} -digits 1 > $out/place_setup_paths.txt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $out/place_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/place_electrical.txt
+# Summary
+puts [format "wns %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts [format "tns %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts [format "hold wns %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Worst setup path of each interface
 set interfaces [dict create \
@@ -33,22 +27,41 @@ set interfaces [dict create \
     ahb_out [list -to [get_ports {hrdata[*] hreadyout hresp}]] \
     slice_in [list -to [get_pins -of_objects [get_cells u_slice_*] -filter "direction == input"]] \
     slice_out [list -from [get_pins -of_objects [get_cells u_slice_*] -filter "direction == output"]]]
-set summary [open $out/place_interfaces.txt w]
 dict for {name selection} $interfaces {
-    set paths [find_timing_paths -path_delay max {*}$selection -group_path_count 1]
-    foreach path $paths {
-        puts $summary [format "%-10s %8.1f  %s -> %s" $name [sta::time_sta_ui [$path slack]] \
+    foreach path [find_timing_paths -path_delay max {*}$selection -group_path_count 1] {
+        puts [format "interface %-10s %8.1f  %s -> %s" $name [sta::time_sta_ui [$path slack]] \
             [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
     }
 }
-close $summary
 
-# Slice boundary
-# Arrival at each slice input pin from the spine's link registers, and from each slice output pin
-# to the spine's egress registers, for the slice's port budgets.
-report_checks -path_delay max -to [get_pins -filter "direction == input" u_slice_*/*] -fields {fanout cap slew} -digits 1 > $out/place_slice_in.txt
-foreach slice {u_slice_0 u_slice_1 u_slice_2 u_slice_3} {
-    report_checks -path_delay max -to [get_pins $slice/in_*] -digits 1 -format full_clock_expanded > $out/place_${slice}_in.txt
-    report_checks -path_delay max -through [get_pins $slice/out_*] -digits 1 -format full_clock_expanded > $out/place_${slice}_out.txt
-    report_checks -path_delay max -to [get_pins $slice/wgt_*] -digits 1 -format full_clock_expanded > $out/place_${slice}_wgt.txt
+# Cells, Vt flavours and the spine band
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set slvt 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set core [$block getCoreArea]
+puts [format "core %.3f x %.3f um" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+puts [format "cells %d, %.0f um2, SLVT %.1f%%" $cells $cell_area [expr {100.0 * $slvt / $cells}]]
+puts [format "utilization of the spine band %.1f%%" [expr {100 * $cell_area / $row_area}]]
+
+# Paths
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -group_path_count 3 -fields {capacitance slew fanout} -digits 1
+report_checks -path_delay max -to [get_pins -filter "direction == input" u_slice_*/*] -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
