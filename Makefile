@@ -26,6 +26,7 @@ MACRO_LEFS_stonefish_zsd := $(BUILD)/zsd_slice/views/zsd_slice.lef
 # Hooks read by each layout stage
 FLOORPLAN_HOOKS_zsd_slice := pins macros taps pdn scan_swap
 GLOBAL_PLACE_HOOKS_zsd_slice := first_place scan_stitch eco_room eco_release
+PLACE_HOOKS_zsd_slice := place_repair
 FLOORPLAN_HOOKS_stonefish_zsd := outline floorplan pdn bumps pins scan_swap
 GLOBAL_PLACE_HOOKS_stonefish_zsd := first_place scan_stitch
 hooks = $(addprefix flow/$(1)/,$(addsuffix .tcl,$(2)))
@@ -50,7 +51,7 @@ $(BUILD)/$(1)/global_place.key: $(call results,$(1))/2_floorplan.odb FORCE
 	@$$(call update_key,cat $(BUILD)/$(1)/floorplan.key; sha256sum flow/$(1)/config.mk $(call hooks,$(1),$(GLOBAL_PLACE_HOOKS_$(1))))
 
 $(BUILD)/$(1)/place.key: $(call results,$(1))/3_3_place_gp.odb FORCE
-	@$$(call update_key,cat $(BUILD)/$(1)/global_place.key; sha256sum flow/$(1)/config.mk)
+	@$$(call update_key,cat $(BUILD)/$(1)/global_place.key; sha256sum flow/$(1)/config.mk $(call hooks,$(1),$(PLACE_HOOKS_$(1))))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call key_rules,$(level))))

@@ -14,7 +14,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 
 # M6 straps stand symmetric about the core's horizontal centre line, VDD on
 # the line's pitch and VSS halfway between, so that the slice's one abstract
-# serves both the R0 and the MX copies at the top
+# serves both the R0 and the MX copies at the top. The offset places a
+# strap's centre line here, not its edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -24,9 +25,9 @@ set strap_width 0.288
 set vdd_straps [expr {int(($core_height - 2.0) / $strap_pitch) + 1}]
 set first_vdd [expr {($core_height - ($vdd_straps - 1) * $strap_pitch) / 2}]
 add_pdn_stripe -grid core -layer M6 -nets VDD -width $strap_width -pitch $strap_pitch \
-  -offset [expr {$first_vdd - $strap_width / 2}] -number_of_straps $vdd_straps
+  -offset $first_vdd -number_of_straps $vdd_straps
 add_pdn_stripe -grid core -layer M6 -nets VSS -width $strap_width -pitch $strap_pitch \
-  -offset [expr {$first_vdd + $strap_pitch / 2 - $strap_width / 2}] -number_of_straps [expr {$vdd_straps - 1}]
+  -offset [expr {$first_vdd + $strap_pitch / 2}] -number_of_straps [expr {$vdd_straps - 1}]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
