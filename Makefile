@@ -77,10 +77,11 @@ place-$(1): $(call results,$(1))/3_place.odb $(BUILD)/$(1)/place_report.txt $(BU
 ci-place-$(1): $(BUILD)/$(1)/ci_place.log $(BUILD)/$(1)/ci_equivalence/pass
 views-$(1): $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _fast.lib _typ.lib)
 
-# Placed layout picture, drawn by OpenROAD from the DEF
+# Placed layout picture, drawn by OpenROAD from the DEF and cut to eight colours
 $(BUILD)/$(1)/place.png: $(call results,$(1))/3_place.def flow/$(1)/picture.tcl
 	PICTURE_DEF=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/$(1)/picture.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+	convert $$@ -colors 8 PNG8:$$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))

@@ -8,8 +8,8 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros only, at 0.3 um a pixel
-save_image -resolution 0.3 \
+# Cells and macros only; cells are drawn from about 0.2 um a pixel down
+save_image -resolution 0.2 \
   -display_option {Layers/* false} -display_option {Tracks/* false} \
   -display_option {Nets/* false} -display_option {Instances/Physical/* false} \
   -display_option {Misc/Instances/Names false} $::env(PICTURE_PNG)

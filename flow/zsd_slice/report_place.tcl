@@ -8,7 +8,7 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
 # Setup
-report_wns
+report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 20 -format end
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1
