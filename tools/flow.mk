@@ -107,7 +107,7 @@ $(BUILD)/$(1)/place_report.txt: $(call results,$(1))/3_place.odb flow/$(1)/repor
 	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/$(1)/report_place.tcl > $$@.tmp 2>&1 || { tail $$@.tmp; exit 1; }
 	grep -v "^read " $$@.tmp > $$@
 	rm $$@.tmp
-	grep -E "^(wns|tns|core|cells|utilization|ECO)" $$@
+	grep -E "^(worst slack|tns|core|cells|utilization|ECO)" $$@
 
 # Block views for the level above: a timing model of each corner, in a
 # session of its own from constraints without port drivers, and the abstract
