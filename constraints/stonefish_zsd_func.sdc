@@ -7,10 +7,9 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
-# Scan and the reset bypass are off in functional mode, and the scan inputs are held at 0.
+# Scan and the reset bypass are off in functional mode.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_in*]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -70,7 +69,7 @@ set data_pins [lmap pin [all_registers -data_pins] {
 }]
 set_false_path -from [get_ports rst_n] -to $data_pins
 set_false_path -from [get_ports rst_n] -to [all_outputs]
-set_false_path -from [get_ports rst_n] -to $slice_inputs
+set_false_path -from [get_ports rst_n] -through $slice_inputs
 
 # hclk: AHB-Lite
 set hclk_outside [at_mean_arrival hclk]
@@ -89,7 +88,7 @@ set_false_path -hold -from [get_ports hresetn]
 # As for rst_n, test_mode at 0 closes the bypass, and only the clear pins take hresetn.
 set_false_path -from [get_ports hresetn] -to $data_pins
 set_false_path -from [get_ports hresetn] -to [all_outputs]
-set_false_path -from [get_ports hresetn] -to $slice_inputs
+set_false_path -from [get_ports hresetn] -through $slice_inputs
 
 # Crossings between clk and hclk
 # The clocks are asynchronous. Every crossing enters a synchronizer or carries data held stable
@@ -100,13 +99,16 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 888.8 -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
-# Scan outputs
-# scan_out carries no data in functional mode. It is timed against its chain's clock with no
-# budget, so that no output is left unconstrained.
+# Scan pins
+# scan_in and scan_out carry no data in functional mode. They are timed against their chain's
+# clock with no budget, so that no port is left unconstrained.
 set clk_chains {}
 for {set chain 0} {$chain < 39} {incr chain} {
     lappend clk_chains $chain
 }
+set clk_scan_inputs [get_ports [lmap chain $clk_chains {string cat scan_in\[$chain\]}]]
 set clk_scan_outputs [get_ports [lmap chain $clk_chains {string cat scan_out\[$chain\]}]]
-set_output_delay -clock clk 0 $clk_scan_outputs
-set_output_delay -clock hclk 0 [get_ports scan_out[39]]
+set_input_delay {*}$clk_outside 0 $clk_scan_inputs
+set_output_delay {*}$clk_outside 0 $clk_scan_outputs
+set_input_delay {*}$hclk_outside 0 [get_ports scan_in[39]]
+set_output_delay {*}$hclk_outside 0 [get_ports scan_out[39]]
