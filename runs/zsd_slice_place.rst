@@ -4,9 +4,10 @@ Slice floorplan and placement
 These runs set the slice's outline from its first synthesis and took the
 slice RTL through global and detailed placement at the slow corner. The clock
 is ideal, since no tree is built yet, and the SRAMs have typical views only, so
-every timing figure here is an estimate. The picture and the worst paths come
-from ``make place-zsd_slice`` on the RTL of commit 365d784. The picture is
-``build/zsd_slice/place.png`` as the Makefile draws it.
+every timing figure here is an estimate. The picture and the worst paths
+(``zsd_slice_place_paths.txt``) come from ``make place-zsd_slice`` on the RTL
+of commit 365d784; the picture is ``build/zsd_slice/place.png`` as the
+Makefile draws it.
 
 .. image:: zsd_slice_place.png
    :width: 600
@@ -46,7 +47,8 @@ wide (3,663 sites) and 98.82 um high (366 rows, an even number), 19,547 um2,
 about 2:1. The die adds 0.54 um above and below the core, so that the M5
 straps end short of the north pins, and is 197.802 x 99.9 um. On the RTL of
 365d784 the same core is 49.8% full after synthesis and 53.8% after
-placement, with scan flops, taps and repair buffers.
+placement, with scan flops, taps and repair buffers (26,718 cells, 23,227 of
+them logic, 5,526 scan flops, 6.1% SLVT).
 
 .. list-table::
    :header-rows: 1
@@ -91,22 +93,24 @@ Timing by stage
      - 0
      - 26,626
    * - detailed placement with setup repair
-     - +69.5
+     - +85.6
      - 0
-     - 26,631
+     - 26,735
 
 On the earlier RTL of 7297e1f, legalization took the latest path from
 +57.9 ps to -1.4 ps, and the placement improvement after it brought back
 +7.6 ps. The path ran from the prefix sum's count through a chain of full
 adders into the staging window's end, and one ``FAx1`` drove five loads with a
 slew of 270 ps. A setup repair with a 40 ps margin and a second legalization
-now follow detailed placement, which gave +90.3 ps on that RTL and +69.5 ps
-on 365d784, where legalization itself lost nothing.
+now follow detailed placement, which gave +90.3 ps on that RTL. On 365d784
+legalization itself lost nothing, the placement improvement gave +43.2 ps and
+the repair +85.6 ps.
 
-The latest path on 365d784 runs from lane 0's ``more`` flag to lane 2's, 22
-cells deep with short wires (at most 14 fF a net). It is set by the RTL's
-chain across the lanes, not by the placement. The next ones are the steal
-arbiter's row and the slot table's issued counts, also of logic depth.
+The latest path on 365d784 runs from the claim queue's ``claim_written`` to
+lane 4's ``fetch_row``, 22 cells deep. Its wires are short but for the claim
+broadcast to the lanes (21 loads, 17 fF behind a repair buffer), so it is set
+by the RTL's logic depth, not by the placement. The next ones are the lanes'
+``more`` flags and the steal arbiter's candidates, also of logic depth.
 
 Density
 -------
@@ -123,10 +127,10 @@ during the main global placement.
      - cells over the free room
    * - steal arbiter
      - (121.7, 41.2) to (158.3, 84.3)
-     - 26.2%
+     - 26.1%
    * - configuration decoder
      - (64.3, 91.9) to (77.6, 99.4)
-     - 26.8%
+     - 25.9%
 
 CI checks
 ---------
@@ -140,12 +144,25 @@ with a port that does not exist, an SDC without the out_ delays (621
 unconstrained endpoints), a weight bank moved onto its neighbour, and one
 flop's VDD pin cut.
 
+Power grid
+----------
+
+A vectorless estimate of the placed slice at the typical corner (0.7 V, 0.1
+toggles a cycle at the inputs, 88 mW of which 50 mW in the SRAMs' own
+Liberty power, fed at the M6 pins) gave a worst static drop of 14.7 mV, 2.1%,
+with the usual M5 pitch of 5.4 um. The drop lay in dense logic at the M1 and
+M2 rails and their via stacks between the straps, not at the macros. At a
+pitch of 2.7 um it fell to 1.2%, and at 1.8 um to 0.62% (4.3 mV), which is
+below the slice's 0.75% share. The M5 straps now take about a fifth of the M5
+tracks. The sign-off's own analysis with the workload's activity and 3 mW an
+SRAM has not been run.
+
 Runtime
 -------
 
 On 4 threads the layout steps took 1 to 3 s each up to the grid, 10 s and
-723 MB for global placement, 5 s for the placement repair and 10 s and
-717 MB for detailed placement with its repair. From synthesis to the views
+723 MB for global placement, 4 s for the placement repair and 10 s and
+753 MB for detailed placement with its repair. From synthesis to the views
 and the CI checks, ``make`` takes under 2 minutes.
 
 Open
@@ -155,5 +172,5 @@ The early sign-off on the placed DEF passes lock, taps, exceptions and
 constraints, and fails ``sdc`` only for want of ``[[timing.port]]`` entries:
 the slice's budgets (inputs 0.01 to 0.18 ns, outputs 0 to 0.18 ns, 2 ns in
 shift, drivers ``BUFx2_ASAP7_75t_R`` and ``BUFx4_ASAP7_75t_R`` on ``clk``,
-5 fF loads) are not yet in the sign-off configuration. Hold, the shift mode's
-timing and the static drop of the grid were not analysed in these runs.
+5 fF loads) are not yet in the sign-off configuration. Hold and the shift
+mode's timing were not analysed in these runs.

@@ -10,7 +10,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# M5 straps every 1.8 um, three times as dense as usual. The drop lies mostly
+# in the M1 and M2 rails and the via stacks between the straps: a vectorless
+# estimate of the placed slice gave 2.1% at a 5.4 um pitch, 1.2% at 2.7 um and
+# 0.6% at 1.8 um, against the slice's share of 0.75%.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
 
 # M6 straps stand symmetric about the core's horizontal centre line, VDD on
 # the line's pitch and VSS halfway between, so that the slice's one abstract

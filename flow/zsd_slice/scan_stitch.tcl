@@ -4,7 +4,6 @@
 # SDFH has only QN, so every link inverts.
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set chains 8
 
 set flops {}
