@@ -83,7 +83,7 @@ $(call results,$(1))/%.def: $(call results,$(1))/%.odb
 # CI checks after global placement, in each mode. Besides the script's own
 # faults, the run fails on an SDC name that matches nothing (STA "... not
 # found") and on any warning of check_setup ("Warning: There are N ...").
-$(BUILD)/$(1)/ci_place.log: $(call results,$(1))/3_3_place_gp.odb flow/$(1)/ci_check.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1))
+$(BUILD)/$(1)/ci_place.log: $(call results,$(1))/3_3_place_gp.odb $(BUILD)/$(1)/ci.key
 	rm -f $$@ $$@.part
 	@for sdc in $(SDC_$(1)) $(SHIFT_SDC_$(1)); do \
 	  echo "checks of $$< in $$$$sdc"; \
@@ -97,11 +97,11 @@ $(BUILD)/$(1)/ci_place.log: $(call results,$(1))/3_3_place_gp.odb flow/$(1)/ci_c
 	cat $$@
 
 # Netlist of the globally placed design for its equivalence check in CI
-$(BUILD)/$(1)/ci_netlist.v: $(call results,$(1))/3_3_place_gp.odb flow/$(1)/ci_netlist.tcl
+$(BUILD)/$(1)/ci_netlist.v: $(call results,$(1))/3_3_place_gp.odb $(BUILD)/$(1)/ci.key
 	DESIGN_DB=$$< NETLIST=$$@ $(LAYPNR) -exit flow/$(1)/ci_netlist.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 
 # Placed timing at the slow corner, cell counts, utilization and ECO areas
-$(BUILD)/$(1)/place_report.txt: $(call results,$(1))/3_place.odb flow/$(1)/report_place.tcl $(SDC_$(1))
+$(BUILD)/$(1)/place_report.txt: $(call results,$(1))/3_place.odb $(BUILD)/$(1)/report.key
 	@echo "report of $$<"
 	@LIB_FILES="$(SLOW_LIBS)" DESIGN_DB=$$< REPORT_SDC=$(SDC_$(1)) \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/$(1)/report_place.tcl > $$@.tmp 2>&1 || { tail $$@.tmp; exit 1; }
@@ -116,7 +116,7 @@ endef
 
 # $(1) level, $(2) corner, $(3) its libraries
 define view_rules
-$(BUILD)/$(1)/views/$(1)_$(2).lib: $(call results,$(1))/3_place.odb flow/$(1)/views.tcl $(SDC_$(1))
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $(call results,$(1))/3_place.odb $(BUILD)/$(1)/report.key
 	mkdir -p $(BUILD)/$(1)/views
 	grep -v set_driving_cell $(SDC_$(1)) > $(BUILD)/$(1)/views/$(1).sdc
 	@echo "timing view $$@"
