@@ -52,6 +52,13 @@ $(BUILD)/$(1)/global_place.key: $(call results,$(1))/2_floorplan.odb FORCE
 
 $(BUILD)/$(1)/place.key: $(call results,$(1))/3_3_place_gp.odb FORCE
 	@$$(call update_key,cat $(BUILD)/$(1)/global_place.key; sha256sum flow/$(1)/config.mk $(call hooks,$(1),$(PLACE_HOOKS_$(1))))
+
+# Checks, reports and views read these scripts and constraints
+$(BUILD)/$(1)/ci.key: $(call results,$(1))/3_3_place_gp.odb FORCE
+	@$$(call update_key,cat $(BUILD)/$(1)/global_place.key; sha256sum $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(call hooks,$(1),ci_check ci_netlist))
+
+$(BUILD)/$(1)/report.key: $(call results,$(1))/3_place.odb FORCE
+	@$$(call update_key,cat $(BUILD)/$(1)/place.key; sha256sum $(SDC_$(1)) $(call hooks,$(1),report_place picture views))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call key_rules,$(level))))
@@ -78,7 +85,7 @@ ci-place-$(1): $(BUILD)/$(1)/ci_place.log $(BUILD)/$(1)/ci_equivalence/pass
 views-$(1): $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _fast.lib _typ.lib)
 
 # Placed layout picture, drawn by OpenROAD from the DEF and cut to eight colours
-$(BUILD)/$(1)/place.png: $(call results,$(1))/3_place.def flow/$(1)/picture.tcl
+$(BUILD)/$(1)/place.png: $(call results,$(1))/3_place.def $(BUILD)/$(1)/report.key
 	PICTURE_DEF=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/$(1)/picture.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 	convert $$@ -colors 8 PNG8:$$@
