@@ -45,6 +45,10 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.key
 	$(TIME) $(GATESYN) --run-record $(BUILD)/$(1)/synth/run.json tools/synth.tcl \
 	  > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(BUILD)/$(1)/synth/synth.log
+
+# The netlist where the sign-off configuration reads it
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth/$(1).v
+	cp $$< $$@
 endef
 
 # Layout stages in the stock flow, with the synthesized netlist in place of
