@@ -73,7 +73,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call equivalence_rules,$(level),$(BUIL
 # Targets by level
 define level_targets
 .PHONY: synth-$(1) equivalence-$(1)
-synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth.v
 equivalence-$(1): $(BUILD)/$(1)/equivalence/pass
 endef
 
