@@ -35,9 +35,9 @@ Outline
    * - spine band
      - 36.18 um, 13,815 um2 of rows
    * - spine cells after placement
-     - 30,837 cells, 5,757 um2, 41.7% of the band
+     - 31,137 cells, 5,881 um2, 42.6% of the band
    * - SLVT cells
-     - 5.0%
+     - 1.6%
 
 Timing
 ------
@@ -51,10 +51,10 @@ Timing
      - hold WNS
      - worst path
    * - placed slice's views
-     - +89.1 ps
+     - +59.2 ps
      - 0
-     - +27.5 ps
-     - ``act_data`` to the ingress register
+     - +45.2 ps
+     - pair counter
    * - provisional, boundary free
      - +27.4 ps
      - 0
@@ -66,12 +66,13 @@ Timing
      - +29.9 ps
      - configuration data to all four slices
 
-With the slice's views the worst path is an ingress port: the 400 ps budget,
-the external driver on 102 um of wire over the south slice, and the scan
-flop's 55 ps setup. Before the setup repair after legalization the worst path
-was -81 ps, from a deal buffer's read pointer through its select, which fans
-out to 128 multiplexers, to a link register beside the slice pins. The repair
-and a second legalization removed it. The two provisional rows come from a
+With the slice's views the worst path adds the four slices' pair counts in a
+tree of full adders and carries the sum into the 32-bit ``PAIR_COUNT``, which
+is the RTL's depth. The ports follow with 74 ps (``act_valid`` to a deal
+buffer's use count). Before the setup repair after legalization the worst
+path was -81 ps, from a deal buffer's read pointer through its select, which
+fans out to 128 multiplexers, to a link register beside the slice pins. The
+repair and a second legalization removed it. The two provisional rows come from a
 stand-in abstract of the plan's outline (205.2 x 102.06 um) whose boundary
 timing we set by hand. ``stonefish_zsd_place_paths.txt`` holds the paths.
 
@@ -83,7 +84,7 @@ by 158 tracks on M2, M4 and M6, near the centre where the ingress register
 feeds the deal buffers of both halves. At 36.18 um the same netlist overflowed
 by 3 tracks, and the wire length fell from 887 to 865 mm. A placement density
 of 0.45 at 34.02 um left 31 tracks. We took 36.18 um. With the narrower
-placed slice the die lost 15 um of width, and the route overflows by 37 to 54
+placed slice the die lost 15 um of width, and the route overflows by 23 to 54
 tracks, all within 20 um of the centre line. A spine of 37.26 um did not
 change that (53 tracks).
 
@@ -123,42 +124,42 @@ placed top with the slice's views, which ask for much less, so nothing pulled.
    * - ``in_valid``
      - link register, one for each slice
      - 128
-     - 202
-     - 47
+     - 172
+     - 48
    * - ``in_tag``, ``in_tile``, ``in_block``, ``in_last``
      - link register, one for each slice
      - 201
-     - 239
+     - 200
      - 45
    * - ``in_data``
      - link register, one for each slice
      - 251
-     - 447
+     - 402
      - 229
    * - ``wgt_``
      - weight register, shared by the four slices
      - 210
-     - 481
-     - 170
+     - 424
+     - 169
    * - ``cfg_``
      - configuration register, shared by the four slices
      - 349
-     - 483
+     - 443
      - 236
    * - ``rst_n``
      - reset synchronizer, shared by the four slices
      - 316
-     - 406
+     - 529
      - 165
    * - ``out_``, done
      - egress register
      - 96 + 65 setup
-     - 175 + 60 setup
+     - 156 + 60 setup
      - 99
    * - ``in_credit``
      - credit counter
      - 31 + 40 setup
-     - 148 + 44 setup
+     - 99 + 44 setup
      - 47
 
 A link register beside its pins delivers in about 130 ps, so 180 ps holds for
