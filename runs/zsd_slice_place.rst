@@ -46,9 +46,9 @@ The first synthesis sets the core at 50% utilization. The core is 197.802 um
 wide (3,663 sites) and 98.82 um high (366 rows, an even number), 19,547 um2,
 about 2:1. The die adds 0.54 um above and below the core, so that the M5
 straps end short of the north pins, and is 197.802 x 99.9 um. On the RTL of
-365d784 the same core is 49.8% full after synthesis and 53.8% after
-placement, with scan flops, taps and repair buffers (26,718 cells, 23,227 of
-them logic, 5,526 scan flops, 6.1% SLVT).
+365d784 the same core is 49.8% full after synthesis and 54.2% after
+placement, with scan flops, taps and repair buffers (26,633 cells, 23,142 of
+them logic, 5,526 scan flops, 5.3% SLVT).
 
 .. list-table::
    :header-rows: 1
@@ -93,9 +93,9 @@ Timing by stage
      - 0
      - 26,626
    * - detailed placement with setup repair
-     - +85.6
+     - +80.6
      - 0
-     - 26,735
+     - 26,645
 
 On the earlier RTL of 7297e1f, legalization took the latest path from
 +57.9 ps to -1.4 ps, and the placement improvement after it brought back
@@ -104,13 +104,15 @@ adders into the staging window's end, and one ``FAx1`` drove five loads with a
 slew of 270 ps. A setup repair with a 40 ps margin and a second legalization
 now follow detailed placement, which gave +90.3 ps on that RTL. On 365d784
 legalization itself lost nothing, the placement improvement gave +43.2 ps and
-the repair +85.6 ps.
+the repair +80.6 ps. The repair first ran without the flow's barred cells,
+since the detailed placement step sets none, and put in 5,686 cells of the xp
+sizes; it now sets them itself.
 
-The latest path on 365d784 runs from the claim queue's ``claim_written`` to
-lane 4's ``fetch_row``, 22 cells deep. Its wires are short but for the claim
-broadcast to the lanes (21 loads, 17 fF behind a repair buffer), so it is set
-by the RTL's logic depth, not by the placement. The next ones are the lanes'
-``more`` flags and the steal arbiter's candidates, also of logic depth.
+The latest path on 365d784 runs from lane 2's ``closed`` flag to lane 0's
+``more`` flag, 19 cells deep with nets of at most 8 fF, so it is set by the
+RTL's chain across the lanes, not by the placement. The next ones are the
+steal arbiter's candidates, lane 6's ``fetch_row`` and the prefix sum's held
+channel, also of logic depth.
 
 Density
 -------
@@ -127,10 +129,10 @@ during the main global placement.
      - cells over the free room
    * - steal arbiter
      - (121.7, 41.2) to (158.3, 84.3)
-     - 26.1%
+     - 27.2%
    * - configuration decoder
      - (64.3, 91.9) to (77.6, 99.4)
-     - 25.9%
+     - 26.2%
 
 CI checks
 ---------
@@ -152,17 +154,18 @@ toggles a cycle at the inputs, 88 mW of which 50 mW in the SRAMs' own
 Liberty power, fed at the M6 pins) gave a worst static drop of 14.7 mV, 2.1%,
 with the usual M5 pitch of 5.4 um. The drop lay in dense logic at the M1 and
 M2 rails and their via stacks between the straps, not at the macros. At a
-pitch of 2.7 um it fell to 1.2%, and at 1.8 um to 0.62% (4.3 mV), which is
-below the slice's 0.75% share. The M5 straps now take about a fifth of the M5
-tracks. The sign-off's own analysis with the workload's activity and 3 mW an
-SRAM has not been run.
+pitch of 2.7 um it fell to 1.2%, and at 1.8 um to 0.62% (4.3 mV). With the
+barred cells kept out of the repair the placed slice draws 90 mW and drops
+0.73% (5.1 mV), just within the slice's 0.75% share. The M5 straps now take
+about a fifth of the M5 tracks. The sign-off's own analysis with the
+workload's activity and 3 mW an SRAM has not been run.
 
 Runtime
 -------
 
 On 4 threads the layout steps took 1 to 3 s each up to the grid, 10 s and
-723 MB for global placement, 4 s for the placement repair and 10 s and
-753 MB for detailed placement with its repair. From synthesis to the views
+723 MB for global placement, 4 s for the placement repair and 11 s and
+743 MB for detailed placement with its repair. From synthesis to the views
 and the CI checks, ``make`` takes under 2 minutes.
 
 Open
