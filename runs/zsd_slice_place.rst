@@ -46,9 +46,9 @@ The first synthesis sets the core at 50% utilization. The core is 197.802 um
 wide (3,663 sites) and 98.82 um high (366 rows, an even number), 19,547 um2,
 about 2:1. The die adds 0.54 um above and below the core, so that the M5
 straps end short of the north pins, and is 197.802 x 99.9 um. On the RTL of
-365d784 the same core is 49.8% full after synthesis and 54.2% after
-placement, with scan flops, taps and repair buffers (26,633 cells, 23,142 of
-them logic, 5,526 scan flops, 5.3% SLVT).
+365d784 the same core is 49.8% full after synthesis and 54.1% after
+placement, with scan flops, taps and repair buffers (26,588 cells, 23,097 of
+them logic, 5,526 scan flops, 5.0% SLVT).
 
 .. list-table::
    :header-rows: 1
@@ -93,9 +93,9 @@ Timing by stage
      - 0
      - 26,626
    * - detailed placement with setup repair
-     - +80.6
+     - +73.8
      - 0
-     - 26,645
+     - 26,600
 
 On the earlier RTL of 7297e1f, legalization took the latest path from
 +57.9 ps to -1.4 ps, and the placement improvement after it brought back
@@ -104,15 +104,19 @@ adders into the staging window's end, and one ``FAx1`` drove five loads with a
 slew of 270 ps. A setup repair with a 40 ps margin and a second legalization
 now follow detailed placement, which gave +90.3 ps on that RTL. On 365d784
 legalization itself lost nothing, the placement improvement gave +43.2 ps and
-the repair +80.6 ps. The repair first ran without the flow's barred cells,
+the repair +73.8 ps. The repair first ran without the flow's barred cells,
 since the detailed placement step sets none, and put in 5,686 cells of the xp
 sizes; it now sets them itself.
 
-The latest path on 365d784 runs from lane 2's ``closed`` flag to lane 0's
-``more`` flag, 19 cells deep with nets of at most 8 fF, so it is set by the
-RTL's chain across the lanes, not by the placement. The next ones are the
-steal arbiter's candidates, lane 6's ``fetch_row`` and the prefix sum's held
-channel, also of logic depth.
+The latest path on 365d784 runs from lane 7's ``issue_valid`` to the slot
+table's ``issued`` count of slot 15. The issue bit crosses from the east lanes
+to the slot table in the middle (18 fF behind a BUFx2, then an INVx1 with 12
+loads and 127 ps of slew), and each slot's count adds the eight lanes' issue
+bits through a ripple of four full adders in one cycle. The RTL's adder sets
+most of it and the distance the rest; a stronger driver would take about
+50 ps. The next paths are lane 0's ``more`` flag (the chain across the
+lanes), the prefix sum's held channel and the steal arbiter's candidates, all
+of logic depth.
 
 Density
 -------
@@ -129,7 +133,7 @@ during the main global placement.
      - cells over the free room
    * - steal arbiter
      - (121.7, 41.2) to (158.3, 84.3)
-     - 27.2%
+     - 27.1%
    * - configuration decoder
      - (64.3, 91.9) to (77.6, 99.4)
      - 26.2%
@@ -156,8 +160,9 @@ with the usual M5 pitch of 5.4 um. The drop lay in dense logic at the M1 and
 M2 rails and their via stacks between the straps, not at the macros. At a
 pitch of 2.7 um it fell to 1.2%, and at 1.8 um to 0.62% (4.3 mV). With the
 barred cells kept out of the repair the placed slice draws 90 mW and drops
-0.73% (5.1 mV), just within the slice's 0.75% share. The M5 straps now take
-about a fifth of the M5 tracks. The sign-off's own analysis with the
+0.73% (5.1 mV), just within the slice's 0.75% share. With the M6 straps of
+each net every 2.7 um as well it drops 0.59% (4.1 mV). The straps now take
+about a fifth of the M5 tracks and three tenths of the M6 tracks. The sign-off's own analysis with the
 workload's activity and 3 mW an SRAM has not been run.
 
 Runtime

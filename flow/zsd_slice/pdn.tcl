@@ -11,10 +11,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# M5 straps every 1.8 um, three times as dense as usual. The drop lies mostly
-# in the M1 and M2 rails and the via stacks between the straps: a vectorless
-# estimate of the placed slice gave 2.1% at a 5.4 um pitch, 1.2% at 2.7 um and
-# 0.6% at 1.8 um, against the slice's share of 0.75%.
+# M5 straps every 1.8 um and M6 straps of each net every 2.7 um, three and two
+# times as dense as usual, for the slice's 0.75% share of the static drop. A
+# vectorless estimate of the placed slice dropped 2.1% with both at 5.4 um,
+# mostly in the rails and via stacks between the M5 straps, 0.73% with M5 at
+# 1.8 um and 0.59% with M6 at 2.7 um as well.
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
 
 # M6 straps stand symmetric about the core's horizontal centre line, VDD on
@@ -25,7 +26,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
-set strap_pitch 5.4
+set strap_pitch 2.7
 set strap_width 0.288
 set vdd_straps [expr {int(($core_height - 2.0) / $strap_pitch) + 1}]
 set first_vdd [expr {($core_height - ($vdd_straps - 1) * $strap_pitch) / 2}]
