@@ -85,10 +85,6 @@ set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
 set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay -ignore_clock_latency 888.8 -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
-# As for rst_n, test_mode at 0 closes the bypass, and only the clear pins take hresetn.
-set_false_path -from [get_ports hresetn] -to $data_pins
-set_false_path -from [get_ports hresetn] -to [all_outputs]
-set_false_path -from [get_ports hresetn] -through $slice_inputs
 
 # Crossings between clk and hclk
 # The clocks are asynchronous. Every crossing enters a synchronizer or carries data held stable
