@@ -22,13 +22,16 @@ MACRO_LEFS_zsd_slice := $(KIT_MACROS)/lef/fakeram_256x64.lef $(KIT_MACROS)/lef/f
 BLACKBOXES_stonefish_zsd := zsd_slice
 MACRO_LIBS_stonefish_zsd := $(BUILD)/zsd_slice/views/zsd_slice_slow.lib
 MACRO_LEFS_stonefish_zsd := $(BUILD)/zsd_slice/views/zsd_slice.lef
+LAYOUT_VIEWS_zsd_slice := $(MACRO_LIBS_zsd_slice) $(MACRO_LEFS_zsd_slice)
+LAYOUT_VIEWS_stonefish_zsd := $(addprefix $(BUILD)/zsd_slice/views/zsd_slice,.lef _slow.lib _fast.lib)
 
 # Hooks read by each layout stage
 FLOORPLAN_HOOKS_zsd_slice := pins macros taps pdn scan_swap
 GLOBAL_PLACE_HOOKS_zsd_slice := first_place scan_stitch eco_room eco_release
 PLACE_HOOKS_zsd_slice := place_repair
-FLOORPLAN_HOOKS_stonefish_zsd := outline floorplan pdn bumps pins scan_swap
+FLOORPLAN_HOOKS_stonefish_zsd := outline floorplan scan_swap pdn pins
 GLOBAL_PLACE_HOOKS_stonefish_zsd := first_place scan_stitch
+PLACE_HOOKS_stonefish_zsd := place_repair
 hooks = $(addprefix flow/$(1)/,$(addsuffix .tcl,$(2)))
 
 include tools/flow.mk
@@ -45,7 +48,7 @@ $(BUILD)/$(1)/synth.key: FORCE
 	@$$(call update_key,sha256sum $(RTL) tools/synth.tcl $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LEFS_$(1)); echo '$(TOOL_VERSIONS) $(SYNTH_VT)')
 
 $(BUILD)/$(1)/floorplan.key: $(BUILD)/$(1)/synth/$(1).v FORCE
-	@$$(call update_key,sha256sum $(BUILD)/$(1)/synth/$(1).v $(SDC_$(1)) flow/$(1)/config.mk $(call hooks,$(1),$(FLOORPLAN_HOOKS_$(1))); echo '$(DONT_USE)')
+	@$$(call update_key,sha256sum $(BUILD)/$(1)/synth/$(1).v $(SDC_$(1)) $(LAYOUT_VIEWS_$(1)) flow/$(1)/config.mk $(call hooks,$(1),$(FLOORPLAN_HOOKS_$(1))); echo '$(DONT_USE)')
 
 $(BUILD)/$(1)/global_place.key: $(call results,$(1))/2_floorplan.odb FORCE
 	@$$(call update_key,cat $(BUILD)/$(1)/floorplan.key; sha256sum flow/$(1)/config.mk $(call hooks,$(1),$(GLOBAL_PLACE_HOOKS_$(1))))
