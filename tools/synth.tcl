@@ -43,6 +43,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The reset synchronizer stays a module of its own, so that its test bypass
+# stays one gate that case analysis on test_mode can close.
+set_keep_hierarchy zsd_reset_sync
+
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Instantiated clock gates stay, also those that are always enabled
