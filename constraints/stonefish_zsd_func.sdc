@@ -58,18 +58,6 @@ set_output_delay {*}$clk_outside -min 0 [get_ports mac_*]
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 888.8 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# The reset synchronizer's test bypass is closed by test_mode at 0, but synthesis merges it into the
-# gates behind it, where the timer still finds paths from rst_n. Only the synchronizer's clear pins
-# take rst_n in this mode, so its paths to data pins, outputs and slice pins are cut.
-set slice_inputs [get_pins -of_objects [get_cells u_slice_*] -filter "direction == input"]
-set clear_pins [all_registers -async_pins]
-set data_pins [lmap pin [all_registers -data_pins] {
-    if {$pin in $clear_pins} continue
-    set pin
-}]
-set_false_path -from [get_ports rst_n] -to $data_pins
-set_false_path -from [get_ports rst_n] -to [all_outputs]
-set_false_path -from [get_ports rst_n] -through $slice_inputs
 
 # hclk: AHB-Lite
 set hclk_outside [at_mean_arrival hclk]
@@ -96,15 +84,19 @@ set_max_delay -ignore_clock_latency 888.8 -from [get_clocks clk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # Scan pins
-# scan_in and scan_out carry no data in functional mode. They are timed against their chain's
-# clock with no budget, so that no port is left unconstrained.
+# scan_in and scan_out carry no data in functional mode. They keep the shift mode's tester
+# budgets against their chain's clock, so that no port is left unconstrained.
 set clk_chains {}
 for {set chain 0} {$chain < 39} {incr chain} {
     lappend clk_chains $chain
 }
 set clk_scan_inputs [get_ports [lmap chain $clk_chains {string cat scan_in\[$chain\]}]]
 set clk_scan_outputs [get_ports [lmap chain $clk_chains {string cat scan_out\[$chain\]}]]
-set_input_delay {*}$clk_outside 0 $clk_scan_inputs
-set_output_delay {*}$clk_outside 0 $clk_scan_outputs
-set_input_delay {*}$hclk_outside 0 [get_ports scan_in[39]]
-set_output_delay {*}$hclk_outside 0 [get_ports scan_out[39]]
+set_input_delay {*}$clk_outside -max 400 $clk_scan_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_outside -max 350 $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
+set_input_delay {*}$hclk_outside -max 400 [get_ports scan_in[39]]
+set_input_delay {*}$hclk_outside -min 0 [get_ports scan_in[39]]
+set_output_delay {*}$hclk_outside -max 350 [get_ports scan_out[39]]
+set_output_delay {*}$hclk_outside -min 0 [get_ports scan_out[39]]

@@ -16,11 +16,33 @@ sdc = ["constraints/stonefish_zsd_func.sdc"]
 name = "shift"
 sdc = ["constraints/stonefish_zsd_shift.sdc"]
 
+# Ports that the specification's limits leave open
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["clk", "hclk", "rst_n", "hresetn", "scan_en", "test_mode"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "zsd_slice"
 lef = "build/zsd_slice/views/zsd_slice.lef"
 gds = "build/zsd_slice/final.gds"
-lib = { slow = "build/zsd_slice/views/zsd_slice_slow.lib", fast = "build/zsd_slice/views/zsd_slice_fast.lib", typical = "build/zsd_slice/views/zsd_slice_typical.lib" }
+lib = { slow = "build/zsd_slice/views/zsd_slice_slow.lib", fast = "build/zsd_slice/views/zsd_slice_fast.lib", typical = "build/zsd_slice/views/zsd_slice_typ.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

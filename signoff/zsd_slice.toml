@@ -15,6 +15,46 @@ sdc = ["constraints/zsd_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/zsd_slice_shift.sdc"]
 
+# Port budgets of the slice, derived from the top's floorplan in the slice's constraints
+[[timing.port]]
+name = ["in_*", "wgt_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.01, 0.30]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["cfg_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.01, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["in_credit", "out_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.18]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.01, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
