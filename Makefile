@@ -11,7 +11,12 @@ LAYOUT_LEVELS := $(filter $(LEVELS),$(patsubst flow/%/config.mk,%,$(wildcard flo
 .SECONDARY:
 
 # Sources and constraints of each level
-RTL := $(sort $(wildcard rtl/*.sv))
+# Each level's sources, as its design description lists them
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+RTL_zsd_slice := $(call design_files,designs/zsd_slice.json)
+RTL_stonefish_zsd := $(call design_files,design.json)
+RTL := $(sort $(RTL_stonefish_zsd))
+KEEP_MODULES_stonefish_zsd := zsd_reset_sync
 SDC_zsd_slice := constraints/zsd_slice_func.sdc
 SHIFT_SDC_zsd_slice := constraints/zsd_slice_shift.sdc
 SDC_stonefish_zsd := constraints/stonefish_zsd_func.sdc
@@ -45,7 +50,7 @@ update_key = mkdir -p $(dir $@); { $(1); } | sha256sum > $@.new; \
 
 define key_rules
 $(BUILD)/$(1)/synth.key: FORCE
-	@$$(call update_key,sha256sum $(RTL) tools/synth.tcl $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LEFS_$(1)); echo '$(TOOL_VERSIONS) $(SYNTH_VT)')
+	@$$(call update_key,sha256sum $(RTL_$(1)) tools/synth.tcl $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LEFS_$(1)); echo '$(TOOL_VERSIONS) $(SYNTH_VT) $(KEEP_MODULES_$(1))')
 
 $(BUILD)/$(1)/floorplan.key: $(BUILD)/$(1)/synth/$(1).v FORCE
 	@$$(call update_key,sha256sum $(BUILD)/$(1)/synth/$(1).v $(SDC_$(1)) $(LAYOUT_VIEWS_$(1)) flow/$(1)/config.mk $(call hooks,$(1),$(FLOORPLAN_HOOKS_$(1))); echo '$(DONT_USE)')
