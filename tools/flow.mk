@@ -39,7 +39,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.key
 	rm -rf $(BUILD)/$(1)/synth
 	mkdir -p $(BUILD)/$(1)/synth
 	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_SDC=$(SDC_$(1)) \
-	SYNTH_SOURCES="$(RTL)" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
+	SYNTH_SOURCES="$(RTL_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_KEEP="$(KEEP_MODULES_$(1))" \
 	SYNTH_MACRO_LIBS="$(MACRO_LIBS_$(1))" SYNTH_MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	SYNTH_VT="$(SYNTH_VT)" PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	$(TIME) $(GATESYN) --run-record $(BUILD)/$(1)/synth/run.json tools/synth.tcl \

@@ -43,9 +43,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# The reset synchronizer stays a module of its own, so that its test bypass
-# stays one gate that case analysis on test_mode can close.
-set_keep_hierarchy zsd_reset_sync
+# Modules kept whole, such as the reset synchronizer, whose test bypass must
+# stay one gate that case analysis on test_mode can close
+foreach module $::env(SYNTH_KEEP) {
+  set_keep_hierarchy $module
+}
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
