@@ -40,7 +40,7 @@ utl::info FLW 911 "swapped $swapped flops to SDFH"
 # Only the reset synchronizers' first stages may stay out of the chains.
 dict for {master names} $unscanned {
     foreach name $names {
-        if {![string match {u_*reset_sync.meta_stage*} $name]} {
+        if {![string match {u_*reset_sync[./]meta_stage*} $name]} {
             error "scan_swap.tcl: $name ($master) has no scan twin here"
         }
     }
