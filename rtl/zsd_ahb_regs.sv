@@ -109,9 +109,10 @@ module zsd_ahb_regs #(
   assign command_wait  = command_write & core_running & busy & rst_n;
   assign command_issue = command_write & core_running & ~busy;
 
-  // A command that would have to wait while this domain is still in reset gets
-  // ERROR, because the reset does not hold the phase through wait states.
-  assign error_first = phase_valid & (~phase_word | (command_write & (~core_running | (busy & ~rst_n))));
+  // While this domain is in reset every transfer completes in one cycle with
+  // OKAY, because the reset cannot hold a phase through wait states. A command
+  // that finds the handshake busy then is dropped, and so is a wrong size.
+  assign error_first = phase_valid & rst_n & (~phase_word | (command_write & ~core_running));
 
   // Response
   always_ff @(posedge hclk) begin
