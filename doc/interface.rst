@@ -395,6 +395,19 @@ The first transfer after either reset ends is served as usual: a beat offered
 in the first cycle in which ``act_ready`` is 1 is taken, and an AHB transfer in
 the first ``hclk`` cycle after ``hresetn`` rises gets a correct response.
 
+Three outcomes follow from the synchronizers' delay, and a testbench must allow
+for them.
+
+- The AHB side sees a core reset two to three ``hclk`` cycles after it
+  asserts. A write that completes in that window gets OKAY and is dropped.
+- In the four ``hclk`` cycles after ``hresetn`` rises, reads and plain writes
+  are served, but a write that would have to wait for ``BUSY``, or that has
+  a size other than a word, gets OKAY and is dropped instead of ERROR. This
+  only happens after an AHB reset that cut a handshake short.
+- A window write, clear or snapshot still crossing when a core reset asserts
+  is acknowledged without effect after the reset, so a pending clear never
+  clears the new ``CORE_RESET``. A pending snapshot is still taken.
+
 Slice ports
 -----------
 
@@ -456,6 +469,10 @@ registers and registers the outputs.
      - in, in, out
      - 1, 8, 8
      - the slice's eight scan chains
+
+The slice registers ``rst_n`` once more, so it leaves reset one edge after the
+spine. An input in that first edge is dropped. The spine's own pipeline
+registers keep every input idle in that edge.
 
 A slice holds an input buffer of eight blocks, and after reset the spine holds
 eight credits for it. A block is sent only with a credit, and each
