@@ -101,3 +101,5 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_targets,$(level))))
+
+include ci.mk

@@ -1,0 +1,43 @@
+# Checks run on every landing: make ci
+# Each step is run even when an earlier one fails, and the last line counts them.
+
+CI_OUT := $(BUILD)/ci
+CI_STEPS := model function-top function-slice place-slice place-top early-slice early-top
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/$$step.log 2>&1; then \
+	    echo "PASS $$step"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL $$step (log $(CI_OUT)/$$step.log)"; tail -15 $(CI_OUT)/$$step.log; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Reference model
+ci-model:
+	python3 model/zsd_model.py --selftest
+
+# Testbench, coverage and mutants on the RTL, at each level
+ci-function-top:
+	signoff run signoff/stonefish_zsd.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_top
+
+ci-function-slice:
+	signoff run signoff/zsd_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_slice
+
+# The slice through global placement, with its floorplan, scan and constraint checks and the
+# equivalence of that netlist with the RTL; then the top, with the placed slice's views
+ci-place-slice: ci-place-zsd_slice
+
+ci-place-top: views-zsd_slice ci-place-stonefish_zsd
+
+# Constraints and taps of each level before routing
+ci-early-slice: $(call results,zsd_slice)/3_3_place_gp.def
+	signoff run signoff/zsd_slice.toml --early $< --out $(CI_OUT)/early_slice
+
+ci-early-top: $(call results,stonefish_zsd)/3_3_place_gp.def
+	signoff run signoff/stonefish_zsd.toml --early $< --out $(CI_OUT)/early_top
