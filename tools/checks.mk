@@ -1,0 +1,65 @@
+# Rules of the project's own checks that run laypnr and poppy, included by checks.mk
+
+# Netlist and parasitics of each level's latest layout
+define check_layout_rules
+$(CHECKS)/$(1)/netlist.v $(CHECKS)/$(1)/parasitics.spef &: $(LAYOUT_DB_$(1)) $(LAYOUT_LIBS_$(1)) scripts/layout_netlist.tcl
+	mkdir -p $(CHECKS)/$(1)
+	LIB_FILES="$(LAYOUT_LIBS_$(1))" DESIGN_DB=$(LAYOUT_DB_$(1)) NETLIST=$(CHECKS)/$(1)/netlist.v \
+	  SPEF=$(CHECKS)/$(1)/parasitics.spef PARASITICS=$(LAYOUT_PARASITICS_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(CHECK_TIMEOUT) $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/layout_netlist.tcl \
+	  > $(CHECKS)/$(1)/netlist.log 2>&1 || { tail $(CHECKS)/$(1)/netlist.log; exit 1; }
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_layout_rules,$(level))))
+
+# Scan shift simulation, four-state with the kit's cell models and no delays
+define check_scan_rules
+$(CHECKS)/scan/$(1).log: $(CHECKS)/scan/$(1).f $(CHECKS)/scan/$(1).cycles
+	$(CHECK_TIMEOUT) $(POPPY) sim -f $(CHECKS)/scan/$(1).f --top $(SCAN_BENCH_$(1)) -nospecify --threads $(CHECK_THREADS) \
+	  +cycles=$$$$(cat $(CHECKS)/scan/$(1).cycles) > $$@.tmp 2>&1 || { tail $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_scan_rules,$(level))))
+
+# Reset simulation; poppy exits 1 on the bench's $error
+$(CHECKS)/reset/%.log: $(CHECKS)/reset/%.f
+	$(CHECK_TIMEOUT) $(POPPY) sim -f $< --top reset_top_tb -nospecify --threads $(CHECK_THREADS) > $@.tmp 2>&1 \
+	  || { grep -E "^reset|passed|ERROR|rror" $@.tmp | head -30; exit 1; }
+	mv $@.tmp $@
+
+# Flat timing in one mode and corner
+define check_flat_rules
+$(CHECKS)/flat/$(1)_$(2).rpt: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF) $(FLAT_SDC_$(1)) scripts/flat_timing.tcl
+	mkdir -p $$(@D)
+	LIB_FILES="$(FLAT_LIBS_$(2))" FLAT_MODE=$(1) FLAT_CORNER=$(2) SDC=$(FLAT_SDC_$(1)) \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	  CLOCK_TREE=$(LAYOUT_CLOCK_TREE_stonefish_zsd) PARASITICS="$(FLAT_PARASITICS)" \
+	  $(CHECK_TIMEOUT) $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$@.tmp 2>&1 \
+	  || { tail -20 $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call check_flat_rules,$(mode),$(corner)))))
+
+# Figures of one level at one stage
+define check_target_rules
+$(CHECKS)/targets/$(1)_$(2).txt: $(call TARGET_DB_$(2),$(1)) scripts/measure_targets.tcl scripts/measure_clocks.tcl \
+  $(if $(filter final,$(2)),$(CHECKS)/$(1)/parasitics.spef)
+	mkdir -p $$(@D)
+	LIB_FILES="$(LAYOUT_LIBS_$(1))" LEVEL=$(1) STAGE=$(2) DESIGN_DB=$(call TARGET_DB_$(2),$(1)) \
+	  CLOCK_TREE=$(if $(filter final,$(2)),1,0) SDC=$(SDC_$(1)) SPEF=$(CHECKS)/$(1)/parasitics.spef \
+	  $(CHECK_TIMEOUT) $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/measure_targets.tcl > $$@.tmp 2>&1 \
+	  || { tail $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+endef
+$(foreach level,$(CHECK_LEVELS),$(foreach stage,$(call target_stages,$(level)),$(eval $(call check_target_rules,$(level),$(stage)))))
+
+# Bad layouts for the cases, made on copies of the placed databases
+$(CHECKS)/cases/scan_broken_chains/zsd_slice.odb: $(call flow_results,zsd_slice)/3_place.odb tests/cases/scan_broken_chains.tcl
+	mkdir -p $(@D)
+	DESIGN_DB=$< BAD_DB=$@ $(LAYPNR) -exit tests/cases/scan_broken_chains.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+define check_case_layout_rules
+$(CHECKS)/cases/targets_bad_layout/$(1).odb: $(call flow_results,$(1))/3_place.odb tests/cases/targets_bad_layout.tcl
+	mkdir -p $$(@D)
+	DESIGN_DB=$$< BAD_DB=$$@ $(LAYPNR) -exit tests/cases/targets_bad_layout.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_case_layout_rules,$(level))))
