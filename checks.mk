@@ -1,0 +1,210 @@
+# The project's own checks beside sign-off: scan shift through every chain, a
+# four-state reset, flat timing across both levels and the targets that
+# sign-off does not measure. The rules that run the tools are in
+# tools/checks.mk. This file goes after tools/flow.mk, whose variables it uses.
+
+ifndef CHECKS_INCLUDED
+CHECKS_INCLUDED := 1
+
+ifeq ($(call results,zsd_slice),)
+$(error checks.mk needs the layout paths of tools/flow.mk: include it after that file)
+endif
+
+CHECKS = $(BUILD)/checks
+CHECK_THREADS := 3
+CHECK_TIMEOUT := timeout --kill-after=60 1800
+CHECK_LEVELS := zsd_slice stonefish_zsd
+SIM_MODELS = $(CHECKS)/cells.v rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_128x64.v
+CHECKS_MAKE = $(MAKE) --no-print-directory -f Makefile -f checks.mk
+
+# A check's table is kept if it passes, and printed at once if it fails
+# $(1) result file, $(2) command that prints the table
+keep_if_passed = if $(2) > $(1).out; then mv $(1).out $(1); else cat $(1).out; exit 1; fi
+
+# What the flow has built
+# The checks read the flow's products as they are and never rebuild a level.
+# They name them by absolute paths, which no rule of the flow matches, so a
+# product that is missing stops the check, and a newer one reruns it.
+flow_results = $(abspath $(call results,$(1)))
+flow_logs = $(abspath $(call logs,$(1)))
+SLICE_VIEW = $(abspath $(BUILD)/zsd_slice/views/zsd_slice_slow.lib)
+
+# Latest layout of each level
+# The routed database once the flow has written it, with extracted parasitics
+# and a clock tree. Until then the placed one, with parasitics estimated from
+# the placement and ideal clocks.
+layout_stage = $(if $(wildcard $(call flow_results,$(1))/6_final.odb),6_final,3_place)
+define layout_variables
+LAYOUT_DB_$(1) = $$(call flow_results,$(1))/$$(call layout_stage,$(1)).odb
+LAYOUT_PARASITICS_$(1) = $$(if $$(filter 6_final,$$(call layout_stage,$(1))),extracted,estimated)
+LAYOUT_CLOCK_TREE_$(1) = $$(if $$(filter 6_final,$$(call layout_stage,$(1))),1,0)
+STITCH_LOG_$(1) = $$(call flow_logs,$(1))/3_1_place_gp_skip_io.log
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call layout_variables,$(level))))
+LAYOUT_LIBS_zsd_slice = $(SLOW_LIBS)
+LAYOUT_LIBS_stonefish_zsd = $(SLOW_LIBS) $(SLICE_VIEW)
+
+# Simulation models of the kit's cells in every Vt flavour
+$(CHECKS)/cells.v: scripts/cell_models.py
+	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+# Scan shift
+# Chains 0 to 31 of the top run through the four slices, eight each, and
+# chains 32 to 39 through the spine.
+SCAN_BENCH_zsd_slice := scan_slice_tb
+SCAN_BENCH_stonefish_zsd := scan_top_tb
+SCAN_CHAINS_zsd_slice := 8
+SCAN_CHAINS_stonefish_zsd := 40
+SCAN_NETLISTS_zsd_slice = $(CHECKS)/zsd_slice/netlist.v
+SCAN_NETLISTS_stonefish_zsd = $(CHECKS)/stonefish_zsd/netlist.v $(CHECKS)/zsd_slice/netlist.v
+SCAN_STITCH_zsd_slice = 0:$(STITCH_LOG_zsd_slice)
+SCAN_STITCH_stonefish_zsd = $(foreach offset,0 8 16 24,$(offset):$(STITCH_LOG_zsd_slice)) 0:$(STITCH_LOG_stonefish_zsd)
+scan_stitch = --chains $(SCAN_CHAINS_$(1)) $(addprefix --stitch ,$(SCAN_STITCH_$(1)))
+stitch_logs = $(sort $(foreach item,$(SCAN_STITCH_$(1)),$(word 2,$(subst :, ,$(item)))))
+
+define scan_rules
+$(CHECKS)/scan/$(1).f: $(SCAN_NETLISTS_$(1)) $(CHECKS)/cells.v tests/$(SCAN_BENCH_$(1)).sv
+	mkdir -p $$(@D)
+	printf '%s\n' tests/$(SCAN_BENCH_$(1)).sv $(SCAN_NETLISTS_$(1)) $(SIM_MODELS) > $$@
+
+$(CHECKS)/scan/$(1).cycles: $(call stitch_logs,$(1)) scripts/scan_check.py
+	mkdir -p $$(@D)
+	python3 scripts/scan_check.py --cycles-needed $(call scan_stitch,$(1)) > $$@
+
+$(CHECKS)/scan/$(1).txt: $(CHECKS)/scan/$(1).log $(call stitch_logs,$(1)) scripts/scan_check.py
+	@$$(call keep_if_passed,$$@,python3 scripts/scan_check.py $$< $(call scan_stitch,$(1)))
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_rules,$(level))))
+
+# Reset
+# The top from an unknown start, as RTL and as the synthesized netlists of both
+# levels. RESET_RTL is the folder that holds rtl/, so that a bad case can
+# stand in a copy.
+RESET_RTL = .
+RESET_FILES_rtl = $(addprefix $(RESET_RTL)/,$(RTL_stonefish_zsd))
+RESET_FILES_synth = $(abspath $(BUILD)/stonefish_zsd/synth/stonefish_zsd.v $(BUILD)/zsd_slice/synth/zsd_slice.v)
+RESET_RUNS = rtl synth
+
+define reset_rules
+$(CHECKS)/reset/$(1).f: $(RESET_FILES_$(1)) $(CHECKS)/cells.v tests/reset_top_tb.sv
+	mkdir -p $$(@D)
+	printf '%s\n' tests/reset_top_tb.sv $(RESET_FILES_$(1)) $(SIM_MODELS) > $$@
+endef
+$(foreach run,$(RESET_RUNS),$(eval $(call reset_rules,$(run))))
+
+# The simulation has passed once its log exists; the bench's counts are shown
+$(CHECKS)/reset/%.txt: $(CHECKS)/reset/%.log
+	@grep -x "reset end" $< > /dev/null || { echo "reset $*: the bench did not finish"; exit 1; }
+	@grep -E "^[0-9]+ passed, 0 failed$$" $< | sed 's/^/reset $*: /' > $@.out
+	@test -s $@.out || { echo "reset $*: no count of passed and failed checks"; exit 1; }
+	@mv $@.out $@
+
+# Flat timing
+FLAT_MODES = func shift
+FLAT_CORNERS = ss ff
+FLAT_SDC_func = constraints/stonefish_zsd_func.sdc
+FLAT_SDC_shift = constraints/stonefish_zsd_shift.sdc
+FLAT_LIBS_ss = $(SLOW_LIBS)
+FLAT_LIBS_ff = $(FAST_LIBS)
+FLAT_TOP_NETLIST = $(CHECKS)/stonefish_zsd/netlist.v
+FLAT_SLICE_NETLIST = $(CHECKS)/zsd_slice/netlist.v
+FLAT_TOP_SPEF = $(CHECKS)/stonefish_zsd/parasitics.spef
+FLAT_SLICE_SPEF = $(CHECKS)/zsd_slice/parasitics.spef
+parasitics_source = $(if $(filter extracted,$(1)),extracted from the routes,estimated from the placement)
+FLAT_PARASITICS = top $(call parasitics_source,$(LAYOUT_PARASITICS_stonefish_zsd)), slice $(call parasitics_source,$(LAYOUT_PARASITICS_zsd_slice))
+FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat/$(mode)_$(corner).rpt))
+
+$(CHECKS)/flat/summary.txt: $(FLAT_REPORTS) scripts/flat_summary.py
+	@$(call keep_if_passed,$@,python3 scripts/flat_summary.py $(@D) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS))
+
+# Targets
+# Each level is measured from its synthesized netlist, its floorplan, its
+# placement and, once routed, its final layout.
+TARGET_DB_synth = $(call flow_results,$(1))/1_synth.odb
+TARGET_DB_floorplan = $(call flow_results,$(1))/2_floorplan.odb
+TARGET_DB_place = $(call flow_results,$(1))/3_place.odb
+TARGET_DB_final = $(call flow_results,$(1))/6_final.odb
+target_stages = synth floorplan place $(if $(filter 6_final,$(call layout_stage,$(1))),final)
+TARGET_FIGURES = $(foreach level,$(CHECK_LEVELS),$(foreach stage,$(call target_stages,$(level)),$(CHECKS)/targets/$(level)_$(stage).txt))
+
+$(CHECKS)/targets/table.txt: $(TARGET_FIGURES) scripts/targets.py
+	@$(call keep_if_passed,$@,python3 scripts/targets.py $(TARGET_FIGURES))
+
+include tools/checks.mk
+
+# Bad inputs
+# Each check must fail on its bad input in tests/cases/. A case passes when
+# the check fails, and the check's output is kept as the case's result.
+CASES := scan_broken_chains reset_lane_egress reset_spine_egress flat_missing_spef flat_wrong_spef \
+  flat_missing_corner flat_setup_miss targets_bad_layout
+
+# $(1) result file, $(2) the command that must fail
+expect_failure = mkdir -p $(dir $(1)); \
+  if $(2) > $(1).out 2>&1; then \
+    cat $(1).out; echo "case $(notdir $(basename $(1))): the check passed on a bad input"; exit 1; \
+  else \
+    grep -E "FAIL|passed, [0-9]+ failed|cannot|^reset:|Error|No rule" $(1).out | tail -12; \
+    echo "case $(notdir $(basename $(1))): the check failed, as it must"; mv $(1).out $(1); \
+  fi
+
+$(CHECKS)/cases/scan_broken_chains.txt: $(CHECKS)/cases/scan_broken_chains/zsd_slice.odb
+	@$(call expect_failure,$@,$(CHECKS_MAKE) CHECKS=$(CHECKS)/cases/scan_broken_chains \
+	  LAYOUT_DB_zsd_slice=$< LAYOUT_PARASITICS_zsd_slice=estimated $(CHECKS)/cases/scan_broken_chains/scan/zsd_slice.txt)
+
+$(CHECKS)/cases/%/copy/rtl: tests/cases/%.patch $(RTL_stonefish_zsd)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	patch -s -p1 -d $(@D) < $<
+
+$(CHECKS)/cases/reset_%.txt: $(CHECKS)/cases/reset_%/copy/rtl
+	@$(call expect_failure,$@,$(CHECKS_MAKE) CHECKS=$(CHECKS)/cases/reset_$* RESET_RTL=$(CHECKS)/cases/reset_$*/copy \
+	  RESET_RUNS=rtl $(CHECKS)/cases/reset_$*/reset/rtl.txt)
+
+flat_case = $(CHECKS_MAKE) CHECKS=$(CHECKS)/cases/$(1) FLAT_MODES=func FLAT_CORNERS=ss \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) $(2) $(CHECKS)/cases/$(1)/flat/summary.txt
+
+$(CHECKS)/cases/flat_missing_spef.txt: $(FLAT_REPORTS)
+	@$(call expect_failure,$@,$(call flat_case,flat_missing_spef,FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(CHECKS)/cases/flat_missing_spef/none.spef))
+
+$(CHECKS)/cases/flat_wrong_spef.txt: $(FLAT_REPORTS)
+	@$(call expect_failure,$@,$(call flat_case,flat_wrong_spef,FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_TOP_SPEF)))
+
+$(CHECKS)/cases/flat_setup_miss.txt: $(FLAT_REPORTS) tests/cases/flat_setup_miss.sdc
+	@$(call expect_failure,$@,$(call flat_case,flat_setup_miss,FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SDC_func=tests/cases/flat_setup_miss.sdc))
+
+# Every report but the functional one at the slow corner, which alone is asked for
+$(CHECKS)/cases/flat_missing_corner.txt: $(FLAT_REPORTS) scripts/flat_summary.py
+	rm -rf $(CHECKS)/cases/flat_missing_corner
+	mkdir -p $(CHECKS)/cases/flat_missing_corner
+	cp $(filter-out %/func_ss.rpt,$(FLAT_REPORTS)) $(CHECKS)/cases/flat_missing_corner/
+	@$(call expect_failure,$@,python3 scripts/flat_summary.py $(CHECKS)/cases/flat_missing_corner --modes func --corners ss)
+
+# The sub-make reads $(1) in TARGET_DB_place as each level's name
+$(CHECKS)/cases/targets_bad_layout.txt: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/cases/targets_bad_layout/$(level).odb)
+	@$(call expect_failure,$@,$(CHECKS_MAKE) CHECKS=$(CHECKS)/cases/targets_bad_layout \
+	  'TARGET_DB_place=$(CHECKS)/cases/targets_bad_layout/$$(1).odb' 'target_stages=synth floorplan place' \
+	  $(CHECKS)/cases/targets_bad_layout/targets/table.txt)
+
+# A check whose inputs from the flow are missing cannot run. With the
+# makefile's .SECONDARY, make would take an older result instead.
+# $(1) files
+require = for file in $(1); do test -f $$file || { echo "check cannot run: no $$file"; exit 1; }; done
+
+.PHONY: check-scan check-reset check-flat check-targets check-cases
+check-scan: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/scan/$(level).txt)
+	@$(call require,$(foreach level,$(CHECK_LEVELS),$(LAYOUT_DB_$(level)) $(STITCH_LOG_$(level))))
+	@for result in $^; do echo "scan check of $$(basename $$result .txt)"; cat $$result; done
+check-reset: $(foreach run,$(RESET_RUNS),$(CHECKS)/reset/$(run).txt)
+	@$(call require,$(foreach run,$(RESET_RUNS),$(RESET_FILES_$(run))))
+	@cat $^
+check-flat: $(CHECKS)/flat/summary.txt
+	@$(call require,$(foreach level,$(CHECK_LEVELS),$(LAYOUT_DB_$(level))))
+	@cat $^
+check-targets: $(CHECKS)/targets/table.txt
+	@$(call require,$(foreach level,$(CHECK_LEVELS),$(foreach stage,$(call target_stages,$(level)),$(call TARGET_DB_$(stage),$(level)))))
+	@cat $^
+check-cases: $(foreach case,$(CASES),$(CHECKS)/cases/$(case).txt)
+	@echo "$(words $(CASES)) passed, 0 failed"
+
+endif

@@ -1,0 +1,143 @@
+"""Scan shift simulation judged against the chain lengths of the stitch report."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+LINE = re.compile(r"scan (\d+) in ([01xz]+) out ([01xz]+)$")
+STITCH = re.compile(r"scan chain (\d+): (\d+) flops")
+MINIMUM_CHECKED = 64
+
+
+class CheckError(Exception):
+    pass
+
+
+def stitch_lengths(sources, chains):
+    lengths = {}
+    for source in sources:
+        offset, _, path = source.partition(":")
+        path = pathlib.Path(path)
+        if not offset.isdigit() or not path.is_file():
+            raise CheckError(f"stitch report {source} is not OFFSET:FILE of an existing file")
+        found = 0
+        for line in path.read_text(errors="replace").splitlines():
+            match = STITCH.search(line)
+            if not match:
+                continue
+            chain = int(offset) + int(match.group(1))
+            length = int(match.group(2))
+            if lengths.get(chain, length) != length:
+                raise CheckError(f"chain {chain} is reported with {lengths[chain]} and {length} flops")
+            lengths[chain] = length
+            found += 1
+        if not found:
+            raise CheckError(f"{path} reports no scan chain")
+    missing = [chain for chain in range(chains) if chain not in lengths]
+    extra = [chain for chain in lengths if chain >= chains]
+    if missing or extra:
+        raise CheckError(f"stitch reports lack chains {missing} or add chains {extra}")
+    return lengths
+
+
+# Lines "scan T in BITS out BITS", with chain 0 as the last bit
+def simulation(path, chains):
+    if not path.is_file():
+        raise CheckError(f"no simulation log {path}")
+    inputs = []
+    outputs = []
+    ended = False
+    for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
+        line = line.strip()
+        if not line.startswith("scan"):
+            continue
+        if line == "scan end":
+            ended = True
+            continue
+        match = LINE.match(line)
+        if not match or int(match.group(1)) != len(inputs):
+            raise CheckError(f"{path}:{number}: line not understood: {line}")
+        if len(match.group(2)) != chains or len(match.group(3)) != chains:
+            raise CheckError(f"{path}:{number}: {len(match.group(2))} chains, not {chains}")
+        inputs.append(match.group(2)[::-1])
+        outputs.append(match.group(3)[::-1])
+    if not ended:
+        raise CheckError(f"{path} has no 'scan end' line: the simulation did not finish")
+    return inputs, outputs
+
+
+# Every flop starts unknown, so a chain of L flops shows X for exactly L
+# cycles and then the input of L cycles before. SDFH has only QN, so every
+# link inverts and a chain of odd length inverts the pattern.
+def judge(chain, length, inputs, outputs):
+    sent = [row[chain] for row in inputs]
+    seen = [row[chain] for row in outputs]
+    inverting = length % 2 == 1
+    if len(seen) < length + MINIMUM_CHECKED:
+        return f"only {len(seen)} cycles for {length} flops"
+    if any(bit not in "01" for bit in sent):
+        return "the pattern holds X or Z"
+
+    known = [cycle for cycle, bit in enumerate(seen) if bit in "01"]
+    if not known:
+        return "output never known"
+    first = known[0]
+    if first != length:
+        return f"output known from cycle {first}, so the chain holds {first} flops, not {length}"
+    wrong = []
+    for cycle in range(length, len(seen)):
+        expected = str(int(sent[cycle - length]) ^ inverting)
+        if seen[cycle] != expected:
+            wrong.append(cycle)
+    if wrong:
+        polarity = "inverting" if inverting else "not inverting"
+        return f"{len(wrong)} of {len(seen) - length} bits differ from the pattern {polarity}, first at cycle {wrong[0]}"
+    return ""
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("log", type=pathlib.Path, nargs="?", help="simulation log")
+    parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--stitch", action="append", required=True,
+                        help="OFFSET:FILE, a layout log whose chain K is chain OFFSET+K here")
+    parser.add_argument("--cycles-needed", action="store_true",
+                        help="print the cycles that the simulation must run, and stop")
+    arguments = parser.parse_args()
+
+    if arguments.cycles_needed:
+        try:
+            lengths = stitch_lengths(arguments.stitch, arguments.chains)
+        except CheckError as error:
+            sys.exit(f"scan check cannot run: {error}")
+        print(max(lengths.values()) + 2 * MINIMUM_CHECKED)
+        return
+    if arguments.log is None:
+        parser.error("the simulation log is needed")
+
+    try:
+        lengths = stitch_lengths(arguments.stitch, arguments.chains)
+        inputs, outputs = simulation(arguments.log, arguments.chains)
+    except CheckError as error:
+        print(f"scan check cannot run: {error}")
+        print(f"0 passed, {arguments.chains} failed")
+        sys.exit(1)
+
+    passed = 0
+    for chain in range(arguments.chains):
+        length = lengths[chain]
+        polarity = "inverting" if length % 2 else "not inverting"
+        fault = judge(chain, length, inputs, outputs)
+        if fault:
+            print(f"chain {chain:2d}: length {length:5d} {polarity:13s} FAIL: {fault}")
+        else:
+            print(f"chain {chain:2d}: length {length:5d} {polarity:13s} pass")
+            passed += 1
+    failed = arguments.chains - passed
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

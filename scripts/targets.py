@@ -1,0 +1,179 @@
+"""Table of the targets that sign-off does not measure, from measure_targets.tcl's figures."""
+
+import argparse
+import bisect
+import pathlib
+import re
+import sys
+
+LEVELS = ("zsd_slice", "stonefish_zsd")
+SLVT_SHARE_MAX = 28.0
+CHANNEL_MAX_UM = 12.0
+# The specification starts the slice at 50% utilization. Its outline is
+# snapped to rows and sites and fixed at RTL freeze, so the figure from the
+# synthesized netlist is held to 50% within two points.
+SLICE_START_UTILIZATION = (48.0, 52.0)
+LINE = re.compile(r"^figure (\S+) (\S+) (\S+) (.+)$")
+
+
+class Missing(Exception):
+    pass
+
+
+class Figures:
+    def __init__(self, paths):
+        self.values = {}
+        for path in paths:
+            if not path.is_file():
+                raise SystemExit(f"targets: no figures file {path}")
+            for line in path.read_text(errors="replace").splitlines():
+                match = LINE.match(line)
+                if match:
+                    self.values[match.group(1, 2, 3)] = match.group(4).strip()
+                elif line.startswith("figure"):
+                    raise SystemExit(f"targets: {path}: line not understood: {line}")
+
+    def has(self, level, stage):
+        return any(key[:2] == (level, stage) for key in self.values)
+
+    def text(self, level, stage, name):
+        try:
+            return self.values[(level, stage, name)]
+        except KeyError:
+            raise Missing(f"no figure {name} of {level} at {stage}")
+
+    def number(self, level, stage, name):
+        text = self.text(level, stage, name)
+        try:
+            return float(text)
+        except ValueError:
+            raise Missing(f"figure {name} of {level} at {stage} is '{text}'")
+
+    def numbers(self, level, stage, name, count):
+        words = self.text(level, stage, name).split()
+        try:
+            values = [float(word) for word in words]
+        except ValueError:
+            values = []
+        if len(values) != count:
+            raise Missing(f"figure {name} of {level} at {stage} is '{' '.join(words)}'")
+        return values
+
+
+def out_of_order(text):
+    """Pins that must move for the groups to stand in order: all but the
+    longest run that never steps back to an earlier group."""
+    try:
+        ranks = [int(word) for word in text.split()]
+    except ValueError:
+        raise Missing(f"pin groups '{text[:40]}' cannot be read")
+    if any(rank < 0 for rank in ranks):
+        raise Missing("a pin belongs to no group")
+    tails = []
+    for rank in ranks:
+        position = bisect.bisect_right(tails, rank)
+        if position == len(tails):
+            tails.append(rank)
+        else:
+            tails[position] = rank
+    return len(ranks) - len(tails)
+
+
+def utilization(figures, level, stage, core_stage):
+    used = figures.number(level, stage, "cell_area_um2") + figures.number(level, stage, "macro_area_um2")
+    return 100.0 * used / figures.number(level, core_stage, "core_area_um2")
+
+
+# Rows of one level as (target, stage, measure), where measure gives the
+# figure, the limit and whether it is met (None where no limit applies). A
+# figure that is missing or cannot be read fails its row.
+def rows(figures, level):
+    latest = "final" if figures.has(level, "final") else "place"
+
+    # Utilization
+    def start():
+        value = utilization(figures, level, "synth", "floorplan")
+        if level != "zsd_slice":
+            return f"{value:.1f}%", "none", None
+        low, high = SLICE_START_UTILIZATION
+        return f"{value:.1f}%", f"{low:.0f} to {high:.0f}%", low <= value <= high
+    yield "utilization, synthesized netlist at the floorplan", "synth", start
+
+    for stage in ("place", "final"):
+        if stage == "place" or figures.has(level, stage):
+            yield "utilization", stage, lambda stage=stage: (f"{utilization(figures, level, stage, stage):.1f}%", "none", None)
+
+    # Threshold flavours
+    def slvt():
+        share = 100.0 * figures.number(level, latest, "slvt_cells") / figures.number(level, latest, "cells")
+        return f"{share:.1f}% of {figures.number(level, latest, 'cells'):.0f} cells", f"at most {SLVT_SHARE_MAX:.0f}%", share <= SLVT_SHARE_MAX
+    yield "SLVT share", latest, slvt
+
+    # Channels and pins
+    if level == "stonefish_zsd":
+        for row in ("south", "north"):
+            def channel(row=row):
+                width = figures.number(level, latest, f"channel_{row}_um")
+                return f"{width:.3f} um", f"0 to {CHANNEL_MAX_UM:.0f} um", 0 < width <= CHANNEL_MAX_UM
+            yield f"channel between the slices, {row} row", latest, channel
+    if level == "zsd_slice":
+        def pins():
+            count = figures.number(level, latest, "pins")
+            faults = [figures.number(level, latest, name) for name in ("pins_off_north_edge", "pins_off_m5")]
+            faults.append(out_of_order(figures.text(level, latest, "pin_groups_west_to_east")))
+            edge = figures.text(level, latest, "long_edge")
+            figure = f"{count:.0f} pins, {faults[0]:.0f} off the north edge, {faults[1]:.0f} off M5, {faults[2]:.0f} out of order"
+            return figure, "all on the long north edge, M5, bus order", edge == "north" and not any(faults)
+        yield "slice pin sides", latest, pins
+
+    # Clocks
+    # Skew here is the spread of the late arrivals at the flops' clock pins.
+    clocks = ["clk"] if level == "zsd_slice" else ["clk", "hclk"]
+    for clock in clocks:
+        for members, label in (("port", "port registers"), ("all", "all registers")):
+            def latency(clock=clock, members=members):
+                tree = figures.text(level, latest, "clock_tree")
+                if tree == "none":
+                    return "n/a, no clock tree yet", "none", None
+                if tree != "built":
+                    raise Missing(f"clock_tree of {level} is '{tree}'")
+                low, high, count = figures.numbers(level, latest, f"latency_{members}_{clock}_ps", 3)
+                return f"insertion {low:.1f} to {high:.1f} ps, skew {high - low:.1f} ps, {count:.0f} flops", "none", None
+            yield f"{clock} insertion delay and skew, {label}", latest, latency
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("figures", type=pathlib.Path, nargs="+")
+    arguments = parser.parse_args()
+    figures = Figures(arguments.figures)
+
+    table = []
+    passed = 0
+    failed = 0
+    for level in LEVELS:
+        for target, stage, measure in rows(figures, level):
+            try:
+                figure, limit, met = measure()
+            except Missing as error:
+                figure, limit, met = f"cannot be read: {error}", "", False
+            if met is None:
+                result = "reported"
+            elif met:
+                result = "pass"
+                passed += 1
+            else:
+                result = "FAIL"
+                failed += 1
+            table.append((target, level, stage, figure, limit, result))
+
+    headings = ("target", "level", "stage", "figure", "limit", "result")
+    widths = [max(len(row[column]) for row in table + [headings]) for column in range(len(headings))]
+    for row in [headings] + table:
+        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
