@@ -1,4 +1,6 @@
 # Checks run on every landing: make ci
+
+include checks.mk
 # Each step is run even when an earlier one fails, and the last line counts them.
 
 CI_OUT := $(BUILD)/ci

@@ -82,8 +82,9 @@ set_output_delay {*}$hclk_outside -min 0 $hclk_scan_outputs
 
 # Crossings between clk and hclk
 # No shift path crosses, because each chain stays in one clock. The functional paths that cross
-# keep their functional bound of one clk period, with no hold check.
-set_max_delay -ignore_clock_latency 888.8 -from [get_clocks hclk] -to [get_clocks clk]
+# are bounded to one period of this mode, with no hold check. The bypassed rst_n reaches the AHB
+# side's synchronizer this way, half a period after the tester drives it.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 888.8 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
