@@ -1,7 +1,7 @@
 # Checks run on every landing: make ci
+# Each step is run even when an earlier one fails, and the last line counts them.
 
 include checks.mk
-# Each step is run even when an earlier one fails, and the last line counts them.
 
 CI_OUT := $(BUILD)/ci
 CI_STEPS := model function-top function-slice place-slice place-top early-slice early-top
