@@ -9,8 +9,8 @@ module stonefish_zsd_tb;
   real period_ns;
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
 
   initial begin
     period_ns = 0.8888;
@@ -49,11 +49,11 @@ module stonefish_zsd_tb;
   logic [2:0] hburst = '0;
   logic [3:0] hprot = 4'b0011;
   logic [31:0] hwdata = '0;
-  logic hready_low = 1'b0;
-  wire hready = hready_low ? 1'b0 : hreadyout;
   logic [31:0] hrdata;
   logic hreadyout;
   logic hresp;
+  logic hready_low = 1'b0;
+  wire hready = hready_low ? 1'b0 : hreadyout;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
   logic [39:0] scan_in = '0;
@@ -191,7 +191,7 @@ module stonefish_zsd_tb;
 
   // Core reset windows, counted in clk edges after each edge of rst_n
 
-  int core_fall_edges = 0;
+  int core_fall_edges = 1000;
   int core_rise_edges = 1000;
   bit core_low;
   bit core_window = 1'b0;
@@ -772,7 +772,7 @@ module stonefish_zsd_tb;
 
   // AHB-Lite protocol monitor
 
-  int ahb_fall_edges = 0;
+  int ahb_fall_edges = 1000;
   int ahb_rise_edges = 1000;
   bit ahb_armed = 1'b0;
   bit ahb_data_phase = 1'b0;
@@ -1082,7 +1082,11 @@ module stonefish_zsd_tb;
     fail("act_ready never rose after the core reset");
   endtask
 
+  // Both resets fall just after time zero, so every simulator sees the edge
   task automatic start_up();
+    #0.1;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
     repeat (6) @(posedge clk);
     #0.21 hresetn = 1'b1;
     repeat (3) @(posedge clk);
@@ -1121,9 +1125,10 @@ module stonefish_zsd_tb;
     fail($sformatf("traffic did not drain: %0d tokens in flight", tokens_in_flight));
   endtask
 
+  // The queue is kept short, so a long loop of sends also lets time pass
   task automatic send(input int token);
-    if (token_queue.size() >= POOL / 2)
-      fail("bench queued too many tokens");
+    while (token_queue.size() >= 32)
+      @(posedge clk);
     token_queue.push_back(token);
   endtask
 
@@ -1893,10 +1898,12 @@ module stonefish_zsd_tb;
       while (token_queue.size() > 0 || driver_busy)
         @(posedge clk);
       repeat (30) @(posedge clk);
-      // A tile load stalls every lane while dense tokens fill the ring
+      // Loading both tiles stalls every lane for 256 cycles while dense tokens
+      // fill the ring. Tile 0 gets its own rows again, so its tokens see no change.
       stalls_before = stall_cycles;
       load_tile(1, 8'(pass + 1));
-      for (int index = 0; index < 64; index++)
+      load_tile(0, 0);
+      for (int index = 0; index < 128; index++)
         send_new(CHANNELS, 1'b0);
       wait_quiet();
       $display("ring_full pass %0d: act_ready held a beat for %0d cycles", pass, stall_cycles - stalls_before);

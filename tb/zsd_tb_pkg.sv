@@ -1,5 +1,7 @@
 // Shared sizes, register map and stimulus types of the top-level testbench
 package zsd_tb_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
 
   localparam int LANES = 8;
   localparam int SLICES = 4;
