@@ -51,13 +51,23 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth/$(1).v
 	cp $$< $$@
 endef
 
+# laypnr's own clock tree options, which a level's CTS_ARGS takes as
+# TREE_OPTIONS. Its tree builder spends skew on timing unless -max_skew
+# bounds it, so the slice's tree is held to 20 ps.
+TREE_OPTIONS_zsd_slice := -max_skew 20
+
 # Layout stages in the stock flow, with the synthesized netlist in place of
 # its own synthesis step
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+  TREE_OPTIONS="$(TREE_OPTIONS_$(1))" \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth/$(1).v) \
   -o $(abspath $(call results,$(1)))/1_2_yosys.v -o $(abspath $(call results,$(1)))/1_2_yosys.sdc
+
+# Results of earlier stages that a stage's run must take as they are
+# $(1) level, $(2) file names
+kept = $(foreach file,$(2),-o $(abspath $(call results,$(1)))/$(file))
 
 # $(1) level
 define layout_rules
@@ -78,6 +88,22 @@ $(call results,$(1))/3_place.odb: $(BUILD)/$(1)/place.key
 	$(call ORFS,$(1)) -o $(abspath $(call results,$(1)))/2_floorplan.odb \
 	  -o $(abspath $(call results,$(1)))/2_floorplan.sdc \
 	  -o $(abspath $(call results,$(1)))/3_3_place_gp.odb place
+
+# Clock tree, routing and the finish (fill, extraction, GDS), each stage from
+# the results of the one before
+$(call results,$(1))/4_cts.odb: $(BUILD)/$(1)/tree.key
+	rm -f $(call results,$(1))/4_* $(call results,$(1))/5_* $(call results,$(1))/6_*
+	$(TIME) $(call ORFS,$(1)) $(call kept,$(1),3_place.odb 3_place.sdc) cts
+
+$(call results,$(1))/5_route.odb: $(BUILD)/$(1)/route.key
+	rm -f $(call results,$(1))/5_* $(call results,$(1))/6_*
+	$(TIME) $(call ORFS,$(1)) $(call kept,$(1),4_cts.odb 4_cts.sdc) route
+
+$(call results,$(1))/6_final.gds: $(BUILD)/$(1)/finish.key
+	rm -f $(call results,$(1))/6_*
+	$(TIME) $(call ORFS,$(1)) $(call kept,$(1),5_route.odb 5_route.sdc) finish
+
+$(call results,$(1))/6_final.odb $(call results,$(1))/6_final.def $(call results,$(1))/6_final.spef: $(call results,$(1))/6_final.gds ;
 
 # DEF copies for the picture and the early sign-off, which cannot read the database
 $(call results,$(1))/%.def: $(call results,$(1))/%.odb
@@ -113,6 +139,22 @@ $(BUILD)/$(1)/place_report.txt: $(call results,$(1))/3_place.odb $(BUILD)/$(1)/r
 	rm $$@.tmp
 	grep -E "^(worst slack|tns|core|cells|utilization|ECO)" $$@
 
+# Routed timing of each mode at each corner, on the flow's extraction
+$(BUILD)/$(1)/final_report.txt: $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final.key
+	rm -f $$@ $$@.part
+	@for corner in slow fast; do for mode in func shift; do \
+	  echo "report of $(call results,$(1))/6_final.odb, $$$$mode mode, $$$$corner corner"; \
+	  if [ $$$$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  if [ $$$$mode = func ]; then sdc=$(SDC_$(1)); else sdc=$(SHIFT_SDC_$(1)); fi; \
+	  LIB_FILES="$$$$libs" REPORT_SDC=$$$$sdc REPORT_MODE=$$$$mode REPORT_CORNER=$$$$corner \
+	  DESIGN_DB=$(call results,$(1))/6_final.odb DESIGN_SPEF=$(call results,$(1))/6_final.spef \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/$(1)/final_report.tcl > $$@.tmp 2>&1 || { tail $$@.tmp; exit 1; }; \
+	  grep -v "^read " $$@.tmp >> $$@.part; \
+	done; done
+	rm $$@.tmp
+	mv $$@.part $$@
+	grep -E "^(mode|worst slack|tns|cells)" $$@
+
 # Block views for the level above: a timing model of each corner, in a
 # session of its own from constraints without port drivers, and the abstract
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib ;
@@ -120,11 +162,12 @@ endef
 
 # $(1) level, $(2) corner, $(3) its libraries
 define view_rules
-$(BUILD)/$(1)/views/$(1)_$(2).lib: $(call results,$(1))/3_place.odb $(BUILD)/$(1)/report.key
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final.key
 	mkdir -p $(BUILD)/$(1)/views
 	grep -v set_driving_cell $(SDC_$(1)) > $(BUILD)/$(1)/views/$(1).sdc
 	@echo "timing view $$@"
-	@VIEW_CORNER=$(2) VIEW_LIB_FILES="$(3)" DESIGN_DB=$$< VIEW_SDC=$(BUILD)/$(1)/views/$(1).sdc \
+	@VIEW_CORNER=$(2) VIEW_LIB_FILES="$(3)" DESIGN_DB=$(call results,$(1))/6_final.odb \
+	  VIEW_SPEF=$(call results,$(1))/6_final.spef VIEW_SDC=$(BUILD)/$(1)/views/$(1).sdc \
 	  VIEW_DIR=$(BUILD)/$(1)/views DESIGN_NAME=$(1) \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/$(1)/views.tcl > $(BUILD)/$(1)/views/$(2).log 2>&1 \
 	  || { tail $(BUILD)/$(1)/views/$(2).log; exit 1; }
