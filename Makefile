@@ -31,9 +31,10 @@ LAYOUT_VIEWS_zsd_slice := $(MACRO_LIBS_zsd_slice) $(MACRO_LEFS_zsd_slice)
 LAYOUT_VIEWS_stonefish_zsd := $(addprefix $(BUILD)/zsd_slice/views/zsd_slice,.lef _slow.lib _fast.lib)
 
 # Hooks read by each layout stage
-FLOORPLAN_HOOKS_zsd_slice := pins macros taps pdn scan_swap
+FLOORPLAN_HOOKS_zsd_slice := pins macros macro_snap taps pdn scan_swap
 GLOBAL_PLACE_HOOKS_zsd_slice := first_place scan_stitch eco_room eco_release
 PLACE_HOOKS_zsd_slice := place_repair
+TREE_HOOKS_zsd_slice := tree_prepare tree_repair
 FLOORPLAN_HOOKS_stonefish_zsd := outline floorplan scan_swap pdn pins
 GLOBAL_PLACE_HOOKS_stonefish_zsd := first_place scan_stitch
 PLACE_HOOKS_stonefish_zsd := place_repair
@@ -61,12 +62,24 @@ $(BUILD)/$(1)/global_place.key: $(call results,$(1))/2_floorplan.odb FORCE
 $(BUILD)/$(1)/place.key: $(call results,$(1))/3_3_place_gp.odb FORCE
 	@$$(call update_key,cat $(BUILD)/$(1)/global_place.key; sha256sum flow/$(1)/config.mk $(call hooks,$(1),$(PLACE_HOOKS_$(1))))
 
+$(BUILD)/$(1)/tree.key: $(call results,$(1))/3_place.odb FORCE
+	@$$(call update_key,cat $(BUILD)/$(1)/place.key; sha256sum $(SDC_$(1)) $(call hooks,$(1),$(TREE_HOOKS_$(1))); echo '$(TREE_OPTIONS_$(1))')
+
+$(BUILD)/$(1)/route.key: $(call results,$(1))/4_cts.odb FORCE
+	@$$(call update_key,cat $(BUILD)/$(1)/tree.key; sha256sum $(call hooks,$(1),$(ROUTE_HOOKS_$(1))))
+
+$(BUILD)/$(1)/finish.key: $(call results,$(1))/5_route.odb FORCE
+	@$$(call update_key,cat $(BUILD)/$(1)/route.key; sha256sum $(call hooks,$(1),$(FINISH_HOOKS_$(1))))
+
 # Checks, reports and views read these scripts and constraints
 $(BUILD)/$(1)/ci.key: $(call results,$(1))/3_3_place_gp.odb FORCE
 	@$$(call update_key,cat $(BUILD)/$(1)/global_place.key; sha256sum $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(call hooks,$(1),ci_check ci_netlist))
 
 $(BUILD)/$(1)/report.key: $(call results,$(1))/3_place.odb FORCE
-	@$$(call update_key,cat $(BUILD)/$(1)/place.key; sha256sum $(SDC_$(1)) $(call hooks,$(1),report_place picture views))
+	@$$(call update_key,cat $(BUILD)/$(1)/place.key; sha256sum $(SDC_$(1)) $(call hooks,$(1),report_place picture))
+
+$(BUILD)/$(1)/final.key: $(call results,$(1))/6_final.gds FORCE
+	@$$(call update_key,cat $(BUILD)/$(1)/finish.key; sha256sum $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(call hooks,$(1),final_report picture views))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call key_rules,$(level))))
@@ -86,14 +99,31 @@ equivalence-$(1): $(BUILD)/$(1)/equivalence/pass
 endef
 
 define layout_targets
-.PHONY: floorplan-$(1) place-$(1) ci-place-$(1) views-$(1)
+.PHONY: floorplan-$(1) place-$(1) ci-place-$(1) cts-$(1) route-$(1) gds-$(1) views-$(1) final-$(1)
 floorplan-$(1): $(call results,$(1))/2_floorplan.odb
 place-$(1): $(call results,$(1))/3_place.odb $(BUILD)/$(1)/place_report.txt $(BUILD)/$(1)/place.png
 ci-place-$(1): $(BUILD)/$(1)/ci_place.log $(BUILD)/$(1)/ci_equivalence/pass
+cts-$(1): $(call results,$(1))/4_cts.odb
+route-$(1): $(call results,$(1))/5_route.odb
+gds-$(1): $(call results,$(1))/6_final.gds
 views-$(1): $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _fast.lib _typ.lib)
+final-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final_report.txt $(BUILD)/$(1)/final.png
 
-# Placed layout picture, drawn by OpenROAD from the DEF and cut to eight colours
+# The routed layout where the sign-off configuration reads it
+$(BUILD)/$(1)/final.def: $(call results,$(1))/6_final.def
+	cp $$< $$@
+
+$(BUILD)/$(1)/final.gds: $(call results,$(1))/6_final.gds
+	cp $$< $$@
+
+# Placed and routed layout pictures, drawn by OpenROAD from the DEF and cut
+# to eight colours
 $(BUILD)/$(1)/place.png: $(call results,$(1))/3_place.def $(BUILD)/$(1)/report.key
+	PICTURE_DEF=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/$(1)/picture.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+	convert $$@ -colors 8 PNG8:$$@
+
+$(BUILD)/$(1)/final.png: $(call results,$(1))/6_final.def $(BUILD)/$(1)/final.key
 	PICTURE_DEF=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/$(1)/picture.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 	convert $$@ -colors 8 PNG8:$$@

@@ -30,6 +30,7 @@ export MAX_ROUTING_LAYER = M6
 
 # Macros, taps and power grid
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/macro_snap.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export POST_TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
@@ -43,3 +44,26 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# LVT buffers of the BUFx12 class keep the insertion delay, and so its share
+# of the on-chip variation, small. The SRAM clock pins are taken off before
+# the tree and hung on it after, ahead of the registers where their inputs
+# need it for hold; see tree_repair.tcl.
+export PRE_CTS_TCL = $(FLOW_DIR)/tree_prepare.tcl
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+                  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 \
+                  -sink_clustering_max_diameter 30 -repair_clock_nets $(TREE_OPTIONS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/tree_repair.tcl
+export SLICE_SDC = $(PROJECT_ROOT)/constraints/zsd_slice_func.sdc
+
+# Timing repair after the tree and at global routing
+# The hold margin leaves about 6 ps at sign-off for the flat timing with the
+# top, where hold inside a block reads 4 to 6 ps worse.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 12
+
+# Finish
+# The fake SRAMs have no layout, so the GDS merge may leave them empty
+export GDS_ALLOW_EMPTY = fake.*

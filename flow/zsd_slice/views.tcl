@@ -1,12 +1,13 @@
-# Views of the placed block for the top: a timing model of one corner, written
-# in a session that loads that corner alone, and the abstract
+# Views of the routed block for the top: a timing model of one corner,
+# written in a session that loads that corner alone, and the abstract
 foreach lib $::env(VIEW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(DESIGN_DB)
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
 
 # The model would otherwise carry the clock's source latency in every arc
 set_clock_latency -source 0 [all_clocks]
