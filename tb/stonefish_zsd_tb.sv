@@ -59,18 +59,56 @@ module stonefish_zsd_tb;
   logic [39:0] scan_in = '0;
   logic [39:0] scan_out;
 
+  // The design sees every input 0.1 ns after the bench sets it at an edge, so a
+  // clock that reaches its registers through extra assignments cannot race with them
+  localparam real DRIVE_DELAY = 0.1;
+  wire act_valid_in;
+  wire [511:0] act_data_in;
+  wire [7:0] act_tag_in;
+  wire act_tile_in;
+  wire act_last_in;
+  wire wgt_valid_in;
+  wire [7:0] wgt_addr_in;
+  wire [63:0] wgt_data_in;
+  wire hsel_in;
+  wire [31:0] haddr_in;
+  wire [1:0] htrans_in;
+  wire hwrite_in;
+  wire [2:0] hsize_in;
+  wire [2:0] hburst_in;
+  wire [3:0] hprot_in;
+  wire [31:0] hwdata_in;
+  wire hready_in;
+  assign #DRIVE_DELAY act_valid_in = act_valid;
+  assign #DRIVE_DELAY act_data_in = act_data;
+  assign #DRIVE_DELAY act_tag_in = act_tag;
+  assign #DRIVE_DELAY act_tile_in = act_tile;
+  assign #DRIVE_DELAY act_last_in = act_last;
+  assign #DRIVE_DELAY wgt_valid_in = wgt_valid;
+  assign #DRIVE_DELAY wgt_addr_in = wgt_addr;
+  assign #DRIVE_DELAY wgt_data_in = wgt_data;
+  assign #DRIVE_DELAY hsel_in = hsel;
+  assign #DRIVE_DELAY haddr_in = haddr;
+  assign #DRIVE_DELAY htrans_in = htrans;
+  assign #DRIVE_DELAY hwrite_in = hwrite;
+  assign #DRIVE_DELAY hsize_in = hsize;
+  assign #DRIVE_DELAY hburst_in = hburst;
+  assign #DRIVE_DELAY hprot_in = hprot;
+  assign #DRIVE_DELAY hwdata_in = hwdata;
+  assign #DRIVE_DELAY hready_in = hready;
+
   stonefish_zsd dut (
     .clk(clk),
     .rst_n(rst_n),
-    .act_valid(act_valid),
+    .act_valid(act_valid_in),
     .act_ready(act_ready),
-    .act_data(act_data),
-    .act_tag(act_tag),
-    .act_tile(act_tile),
-    .act_last(act_last),
-    .wgt_valid(wgt_valid),
-    .wgt_addr(wgt_addr),
-    .wgt_data(wgt_data),
+    .act_data(act_data_in),
+    .act_tag(act_tag_in),
+    .act_tile(act_tile_in),
+    .act_last(act_last_in),
+    .wgt_valid(wgt_valid_in),
+    .wgt_addr(wgt_addr_in),
+    .wgt_data(wgt_data_in),
     .mac_value(mac_value),
     .mac_weight(mac_weight),
     .mac_slot(mac_slot),
@@ -79,15 +117,15 @@ module stonefish_zsd_tb;
     .mac_done_tag(mac_done_tag),
     .hclk(hclk),
     .hresetn(hresetn),
-    .hsel(hsel),
-    .haddr(haddr),
-    .htrans(htrans),
-    .hwrite(hwrite),
-    .hsize(hsize),
-    .hburst(hburst),
-    .hprot(hprot),
-    .hwdata(hwdata),
-    .hready(hready),
+    .hsel(hsel_in),
+    .haddr(haddr_in),
+    .htrans(htrans_in),
+    .hwrite(hwrite_in),
+    .hsize(hsize_in),
+    .hburst(hburst_in),
+    .hprot(hprot_in),
+    .hwdata(hwdata_in),
+    .hready(hready_in),
     .hrdata(hrdata),
     .hreadyout(hreadyout),
     .hresp(hresp),
@@ -164,7 +202,7 @@ module stonefish_zsd_tb;
   longint pairs_since_reset = 0;
   longint tokens_since_reset = 0;
   longint stall_cycles = 0;
-  longint beats_in_ahb_reset = 0;
+  longint work_in_ahb_reset = 0;
   longint last_progress = 0;
   int done_per_slice [SLICES];
   int zero_done_per_slice [SLICES];
@@ -272,7 +310,7 @@ module stonefish_zsd_tb;
     beats_total++;
     last_progress = cycle;
     if (hresetn !== 1'b1)
-      beats_in_ahb_reset++;
+      work_in_ahb_reset++;
     if (!beat_second) begin
       tag = act_tag;
       if (token_state[tag] != 0)
@@ -370,6 +408,8 @@ module stonefish_zsd_tb;
       end
       slice = lane / LANES;
       channel = weight[62:56];
+      if (hresetn !== 1'b1)
+        work_in_ahb_reset++;
       pairs_total++;
       pairs_since_reset++;
       last_progress = cycle;
@@ -1094,8 +1134,8 @@ module stonefish_zsd_tb;
     wait_ready();
   endtask
 
-  task automatic load_tile(input bit tile, input logic [7:0] load);
-    for (int channel = 0; channel < CHANNELS; channel++)
+  task automatic load_tile(input bit tile, input logic [7:0] load, input int rows = CHANNELS);
+    for (int channel = 0; channel < rows; channel++)
       weight_queue.push_back({tile, 7'(channel), weight_row(tile, 7'(channel), load)});
   endtask
 
@@ -1490,7 +1530,7 @@ module stonefish_zsd_tb;
   task automatic ahb_reset_pulse(input real width_ns, input bit cut_write = 1'b0);
     if (cut_write) begin
       // A window write to an unused address is in its data phase when the reset hits
-      set_transfer(0, SLICE_WINDOW + 32'h100 * random_below(4) + 4 * 5, 1'b1, random32());
+      set_transfer(0, SLICE_WINDOW + 32'h100 * random_below(4) + 4 * 5, 1'b1, 32'h0);
       ahb_post(1);
       @(posedge hclk);
     end
@@ -1509,7 +1549,7 @@ module stonefish_zsd_tb;
 
   task automatic test_ahb_reset();
     real width [4];
-    longint beats_before;
+    longint work_before;
     width = '{0.5, 6.1, 41.0, 3.1};
     load_tile(0, 0);
     load_tile(1, 0);
@@ -1521,18 +1561,19 @@ module stonefish_zsd_tb;
     gap_percent = 10;
     random_traffic = 1'b1;
 
+    // The reset lands about 20 rows into a 32-row reload of tile 1, so lanes issue during it
     for (int index = 0; index < 4; index++) begin
       repeat (80) @(posedge clk);
-      load_tile(1, 0);
+      load_tile(1, 0, 32);
       repeat (20) @(posedge clk);
-      beats_before = beats_in_ahb_reset;
+      work_before = work_in_ahb_reset;
       if (index % 2 == 1) begin
         // This one is crossing to clk when the reset hits
-        reg_write(SLICE_WINDOW + 32'h100 * index + 4 * 5, random32());
+        reg_write(SLICE_WINDOW + 32'h100 * index + 4 * 5, 32'h0);
       end
       ahb_reset_pulse(width[index], index % 2 == 0);
-      if (width[index] > 20.0 && beats_in_ahb_reset == beats_before)
-        fail("no beat was taken during a long AHB reset");
+      if (width[index] > 20.0 && work_in_ahb_reset == work_before)
+        fail("no beat was taken and no pair issued during a long AHB reset");
       reg_expect(TOKEN_COUNT_ADDRESS, 32'h0);
       reg_expect(PAIR_COUNT_ADDRESS, 32'h0);
       wait_not_busy();
@@ -1565,15 +1606,18 @@ module stonefish_zsd_tb;
     repeat (300) @(posedge clk);
   endtask
 
+  // Tasks that drive the bus themselves do it just after an edge, never at it
   task automatic ahb_non_transfer(input logic [1:0] trans, input bit select, input logic [31:0] address, input logic [31:0] data);
     @(posedge hclk);
-    hsel <= select;
-    haddr <= address;
-    htrans <= trans;
-    hwrite <= 1'b1;
-    hsize <= 3'd2;
+    #DRIVE_DELAY;
+    hsel = select;
+    haddr = address;
+    htrans = trans;
+    hwrite = 1'b1;
+    hsize = 3'd2;
     @(posedge hclk);
-    hwdata <= data;
+    #DRIVE_DELAY;
+    hwdata = data;
     drive_idle();
     repeat (2) @(posedge hclk);
   endtask
@@ -1644,19 +1688,38 @@ module stonefish_zsd_tb;
       if (single_lane_checks[slice] == 0 || spread_checks[slice] == 0)
         fail($sformatf("slice %0d was never checked with stealing both off and on", slice));
 
-    // A window write is held while the one before it crosses
-    set_transfer(0, SLICE_WINDOW + 32'h200 + 4 * 9, 1'b1, random32());
-    set_transfer(1, BROADCAST_WINDOW + 4 * 9, 1'b1, random32());
-    ahb_run(2);
-    check_transfer(0, 1'b0);
-    check_transfer(1, 1'b0);
-    if (xfer_waits[1] < 1)
-      fail("a window write while BUSY was not held");
-    reg_write(SLICE_WINDOW + 32'h300 + 4 * 7, random32());
+    // A window write, snapshot or clear is held while the one before it crosses
+    set_transfer(0, SLICE_WINDOW + 32'h200 + 4 * 9, 1'b1, 32'h0);
+    set_transfer(1, BROADCAST_WINDOW + 4 * 9, 1'b1, 32'h0);
+    set_transfer(2, SNAPSHOT_ADDRESS, 1'b1, random32());
+    set_transfer(3, STATUS_ADDRESS, 1'b1, 32'h0);
+    ahb_run(4);
+    for (int index = 0; index < 4; index++) begin
+      check_transfer(index, 1'b0);
+      if (index > 0 && xfer_waits[index] < 1)
+        fail($sformatf("write %0d of a row of window, snapshot and status writes was not held", index));
+    end
+    reg_write(SLICE_WINDOW + 32'h300 + 4 * 7, 32'h0);
     reg_read(STATUS_ADDRESS, data);
     if (data[BUSY_BIT] !== 1'b1)
       fail("STATUS.BUSY is 0 right after a window write");
     wait_not_busy();
+
+    // Two steal writes in a row reach the slices in the order they were issued
+    for (int slice = 0; slice < SLICES; slice++)
+      steal_known_since[slice] = NEVER;
+    set_transfer(0, BROADCAST_WINDOW, 1'b1, 32'h0);
+    set_transfer(1, SLICE_WINDOW + 32'h200, 1'b1, 32'h1);
+    ahb_run(2);
+    check_transfer(0, 1'b0);
+    check_transfer(1, 1'b0);
+    wait_not_busy();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      steal_en[slice] = slice == 2;
+      steal_known_since[slice] = cycle;
+    end
+    send_dense_groups(2);
+    set_steal(-1, 1'b1);
 
     // Pipelined reads with an ERROR among them
     set_transfer(0, ID_ADDRESS, 1'b0, '0);
@@ -1676,12 +1739,15 @@ module stonefish_zsd_tb;
     // An ERROR transfer held in its address phase by another subordinate
     errors_before = ahb_errors_seen;
     @(posedge hclk);
-    hready_low <= 1'b1;
+    #DRIVE_DELAY;
+    hready_low = 1'b1;
     set_transfer(0, STATUS_ADDRESS, 1'b1, 32'h2, 3'd0);
     drive_address(0);
     repeat (3) @(posedge hclk);
-    hready_low <= 1'b0;
+    #DRIVE_DELAY;
+    hready_low = 1'b0;
     @(posedge hclk);
+    #DRIVE_DELAY;
     drive_idle();
     repeat (3) @(posedge hclk);
     if (ahb_errors_seen != errors_before + 1)
