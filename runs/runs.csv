@@ -1,0 +1,5 @@
+run,level,stage,setup WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,commit
+slice-place-1,zsd_slice,detailed placement,69.5,0,,,,3002,365d784
+top-place-1,stonefish_zsd,detailed placement,59.2,0,45.2,,,5881,bc0fa00
+slice-place-2,zsd_slice,detailed placement,83.2,0,,,,,e9527a7
+top-place-2,stonefish_zsd,detailed placement,69.2,0,56.2,,,5767,ada0eec
