@@ -188,7 +188,6 @@ module stonefish_zsd_tb;
   int pair_count [SLICES][SLOTS];
   longint pair_last [SLICES][SLOTS];
   bit [LANES-1:0] pair_lanes [SLICES][SLOTS];
-  int set_owner [SLICES][SLOTS];
 
   logic [63:0] weight_table [ROWS];
   bit weight_valid [ROWS];
@@ -225,7 +224,11 @@ module stonefish_zsd_tb;
   longint latency_beat = -1;
   longint latency_pair = -1;
   bit order_check = 1'b0;
-  int channel_owner [CHANNELS];
+  localparam int RECENT = 32;
+  longint recent_first [SLICES][RECENT];
+  longint recent_last [SLICES][RECENT];
+  int recent_next [SLICES];
+  int order_ties = 0;
 
   // Core reset windows, counted in clk edges after each edge of rst_n
 
@@ -384,7 +387,6 @@ module stonefish_zsd_tb;
       pair_seen[slice][slot][channel] = 1'b0;
     pair_count[slice][slot] = 0;
     pair_lanes[slice][slot] = '0;
-    set_owner[slice][slot] = -1;
   endfunction
 
   function automatic void check_pairs();
@@ -427,8 +429,6 @@ module stonefish_zsd_tb;
       end
       pair_last[slice][slot] = cycle;
       pair_lanes[slice][slot][lane % LANES] = 1'b1;
-      if (order_check)
-        set_owner[slice][slot] = channel_owner[channel];
     end
   endfunction
 
@@ -442,16 +442,29 @@ module stonefish_zsd_tb;
     return weight_written[row] > token_first[tag] && weight === weight_table[row];
   endfunction
 
-  function automatic void check_order(input int slice, input int slot, input logic [7:0] tag);
-    for (int other = 0; other < SLOTS; other++) begin
-      int owner;
-      owner = set_owner[slice][other];
-      if (other == slot || owner < 0 || pair_count[slice][other] == 0 || token_state[owner] != 2)
-        continue;
-      if (token_first[owner] < token_first[tag] && pair_count[slice][other] == token_nonzeros[owner]
-          && pair_last[slice][other] < pair_last[slice][slot])
-        fail($sformatf("slice %0d reports tag %0d before the older complete tag %0d", slice, tag, owner));
+  function automatic void clear_recent();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      recent_next[slice] = 0;
+      for (int index = 0; index < RECENT; index++)
+        recent_last[slice][index] = -1;
     end
+  endfunction
+
+  // Used where every token closes long before its last pair, so a token is
+  // complete with its last pair: a younger token whose last pair came no
+  // earlier must not have been reported before an older one
+  function automatic void check_order(input int slice, input int slot, input logic [7:0] tag);
+    for (int index = 0; index < RECENT; index++) begin
+      if (recent_last[slice][index] < 0)
+        continue;
+      if (recent_last[slice][index] == pair_last[slice][slot])
+        order_ties++;
+      if (recent_first[slice][index] > token_first[tag] && recent_last[slice][index] >= pair_last[slice][slot])
+        fail($sformatf("slice %0d reported a younger token before tag %0d, whose last pair came no later", slice, tag));
+    end
+    recent_first[slice][recent_next[slice]] = token_first[tag];
+    recent_last[slice][recent_next[slice]] = pair_last[slice][slot];
+    recent_next[slice] = (recent_next[slice] + 1) % RECENT;
   endfunction
 
   function automatic void check_done(input int slice, input int slot, input logic [7:0] tag);
@@ -689,10 +702,6 @@ module stonefish_zsd_tb;
     driver_gap = pool_pre_gap[token];
     driver_tag = allocate_tag();
     token_spread[driver_tag] = pool_spread[token];
-    if (order_check)
-      for (int channel = 0; channel < CHANNELS; channel++)
-        if (pool_values[token][8*channel +: 8] != 0)
-          channel_owner[channel] = driver_tag;
   endfunction
 
   function automatic void drive_activations(input bit taken);
@@ -1905,48 +1914,31 @@ module stonefish_zsd_tb;
   endtask
 
   task automatic test_done_burst();
-    int channels [CHANNELS];
-    int used;
-    int token;
+    int count;
     load_tile(0, 0);
     load_tile(1, 0);
     wait_weights();
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 8; round++) begin
       if (round == 3)
         set_steal(-1, 1'b0);
-      for (int channel = 0; channel < CHANNELS; channel++) begin
-        channels[channel] = channel;
-        channel_owner[channel] = -1;
-      end
-      for (int index = CHANNELS - 1; index > 0; index--) begin
-        int pick;
-        int swap;
-        pick = random_below(index + 1);
-        swap = channels[index];
-        channels[index] = channels[pick];
-        channels[pick] = swap;
-      end
+      if (round == 4)
+        set_steal(-1, 1'b1);
+      clear_recent();
       order_check = 1'b1;
-      used = 0;
       // Tile 1 is loaded while the burst arrives, so every lane stalls and the tokens finish together
       load_tile(1, 8'(round + 1));
-      for (int index = 0; index < 80; index++) begin
-        make_token(token, 0, 1'b0);
-        if (index % 5 != 4) begin
-          for (int count = 0; count < (index % 5 == 3 ? 2 : 1); count++) begin
-            pool_values[token][8*channels[used] +: 8] = random_nonzero_byte();
-            used++;
-          end
-        end
-        send(token);
-      end
+      count = 48 + 16 * (round % 4);
+      for (int index = 0; index < count; index++)
+        send_new(index % 5 == 4 ? 0 : 1 + random_below(2), 1'b0);
       wait_quiet();
       order_check = 1'b0;
     end
-    set_steal(-1, 1'b1);
-    $display("done_burst: longest run of done reports from one slice %0d", longest_done_run);
+    $display("done_burst: longest run of done reports from one slice %0d, %0d reports judged against one with the same last-pair cycle",
+      longest_done_run, order_ties);
     if (longest_done_run < 4)
       fail("no slice reported four dones in consecutive cycles");
+    if (order_ties < 16)
+      fail("too few tokens finished together to judge the order of reports");
   endtask
 
   task automatic test_ring_full();
@@ -1954,8 +1946,8 @@ module stonefish_zsd_tb;
     load_tile(0, 0);
     load_tile(1, 0);
     wait_weights();
-    for (int pass = 0; pass < 2; pass++) begin
-      set_steal(-1, pass == 1);
+    for (int pass = 0; pass < 3; pass++) begin
+      set_steal(-1, pass > 0);
       // Long tokens hold the ring head while one-nonzero tokens finish behind them
       for (int index = 0; index < 4; index++)
         send_new(CHANNELS, 1'b0);
@@ -1966,11 +1958,12 @@ module stonefish_zsd_tb;
       repeat (30) @(posedge clk);
       // Loading both tiles stalls every lane for 256 cycles while dense tokens
       // fill the ring. Tile 0 gets its own rows again, so its tokens see no change.
+      // The last pass mixes token lengths, so the ring fills at many row counts.
       stalls_before = stall_cycles;
       load_tile(1, 8'(pass + 1));
       load_tile(0, 0);
       for (int index = 0; index < 128; index++)
-        send_new(CHANNELS, 1'b0);
+        send_new(pass < 2 ? CHANNELS : 16 + random_below(CHANNELS - 15), 1'b0);
       wait_quiet();
       $display("ring_full pass %0d: act_ready held a beat for %0d cycles", pass, stall_cycles - stalls_before);
       if (stall_cycles == stalls_before)
@@ -2045,9 +2038,6 @@ module stonefish_zsd_tb;
       steal_en[slice] = 1'b1;
       steal_known_since[slice] = 0;
     end
-    for (int slice = 0; slice < SLICES; slice++)
-      for (int slot = 0; slot < SLOTS; slot++)
-        set_owner[slice][slot] = -1;
     for (int row = 0; row < ROWS; row++) begin
       weight_table[row] = '0;
       weight_written[row] = 0;
