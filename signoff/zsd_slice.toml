@@ -68,3 +68,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata"]
+reason = "the configuration port carries a 16-bit word so that later slice registers need no new pins; CONTROL reads bit 0 alone"
