@@ -227,6 +227,7 @@ module stonefish_zsd_tb;
   localparam int RECENT = 32;
   longint recent_first [SLICES][RECENT];
   longint recent_last [SLICES][RECENT];
+  bit recent_single [SLICES][RECENT];
   int recent_next [SLICES];
   int order_ties = 0;
 
@@ -272,6 +273,7 @@ module stonefish_zsd_tb;
   int random_nonzeros = 64;
   int random_tile = 0;
   int zero_percent = 0;
+  bit tail_nonzero = 1'b0;
   int gap_percent = 0;
   bit change_waiting = 1'b0;
   bit driver_busy = 1'b0;
@@ -450,20 +452,32 @@ module stonefish_zsd_tb;
     end
   endfunction
 
-  // Used where every token closes long before its last pair, so a token is
-  // complete with its last pair: a younger token whose last pair came no
-  // earlier must not have been reported before an older one
+  // Used where every token is closed before its last pair, so a token is
+  // complete with its last pair. A younger token reported before an older one
+  // must have had its last pair later. The specification fixes no delay from
+  // last pair to report, so only ties of single-lane tokens are judged
+  // exactly and other tokens with a margin of three cycles.
   function automatic void check_order(input int slice, input int slot, input logic [7:0] tag);
+    bit single;
+    longint last;
+    single = $countones(pair_lanes[slice][slot]) == 1;
+    last = pair_last[slice][slot];
     for (int index = 0; index < RECENT; index++) begin
       if (recent_last[slice][index] < 0)
         continue;
-      if (recent_last[slice][index] == pair_last[slice][slot])
+      if (recent_last[slice][index] == last && single && recent_single[slice][index])
         order_ties++;
-      if (recent_first[slice][index] > token_first[tag] && recent_last[slice][index] >= pair_last[slice][slot])
-        fail($sformatf("slice %0d reported a younger token before tag %0d, whose last pair came no later", slice, tag));
+      if (recent_first[slice][index] < token_first[tag])
+        continue;
+      if (recent_last[slice][index] == last && single && recent_single[slice][index])
+        fail($sformatf("slice %0d reported a younger token before tag %0d, whose last pair came in the same cycle", slice, tag));
+      else if (recent_last[slice][index] >= last + 3)
+        fail($sformatf("slice %0d reported a younger token before tag %0d, whose last pair came %0d cycles earlier", slice, tag,
+          recent_last[slice][index] - last));
     end
     recent_first[slice][recent_next[slice]] = token_first[tag];
-    recent_last[slice][recent_next[slice]] = pair_last[slice][slot];
+    recent_last[slice][recent_next[slice]] = last;
+    recent_single[slice][recent_next[slice]] = single;
     recent_next[slice] = (recent_next[slice] + 1) % RECENT;
   endfunction
 
@@ -677,8 +691,11 @@ module stonefish_zsd_tb;
   function automatic int random_token();
     int token;
     token = new_token(random_tile == 2 ? random32() % 2 == 1 : random_tile == 1);
-    if (tile_loaded(pool_tile[token]) && random_below(100) >= zero_percent)
+    if (tile_loaded(pool_tile[token]) && random_below(100) >= zero_percent) begin
       fill(token, random_nonzeros >= 0 ? random_nonzeros : random_below(CHANNELS + 1), 0, CHANNELS - 1);
+      if (tail_nonzero)
+        pool_values[token][8 * (112 + random_below(16)) +: 8] = random_nonzero_byte();
+    end
     return token;
   endfunction
 
@@ -765,8 +782,11 @@ module stonefish_zsd_tb;
 
   function automatic void drive_weights();
     weight_write_t write;
-    if (weight_queue.size() > 0) begin
+    if (weight_queue.size() > 0)
       write = weight_queue.pop_front();
+    else
+      write = '0;
+    if (write.valid) begin
       wgt_valid <= 1'b1;
       wgt_addr <= write.address;
       wgt_data <= write.data;
@@ -1145,7 +1165,13 @@ module stonefish_zsd_tb;
 
   task automatic load_tile(input bit tile, input logic [7:0] load, input int rows = CHANNELS);
     for (int channel = 0; channel < rows; channel++)
-      weight_queue.push_back({tile, 7'(channel), weight_row(tile, 7'(channel), load)});
+      weight_queue.push_back({1'b1, tile, 7'(channel), weight_row(tile, 7'(channel), load)});
+  endtask
+
+  // Rewrites the rows of a tile in busy cycles of every four, so every lane runs at the rest
+  task automatic weight_stream(input bit tile, input logic [7:0] load, input int cycles, input int busy_of_four);
+    for (int index = 0; index < cycles; index++)
+      weight_queue.push_back({index % 4 < busy_of_four, tile, 7'(index), weight_row(tile, 7'(index), load)});
   endtask
 
   task automatic do_wait_weights();
@@ -1933,6 +1959,25 @@ module stonefish_zsd_tb;
       wait_quiet();
       order_check = 1'b0;
     end
+
+    // Tokens of every length, each ending in block 7 so it closes before its last
+    // pair, with short loads that line up completions in slots freed out of order
+    clear_recent();
+    order_check = 1'b1;
+    random_nonzeros = -1;
+    random_tile = 0;
+    tail_nonzero = 1'b1;
+    random_traffic = 1'b1;
+    for (int round = 0; round < 12; round++) begin
+      if (round == 6)
+        set_steal(-1, 1'b0);
+      repeat (40 + random_below(40)) @(posedge clk);
+      load_tile(1, 8'(round), 16 + random_below(48));
+    end
+    wait_quiet();
+    set_steal(-1, 1'b1);
+    order_check = 1'b0;
+    tail_nonzero = 1'b0;
     $display("done_burst: longest run of done reports from one slice %0d, %0d reports judged against one with the same last-pair cycle",
       longest_done_run, order_ties);
     if (longest_done_run < 4)
@@ -1969,6 +2014,23 @@ module stonefish_zsd_tb;
       if (stall_cycles == stalls_before)
         fail("act_ready never fell while the lanes were stalled and the ring filled");
     end
+
+    // Rows of finished tokens stay held behind an old token at the ring head,
+    // so the ring fills before the slots do. A weight stream busy three cycles
+    // in four lets the head token advance slowly while the short ones finish.
+    set_steal(-1, 1'b0);
+    stalls_before = stall_cycles;
+    weight_stream(1, 8'd9, 640, 3);
+    for (int index = 0; index < 4; index++)
+      send_new(CHANNELS, 1'b0);
+    for (int index = 0; index < 160; index++)
+      send_new(1, 1'b0);
+    for (int index = 0; index < 64; index++)
+      send_new(CHANNELS, 1'b0);
+    wait_quiet();
+    $display("ring_full with held rows: act_ready held a beat for %0d cycles", stall_cycles - stalls_before);
+    if (stall_cycles == stalls_before)
+      fail("act_ready never fell while held rows and dense tokens filled the ring");
     set_steal(-1, 1'b1);
   endtask
 

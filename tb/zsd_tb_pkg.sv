@@ -32,6 +32,7 @@ package zsd_tb_pkg;
   localparam logic [1:0] SEQ = 2'b11;
 
   typedef struct packed {
+    logic valid;
     logic [7:0] address;
     logic [63:0] data;
   } weight_write_t;
