@@ -38,6 +38,7 @@ TREE_HOOKS_zsd_slice := tree_prepare tree_repair
 FLOORPLAN_HOOKS_stonefish_zsd := outline floorplan scan_swap pdn pins
 GLOBAL_PLACE_HOOKS_stonefish_zsd := first_place scan_stitch
 PLACE_HOOKS_stonefish_zsd := place_repair
+TREE_HOOKS_stonefish_zsd := tree_prepare modes tree_repair
 hooks = $(addprefix flow/$(1)/,$(addsuffix .tcl,$(2)))
 
 include tools/flow.mk
@@ -66,7 +67,7 @@ $(BUILD)/$(1)/tree.key: $(call results,$(1))/3_place.odb FORCE
 	@$$(call update_key,cat $(BUILD)/$(1)/place.key; sha256sum $(SDC_$(1)) $(call hooks,$(1),$(TREE_HOOKS_$(1))); echo '$(TREE_OPTIONS_$(1))')
 
 $(BUILD)/$(1)/route.key: $(call results,$(1))/4_cts.odb FORCE
-	@$$(call update_key,cat $(BUILD)/$(1)/tree.key; sha256sum $(call hooks,$(1),$(ROUTE_HOOKS_$(1))))
+	@$$(call update_key,cat $(BUILD)/$(1)/tree.key; sha256sum $(call hooks,$(1),$(ROUTE_HOOKS_$(1))) $(ROUTE_TOOL_HOOKS_$(1)))
 
 $(BUILD)/$(1)/finish.key: $(call results,$(1))/5_route.odb FORCE
 	@$$(call update_key,cat $(BUILD)/$(1)/route.key; sha256sum $(call hooks,$(1),$(FINISH_HOOKS_$(1))))
@@ -90,6 +91,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level),fast,$(FAST_L
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level),typ,$(TYP_LIBS))))
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level),$(BUILD)/$(level)/synth/$(level).v,equivalence)))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call equivalence_rules,$(level),$(BUILD)/$(level)/ci_netlist.v,ci_equivalence,scan_out)))
+$(eval $(bumps_rules))
 
 # Targets by level
 define level_targets

@@ -1,5 +1,5 @@
 # Top-level sign-off
-include = "signoff/stonefish_zsd.limits.toml"
+include = ["signoff/stonefish_zsd.limits.toml", "signoff/stonefish_zsd_bumps.toml"]
 design = "design.json"
 patience = 3
 
@@ -57,3 +57,48 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Crossings between clk and hclk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta_stage"]
+modes = ["func"]
+reason = "core reset, asserted at once and released through the two first stages of its synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_bus_reset_sync.meta_stage"]
+modes = ["func"]
+reason = "AHB reset, asserted at once and released through the two first stages of its synchronizer on hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.edge_stage[1]"]
+reason = "the core reset as released on clk, whose level the AHB side reads through a synchronizer of its status bits"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.command_request", "u_core_status.command_acknowledge", "u_core_status.core_reset_flag", "u_core_status.proto_error_flag"]
+reason = "levels of the configuration handshake and the core's sticky status bits, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.command_address", "u_ahb_regs.command_data", "u_ahb_regs.command_window", "u_ahb_regs.command_clear", "u_ahb_regs.command_snapshot"]
+reason = "command fields, held from before the request rises until its acknowledge, which clk takes on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_status.token_held", "u_core_status.pair_held"]
+reason = "counter snapshots, held from before the acknowledge rises until the next request, which hclk takes on the synchronized acknowledge"
+
+# Each reset synchronizer's test bypass is one OA222 whose consensus term joins the raw reset to
+# the synchronized one. With test_mode at 0 the term cancels and the output follows the
+# synchronizer alone, but the gate still joins rst_n and hresetn to every register that their
+# synchronized resets reach.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "through the consensus term of the reset synchronizers' test bypass, which test_mode at 0 cancels"

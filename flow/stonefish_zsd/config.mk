@@ -46,3 +46,34 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# LVT buffers of the BUFx12 class keep the insertion delay, and so its share of the on-chip
+# variation, small. The slice clock pins are taken off before the tree and fed from a trunk of
+# their own after it, balanced against the insertion delay of the slice's views; see
+# tree_repair.tcl.
+export PRE_CTS_TCL = $(FLOW_DIR)/tree_prepare.tcl
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+                  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 \
+                  -sink_clustering_max_diameter 30 -repair_clock_nets $(TREE_OPTIONS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/tree_repair.tcl
+export TOP_SDC = $(PROJECT_ROOT)/constraints/stonefish_zsd_func.sdc
+export TOP_SHIFT_SDC = $(PROJECT_ROOT)/constraints/stonefish_zsd_shift.sdc
+export SLICE_SLOW_LIB SLICE_FAST_LIB
+
+# Timing repair after the tree and at global routing
+# The hold margin is kept for the flat timing, where the paths into a slice see its own
+# registers instead of its view.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
+
+# Finish
+# The slice's routed GDS is merged into the top's, so that the decks see the whole die. The fake
+# SRAMs inside it have no layout. The supplies' drop is judged at sign-off from the bumps, so the
+# flow's own analysis, which would feed the grid from every M9 strap, is left out.
+SLICE_GDS ?= $(PROJECT_ROOT)/build/zsd_slice/final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

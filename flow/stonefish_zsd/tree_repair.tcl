@@ -1,0 +1,171 @@
+# Slice trunk and timing repair after the tree
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+
+# Clock pins by side
+# The east pair of slice clock pins stands about 14 um further from the die's centre than the
+# west pair. The trunk's head stands on the spine's centre line midway between the two pairs, so
+# both arms are equally long, and each arm's buffer stands between the two pins of its side.
+set sides [dict create west {} east {}]
+set x_sum [dict create west 0 east 0]
+set y_sum 0
+foreach iterm $::slice_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set side [expr {[[$iterm getInst] getName] in {u_slice_0 u_slice_2} ? "west" : "east"}]
+  dict lappend sides $side $iterm
+  dict incr x_sum $side $x
+  incr y_sum $y
+}
+set centre_y [expr {$y_sum / 4}]
+set arm_x [dict map {side total} $x_sum {expr {$total / 2}}]
+set head_x [expr {([dict get $arm_x west] + [dict get $arm_x east]) / 2}]
+
+# Head, arms and their nets
+proc trunk_buffer {block name net master x y input} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block $net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+set head [trunk_buffer $block slice_clock_head slice_clock_trunk BUFx16f_ASAP7_75t_L $head_x $centre_y $clock_net]
+set trunk [[$head findITerm Y] getNet]
+foreach side {west east} {
+  set arm [trunk_buffer $block slice_clock_arm_$side slice_clock_$side BUFx12f_ASAP7_75t_L \
+    [dict get $arm_x $side] $centre_y $trunk]
+  foreach iterm [dict get $sides $side] {
+    $iterm connect [[$arm findITerm Y] getNet]
+  }
+  lappend trunk_cells $arm
+}
+lappend trunk_cells $head
+detailed_placement
+global_connect
+
+# Constraints of both modes
+source [file join [file dirname [info script]] modes.tcl]
+estimate_parasitics -placement
+
+# Insertion delay of a slice's view: the mean of its shortest and longest clock tree path, at the
+# pin's slew
+proc view_insertion {lib_file slew} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  set pin [string first {pin("clk")} $text]
+  set total 0.0
+  foreach kind {min max} {
+    set at [string first "timing_type : ${kind}_clock_tree_path" $text $pin]
+    if {$pin < 0 || $at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
+      error "no ${kind}_clock_tree_path on the clock pin of $lib_file"
+    }
+    set start [string first "lu_table_template($template)" $text]
+    regexp -start $start {index_1\("([^"]+)"\)} $text -> index
+    set index [split $index ,]
+    set values [split $values ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      if {$slew <= [lindex $index $i]} {
+        set low [lindex $index [expr {$i - 1}]]
+        set share [expr {($slew - $low) / ([lindex $index $i] - $low)}]
+        set value [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+        break
+      }
+    }
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / 2}]
+}
+
+# Clock arrival at a pin in one corner, midway between early and late
+proc pin_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin] in $corner"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Spine's mean register arrival less the slices' mean register arrival, in one corner
+set view_lib [dict create slow $::env(SLICE_SLOW_LIB) fast $::env(SLICE_FAST_LIB)]
+proc slice_lag {corner spine_mean view_lib} {
+  set worst ""
+  foreach pin [get_pins u_slice_*/clk] {
+    set slew [get_property $pin slew_max_rise]
+    set lag [expr {$spine_mean - [pin_arrival $pin $corner] - [view_insertion [dict get $view_lib $corner] $slew]}]
+    if {$worst eq "" || abs($lag) > abs($worst)} {
+      set worst $lag
+    }
+  }
+  return $worst
+}
+
+# Tap of the head
+# The head hangs on the net of the spine's tree that puts the slices' mean register arrival,
+# their pin's arrival plus their view's insertion delay, nearest the spine registers' mean. The
+# nets tried are the port's, then at each level the output of the tree's buffer nearest the head.
+set candidates [list $clock_net]
+set net $clock_net
+for {set level 0} {$level < 3} {incr level} {
+  set next ""
+  set best ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || $inst in $trunk_cells || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [[$inst findITerm Y] getAvgXY] found x y
+    set distance [expr {abs($x - $head_x) + abs($y - $centre_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set next [[$inst findITerm Y] getNet]
+    }
+  }
+  if {$next eq ""} {
+    break
+  }
+  lappend candidates $next
+  set net $next
+}
+
+set spine_mean [dict create]
+foreach corner {slow fast} {
+  dict set spine_mean $corner [mean_clock_arrival clk $corner]
+}
+set chosen ""
+foreach net $candidates {
+  [$head findITerm A] disconnect
+  [$head findITerm A] connect $net
+  estimate_parasitics -placement
+  set lag [slice_lag slow [dict get $spine_mean slow] $view_lib]
+  utl::info FLW 931 [format "slice trunk on %s: slices' registers %.1f ps before the spine's at the slow corner" [$net getName] $lag]
+  if {$chosen eq "" || abs($lag) < abs([lindex $chosen 1])} {
+    set chosen [list $net $lag]
+  }
+}
+[$head findITerm A] disconnect
+[$head findITerm A] connect [lindex $chosen 0]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  utl::info FLW 932 [format "slice trunk on %s, %s corner: spine's registers at %.1f ps, slices' %.1f ps before them" \
+    [[lindex $chosen 0] getName] $corner [dict get $spine_mean $corner] \
+    [slice_lag $corner [dict get $spine_mean $corner] $view_lib]]
+}
+
+# The trunk keeps its cells through the repairs
+foreach inst $trunk_cells {
+  set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+}
+
+# Timing repair after the tree
+repair_timing_helper
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
