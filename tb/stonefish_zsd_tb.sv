@@ -782,10 +782,11 @@ module stonefish_zsd_tb;
 
   function automatic void drive_weights();
     weight_write_t write;
+    // The default goes first: with the pop in one arm of an if and the default
+    // in the other, Verilator 5.046 gave zero for the last entry of the queue
+    write = '0;
     if (weight_queue.size() > 0)
       write = weight_queue.pop_front();
-    else
-      write = '0;
     if (write.valid) begin
       wgt_valid <= 1'b1;
       wgt_addr <= write.address;
