@@ -3,3 +3,7 @@ slice-place-1,zsd_slice,detailed placement,69.5,0,,,,3002,365d784
 top-place-1,stonefish_zsd,detailed placement,59.2,0,45.2,,,5881,bc0fa00
 slice-place-2,zsd_slice,detailed placement,83.2,0,,,,,e9527a7
 top-place-2,stonefish_zsd,detailed placement,69.2,0,56.2,,,5767,ada0eec
+slice-route-1,zsd_slice,clock tree,41.5,0,12.0,,,3895,f65502a
+slice-route-1,zsd_slice,global route,36.7,0,12.1,0,,3975,f65502a
+slice-route-1,zsd_slice,detailed route,38.9,0,10.9,,0,3975,f65502a
+slice-signoff-1,zsd_slice,sign-off,59.6,0,10.7,,0,3987,f65502a
