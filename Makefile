@@ -66,11 +66,12 @@ $(BUILD)/$(1)/place.key: $(call results,$(1))/3_3_place_gp.odb FORCE
 $(BUILD)/$(1)/tree.key: $(call results,$(1))/3_place.odb FORCE
 	@$$(call update_key,cat $(BUILD)/$(1)/place.key; sha256sum $(SDC_$(1)) $(call hooks,$(1),$(TREE_HOOKS_$(1))); echo '$(TREE_OPTIONS_$(1))')
 
+# A stage without hooks hashes an empty input, not the terminal
 $(BUILD)/$(1)/route.key: $(call results,$(1))/4_cts.odb FORCE
-	@$$(call update_key,cat $(BUILD)/$(1)/tree.key; sha256sum $(call hooks,$(1),$(ROUTE_HOOKS_$(1))) $(ROUTE_TOOL_HOOKS_$(1)))
+	@$$(call update_key,cat $(BUILD)/$(1)/tree.key; sha256sum $(call hooks,$(1),$(ROUTE_HOOKS_$(1))) $(ROUTE_TOOL_HOOKS_$(1)) < /dev/null)
 
 $(BUILD)/$(1)/finish.key: $(call results,$(1))/5_route.odb FORCE
-	@$$(call update_key,cat $(BUILD)/$(1)/route.key; sha256sum $(call hooks,$(1),$(FINISH_HOOKS_$(1))))
+	@$$(call update_key,cat $(BUILD)/$(1)/route.key; sha256sum $(call hooks,$(1),$(FINISH_HOOKS_$(1))) < /dev/null)
 
 # Checks, reports and views read these scripts and constraints
 $(BUILD)/$(1)/ci.key: $(call results,$(1))/3_3_place_gp.odb FORCE
