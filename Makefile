@@ -116,8 +116,11 @@ final-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final_
 $(BUILD)/$(1)/final.def: $(call results,$(1))/6_final.def
 	cp $$< $$@
 
+# The GDS is written again without time stamps, so that the same layout always
+# gives the same file, as the level above and sign-off compare them
 $(BUILD)/$(1)/final.gds: $(call results,$(1))/6_final.gds
-	cp $$< $$@
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  options = db.SaveLayoutOptions(); options.gds2_write_timestamps = False; layout.write(sys.argv[2], options)' $$< $$@
 
 # Placed and routed layout pictures, drawn by OpenROAD from the DEF and cut
 # to eight colours

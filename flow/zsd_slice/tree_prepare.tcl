@@ -1,7 +1,7 @@
 # Clock tree preparation
-# The tree builder would put the twelve SRAMs on a macro tree of their own,
-# clocked well apart from the registers, so their clock pins leave the clock
-# net here and tree_repair.tcl hangs them on the register tree.
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well apart from the registers, so their clock pins leave the clock net here
+# and tree_repair.tcl hangs them on the register tree.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set ::sram_clock_pins {}
@@ -10,8 +10,12 @@ foreach iterm [$clock_net getITerms] {
     lappend ::sram_clock_pins $iterm
   }
 }
-if {[llength $::sram_clock_pins] != 16} {
-  error "expected 16 SRAM clock pins on clk, found [llength $::sram_clock_pins]"
+
+# Every macro is clocked from clk itself, not through a gate or buffer
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![llength [lsearch -all -exact [lmap iterm $::sram_clock_pins {$iterm getInst}] $inst]]} {
+    error "[$inst getName] has no pin on clk"
+  }
 }
 foreach iterm $::sram_clock_pins {
   $iterm disconnect
