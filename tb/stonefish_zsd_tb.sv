@@ -274,6 +274,7 @@ module stonefish_zsd_tb;
   int random_tile = 0;
   int zero_percent = 0;
   bit tail_nonzero = 1'b0;
+  int short_percent = 0;
   int gap_percent = 0;
   bit change_waiting = 1'b0;
   bit driver_busy = 1'b0;
@@ -692,7 +693,10 @@ module stonefish_zsd_tb;
     int token;
     token = new_token(random_tile == 2 ? random32() % 2 == 1 : random_tile == 1);
     if (tile_loaded(pool_tile[token]) && random_below(100) >= zero_percent) begin
-      fill(token, random_nonzeros >= 0 ? random_nonzeros : random_below(CHANNELS + 1), 0, CHANNELS - 1);
+      if (short_percent > 0)
+        fill(token, random_below(100) < short_percent ? 1 + random_below(3) : 40 + random_below(CHANNELS - 39), 0, CHANNELS - 1);
+      else
+        fill(token, random_nonzeros >= 0 ? random_nonzeros : random_below(CHANNELS + 1), 0, CHANNELS - 1);
       if (tail_nonzero)
         pool_values[token][8 * (112 + random_below(16)) +: 8] = random_nonzero_byte();
     end
@@ -1976,6 +1980,17 @@ module stonefish_zsd_tb;
       load_tile(1, 8'(round), 16 + random_below(48));
     end
     wait_quiet();
+
+    // The same with stealing off, so every token stays on one lane and ties are
+    // judged exactly. Long tokens hold their slots while short ones come and go.
+    short_percent = 70;
+    random_traffic = 1'b1;
+    for (int round = 0; round < 24; round++) begin
+      repeat (30 + random_below(40)) @(posedge clk);
+      load_tile(1, 8'(round), 8 + random_below(32));
+    end
+    wait_quiet();
+    short_percent = 0;
     set_steal(-1, 1'b1);
     order_check = 1'b0;
     tail_nonzero = 1'b0;
