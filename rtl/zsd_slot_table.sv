@@ -195,8 +195,17 @@ module zsd_slot_table #(
   assign slot_tag     = tag;
   assign slot_written = written;
 
+  // Checked only once the reset has acted, because the state is random before
+  // it. Synthesis drops the flag with the assertion.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && alloc_valid)
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset && alloc_valid)
       assert (!live[alloc_slot]);
   end
 

@@ -262,8 +262,17 @@ module zsd_staging (
 
   assign closing_entry = 4'(update_count - 8'd1);
 
+  // Checked only once the reset has acted, because the state is random before
+  // it. Synthesis drops the flag with the assertion.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && row_write && update_close)
+    if (reset)
+      checks_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !reset && row_write && update_close)
       assert (window_end[{write_half, closing_entry}]);
   end
 
