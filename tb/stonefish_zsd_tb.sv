@@ -2047,6 +2047,27 @@ module stonefish_zsd_tb;
     $display("ring_full with held rows: act_ready held a beat for %0d cycles", stall_cycles - stalls_before);
     if (stall_cycles == stalls_before)
       fail("act_ready never fell while held rows and dense tokens filled the ring");
+
+    // Short and long tokens with frequent short loads keep the ring and the
+    // slots near full while ages and slot numbers drift apart
+    stalls_before = stall_cycles;
+    clear_recent();
+    order_check = 1'b1;
+    tail_nonzero = 1'b1;
+    short_percent = 60;
+    random_tile = 0;
+    random_traffic = 1'b1;
+    for (int round = 0; round < 60; round++) begin
+      repeat (20 + random_below(60)) @(posedge clk);
+      load_tile(1, 8'(round), 8 + random_below(56));
+    end
+    wait_quiet();
+    order_check = 1'b0;
+    tail_nonzero = 1'b0;
+    short_percent = 0;
+    $display("ring_full with mixed traffic: act_ready held a beat for %0d cycles", stall_cycles - stalls_before);
+    if (stall_cycles == stalls_before)
+      fail("act_ready never fell in mixed traffic with frequent loads");
     set_steal(-1, 1'b1);
   endtask
 
