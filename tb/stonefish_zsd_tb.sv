@@ -1173,7 +1173,7 @@ module stonefish_zsd_tb;
       weight_queue.push_back({1'b1, tile, 7'(channel), weight_row(tile, 7'(channel), load)});
   endtask
 
-  // Rewrites the rows of a tile in busy cycles of every four, so every lane runs at the rest
+  // Writes rows of a tile in busy_of_four cycles out of every four, so the lanes issue only in the others
   task automatic weight_stream(input bit tile, input logic [7:0] load, input int cycles, input int busy_of_four);
     for (int index = 0; index < cycles; index++)
       weight_queue.push_back({index % 4 < busy_of_four, tile, 7'(index), weight_row(tile, 7'(index), load)});
@@ -1996,9 +1996,9 @@ module stonefish_zsd_tb;
     tail_nonzero = 1'b0;
     $display("done_burst: longest run of done reports from one slice %0d, %0d reports judged against one with the same last-pair cycle",
       longest_done_run, order_ties);
-    if (longest_done_run < 4)
-      fail("no slice reported four dones in consecutive cycles");
-    if (order_ties < 16)
+    if (longest_done_run < 8)
+      fail("no slice reported eight dones in consecutive cycles");
+    if (order_ties < 100)
       fail("too few tokens finished together to judge the order of reports");
   endtask
 
