@@ -197,7 +197,8 @@ Done reports
 ------------
 
 Each slice reports each completed token once on ``mac_done_valid[s]``, with
-its slot and tag. A token is complete when its last channel has been accepted
+its slot and tag. In a cycle without a report, the slice's slot and tag fields
+are 0. A token is complete when its last channel has been accepted
 and all its pairs have been issued. A token with no nonzero channel issues no
 pair and completes when its second beat has passed through the slice.
 
@@ -290,8 +291,9 @@ has no effect. An ERROR response is the usual two cycles, with ``hresp = 1`` and
      -
      - writes ``hwdata[15:0]`` to address ``a`` of all four slices in the same cycle
 
-Reads of the windows and of ``SNAPSHOT`` return 0. Reads of an address not in
-the table return 0, and writes to one are ignored, both with an OKAY response.
+Reads of the windows and of ``SNAPSHOT`` return 0. Writes to the read-only
+registers are ignored. Reads of an address not in the table return 0, and
+writes to one are ignored. All of these get an OKAY response.
 
 .. list-table:: ``STATUS``
    :header-rows: 1

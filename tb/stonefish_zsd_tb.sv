@@ -570,6 +570,8 @@ module stonefish_zsd_tb;
       end
       if (!valid) begin
         done_run[slice] = 0;
+        if (slot !== 4'd0 || tag !== 8'd0)
+          fail($sformatf("done of slice %0d shows slot %0d tag %0d with no report", slice, slot, tag));
         continue;
       end
       done_run[slice]++;
@@ -1697,8 +1699,12 @@ module stonefish_zsd_tb;
     reg_write(32'hC00, 32'h0);
     reg_write(SLICE_WINDOW + 4, 32'h0);
     reg_write(BROADCAST_WINDOW + 32'h3C, 32'h0);
+    reg_write(ID_ADDRESS, 32'hFFFF_FFFF);
+    reg_write(TOKEN_COUNT_ADDRESS, 32'hFFFF_FFFF);
+    reg_write(PAIR_COUNT_ADDRESS, 32'hFFFF_FFFF);
     reg_expect(ID_ADDRESS, ID_VALUE);
     reg_expect(TOKEN_COUNT_ADDRESS, 32'h0);
+    reg_expect(PAIR_COUNT_ADDRESS, 32'h0);
     status_check();
     clear_status(32'h1);
 
