@@ -39,6 +39,8 @@ FLOORPLAN_HOOKS_stonefish_zsd := outline floorplan scan_swap pdn pins
 GLOBAL_PLACE_HOOKS_stonefish_zsd := first_place scan_stitch
 PLACE_HOOKS_stonefish_zsd := place_repair
 TREE_HOOKS_stonefish_zsd := tree_prepare modes tree_repair
+# The top's GDS is merged with the slice's, and made again when that changes
+FINISH_INPUTS_stonefish_zsd := $(BUILD)/zsd_slice/final.gds
 hooks = $(addprefix flow/$(1)/,$(addsuffix .tcl,$(2)))
 
 include tools/flow.mk
@@ -71,7 +73,7 @@ $(BUILD)/$(1)/route.key: $(call results,$(1))/4_cts.odb FORCE
 	@$$(call update_key,cat $(BUILD)/$(1)/tree.key; sha256sum $(call hooks,$(1),$(ROUTE_HOOKS_$(1))) $(ROUTE_TOOL_HOOKS_$(1)) < /dev/null)
 
 $(BUILD)/$(1)/finish.key: $(call results,$(1))/5_route.odb FORCE
-	@$$(call update_key,cat $(BUILD)/$(1)/route.key; sha256sum $(call hooks,$(1),$(FINISH_HOOKS_$(1))) < /dev/null)
+	@$$(call update_key,cat $(BUILD)/$(1)/route.key; sha256sum $(call hooks,$(1),$(FINISH_HOOKS_$(1))) $(FINISH_INPUTS_$(1)) < /dev/null)
 
 # Checks, reports and views read these scripts and constraints
 $(BUILD)/$(1)/ci.key: $(call results,$(1))/3_3_place_gp.odb FORCE

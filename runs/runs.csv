@@ -7,3 +7,7 @@ slice-route-1,zsd_slice,clock tree,41.5,0,12.0,,,3895,f65502a
 slice-route-1,zsd_slice,global route,36.7,0,12.1,0,,3975,f65502a
 slice-route-1,zsd_slice,detailed route,38.9,0,10.9,,0,3975,f65502a
 slice-signoff-1,zsd_slice,sign-off,59.6,0,10.7,,0,3987,f65502a
+top-route-1,stonefish_zsd,GDS,37.3,0,-23.0,1546,0,7786,
+top-route-2,stonefish_zsd,GDS,41.7,0,-9.6,1767,0,6865,
+top-route-3,stonefish_zsd,GDS,41.5,0,12.5,1767,0,6895,92913fb
+top-signoff-1,stonefish_zsd,sign-off,32.6,0,11.4,,0,6895,92913fb

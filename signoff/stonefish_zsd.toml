@@ -43,6 +43,8 @@ name = "zsd_slice"
 lef = "build/zsd_slice/views/zsd_slice.lef"
 gds = "build/zsd_slice/final.gds"
 lib = { slow = "build/zsd_slice/views/zsd_slice_slow.lib", fast = "build/zsd_slice/views/zsd_slice_fast.lib", typical = "build/zsd_slice/views/zsd_slice_typ.lib" }
+# The slice's whole run on its final GDS
+report = "build/so/slice_full2/report.json"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -57,6 +59,27 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+
+# AHB-Lite inputs that the register file does not read, as the interface specification states
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]"]
+reason = "only word transfers reach a register, so the byte address within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]"]
+reason = "hsel selects the 4 KB register window, and the register address is haddr[11:0]"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "bursts and protection are accepted and not used, and NONSEQ and SEQ transfers are taken alike"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every writable register and every slice configuration write takes hwdata[15:0]"
 
 # Crossings between clk and hclk
 [[crossing]]
