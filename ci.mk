@@ -32,10 +32,12 @@ ci-function-slice:
 	signoff run signoff/zsd_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_slice
 
 # The slice through global placement, with its floorplan, scan and constraint checks and the
-# equivalence of that netlist with the RTL; then the top, with the placed slice's views
+# equivalence of that netlist with the RTL; then the top's floorplan, scan and constraint
+# checks after its global placement, with the slice's views
 ci-place-slice: ci-place-zsd_slice
 
-ci-place-top: views-zsd_slice ci-place-stonefish_zsd
+ci-place-top: views-zsd_slice
+	$(MAKE) --no-print-directory $(BUILD)/stonefish_zsd/ci_place.log
 
 # Constraints and taps of each level before routing
 ci-early-slice: $(call results,zsd_slice)/3_3_place_gp.def
