@@ -214,13 +214,27 @@ The supply drop follows from the slices' power: the grid and its bump rows
 The gate-level runs fail from random starts on an assertion in the slices'
 staging window, which fires before the core reset has reached the slice. The
 mutants are the bench's, and the levels check waits for a whole run of the
-slice that passes on the same RTL. Each of the four stands in
-``signoff/pending`` with its figure.
+slice that passes on the same RTL.
+
+Since then the slices' assertions wait for their reset (commit 9d00a31), and
+the slice's GDS is written without time stamps, which made the top's merge run
+again on the same layout. On that GDS and RTL, ``structure``, ``gatesim`` and
+``levels`` alone gave::
+
+    PASS  structure    7 of 7 items passed, 44 s
+    FAIL  gatesim      20 of 21 items passed, 187 s
+            fail pending/*: nothing fails under the pending row stonefish_zsd:gatesim: remove the row
+    OPEN  levels       0 of 1 items passed, 0 s
+
+The gate-level row is gone. The slice's whole run on its new GDS
+(``build/so/slice_full3``) fails only on its own pending row for mutants,
+under which nothing fails any more. The drop, the top's mutants and the levels
+check stand in ``signoff/pending`` with their figures.
 
 Not run
 -------
 
-No whole run followed the allowance of the unread inputs. The ``clocks``
+No whole run followed the allowance of the unread inputs and the new GDS. The ``clocks``
 check and the flat timing read the views and netlists as they are, so the
 slices' figures through their SRAMs rest on typical views. The drop was not
 analysed by layer, so the share of the M8 and M9 straps and of the bump pitch
