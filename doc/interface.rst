@@ -166,8 +166,10 @@ and ``act_data`` may change while a beat waits.
 
 Every nonzero channel of a token leaves the top exactly once as a pair on one
 lane of one slice. The whole token goes to one slice, which the spine chooses
-when the first beat is taken. The choice is free to the testbench. A zero
-channel gives no pair.
+when the first beat is taken. The choice is free with one exception. When
+every token taken before has been reported, the token goes to the slice after
+the one that took the previous token (slice 3 is followed by slice 0), and the
+first token after a core reset goes to slice 0. A zero channel gives no pair.
 
 Pairs
 -----
@@ -204,7 +206,10 @@ pair and completes when its second beat has passed through the slice.
 
 A report comes 1 to 16 cycles after the token's last pair leaves on ``mac_``
 (the first cycle after the pair is 1). Reports of one slice come one a cycle,
-oldest token first. No pair of a slot appears after that slot's report, until
+oldest token first. A token with a nonzero channel in block 7 completes in the
+cycle of its last pair. It is reported in the next cycle, or, while older
+completed tokens of its slice are reported, in the first cycle that they leave
+free. No pair of a slot appears after that slot's report, until
 a later token is given the same slot. Every pair of a token appears before its
 report. A testbench can therefore collect the pairs that carry slot ``k`` of
 slice ``s`` and close that set at the report for ``(s, k)``.

@@ -231,6 +231,25 @@ module stonefish_zsd_tb;
   int recent_next [SLICES];
   int order_ties = 0;
 
+  // A token taken while no other is in flight goes to the slice after the
+  // one that took the token before it
+  int token_deal [TAGS];
+  int deal_next = 0;
+  bit deal_known = 1'b1;
+  logic [7:0] deal_latest;
+  bit deal_latest_open = 1'b0;
+  int deal_checks = 0;
+
+  // Reports of each slice over the last cycles, with the first-beat cycle of
+  // the token reported
+  localparam int REPORT_DELAY = 1;
+  localparam int HISTORY = 32;
+  longint history_cycle [SLICES][HISTORY];
+  longint history_first [SLICES][HISTORY];
+  int delay_checks = 0;
+  int delay_waits = 0;
+  longint delay_shortest = 1000;
+
   // Core reset windows, counted in clk edges after each edge of rst_n
 
   int core_fall_edges = 1000;
@@ -331,6 +350,10 @@ module stonefish_zsd_tb;
         expect_proto_err = 1'b1;
       if (latency_armed && latency_beat < 0)
         latency_beat = cycle;
+      token_deal[tag] = tokens_in_flight == 0 && deal_known ? deal_next : -1;
+      deal_latest = tag;
+      deal_latest_open = 1'b1;
+      deal_known = 1'b0;
       tokens_in_flight++;
       beat_tag = tag;
       beat_second = 1'b1;
@@ -482,6 +505,43 @@ module stonefish_zsd_tb;
     recent_next[slice] = (recent_next[slice] + 1) % RECENT;
   endfunction
 
+  // A token with a nonzero channel in block 7 completes with its last pair.
+  // It is reported REPORT_DELAY cycles later, or, while older tokens of its
+  // slice are reported, in the first cycle left free by them.
+  function automatic void check_report_delay(input int slice, input int slot, input logic [7:0] tag);
+    longint due;
+    if (pair_count[slice][slot] == 0 || token_values[tag][1023:896] == 0)
+      return;
+    if (cycle - pair_last[slice][slot] < delay_shortest)
+      delay_shortest = cycle - pair_last[slice][slot];
+    due = pair_last[slice][slot] + REPORT_DELAY;
+    delay_checks++;
+    if (cycle < due) begin
+      fail($sformatf("slice %0d reports tag %0d %0d cycles after its last pair, fewer than %0d", slice, tag,
+        cycle - pair_last[slice][slot], REPORT_DELAY));
+      return;
+    end
+    if (cycle > due)
+      delay_waits++;
+    // A report this late has already failed the bound of 16 cycles
+    if (cycle - due >= HISTORY)
+      return;
+    for (longint waited = due; waited < cycle; waited++) begin
+      int index;
+      index = int'(waited % HISTORY);
+      if (history_cycle[slice][index] != waited) begin
+        fail($sformatf("slice %0d reports tag %0d %0d cycles after its last pair with no report in cycle %0d", slice, tag,
+          cycle - pair_last[slice][slot], waited));
+        return;
+      end
+      if (history_first[slice][index] >= token_first[tag]) begin
+        fail($sformatf("slice %0d reports tag %0d %0d cycles after its last pair, behind a younger token in cycle %0d", slice, tag,
+          cycle - pair_last[slice][slot], waited));
+        return;
+      end
+    end
+  endfunction
+
   function automatic void check_done(input int slice, input int slot, input logic [7:0] tag);
     int missing;
     int wrong;
@@ -545,6 +605,20 @@ module stonefish_zsd_tb;
 
     if (order_check && pair_count[slice][slot] > 0)
       check_order(slice, slot, tag);
+    check_report_delay(slice, slot, tag);
+    history_cycle[slice][cycle % HISTORY] = cycle;
+    history_first[slice][cycle % HISTORY] = token_first[tag];
+
+    if (token_deal[tag] >= 0) begin
+      deal_checks++;
+      if (slice != token_deal[tag])
+        fail($sformatf("tag %0d, taken with no token in flight, went to slice %0d and not to slice %0d", tag, slice, token_deal[tag]));
+    end
+    if (deal_latest_open && tag == deal_latest) begin
+      deal_next = (slice + 1) % SLICES;
+      deal_known = 1'b1;
+      deal_latest_open = 1'b0;
+    end
 
     done_per_slice[slice]++;
     if (token_nonzeros[tag] == 0)
@@ -640,6 +714,9 @@ module stonefish_zsd_tb;
     end
     pairs_since_reset = 0;
     tokens_since_reset = 0;
+    deal_next = 0;
+    deal_known = 1'b1;
+    deal_latest_open = 1'b0;
     expect_core_reset = 1'b1;
     expect_proto_err = 1'b0;
     core_ready_seen = 1'b0;
@@ -1260,6 +1337,8 @@ module stonefish_zsd_tb;
       done_per_slice[0], done_per_slice[1], done_per_slice[2], done_per_slice[3],
       single_lane_checks[0], single_lane_checks[1], single_lane_checks[2], single_lane_checks[3],
       spread_checks[0], spread_checks[1], spread_checks[2], spread_checks[3]);
+    $display("report delay judged %0d times, %0d behind older reports, shortest %0d; slice choice judged %0d times",
+      delay_checks, delay_waits, delay_shortest, deal_checks);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1952,6 +2031,8 @@ module stonefish_zsd_tb;
 
   task automatic test_done_burst();
     int count;
+    int token;
+    int waits_before;
     load_tile(0, 0);
     load_tile(1, 0);
     wait_weights();
@@ -2000,6 +2081,33 @@ module stonefish_zsd_tb;
     set_steal(-1, 1'b1);
     order_check = 1'b0;
     tail_nonzero = 1'b0;
+
+    // Tokens of one nonzero or of up to a hundred, all ending in block 7, pile up
+    // behind loads. Long ones outlast their round, so slots are taken again in
+    // many orders against their age, and each report is judged against the
+    // cycle of its last pair.
+    waits_before = delay_waits;
+    for (int round = 0; round < 24; round++) begin
+      if (round % 8 == 0)
+        set_steal(-1, round % 16 == 8);
+      load_tile(1, 8'(round + 20));
+      repeat (random_below(100)) @(posedge clk);
+      for (int index = 0; index < 48; index++) begin
+        if (random_below(10) < 7) begin
+          make_token(token, 1, 1'b0, 112, 127);
+        end else begin
+          make_token(token, 4 + random_below(96), 1'b0);
+          pool_values[token][8 * (112 + random_below(16)) +: 8] = random_nonzero_byte();
+        end
+        send(token);
+      end
+    end
+    wait_quiet();
+    set_steal(-1, 1'b1);
+    $display("done_burst: %0d reports waited behind older ones in piled-up rounds", delay_waits - waits_before);
+    if (delay_waits - waits_before < 250)
+      fail("too few reports waited behind older ones to judge their order");
+
     $display("done_burst: longest run of done reports from one slice %0d, %0d reports judged against one with the same last-pair cycle",
       longest_done_run, order_ties);
     if (longest_done_run < 8)
@@ -2143,6 +2251,9 @@ module stonefish_zsd_tb;
       steal_en[slice] = 1'b1;
       steal_known_since[slice] = 0;
     end
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int index = 0; index < HISTORY; index++)
+        history_cycle[slice][index] = -1;
     for (int row = 0; row < ROWS; row++) begin
       weight_table[row] = '0;
       weight_written[row] = 0;
