@@ -12,9 +12,9 @@ rely on.
 Outline and pins
 ----------------
 
-The die is about 424 x 240 um, drawn in R0. Its final size is fixed by the
-top's floorplan and recorded in ``runs/``. Every pin lies on the edge that
-faces its neighbour.
+The die is 409.914 x 240.3 um (98,502 um2), drawn in R0, and is fixed at
+RTL freeze. Every pin lies on the edge that faces its neighbour, on M7 on the
+south and north edges and on M4 on the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +30,12 @@ faces its neighbour.
      - AHB-Lite, ``hclk``, ``hresetn``
    * - east
      - none
+
+On the south edge the ``act_`` and ``wgt_`` pins are grouped about the middle,
+over the channel between the south slices, with ``clk`` at the centre and
+``act_valid`` and ``wgt_valid`` next to it. The specification gives the
+reasons. The scan pins of chains 0 to 31 stand below their slices. On the north
+edge each ``mac_`` pin stands above the slice pin that drives it.
 
 The block routes signals on M1 to M7 and its supply on M8 and M9, so the chip
 routes no signal over it.
@@ -58,13 +64,15 @@ both clocks, in both modes. ``hclk`` needs no phase or frequency relation to
 ``clk``, because every crossing is a handshake or a synchronized level.
 
 Inside, ``clk`` runs from its pin up the channel between the two south slices
-to the middle of the spine, where a trunk feeds the slices and the spine. The
-port budgets below count from the mean arrival of the clock at the block's
-port registers, not from the pin. They hold as written when the registers of
-the global buffer and the MAC array are clocked at that same arrival, which is
-the block's insertion delay of ``clk``. The Liberty view's arcs count from the
-``clk`` pin and include it. The figure comes from the first routed top, in
-``runs/``.
+to the spine. There a tree feeds the spine's registers, and a balanced trunk of
+its own feeds the four slice clock pins. The port budgets below count from the
+mean arrival of the clock at the block's port registers, not from the pin. They
+hold as written when the registers of the global buffer and the MAC array are
+clocked at that same arrival, which is the block's insertion delay of ``clk``,
+366 to 373 ps at the slow corner in the top's last routing run
+(``runs/stonefish_zsd_route.rst``). The slices are clocked within a few
+picoseconds of that arrival. The Liberty view's arcs count from the ``clk`` pin
+and include it. The insertion delay of ``hclk`` is 98 ps.
 
 Resets
 ------
@@ -131,17 +139,16 @@ checks include it.
      - 975 ps
 
 The block is timed with a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on
-each output. The inside time covers the trip of 100 to 120 um across a slice
+each output. The inside time covers the trip of about 100 um across a slice
 on M7 between the pin and the spine's port register. ``scan_`` ports are timed
 in ``shift`` only, against the 10 ns clock. ``rst_n`` and ``hresetn`` are
 asynchronous and have no budget outside.
 Inside, each is bounded to one ``clk`` period on its way to the first stages of
 its synchronizer.
 
-The slice ports are inside the block, so the chip does not see them. Each is
-budgeted 180 ps outside the slice, because the spine's register for it sits
-beside the slice's edge, and flat timing across both levels checks the
-split.
+The slice ports are inside the block, so the chip does not see them. Their
+budgets are given in the specification's table of slice port budgets, and flat
+timing across both levels checks the split.
 
 Slices and their orientation
 ----------------------------
@@ -188,17 +195,22 @@ straps, which take the chip's bumps. Sign-off takes the bumps as sources on the
 straps under each pad, and the bump array that it uses is part of the top's
 sign-off configuration. The chip's bumps must match it.
 
-Each rail's bumps are at most 35 um apart over the four rows of weight banks.
-These rows lie along the die's south and north edges, each about 166 x 42 um,
-and draw about 3.4 W/mm2, the densest load in the block. The specification
+The block's M9 straps form 24 columns 17.03 um apart, alternating between
+``VDD`` and ``VSS``, and take one bump a column in each of seven rows 35 um
+apart. Each net thus has 84 bumps, at most 35 um apart both ways, over the
+whole die and so over the four rows of weight banks. These rows lie along the
+die's south and north edges, each as two groups of about 83 x 42 um at the
+ends of a slice, and are the densest load in the block. The specification
 allows 3% of static drop from the bump to the cells, shared as 2.25% in the
 top's grid and 0.75% inside each slice. Drop outside the block, up to the
 bumps, is the chip's.
 
-The SRAMs are taken at 3 mW each, 144 mW for the block's 48. The block's
-total power, with the activity of the testbench's workload run, comes from the
-routed top, in ``runs/``. It rests on typical-only SRAM views and is an
-estimate.
+The block draws 438.9 mW with the activity of the testbench's workload run, in
+the top's sign-off run (``runs/stonefish_zsd_route.rst``). It rests on typical-
+only SRAM views and is an estimate. With that power the top's grid drops 2.88%
+on ``VDD`` and 2.81% on ``VSS``, against its 2.25%, and the slice drops 0.25%
+in its own sign-off run. The top's drop is open, and the grid or the bump array
+over the slices may still change to close it.
 
 Scan
 ----
@@ -211,8 +223,9 @@ shifting, both clocks run at 10 ns (100 MHz), ``scan_en`` is 1 and
 both. No chain crosses between ``clk`` and ``hclk``, and no lockup latch is
 needed.
 
-The chain lengths and the shift time follow from the first synthesis with
-scan, in ``runs/``.
+A slice's chains hold 690 or 691 flops and the spine's seven ``clk`` chains
+1,461 each, so a load takes 1,461 shift cycles, 14.6 us at 100 MHz. The
+specification names the runs that these lengths come from.
 
 In functional mode ``scan_en``, ``test_mode`` and ``scan_in`` must be 0, and
 ``scan_out`` has no meaning.

@@ -49,7 +49,8 @@ finds the nonzero channels, packs them into lists, and drains the lists
 through its dispatch lanes.
 
 The number of lanes in a slice is the parameter ``LANES``. It was planned at
-8 and may be set between 6 and 10 after the first synthesis. Every figure in
+8, and after synthesis at 7, 8 and 9 lanes it stays at 8, which came nearest
+the plan's 23,000 placed cells a slice (``runs/lanes.rst``). Every figure in
 this document is for ``LANES = 8``, except in the section on sizing with
 ``LANES``.
 
@@ -326,7 +327,8 @@ The weight bank's address comes from the lane buffer through logic, with no
 register of its own. A token whose first nonzero channel lies in the second
 beat reaches the egress one edge later, at edge 13. The margin is therefore
 one cycle (888.8 ps), and a stage added for placed timing must be paid for
-elsewhere in the table. The bench's latency run measures both cases.
+elsewhere in the table. The bench's latency run measures both cases and
+reports 13 cycles (``runs/signoff.csv``).
 
 Entry-bank read, steal and weight-bank read form the path from edge 8 to edge
 11. It runs macro to macro toward the spine edge of the slice, so each of its
@@ -355,8 +357,12 @@ typical-only view carries. The table below is an estimate for that reason.
      - 624 ps less the register's setup
 
 These come from the 888.8 ps period less 25 ps of setup uncertainty and the
-macro's own figure. The placed figures come from the first placed slice, in
-``runs/``.
+macro's own figure. After the slice's clock tree, with the SRAMs clocked as the
+registers, the paths into the SRAMs had at least 164 ps of setup slack and
+those out of them 390 ps. That slack pays for the SRAM clock lead described
+under clocks and resets. The entry banks' address paths from the bank-read
+arbiter kept only 0 to 8 ps with a led read clock, so those clocks stay at the
+leaves (``runs/zsd_slice_route.rst``). These figures are estimates too.
 
 Issue rate
 ----------
@@ -405,8 +411,8 @@ its first word.
 The reference model (``model/zsd_model.py``) gives 8,000 pairs in 1,000 cycles
 for a slice, 32,000 at the top, with stealing on or off. Its tokens all hold
 exactly 64 nonzero channels, so it shows that the pipeline keeps pace but does
-not exercise the allowance. The measured figure comes from the bench's
-workload run, in ``runs/``.
+not exercise the allowance. The bench's workload run measures 31,934 pairs in
+1,000 cycles at the top (``runs/signoff.csv``).
 
 Memories
 --------
@@ -465,8 +471,9 @@ estimate from the typical views. A slice has 1,168 such inputs.
      - 4
      - 576
 
-A planned clock offset at the macros, or delay cells, is chosen from placed
-timing.
+The routed slice meets that hold mostly by clocking the SRAMs ahead of the
+registers, as described under clocks and resets. Hold cells remain on 52 SRAM
+inputs (``runs/zsd_slice_route.rst``).
 
 Floorplan
 ---------
@@ -476,7 +483,7 @@ slices sits below it in R0 and the north pair above it in MX, so all four face
 the spine with their pins, and the pin order along x is the same in all four.
 Ingress and weights enter on the south edge and cross the south slices on M7.
 The egress leaves on the north edge and crosses the north slices on M7.
-AHB-Lite enters at the spine's west end, where the register file sits.
+AHB-Lite enters on M4 at the spine's west end, where the register file sits.
 
 Inside a slice (drawn in R0, spine edge north), the eight weight banks stand in
 a row along the south edge as four facing pairs, pins inward across an 8 um
@@ -486,6 +493,33 @@ buffer, zero detect, prefix sum, crossbar and staging sit between the entry
 banks and the north edge. Token slots, lane control and the steal arbiter sit
 beside the entry banks. Each lane's buffer, issue logic and egress register
 sit above its weight bank, under its ``out_`` pins.
+
+Each macro stands on the site and row grid and is then raised by whole rows
+until its M4 pins lie on the M4 tracks, six rows for the weight banks and
+seven for the entry banks. Where two macros stand back to back, the east one
+moves east by whole sites until their obstructions are 72 nm apart. Without
+these moves the router found no access to 1,730 SRAM pins
+(``runs/zsd_slice_route.rst``). The routed slice places its macros as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - lower left x (um)
+     - y (um)
+     - orientation
+   * - weight banks of lanes 0 to 3
+     - 0, 24.732, 41.526, 66.204
+     - 2.16
+     - MY, R0, MY, R0
+   * - weight banks of lanes 4 to 7
+     - 114.858, 139.59, 156.384, 181.062
+     - 2.16
+     - MY, R0, MY, R0
+   * - entry banks 0 to 3
+     - 64.962, 81.324, 89.802, 106.056
+     - 56.16
+     - MY, R0, MY, R0
 
 The pins are on M5, all on the north edge, from west to east in this order:
 
@@ -506,48 +540,59 @@ Slice outline
 ~~~~~~~~~~~~~
 
 Utilization here is standard-cell and macro area over core area, measured from
-the synthesized netlist at the floorplan. The cell count and the average cell
-area below are estimates. Their measured values come from the first synthesis,
-in ``runs/``.
+the synthesized netlist at the floorplan. The plan sized the core from an
+estimate of 23,000 cells at 0.16 um2 each. The outline was then set at 50%
+utilization from the first synthesis, on the RTL of commit 9692a7c
+(``runs/zsd_slice_place.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - arithmetic
-     - value
+     - plan's estimate
+     - first synthesis
    * - standard cells
-     - 23,000 x 0.16 um2
      - 3,680 um2
-   * - weight banks
-     - 8 x 16.72 x 42.0
-     - 5,618 um2
-   * - entry banks
-     - 4 x 8.36 x 33.6
-     - 1,124 um2
+     - 3,042 um2
+   * - macros (8 x 16.72 x 42.0 + 4 x 8.36 x 33.6)
+     - 6,742 um2
+     - 6,741 um2
    * - core at 50%
-     - (3,680 + 6,742) / 0.5
      - 20,844 um2
-   * - height at 2:1
-     - square root of 20,844 / 2, to a multiple of 0.54 um
-     - 102.06 um
-   * - width
-     - 20,844 / 102.06 = 204.2, rounded up to the 0.054 um site
-     - 205.2 um
-   * - utilization of 205.2 x 102.06
-     - 10,422 / 20,943
-     - 49.8%
-   * - cell density outside the macros
-     - 3,680 / (20,943 - 6,742)
-     - 26%
+     - 19,566 um2
+   * - core near 2:1
+     - 205.2 x 102.06 um
+     - 197.802 x 98.82 um
 
-The bank row is four pairs of 2 x 16.72 + 8 um, 165.8 um of the 205.2 um
+The core is 3,663 sites wide and 366 rows high, an even number of rows, which
+gives 19,547 um2 at an aspect of 2.0. The die adds 0.54 um above and below the
+core, so that the M5 straps end short of the north pins, and is 197.802 x
+99.9 um. The cells of the first synthesis fill 24% of the core outside the
+macros (3,042 / (19,547 - 6,741)).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - utilization
+   * - synthesis (``runs/zsd_slice_place.rst``)
+     - 365d784
+     - 49.8%
+   * - detailed placement (``runs/zsd_slice_place.rst``)
+     - 365d784
+     - 54.1%
+   * - routed, at sign-off (``runs/zsd_slice_route.rst``)
+     - f65502a
+     - 55.4%
+
+The bank row is four pairs of 2 x 16.72 + 8 um, 165.8 um of the 197.802 um
 width, and 42 um of the height. Lanes 0 to 3 stand at the west edge and lanes
-4 to 7 at the east edge, which leaves 39.4 um between the two groups under the
-middle of the pin row. Above the banks a 60 um band holds the logic and the
-entry banks (33.6 um high). The low density outside the macros leaves room
-for the crowding under the pins and for the hold cells at the macro inputs.
-The outline is set from the first synthesis and fixed at RTL freeze.
+4 to 7 at the east edge, which leaves about 32 um between the two groups under
+the middle of the pin row. Above the banks a band of about 55 um holds the
+logic and the entry banks (33.6 um high). The low density outside the macros
+leaves room for the crowding under the pins and for the hold cells at the
+macro inputs. The outline is fixed at RTL freeze.
 
 Pins on the slice edge
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -575,45 +620,110 @@ The slice has 879 pins, counted from the ports of the Stonefish-ZSD interface.
      - 879
 
 The pins are spread evenly along the edge, each on an M5 track. The edge has
-4,274 tracks at 0.048 um, so the 879 pins fall about every 4.86 tracks
-(4,274 / 880), an average pitch of 0.233 um. The ``out_`` pins of lanes 0 to 3
-take the first 71 um of the edge, above the 83 um group of their banks, and
-lanes 4 to 7 take the last 71 um in the same way.
+4,120 tracks at 0.048 um, so the 879 pins fall about every 4.68 tracks
+(4,120 / 880), an average pitch of 0.225 um. The ``out_`` pins of lanes 0 to 3
+take the first 68 um of the edge, above the 83 um group of their banks, and
+lanes 4 to 7 take the last 68 um in the same way.
 
-Spine height
-~~~~~~~~~~~~
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
 
-The spine's height is set by its horizontal buses, not by its cells. Its RTL
-holds about 10,400 flip-flops, 7,000 of them in the four deal buffers and
-their links and 2,484 in the egress register. As scan flip-flops of 0.36 um2
-they take 3,800 um2, so the spine's cells come to about 5,000 um2, a little
-over a third of a 424 x 32 um strip. The measured figure comes from the first
-synthesis, in ``runs/``. The ``act_`` pins are spread along the south edge in channel order, so the worst
-cut is at the die's centre line, where each half of a beat crosses to the deal
-buffers of the two slices in the other half of the die.
+Every slice port is timed against ``clk`` from the mean clock arrival at the
+slice's registers. A ``BUFx2_ASAP7_75t_R`` drives each data input, a
+``BUFx4_ASAP7_75t_R`` drives ``clk``, and each output carries 5 fF. The budget
+is the time that the spine takes outside the slice.
 
 .. list-table::
    :header-rows: 1
 
-   * - bus across the centre line
-     - wires
-   * - activation beat, half each way
-     - 512
-   * - tag, tile, last, valid and ready
-     - 12
-   * - weight row to the other half
-     - 73
-   * - configuration writes to the two east slices
-     - 46
-   * - total, rounded
-     - 650
+   * - ports
+     - direction
+     - latest, ``func``
+     - least
+     - latest, ``shift``
+   * - ``in_valid``, ``in_data``, ``in_tag``, ``in_tile``, ``in_block``,
+       ``in_last``
+     - in
+     - 300 ps
+     - 10 ps
+     - 2,000 ps
+   * - ``wgt_valid``, ``wgt_addr``, ``wgt_data``
+     - in
+     - 300 ps
+     - 10 ps
+     - 2,000 ps
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 400 ps
+     - 10 ps
+     - 2,000 ps
+   * - ``rst_n``
+     - in
+     - 400 ps
+     - 10 ps
+     - 2,000 ps
+   * - ``scan_in``
+     - in
+     - 300 ps
+     - 10 ps
+     - 2,000 ps
+   * - ``out_`` with done, ``in_credit``
+     - out
+     - 180 ps
+     - 0
+     - 2,000 ps
+   * - ``scan_out``
+     - out
+     - 180 ps
+     - 0
+     - 2,000 ps
 
-The horizontal layers M4 (0.048 um pitch) and M6 (0.064 um) offer 20.8 and
-15.6 tracks a micrometre, 36.5 together. M2 serves the cells, and M6 also
-carries part of the spine's grid. If the buses can use half of the M4 and M6
-tracks, they need 650 / 18.2 = 35.7 um, and 29.7 um at 60%. The spine is
-therefore 30 to 36 um high. The figure is fixed by the top's first global
-route, recorded in ``runs/``.
+The budgets come from a trial placement of the top with 180 ps on every slice
+port (``runs/stonefish_zsd_place.rst``). There the spine's link registers
+reached the ``in_`` pins after 251 ps at the slow corner, and its weight
+register reached the ``wgt_`` pins after 210 ps, so both get 300 ps. The
+configuration register and the reset synchronizer sit at the spine's AHB end
+and serve all four slices. They reached the pins after 349 and 316 ps, so
+``cfg_`` and ``rst_n`` get 400 ps. After an output pin the spine needs at most
+161 ps for its wire, buffer and setup, so outputs get 180 ps. The least input
+delay is the fast corner's clock to output of 40 ps less 30 ps of port skew.
+In ``shift`` every port gets a fifth of the 10 ns period. The trial ran with
+ideal clocks, so these figures are estimates.
+
+Flat timing of the routed top, with each slice as its own routed netlist and
+extraction, checks the split. Across the slice boundary it leaves at least
+93.6 ps of setup slack at the slow corner and 38.2 ps of hold slack at the
+fast corner (``make check-flat``, ``runs/stonefish_zsd_route.rst``).
+
+Spine height
+~~~~~~~~~~~~
+
+The spine's height is set by its horizontal buses, not by its cells. On the
+RTL of commit 7297e1f the spine synthesized to 21,791 cells, 10,350 of them
+registers, in 4,022 um2, and placed to 31,137 cells in 5,881 um2, 42.6% of its
+band (``runs/stonefish_zsd_place.rst``). The last routed top holds 39,428
+cells in 6,895 um2 (``runs/stonefish_zsd_route.rst``, run 3).
+
+The ``act_`` pins are grouped about the channel between the south slices,
+with the spine's ingress register at the centre of the die. Spread along the
+south edge in channel order, each half of a beat had to cross the spine to the
+deal buffers of the other half, and the first global route overflowed by 615
+tracks with 926 mm of wire. Grouped, it overflowed by 158 tracks with 887 mm,
+both with a spine of 34.02 um.
+
+``act_valid`` and ``wgt_valid`` stand next to ``clk``, with the data bits
+further out, because each acts within the cycle on all four deal buffers or on
+all 73 weight registers. With the two controls 34 um from ``clk``, the worst
+input path (``act_valid`` to a deal buffer's use count) was -65 ps. Next to
+``clk`` it was +57 ps.
+
+The remaining overflow of 158 tracks lay on M2, M4 and M6 near the centre,
+where the ingress register feeds the deal buffers of both halves. A spine of
+36.18 um (67 rows) brought it down to 3 tracks on the plan's outline. With the
+narrower slice of the first synthesis the die lost 15 um of width, and the
+first global route overflows by 23 to 54 tracks, all within 20 um of the
+centre line. A spine of 37.26 um did not change that, so the spine is
+36.18 um high. Detailed routing of the top ended with no marker.
 
 Die
 ~~~
@@ -625,20 +735,50 @@ Die
      - arithmetic
      - value
    * - width
-     - 2 slices x 205.2 + 10 um channel + 2 x 2 um edge margin
-     - 424.4 um
+     - 2.16 um edge margin + 2 slices x 197.802 + 9.99 um channel + 2.16 um
+     - 409.914 um
    * - height
-     - 2 slices x 102.06 + spine 32 + 2 x 2 um edge margin
-     - 240 um
+     - 2.16 um edge margin + 2 slices x 99.9 + 36.18 um spine + 2.16 um
+     - 240.3 um
 
-The channel between the slices of a row is 10 um, inside the specification's
-12 um. With a spine of 36 um the die is 424.4 x 244 um.
+The east slices stand on a 0.432 um grid in x, the common multiple of the
+site and the M5 pitch, so that their M5 pins land on the top's M5 tracks. That
+makes the channel between the slices of a row 9.99 um, inside the
+specification's 12 um. The core is 405.594 x 235.98 um, and only its spine
+band has rows. The plan had estimated 424.4 x 244 um from its slice of
+205.2 x 102.06 um.
 
 The egress crosses each north slice on M7. Each carries the egress of two
-slices, 2 x 621 = 1,242 wires, against 205.2 / 0.064 = 3,206 M7 tracks, which is
-39% of the layer beside the top's M7 straps. The ingress, weights, reset and
-test pins cross the south slices in about 680 wires over 410 um, about 11% of
-M7.
+slices, 2 x 621 = 1,242 wires, against 197.802 / 0.064 = 3,090 M7 tracks,
+which is 40% of the layer beside the top's M7 straps. The ingress, weights,
+reset and test pins cross the south slices on M7 as well. The routed top holds
+829 mm of wire, 40% of it on M7 (``runs/stonefish_zsd_route.rst``, run 3).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9d00a31. From there the outlines below are fixed,
+and the die areas join the specification's limits. An RTL change after freeze
+needs a reason from a run record, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die area (um2)
+     - core (um)
+     - core area (um2)
+   * - slice
+     - 197.802 x 99.9
+     - 19,760
+     - 197.802 x 98.82
+     - 19,547
+   * - top
+     - 409.914 x 240.3
+     - 98,502
+     - 405.594 x 235.98
+     - 95,712
 
 Clocks and resets
 -----------------
@@ -660,14 +800,11 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
 ``scan_en`` is 1 and each chain stays in one clock domain. Uncertainty is 25 ps
 for setup and 8 ps for hold in every mode.
 
-``clk`` enters on the south edge and runs up the 10 um channel between the two
-south slices to the middle of the spine. There a trunk feeds the
-four slice clock pins and the spine's registers. A slice's ``clk`` pin follows
-470 other pins in the pin order, about 110 um from the slice's west end. All
-four slices keep that order, so the east slices' pins lie about 14 um further
-from the centre than the west slices' pins, and the trunk balances that
-difference. The insertion delay and the skew between the trunk's branches
-come from the first routed top, in ``runs/``.
+``clk`` enters on the south edge and runs up the 9.99 um channel between the
+two south slices to the spine. The spine's registers get a tree of their own,
+and the four slice clock pins get a balanced trunk of their own from the
+port's net. ``hclk`` enters on the west edge and has its own small tree at the
+register file.
 
 ``rst_n`` and ``hresetn`` are asynchronous and active low. Each passes a reset
 synchronizer in its own domain, followed by two plain flip-flops, so the reset
@@ -683,26 +820,156 @@ snapshots in the same way. The core-reset flag is held in the ``clk`` domain
 and read through a synchronizer. What a reset of either domain alone does is
 specified in the Stonefish-ZSD interface document.
 
+Top clock tree and slice trunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Left on ``clk`` with the spine's registers, the four slice clock pins were
+sinks whose insertion delay the tree builder balanced from the port on. That
+delayed the spine's registers to 446 to 460 ps. The slice clock pins therefore
+leave ``clk`` before the tree is built, and the builder makes the spine's tree
+alone. Its first 120 ps is the unbuffered wire up the channel, which has no
+rows.
+
+A slice's ``clk`` pin follows 470 other pins in the pin order, about 106 um
+from the slice's west end. All four slices keep that order, so the east pair
+of pins stands about 14 um further from the die's centre than the west pair.
+The trunk's head stands on the spine's centre line midway between the two
+pairs, 7 um east of the die's centre, so both arms are 104 um long. Each arm
+ends in a buffer between the two slices of its side, which drives their pins
+18 um up and down. The head hangs on the net of the spine's tree that puts the
+slices' mean register arrival nearest the spine registers' mean. Of the nets
+tried from the port down, that is the port's own net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - buffers
+     - latency, slow corner
+     - skew
+   * - ``clk``, spine
+     - 844 LVT in 7 levels
+     - 366 to 373 ps
+     - 7.2 ps (bound 25 ps)
+   * - ``clk``, slice trunk
+     - 3
+     -
+     - 0.5 ps at the four slice pins
+   * - ``hclk``
+     - 12
+     - 98 ps
+     - 0.6 ps
+
+The slices' mean register arrival, taken as the pin's arrival plus the mean of
+the slice view's shortest and longest clock path, is 2.8 ps behind the spine
+registers' mean at the slow corner and 6.1 ps behind at the fast corner. That
+figure rests on the slice's views and is an estimate. The table and this
+figure come from run 3 in ``runs/stonefish_zsd_route.rst``.
+
+Slice clock tree
+~~~~~~~~~~~~~~~~
+
+The slice's tree is built of LVT buffers from BUFx4f to BUFx16f, with its skew
+bounded at 20 ps. The bound took the skew from 22.9 to 15.9 ps and the hold
+cells after the tree from 859 to 814.
+
+The SRAM clock pins leave ``clk`` before the tree, and each returns on a
+buffer of its own on the ungated tree. Hung on the nearest leaf net, one entry
+bank's four clock pins had loaded a single leaf buffer and were clocked about
+150 ps after the registers. The SRAM inputs need about 50 ps of hold, and at
+the registers' latency 252 of them missed it by up to 42 ps, which would have
+taken some 1,000 delay cells in the 8 um pin channels. Each SRAM buffer
+therefore moves up the tree while its pin's inputs have under 15 ps of hold
+slack, and never onto the port's net. The lead comes out of the setup slack of
+those inputs. The entry banks' read clocks stay at the leaves, because their
+address paths would lose setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock pins
+     - arrival against the registers' mean, fast corner
+   * - entry banks, write
+     - 39 to 46 ps ahead
+   * - weight banks
+     - 10 to 29 ps ahead (lane 0 5 ps behind)
+   * - entry banks, read
+     - 10 to 19 ps behind
+
+The registers' mean arrival is 123.7 ps at the fast corner on the routed
+layout, and every SRAM input met hold after the tree with at least 20 ps. At
+sign-off the slice's clock latency is 209.4 ps at the slow corner, with
+28.3 ps of clock skew and 15.7 ps of skew at the port registers. These figures
+come from ``runs/zsd_slice_route.rst`` and, since they involve the SRAMs'
+typical views, are estimates.
+
+Test bypass of the reset synchronizers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In each reset synchronizer ``test_mode`` selects the reset pin in place of the
+synchronized reset. Synthesis maps that mux to one OA222 whose consensus term
+joins the raw reset to the synchronized one. With ``test_mode`` at 0 the term
+cancels, but case analysis cannot see that. In the AHB synchronizer
+``hresetn`` thus reached ``hreadyout`` and ``hresp`` and missed its bound by
+270 ps (``runs/stonefish_zsd_route.rst``). The functional constraints cut the
+gate's arc from ``C1`` to ``Y`` in that synchronizer, with the reduction
+written above the command. The netlist's equivalence with the RTL shows that
+the cell is the mux. The crossing check finds the same joins from ``rst_n``
+and ``hresetn``, and the top's sign-off configuration allows them. A bypass
+built from a gate that case analysis closes would remove both.
+
 Power
 -----
 
-The slice's grid has M1 and M2 rails, M5 straps that also cross the macros' M4
-supply stripes, and M6 straps that are its supply pins. The top's grid has M5
-and M6 in the spine, M7 straps over the slices that land on their M6 straps,
-and M8 and M9 fed from a bump array. Sign-off takes the bumps as sources on
-the straps under each pad.
+The slice's grid has M1 and M2 rails, M5 straps every 1.8 um that also cross
+the macros' M4 supply stripes, and M6 straps of each net every 2.7 um that are
+its supply pins. Both pitches are denser than usual (5.4 um) for the slice's
+share of the drop. A vectorless estimate of the placed slice dropped 2.1% with
+both straps at 5.4 um, mostly in the rails and their vias between the M5
+straps, and 0.59% with the pitches as built (``runs/zsd_slice_place.rst``).
+The straps take about a fifth of the M5 tracks and three tenths of the M6
+tracks. The VDD straps on M6 are spaced about the core's horizontal centre
+line and the VSS straps stand halfway between them, which keeps the abstract
+symmetric.
 
-Each SRAM is taken at 3 mW, which is 36 mW a slice and 144 mW for the die. The
-power of the logic comes from the routed design with the activity of the
-bench's workload run, in ``runs/``. Clock gates (``zsd_clock_gate``) stop the
-clock to an idle lane's egress register, the staging window, the lane buffers
-and the spine's deal buffers.
+The top's grid has M1 and M2 rails and M5 and M6 straps every 5.4 um in the
+spine. M7 straps, a pair every 10.8 um, cross the whole die and land on the
+slices' M6 straps. They take about 13% of the M7 tracks. M8 straps, a pair
+every 17.28 um, run across them. The M9 straps form 24 columns 17.03 um apart,
+alternating between the nets, and each column carries one bump a row in seven
+rows 35 um apart. A net therefore has 84 bumps, at most 35 um apart both ways.
+Sign-off takes the bumps as sources on the straps under each pad, from the list
+that the top's flow writes.
+
+Each SRAM is taken at 3 mW, which is 36 mW a slice and 144 mW for the die.
+Clock gates (``zsd_clock_gate``) stop the clock to an idle lane's egress
+register, the staging window, the lane buffers and the spine's deal buffers.
+Sign-off measures the power of the routed design at the typical corner with
+the activity of the bench's workload run. The figures rest on the SRAMs'
+typical views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power
+     - of it in the SRAMs
+     - run
+   * - slice
+     - 102.1 mW
+     - 86.5 mW
+     - slice sign-off, ``runs/zsd_slice_route.rst``
+   * - top, slices included
+     - 438.9 mW
+     - 4 x 86.5 mW
+     - top sign-off, ``runs/stonefish_zsd_route.rst``
 
 IR drop
 ~~~~~~~
 
 The specification allows 3% of static drop per rail. The drop inside a slice
-adds to the drop of the top's grid above it, so the 3% is shared.
+adds to the drop of the top's grid above it, so the 3% is shared. The measured
+figures are the worst rail of each level's whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -710,20 +977,32 @@ adds to the drop of the top's grid above it, so the 3% is shared.
    * - level
      - share
      - at the typical 0.7 V
+     - measured
    * - slice
      - 0.75%
      - 5.3 mV
+     - 0.25% (1.76 mV, VSS)
    * - top
      - 2.25%
      - 15.8 mV
+     - 2.88% (20.2 mV, VDD), open
    * - total
      - 3%
      - 21 mV
+     - about 3.1%, open
 
 The slice's supply pins are fed from above by the top's M7 straps, so its own
 drop stays local to a few micrometres of M6, M5 and the rails. The 0.75% is
 several times what such a grid shows (Design review, R12), and the rest goes
 to the top, where the current gathers.
+
+The top's drop misses its share on both rails (VDD 2.88% at ``u_slice_3``,
+VSS 2.81% at ``u_slice_0``) and stands open in ``signoff/pending``. The top's
+grid and its bump rows were laid out for 60 mW a slice, 36 mW of SRAMs and an
+assumed 24 mW of logic, and each slice draws 102.1 mW in its own sign-off run.
+More bumps, or wider M8 and M9 straps over the slices, are needed. The drop
+was not analysed by layer, so the share of the straps and of the bump pitch
+in it is not known.
 
 Bump pitch
 ~~~~~~~~~~
@@ -761,7 +1040,9 @@ A grid fed from a square array of bumps drops in proportion to the power
 density and to the square of the pitch. Each rail's bumps are at most 35 um
 apart over the four bank rows, which lie along the die's south and north
 edges. At that pitch the banks take about 1.4%, and the rest of the top's share
-is left for the logic above and beside them.
+is left for the logic above and beside them. The SRAMs' views give about 7 mW
+each (86.5 mW for the twelve of a slice), more than this estimate takes, and
+the measured drop is given in the previous section.
 
 Test
 ----
@@ -771,8 +1052,13 @@ eight in the spine (seven in ``clk``, one in ``hclk``), 40 in all, each brought
 to the top's pins. Every clock gate has its test enable on ``scan_en``.
 Synchronizers are behind ``zsd_sync`` and ``zsd_reset_sync``, and ``test_mode``
 bypasses the reset synchronizers so that the tester drives the reset from the
-pin. Shift runs at 100 MHz. The chain lengths, and with them the shift time,
-come from the first synthesis with scan, in ``runs/``.
+pin. Shift runs at 100 MHz.
+
+Each slice deals its 5,526 scan flops (RTL of commit 365d784) into eight
+chains of 690 or 691 by location. The spine's chains on the RTL of commit
+7297e1f are seven of 1,461 flops on ``clk`` and one of 119 on ``hclk``
+(``runs/stonefish_zsd_place.rst``). The longest chain sets a load at 1,461
+shift cycles, 14.6 us at 100 MHz.
 
 The self-checking top-level testbench is written from the interface document.
 Its runs are named in the design review, each with the case it covers. Two of
@@ -784,14 +1070,19 @@ them give the figures that sign-off judges against the specification's goals.
    * - run
      - figure
      - goal
+     - measured
    * - ``workload``
      - pairs in 1,000 cycles at 50% density
      - at least 28,800
+     - 31,934
    * - ``latency``
      - first pair after the first beat, in cycles
      - at most 14
+     - 13
 
-The workload run also gives the activity for the power figures.
+The measured figures are those that both levels' sign-off runs recorded in
+``runs/signoff.csv``. The workload run also gives the activity for the power
+figures.
 
 Sizing with ``LANES``
 ---------------------
@@ -825,8 +1116,8 @@ side limits the rate.
      - 3,040
      - 32
 
-At 10 lanes the bank row (five pairs, 207.2 um) no longer fits a 205.2 um slice,
-so the outline grows with it.
+At 10 lanes the bank row (five pairs, 207.2 um) no longer fits the 197.802 um
+slice, so the outline would have to grow with it.
 
 Conditional stealing
 --------------------
