@@ -141,3 +141,4 @@ $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_targets,$(level))))
 
 include ci.mk
+include signoff.mk

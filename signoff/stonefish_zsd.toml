@@ -44,7 +44,7 @@ lef = "build/zsd_slice/views/zsd_slice.lef"
 gds = "build/zsd_slice/final.gds"
 lib = { slow = "build/zsd_slice/views/zsd_slice_slow.lib", fast = "build/zsd_slice/views/zsd_slice_fast.lib", typical = "build/zsd_slice/views/zsd_slice_typ.lib" }
 # The slice's whole run on its final GDS
-report = "build/so/slice_full3/report.json"
+report = "build/signoff/zsd_slice/report.json"
 
 [[macro]]
 name = "fakeram_256x64"
