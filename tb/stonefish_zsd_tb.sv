@@ -1348,7 +1348,7 @@ module stonefish_zsd_tb;
     $finish;
   endtask
 
-  // Command server: the helpers above run in this one process, so the
+  // Command server: the tasks above run in this one process, so the
   // simulator builds each of them once and not at every call site
 
   typedef enum int {
