@@ -11,3 +11,4 @@ top-route-1,stonefish_zsd,GDS,37.3,0,-23.0,1546,0,7786,
 top-route-2,stonefish_zsd,GDS,41.7,0,-9.6,1767,0,6865,
 top-route-3,stonefish_zsd,GDS,41.5,0,12.5,1767,0,6895,92913fb
 top-signoff-1,stonefish_zsd,sign-off,32.6,0,11.4,,0,6895,92913fb
+top-signoff-2,stonefish_zsd,sign-off,32.6,0,11.4,,0,6895,1f94b23

@@ -190,8 +190,7 @@ Sign-off
 
 The whole run of ``signoff/stonefish_zsd.toml`` on the last run's DEF and GDS
 took 75 minutes with six cores, 62 of them in the DRC deck, which ran on 205
-of the die's 1,025 windows. ``stonefish_zsd_signoff.txt`` holds its verdict
-lines. Slack, clocks, electrical, crossings, routing, DRC and LVS passed. At
+of the die's 1,025 windows. Slack, clocks, electrical, crossings, routing, DRC and LVS passed. At
 sign-off the worst setup slack is 32.6 ps and the worst hold slack 11.4 ps, over
 both modes and the three corners. The 176,624 markers that the deck finds lie
 in the 15 rules that stock blocks also break. The top draws 438.9 mW, of which
@@ -226,15 +225,25 @@ again on the same layout. On that GDS and RTL, ``structure``, ``gatesim`` and
             fail pending/*: nothing fails under the pending row stonefish_zsd:gatesim: remove the row
     OPEN  levels       0 of 1 items passed, 0 s
 
-The gate-level row is gone. The slice's whole run on its new GDS
-(``build/so/slice_full3``) fails only on its own pending row for mutants,
-under which nothing fails any more. The drop, the top's mutants and the levels
-check stand in ``signoff/pending`` with their figures.
+The gate-level row is gone, and a second whole run on commit 1f94b23 (79
+minutes) gave 27 passes. ``stonefish_zsd_signoff.txt`` holds its verdict
+lines::
+
+    OPEN  ir           0 of 2 items passed, 1254 s
+    PASS  gatesim      20 of 20 items passed, 1255 s
+    FAIL  mutants      2 of 3 items passed, 3395 s
+            fail pending/*: nothing fails under the pending row stonefish_zsd:mutants: remove the row
+    PASS  drc          3 of 3 items passed, 4756 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+
+The bench now catches enough mutants at the top, and that row is gone. The
+drop and the levels check stand in ``signoff/pending``.
 
 Not run
 -------
 
-No whole run followed the allowance of the unread inputs and the new GDS. The ``clocks``
+No whole run followed the removal of the mutants row. The ``clocks``
 check and the flat timing read the views and netlists as they are, so the
 slices' figures through their SRAMs rest on typical views. The drop was not
 analysed by layer, so the share of the M8 and M9 straps and of the bump pitch
