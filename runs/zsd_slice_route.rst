@@ -167,8 +167,11 @@ misses in ``signoff/pending``, a second whole run with ``--record`` gave
      - 55.4%
 
 ``structure`` failed on ``cfg_wdata[15:1]``, which nothing reads until the
-steal threshold of the ECO. The configuration now lists them as allowed, and
-``--only mutants,structure`` passes ``structure``. ``mutants`` still catches
-23 of 30 (76.7%) and stands in ``signoff/pending``. DRC runs on 40 of the die's 200 windows. A second
+steal threshold of the ECO, and the configuration now lists them as allowed.
+``mutants`` caught 23 of 30 (76.7%) until the bench caught 27 of 30 (90%) and
+16 of 20 in control logic. A fourth whole run on the same DEF, on the GDS
+written without time stamps and on the RTL of 9d00a31, whose new assertion
+flags leave the netlist as it was, gave ``SIGNOFF PASS`` with 28 checks passed
+and six not applicable (``build/so/slice_full4``). DRC runs on 40 of the die's 200 windows. A second
 draw of 40 (``--only drc --seed 2``) passed too, and 120 windows are still
 unchecked. The SRAMs are black boxes to DRC and LVS.
