@@ -72,3 +72,9 @@ min = 28800
 [[goal]]
 figure = "bench_first_pair_latency_cycles"
 max = 14
+
+# The die frozen at RTL freeze: 409.914 x 240.3 um, from the frozen slice outline,
+# 12 um channels at most and the spine band.
+[[goal]]
+figure = "die_area_um2"
+max = 98503

@@ -26,7 +26,13 @@ ir_drop_pct = 0.75
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# Each SRAM is taken at 3 mW.
-[power]
-macro_mw.fakeram_256x64 = 3.0
-macro_mw.fakeregfile_128x64 = 3.0
+# Each SRAM is taken at no less than the specification's 3 mW by its own Liberty
+# power: every SRAM clock edge costs 1.345 pJ, which at 1.125 GHz is 3.0 mW for a
+# single-port bank (one clock) and 6.1 mW for a two-port bank (two clocks). No power
+# is added on top, since sign-off adds macro_mw to the Liberty figure and would
+# count each SRAM twice.
+
+# The outline frozen at RTL freeze: 197.802 x 99.9 um, from 50% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 19761
