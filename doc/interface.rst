@@ -193,7 +193,8 @@ a core reset every field is 0 until the first pair.
 
 A token's pairs may come out on any lanes of its slice, in any order, and over
 any number of cycles, because idle lanes take part of another lane's list.
-Only the set of pairs of a token is specified.
+Only the set of pairs of a token is specified, except that the slice
+configuration registers decide which tokens may use more than one lane.
 
 Done reports
 ------------
@@ -354,19 +355,101 @@ Slice configuration registers
 -----------------------------
 
 Each slice decodes all 64 configuration addresses. Addresses without a register
-ignore writes.
+ignore writes. The registers are written through the AHB windows and cannot be
+read back. A write to the window of slice ``s`` reaches that slice alone, and a
+write to the broadcast window reaches all four slices in the same ``clk``
+cycle. A core reset returns every register to its reset value, and an AHB reset
+leaves them as they are.
 
 .. list-table::
    :header-rows: 1
 
    * - address
+     - AHB address
      - name
      - reset
      - contents
    * - 0x00
+     - 0x400 + 0x100 s, or 0x800
      - ``CONTROL``
      - 0x0001
      - bit 0 ``STEAL_EN``: 1 lets an idle lane take part of another lane's list
+   * - 0x01
+     - 0x404 + 0x100 s, or 0x804
+     - ``STEAL_THRESHOLD``
+     - 0x0000
+     - bits 6:0 hold the threshold. A list is stolen from only while it holds
+       more entries than this, counted as below. Bits 15:7 are ignored.
+
+Conditional stealing
+~~~~~~~~~~~~~~~~~~~~
+
+Inside a slice each busy lane works through a range of one token's list. Its
+read pointer ``P`` is the list position of the next entry that it reads from
+the entry banks, and its range end ``R`` is the position where it stops. The
+lane that claims a token starts with ``P = 0`` and ``R`` at the token's written
+count. A steal gives an idle lane (the thief) the upper part of a busy lane's
+range and cuts the range end of that lane (the victim) to the split in the same
+cycle. The victim of a steal granted in cycle ``t`` is the lane whose range is
+cut in cycle ``t``.
+
+A steal granted in cycle ``t`` is planned in cycle ``t - 1``. The plan counts
+the victim's entries past the word boundary two words beyond its read pointer::
+
+   N = R - 4 * (floor(P / 4) + 2)
+
+The victim reads at most one word in the planning cycle and one in the
+granting cycle, so this boundary is the furthest its read pointer can be after
+the granting cycle's read. ``N`` therefore counts the entries that remain past
+the victim's read pointer after that read, and the split lies past the same
+boundary. The two-word floor, which stealing had before the threshold existed,
+is ``N >= 5`` in these terms.
+
+The rule is this. A steal is granted in cycle ``t`` only if ``N >= 5`` and
+``N > STEAL_THRESHOLD``, with ``P``, ``R`` and ``STEAL_THRESHOLD`` as registered
+at the edge that begins cycle ``t - 1``, and only if ``STEAL_EN`` as registered
+at the edge that begins cycle ``t`` is 1. The conditions that stealing had
+before still apply, so the threshold can only withhold steals.
+
+``P`` and ``R`` are not seen at the ports, but the following consequences are.
+``T`` stands for the threshold.
+
+- A threshold of 0 to 4 behaves exactly like a slice without the register,
+  cycle for cycle, with the same pairs on the same lanes and the same reports,
+  because ``N >= 5`` already makes ``N > 4``. The reset value 0 is one of these.
+- ``N`` is at most ``n - 8`` for a token of ``n`` nonzero channels, so a token
+  with at most ``max(T, 4) + 8`` nonzero channels is issued on one lane. At
+  ``T = 40`` that is every token of up to 48 nonzero channels.
+- At ``T = 120`` or more no list is stolen from, because a list holds at most
+  128 entries.
+- A token whose 128 channels are all nonzero, with its two beats taken in
+  consecutive cycles while its slice has nothing else in flight, no weight
+  write and ``STEAL_EN = 1``, is first planned with ``P = 12`` (its lane has read
+  three words of it by then), so ``N = 108``. It is issued on at
+  least two lanes when ``T`` is 107 or less, and on one lane when ``T`` is 108 or
+  more.
+
+A threshold write meets the steal logic as follows. A configuration write is
+applied at the edge that ends its ``cfg_valid`` cycle. For a threshold write
+with ``cfg_valid`` in cycle ``u``, the plan made in cycle ``u`` still uses the old
+value, so a steal granted in cycle ``u + 1`` follows the old threshold and every
+steal granted from cycle ``u + 2`` on follows the new one. A ``STEAL_EN`` write
+in cycle ``u`` acts one cycle earlier, from the grants of cycle ``u + 1``, because
+it is read at the grant.
+
+At the top the ``cfg_valid`` cycle is not seen. It falls inside the window
+write's handshake, so every steal after ``BUSY`` has read 0 following the write
+follows the new threshold, and a steal before that may follow either value. A
+token whose first beat is taken after ``BUSY`` reads 0 sees only the new value.
+For a token in flight across the change, the one-lane bound above holds with
+the smaller of the two thresholds.
+
+A new threshold changes no range already given. A steal that was granted stands,
+and its thief issues its whole share. A lane part way through its range is
+judged at each later plan by its ``P`` and ``R`` at that time, so a lowered
+threshold can split a list that has already issued pairs, and a raised one
+stops further splits of a list that was split before. In every case each entry
+is issued exactly once, and the reports follow the rules for done reports.
 
 Resets
 ------

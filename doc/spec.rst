@@ -159,6 +159,8 @@ unit of the IR-GCN paper (a binary GCN inference accelerator, sections 2.4 and
   cycle's read. The thief takes the upper half, and the victim's range end is
   cut in the same cycle.
 * A list with fewer than two words past that pointer is not stolen from.
+* Nor is a list stolen from unless it holds more entries past that pointer
+  than the slice's steal threshold, which is 0 after reset.
 
 The thief's pairs carry the victim's slot, so the MAC array sees no difference.
 
@@ -1122,13 +1124,53 @@ slice, so the outline would have to grow with it.
 Conditional stealing
 --------------------
 
-After closure, stealing becomes conditional. A lane will steal only from a list
-that holds more than a 7-bit threshold. The threshold is a slice register at a
-configuration address that is unused today, with a reset value of 0, so the
-behaviour before it is written stays as it is now. The change is an ECO on the
-closed slice database, in all four placements, with outline and pins
-unchanged. Placement near the steal arbiter and the configuration decoder is
-kept below 60% density so that the new cells fit without moving others.
+After closure, stealing became conditional. A lane steals only from a list
+that holds more entries than a 7-bit threshold, which software writes to
+``STEAL_THRESHOLD`` at configuration address 1 of a slice. The spine forwards
+window writes without decoding them, so the register needed no change outside
+the slice. Its reset value is 0, which keeps the slice's behaviour as it was,
+cycle for cycle. The exact rule, the AHB addresses and what a write does to
+steals in flight are given in the Stonefish-ZSD interface document, under
+slice configuration registers.
+
+The count is taken where the two-word floor already is, in the steal
+arbiter's planning cycle. There the victim's read pointer and range end are at
+hand, and the split's base is the word boundary two words past the pointer,
+which the victim cannot pass before the grant. We count the entries of the
+range past that boundary, compare them with the threshold, and add the result
+as one more term of ``plan_valid``. Measured this way the floor already needs
+five entries, so thresholds 0 to 4 change nothing. Because the count can only
+fall as the victim reads, a list that is refused once stays refused until the
+threshold is lowered.
+
+The compare sits in the plan rather than at the grant, so the grant and its
+path to the lanes stay exactly as they were. The price is that a threshold
+write acts one cycle later than a ``STEAL_EN`` write, which the grant reads.
+
+Take a token of 128 nonzero channels arriving alone at threshold 64. The first
+plan finds its lane at entry 12 with the range ending at 128, which counts
+``128 - 4 * (3 + 2) = 108`` entries, so the list is split at entry 72. After
+that the victim counts at most 52 entries and the thief 48, so neither is split
+again and six lanes stay idle. At threshold 0 both halves are split again in
+the next cycles, as before the change.
+
+The change is small on purpose, because it is made as an ECO on the closed
+slice database. The configuration decoder gains a 7-bit register and its
+address compare, and the arbiter gains an 8-bit subtraction, an 8-bit compare
+and one input of the AND into ``plan_valid``. No register of the slice is
+renamed. Placement near the steal arbiter and the configuration decoder is
+kept below 60% density so that the new cells fit without moving others, and
+the ECO goes into all four placements with outline and pins unchanged.
+
+The reference model takes a threshold for each slice
+(``python3 model/zsd_model.py --threshold T0 T1 T2 T3``) and counts steals.
+Its tokens at 50% density need no steal, so its rate stays at 8,000 pairs in
+1,000 cycles a slice for every threshold. At 25% density (``--density 0.25``,
+seed 1) it gives 4,000 pairs a slice at any threshold, with 1,840 steals in
+5,000 cycles at threshold 0, 1,250 at 8, 625 at 16 and none at 40 or more. The
+model plans and grants in one cycle, so it counts from the pointer after that
+cycle's read and allows somewhat more steals than the slice at the same
+threshold.
 
 References
 ----------
