@@ -21,6 +21,61 @@ VISIBLE_DELAY = 4
 READ_DELAY = 3
 DONE_DELAY = 2
 
+# Configuration addresses and the AHB windows that reach them
+CONTROL = 0x00
+STEAL_THRESHOLD = 0x01
+SLICE_WINDOW = 0x400
+SLICE_STRIDE = 0x100
+BROADCAST_WINDOW = 0x800
+STEAL_FLOOR_WORDS = 2
+
+
+class SliceConfig:
+    def __init__(self):
+        self.steal_enable = True
+        self.threshold = 0
+
+    def write(self, address, data):
+        if address == CONTROL:
+            self.steal_enable = bool(data & 1)
+        elif address == STEAL_THRESHOLD:
+            self.threshold = data & 0x7F
+
+
+def window_write(configs, haddr, hwdata):
+    """Apply an AHB write to the slice configurations and return the slices it reached."""
+    offset = haddr & 0xFFF
+    if BROADCAST_WINDOW <= offset < BROADCAST_WINDOW + SLICE_STRIDE:
+        slices = list(range(SLICES))
+    elif SLICE_WINDOW <= offset < BROADCAST_WINDOW:
+        slices = [(offset - SLICE_WINDOW) // SLICE_STRIDE]
+    else:
+        return []
+    address = (offset & 0xFF) >> 2
+    for index in slices:
+        configs[index].write(address, hwdata & 0xFFFF)
+    return slices
+
+
+# Steal rule of the slice. The plan is made a cycle before the grant from the
+# victim's read pointer and range end, and counts the entries past the word
+# boundary two words on, which the victim's reads in both cycles cannot pass.
+
+def steal_entries(pointer, limit):
+    return limit - WORD * (pointer // WORD + 2)
+
+
+def steal_permitted(pointer, limit, threshold):
+    boundary_word = pointer // WORD + 2
+    limit_word = -(-limit // WORD)
+    floor_met = limit_word - boundary_word >= STEAL_FLOOR_WORDS
+    return floor_met and steal_entries(pointer, limit) > threshold
+
+
+def one_lane_bound(threshold):
+    """Largest token, in nonzero channels, that no steal can split at this threshold."""
+    return max(threshold, WORD * (STEAL_FLOOR_WORDS - 1)) + 2 * WORD
+
 
 class WeightTable:
     def __init__(self):
@@ -103,7 +158,7 @@ def random_token(rng, density):
     return values
 
 
-def issue_rate(density, cycles=6000, warmup=1000, steal=True, seed=1):
+def slice_run(density, cycles=6000, warmup=1000, steal=True, threshold=0, seed=1):
     rng = random.Random(seed)
     lanes = [Lane() for _ in range(LANES)]
     ring = []
@@ -113,6 +168,7 @@ def issue_rate(density, cycles=6000, warmup=1000, steal=True, seed=1):
     landing = []
     rows_in_use = 0
     pairs = 0
+    steals = 0
     priority = 0
 
     for cycle in range(cycles):
@@ -192,19 +248,26 @@ def issue_rate(density, cycles=6000, warmup=1000, steal=True, seed=1):
             granted += 1
         priority = (priority + 1) % LANES
 
-        # Steal, one a cycle, to the lowest idle lane from the longest closed list
+        # Steal, one a cycle, to the lowest idle lane from the longest closed list.
+        # Here the plan and the grant fall in one cycle, so the entries are
+        # counted from the pointer after this cycle's read.
         idle = [lane for lane in lanes if lane.token is None]
         victims = [lane for lane in lanes if lane.token is not None and lane.token.closed]
         if steal and idle and victims:
             victim = max(victims, key=lambda lane: lane.limit() - lane.pointer)
             boundary = -(-victim.pointer // WORD) * WORD
             words = -(-(victim.limit() - boundary) // WORD)
-            if words >= 2:
+            if words >= STEAL_FLOOR_WORDS and victim.limit() - boundary > threshold:
                 split = boundary + WORD * (words - words // 2)
                 idle[0].token, idle[0].pointer, idle[0].end = victim.token, split, victim.limit()
                 victim.end = split
+                steals += cycle >= warmup
 
-    return pairs * 1000 // (cycles - warmup)
+    return pairs * 1000 // (cycles - warmup), steals
+
+
+def issue_rate(density, cycles=6000, warmup=1000, steal=True, threshold=0, seed=1):
+    return slice_run(density, cycles, warmup, steal, threshold, seed)[0]
 
 
 def selftest():
@@ -235,6 +298,41 @@ def selftest():
     checks.append(("empty traffic rate", issue_rate(0.0, cycles=400, warmup=100), 0))
     checks.append(("dense rate bounded by the lanes", issue_rate(1.0, cycles=1200, warmup=400) <= LANES * 1000, True))
 
+    # Steal threshold
+    checks.append(("threshold at the floor", steal_permitted(0, 13, 4), True))
+    checks.append(("threshold above the floor", steal_permitted(0, 13, 5), False))
+    checks.append(("floor alone", steal_permitted(0, 12, 0), False))
+    checks.append(("dense list, count 108", steal_entries(12, 128), 108))
+    checks.append(("dense list against 107", steal_permitted(12, 128, 107), True))
+    checks.append(("dense list against 108", steal_permitted(12, 128, 108), False))
+    checks.append(("upper half after a split", steal_entries(72, 128), 48))
+    checks.append(("one lane bound at 0", one_lane_bound(0), 12))
+    checks.append(("one lane bound at 40", one_lane_bound(40), 48))
+    splits = {threshold: [limit for limit in range(129) for pointer in range(limit + 1)
+                          if steal_permitted(pointer, limit, threshold)]
+              for threshold in range(128)}
+    checks.append(("no split at or below the bound",
+                   all(limit > one_lane_bound(threshold) for threshold, limits in splits.items() for limit in limits), True))
+    checks.append(("a split just above the bound",
+                   all(steal_permitted(0, one_lane_bound(threshold) + 1, threshold) for threshold in range(120)), True))
+    checks.append(("thresholds 0 to 4 equal", all(splits[threshold] == splits[0] for threshold in range(5)), True))
+    checks.append(("no split at 120 and above", all(not splits[threshold] for threshold in range(120, 128)), True))
+
+    configs = [SliceConfig() for _ in range(SLICES)]
+    checks.append(("slice 2 window", window_write(configs, 0x604, 0x0028), [2]))
+    checks.append(("slice 2 threshold", [config.threshold for config in configs], [0, 0, 40, 0]))
+    checks.append(("broadcast window", window_write(configs, 0x804, 0xFFFF), [0, 1, 2, 3]))
+    checks.append(("bits 15:7 ignored", [config.threshold for config in configs], [127] * SLICES))
+    checks.append(("control untouched", [config.steal_enable for config in configs], [True] * SLICES))
+    checks.append(("status is no window", window_write(configs, 0x004, 0), []))
+
+    base = slice_run(0.25, cycles=1500, warmup=300)
+    checks.append(("threshold 4 as 0", slice_run(0.25, cycles=1500, warmup=300, threshold=4), base))
+    checks.append(("steals at threshold 0", base[1] > 0, True))
+    middle = slice_run(0.25, cycles=1500, warmup=300, threshold=16)[1]
+    checks.append(("fewer steals at 16", 0 < middle < base[1], True))
+    checks.append(("no steal at 127", slice_run(0.25, cycles=1500, warmup=300, threshold=127)[1], 0))
+
     failed = 0
     for name, got, expected in checks:
         if got != expected:
@@ -249,12 +347,24 @@ def main():
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--density", type=float, default=0.5)
     parser.add_argument("--no-steal", action="store_true")
+    parser.add_argument("--threshold", type=int, nargs="+", default=[0],
+                        help="STEAL_THRESHOLD, one value for every slice or one for each")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     if arguments.selftest:
         return selftest()
-    rate = issue_rate(arguments.density, steal=not arguments.no_steal, seed=arguments.seed)
-    print(f"density {arguments.density}: {rate} pairs per 1,000 cycles a slice, {SLICES * rate} at the top")
+    thresholds = arguments.threshold
+    if len(thresholds) == 1:
+        thresholds = thresholds * SLICES
+    if len(thresholds) != SLICES or not all(0 <= threshold <= 0x7F for threshold in thresholds):
+        parser.error(f"--threshold takes 1 or {SLICES} values from 0 to 127")
+    total = 0
+    for index, threshold in enumerate(thresholds):
+        rate, steals = slice_run(arguments.density, steal=not arguments.no_steal,
+                                 threshold=threshold, seed=arguments.seed)
+        total += rate
+        print(f"slice {index}, threshold {threshold}: {rate} pairs per 1,000 cycles, {steals} steals")
+    print(f"density {arguments.density}: {total} pairs per 1,000 cycles at the top")
     return 0
 
 
