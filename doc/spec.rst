@@ -1158,9 +1158,12 @@ The change is small on purpose, because it is made as an ECO on the closed
 slice database. The configuration decoder gains a 7-bit register and its
 address compare, and the arbiter gains an 8-bit subtraction, an 8-bit compare
 and one input of the AND into ``plan_valid``. No register of the slice is
-renamed. Placement near the steal arbiter and the configuration decoder is
-kept below 60% density so that the new cells fit without moving others, and
-the ECO goes into all four placements with outline and pins unchanged.
+renamed. The RTL under ``rtl/`` stays frozen, so that the closed database can
+be rebuilt, and the change is kept as a patch in ``eco/`` that the ECO applies
+to a copy of it. Placement near the steal arbiter and the configuration
+decoder is kept below 60% density so that the new cells fit without moving
+others, and the ECO goes into all four placements with outline and pins
+unchanged.
 
 The reference model takes a threshold for each slice
 (``python3 model/zsd_model.py --threshold T0 T1 T2 T3``) and counts steals.
