@@ -142,3 +142,4 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_targets,$(level))))
 
 include ci.mk
 include signoff.mk
+include tools/handoff.mk
