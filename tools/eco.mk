@@ -1,0 +1,157 @@
+# ECO stage of the slice on its closed database (make eco-zsd_slice), run with
+# gatesyn, laypnr and the stock flow's finish stage
+
+# The closed slice and the change. The RTL of the closed slice stays as it is,
+# so that make can rebuild the start database, and the change is applied to a
+# copy of it.
+ECO_BUILD ?= $(BUILD)/zsd_slice_eco
+ECO_START ?= $(call results,zsd_slice)
+ECO_START_DEF ?= $(BUILD)/zsd_slice/final.def
+ECO_PATCHES ?= $(sort $(wildcard eco/zsd_slice*.patch))
+ECO_BASE ?= .
+ECO_RESULTS = $(ECO_BUILD)/results/asap7/zsd_slice/eco
+ECO_SOURCE_DIR = $(ECO_BUILD)/source
+ECO_RTL = $(addprefix $(ECO_SOURCE_DIR)/,$(RTL_zsd_slice))
+
+.PHONY: eco-zsd_slice eco-synth-zsd_slice
+eco-zsd_slice: $(ECO_START_DEF) $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v \
+  $(addprefix $(ECO_BUILD)/views/zsd_slice,.lef _slow.lib _fast.lib _typ.lib) \
+  $(ECO_BUILD)/final_report.txt $(ECO_BUILD)/final.png $(ECO_BUILD)/eco_area.png
+eco-synth-zsd_slice: $(ECO_BUILD)/synth.v
+
+# Changed RTL, bench and model, and a design description of the changed
+# slice for its sign-off, which names the copies
+$(ECO_SOURCE_DIR)/applied: $(addprefix $(ECO_BASE)/,$(RTL_zsd_slice) designs/zsd_slice.json) $(ECO_PATCHES)
+	rm -rf $(ECO_SOURCE_DIR)
+	mkdir -p $(ECO_SOURCE_DIR)
+	cd $(ECO_BASE) && cp -r --parents rtl tb model $(abspath $(ECO_SOURCE_DIR))/
+	$(foreach patch,$(ECO_PATCHES),patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) < $(patch) &&) true
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); copy = lambda path: \
+	  sys.argv[2] + "/" + path if path.split("/")[0] in ("rtl", "tb", "model") else path; \
+	  design["files"] = [copy(path) for path in design["files"]]; design["model"] = copy(design["model"]); \
+	  design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	  $(ECO_BASE)/designs/zsd_slice.json $(ECO_SOURCE_DIR) $(ECO_SOURCE_DIR)/zsd_slice.json
+	touch $@
+
+$(ECO_RTL): $(ECO_SOURCE_DIR)/applied ;
+
+# Synthesis with the script and settings of the slice's own
+$(ECO_BUILD)/synth/zsd_slice.v: $(ECO_SOURCE_DIR)/applied tools/synth.tcl $(SDC_zsd_slice) $(MACRO_LIBS_zsd_slice)
+	rm -rf $(ECO_BUILD)/synth
+	mkdir -p $(ECO_BUILD)/synth
+	SYNTH_TOP=zsd_slice SYNTH_OUT=$(ECO_BUILD)/synth SYNTH_SDC=$(SDC_zsd_slice) \
+	SYNTH_SOURCES="$(ECO_RTL)" SYNTH_BLACKBOXES="" SYNTH_KEEP="$(KEEP_MODULES_zsd_slice)" \
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS_zsd_slice)" SYNTH_MACRO_LEFS="$(MACRO_LEFS_zsd_slice)" \
+	SYNTH_VT="$(SYNTH_VT)" PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	$(TIME) $(GATESYN) --run-record $(ECO_BUILD)/synth/run.json tools/synth.tcl \
+	  > $(ECO_BUILD)/synth/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(ECO_BUILD)/synth/synth.log
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth/zsd_slice.v
+	cp $< $@
+
+# Scan chains of the closed slice, and the scan netlist of the changed RTL
+# with the same chains
+$(ECO_BUILD)/chains.txt: $(ECO_START)/6_final.odb flow/zsd_slice/eco_chains.tcl
+	ECO_START_DB=$< ECO_CHAINS=$@.part $(LAYPNR) -exit flow/zsd_slice/eco_chains.tcl \
+	  > $(ECO_BUILD)/chains.log 2>&1 || { tail $(ECO_BUILD)/chains.log; exit 1; }
+	mv $@.part $@
+	grep "^eco:" $(ECO_BUILD)/chains.log
+
+ECO_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_*.lef)) $(MACRO_LEFS_zsd_slice)
+
+$(ECO_BUILD)/scan_netlist.v: $(ECO_BUILD)/synth/zsd_slice.v $(ECO_BUILD)/chains.txt flow/zsd_slice/eco_netlist.tcl
+	ECO_LEFS="$(ECO_LEFS)" SLOW_LIB_FILES="$(SLOW_LIBS)" ECO_NETLIST=$< ECO_CHAINS=$(ECO_BUILD)/chains.txt \
+	ECO_SCAN_NETLIST=$@.part $(LAYPNR) -exit flow/zsd_slice/eco_netlist.tcl \
+	  > $(ECO_BUILD)/scan_netlist.log 2>&1 || { tail $(ECO_BUILD)/scan_netlist.log; exit 1; }
+	mv $@.part $@
+	grep "^eco:" $(ECO_BUILD)/scan_netlist.log
+
+# The change on the routed database: patch, placement, repair and incremental
+# routing, with both corners in one session, then hold at the fast corner
+# alone, fill and the record of the change
+$(ECO_BUILD)/eco_routed.odb: $(ECO_START)/6_final.odb $(ECO_BUILD)/scan_netlist.v flow/zsd_slice/eco.tcl tools/eco_patch.tcl $(SDC_zsd_slice)
+	rm -rf $(ECO_BUILD)/reports
+	mkdir -p $(ECO_BUILD)/reports
+	ECO_START_DB=$(ECO_START)/6_final.odb ECO_SCAN_NETLIST=$(ECO_BUILD)/scan_netlist.v \
+	ECO_PATCH_TCL=tools/eco_patch.tcl ECO_DB=$@.part ECO_REPORTS=$(ECO_BUILD)/reports ECO_SDC=$(SDC_zsd_slice) \
+	SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	$(TIME) $(LAYPNR) -threads $(NUM_CORES) -exit flow/zsd_slice/eco.tcl \
+	  > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
+	mv $@.part $@
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_BUILD)/eco_routed.odb flow/zsd_slice/eco_hold.tcl
+	rm -rf $(ECO_RESULTS) $(ECO_BUILD)/logs
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	ECO_ROUTED_DB=$< ECO_DB=$@.part ECO_REPORTS=$(ECO_BUILD)/reports ECO_SDC=$(SDC_zsd_slice) \
+	FAST_LIB_FILES="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE)" \
+	$(TIME) $(LAYPNR) -threads $(NUM_CORES) -exit flow/zsd_slice/eco_hold.tcl \
+	  > $(ECO_BUILD)/eco_hold.log 2>&1 || { tail -30 $(ECO_BUILD)/eco_hold.log; exit 1; }
+	mv $@.part $@
+	grep -E "^eco: [0-9]+ cells" $(ECO_BUILD)/eco_hold.log
+
+# Fill, extraction, final report and GDS merge of the stock flow's finish
+# stage, as a variant of the slice's own
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	rm -f $(ECO_RESULTS)/6_*
+	$(TIME) $(call ORFS,zsd_slice) WORK_HOME=$(abspath $(ECO_BUILD)) FLOW_VARIANT=eco \
+	  -o $(abspath $(ECO_RESULTS))/5_route.odb -o $(abspath $(ECO_RESULTS))/5_route.sdc do-finish do-gds
+
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.spef: $(ECO_RESULTS)/6_final.gds ;
+
+$(ECO_BUILD)/final.def: $(ECO_RESULTS)/6_final.def
+	cp $< $@
+
+$(ECO_BUILD)/final.gds: $(ECO_RESULTS)/6_final.gds
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  options = db.SaveLayoutOptions(); options.gds2_write_timestamps = False; layout.write(sys.argv[2], options)' $< $@
+
+# Routed timing of each mode at each corner, as for the closed slice
+$(ECO_BUILD)/final_report.txt: $(ECO_RESULTS)/6_final.gds
+	rm -f $@ $@.part
+	@for corner in slow fast; do for mode in func shift; do \
+	  echo "report of $(ECO_RESULTS)/6_final.odb, $$mode mode, $$corner corner"; \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  if [ $$mode = func ]; then sdc=$(SDC_zsd_slice); else sdc=$(SHIFT_SDC_zsd_slice); fi; \
+	  LIB_FILES="$$libs" REPORT_SDC=$$sdc REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	  DESIGN_DB=$(ECO_RESULTS)/6_final.odb DESIGN_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/zsd_slice/final_report.tcl > $@.tmp 2>&1 || { tail $@.tmp; exit 1; }; \
+	  grep -v "^read " $@.tmp >> $@.part; \
+	done; done
+	rm $@.tmp
+	mv $@.part $@
+	grep -E "^(mode|worst slack|tns|cells)" $@
+
+$(ECO_BUILD)/final.png: $(ECO_RESULTS)/6_final.def
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/zsd_slice/picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+	convert $@ -colors 8 PNG8:$@
+
+$(ECO_BUILD)/eco_area.png: $(ECO_RESULTS)/6_final.def flow/zsd_slice/eco_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_CELLS=$(ECO_BUILD)/reports/added_cells.txt \
+	PICTURE_AREA=$(ECO_BUILD)/reports/picture_area.txt QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash flow/zsd_slice/eco_picture.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+	convert $@ -colors 8 PNG8:$@
+
+# Views for the top, one corner a session, from constraints without port drivers
+$(ECO_BUILD)/views/zsd_slice.lef: $(ECO_BUILD)/views/zsd_slice_slow.lib ;
+
+define eco_view_rule
+$(ECO_BUILD)/views/zsd_slice_$(1).lib: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(ECO_BUILD)/views
+	grep -v set_driving_cell $(SDC_zsd_slice) > $(ECO_BUILD)/views/zsd_slice.sdc
+	@echo "timing view $$@"
+	@VIEW_CORNER=$(1) VIEW_LIB_FILES="$(2)" DESIGN_DB=$(ECO_RESULTS)/6_final.odb \
+	  VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_SDC=$(ECO_BUILD)/views/zsd_slice.sdc \
+	  VIEW_DIR=$(ECO_BUILD)/views DESIGN_NAME=zsd_slice \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/zsd_slice/views.tcl > $(ECO_BUILD)/views/$(1).log 2>&1 \
+	  || { tail $(ECO_BUILD)/views/$(1).log; exit 1; }
+endef
+
+$(eval $(call eco_view_rule,slow,$(SLOW_LIBS)))
+$(eval $(call eco_view_rule,fast,$(FAST_LIBS)))
+$(eval $(call eco_view_rule,typ,$(TYP_LIBS)))
