@@ -142,4 +142,5 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_targets,$(level))))
 
 include ci.mk
 include signoff.mk
+include tools/eco.mk
 include tools/handoff.mk
