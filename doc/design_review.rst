@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by
-reviewers who had no part in it and who worked concrete cases through it by
-reading and arithmetic. A second reading of the plan added the cases D1 to D3.
-Every case below was shown to fail on the plan as first written, and the plan
-was changed. The last column names the testbench run (``+test=NAME``) or the
-flow run that covers the case.
+Before design work began, the plan was checked against the requirements by
+working concrete cases through it, by reading and arithmetic. Cases R1 to R13
+failed on the plan as first written, and the plan was changed. Cases D1 to D3
+were worked through the same way after the RTL was written, and the design
+already handled each of them. The last column names the testbench run
+(``+test=NAME``) or the flow run that covers the case.
 
 .. list-table::
    :header-rows: 1
