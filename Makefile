@@ -31,7 +31,7 @@ LAYOUT_VIEWS_zsd_slice := $(MACRO_LIBS_zsd_slice) $(MACRO_LEFS_zsd_slice)
 LAYOUT_VIEWS_stonefish_zsd := $(addprefix $(BUILD)/zsd_slice/views/zsd_slice,.lef _slow.lib _fast.lib)
 
 # Hooks read by each layout stage
-FLOORPLAN_HOOKS_zsd_slice := pins macros macro_snap taps pdn scan_swap
+FLOORPLAN_HOOKS_zsd_slice := pins macros taps pdn scan_swap
 GLOBAL_PLACE_HOOKS_zsd_slice := first_place scan_stitch eco_room eco_release
 PLACE_HOOKS_zsd_slice := place_repair
 TREE_HOOKS_zsd_slice := tree_prepare tree_repair

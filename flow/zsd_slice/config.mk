@@ -30,7 +30,6 @@ export MAX_ROUTING_LAYER = M6
 
 # Macros, taps and power grid
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/macro_snap.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export POST_TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
