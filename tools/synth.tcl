@@ -51,10 +51,15 @@ foreach module $::env(SYNTH_KEEP) {
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Instantiated clock gates stay, also those that are always enabled
+# Instantiated clock gates stay, also those that are always enabled, and so
+# do the reset synchronizers' bypass cells
 set gates [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 if {[llength $gates]} {
   set_dont_touch $gates
+}
+set bypasses [get_cells -hierarchical -filter {ref_name =~ AO22x1*}]
+if {[llength $bypasses]} {
+  set_dont_touch $bypasses
 }
 
 synthesize -stages $out/stages
