@@ -73,13 +73,6 @@ set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
 set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay -ignore_clock_latency 888.8 -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
-# Synthesis maps the AHB reset synchronizer's test bypass to one OA222, (A1 | A2) & (B1 | B2) &
-# (C1 | C2) with A1 = !test_mode, B1 = test_mode, A2 = C1 = hresetn and B2 = C2 = the synchronized
-# reset. With test_mode at 0 it reduces to the synchronized reset, but its consensus term keeps an
-# arc from hresetn through C1 open to hreadyout and hresp, which case analysis cannot close. That
-# arc is cut in this mode. The netlist's equivalence with the RTL, where test_mode selects the pin,
-# shows that the cell is this mux.
-set_disable_timing -from C1 -to Y [get_cells -filter "ref_name =~ OA222*" u_bus_reset_sync/*]
 
 # Crossings between clk and hclk
 # The clocks are asynchronous. Every crossing enters a synchronizer or carries data held stable

@@ -22,7 +22,20 @@ module zsd_reset_sync (
     edge_stage <= {edge_stage[0], meta_stage[1]};
   end
 
-  // Test bypass: scan controls the reset straight from the pin
-  assign sync_rst_n = test_mode ? async_rst_n : edge_stage[1];
+  // Test bypass: scan controls the reset straight from the pin. The select is
+  // one kit AND-OR cell with test_mode on the pin's term, so that test_mode at 0
+  // closes the pin's arc under case analysis. A multiplexer left to synthesis
+  // comes out with a consensus term that case analysis cannot close.
+  logic functional_mode;
+
+  assign functional_mode = !test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (async_rst_n),
+    .B1 (functional_mode),
+    .B2 (edge_stage[1]),
+    .Y  (sync_rst_n)
+  );
 
 endmodule
