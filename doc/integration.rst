@@ -223,6 +223,16 @@ shifting, both clocks run at 10 ns (100 MHz), ``scan_en`` is 1 and
 both. No chain crosses between ``clk`` and ``hclk``, and no lockup latch is
 needed.
 
+The tester's budget in shift is half a period on each side. It drives
+``scan_in``, ``rst_n`` and ``hresetn`` up to 5 ns after the clock edge and
+strobes ``scan_out`` 5 ns before the next one, both counted from the mean clock
+arrival at the chain's flops. The constraints of the ``shift`` mode and the
+sign-off configuration give these same 5 ns, so the block is signed off against
+the budget that the tester gets. Half a period leaves the tester room for its
+own skew on 40 parallel chains at 100 MHz, and each shift path inside the
+block needs well under a nanosecond. The functional ports keep their
+functional budgets in ``shift``.
+
 A slice's chains hold 690 or 691 flops and the spine's seven ``clk`` chains
 1,461 each, so a load takes 1,461 shift cycles, 14.6 us at 100 MHz. The
 specification names the runs that these lengths come from.

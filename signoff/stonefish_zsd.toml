@@ -38,6 +38,16 @@ output_ns = [0.0, 0.35]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# The tester's shift budget at 100 MHz: it drives the scan inputs and the bypassed resets up to
+# half a period after the clock, and strobes the scan outputs half a period before the next one
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "rst_n", "hresetn"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
 [[macro]]
 name = "zsd_slice"
 lef = "build/zsd_slice/views/zsd_slice.lef"
@@ -115,13 +125,3 @@ reason = "command fields, held from before the request rises until its acknowled
 scheme = "qualified"
 from = ["u_core_status.token_held", "u_core_status.pair_held"]
 reason = "counter snapshots, held from before the acknowledge rises until the next request, which hclk takes on the synchronized acknowledge"
-
-# Each reset synchronizer's test bypass is one OA222 whose consensus term joins the raw reset to
-# the synchronized one. With test_mode at 0 the term cancels and the output follows the
-# synchronizer alone, but the gate still joins rst_n and hresetn to every register that their
-# synchronized resets reach.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "hresetn"]
-modes = ["func"]
-reason = "through the consensus term of the reset synchronizers' test bypass, which test_mode at 0 cancels"
