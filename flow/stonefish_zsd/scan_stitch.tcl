@@ -1,6 +1,9 @@
-# Scan chains by location: chains 32 to 38 take the clk flops of the spine in seven strips of
-# equal count from west to east, and chain 39 takes all hclk flops. Within its strip a chain
-# snakes along the rows. SDFH has only QN, so every link inverts.
+# Scan chains by clock gate and location: the spine's clk flops are taken gate by gate, each
+# gate's flops, and the ungated ones in strips 40 um wide, snaking along their rows, and the
+# sequence is cut into chains 32 to 38 of equal length. Chain 39 takes all hclk flops. A link
+# between two gates' subtrees sees their skew at the scan input's hold check, and the repair
+# otherwise pads it with hold buffers, so links cross between gates only where a group ends.
+# SDFH has only QN, so every link inverts.
 
 set block [ord::get_db_block]
 set first_chain 32
@@ -74,14 +77,64 @@ proc safe_end {order} {
     error "scan_stitch.tcl: no flop can end the chain"
 }
 
-set by_x [lsort -integer -index 1 [dict get $flops clk]]
-set count [llength $by_x]
+# Clock gate above a clock pin, or none on the ungated tree
+proc clock_gate {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst getName]
+        }
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    return [clock_gate $input]
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Groups: the flops of one clock gate, or the ungated flops of one strip
+set block_dbu [$block getDbUnitsPerMicron]
+set strip_width [expr {40 * $block_dbu}]
+set groups [dict create]
+foreach flop [dict get $flops clk] {
+    set gate [clock_gate [[lindex $flop 0] findITerm CLK]]
+    if {$gate eq ""} {
+        set gate "ungated [expr {[lindex $flop 1] / $strip_width}]"
+    }
+    dict lappend groups $gate $flop
+}
+
+# Sequence of the groups from west to east by their flops' mean x
+set keyed {}
+dict for {gate members} $groups {
+    set total 0
+    foreach flop $members {
+        incr total [lindex $flop 1]
+    }
+    lappend keyed [list [expr {double($total) / [llength $members]}] $gate]
+}
+set sequence {}
+foreach group [lsort -real -index 0 $keyed] {
+    set sequence [concat $sequence [snake [dict get $groups [lindex $group 1]]]]
+}
+utl::info FLW 913 "[dict size $groups] clock groups of clk flops"
+
+set count [llength $sequence]
 if {$count < $clk_chains || [llength [dict get $flops hclk]] == 0} {
     error "scan_stitch.tcl: $count clk flops and [llength [dict get $flops hclk]] hclk flops"
 }
-for {set strip 0} {$strip < $clk_chains} {incr strip} {
-    set members [lrange $by_x [expr {$strip * $count / $clk_chains}] [expr {($strip + 1) * $count / $clk_chains - 1}]]
-    set order([expr {$first_chain + $strip}]) [safe_end [snake $members]]
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+    set members [lrange $sequence [expr {$chain * $count / $clk_chains}] [expr {($chain + 1) * $count / $clk_chains - 1}]]
+    set order([expr {$first_chain + $chain}]) [safe_end $members]
 }
 set order([expr {$first_chain + $clk_chains}]) [safe_end [snake [dict get $flops hclk]]]
 

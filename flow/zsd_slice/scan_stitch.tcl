@@ -1,7 +1,10 @@
-# Scan chains by location: the flops are dealt into eight strips of equal
-# count from west to east, and each chain runs down one half of its strip
-# and back up the other, so that it starts and ends near the north edge.
-# SDFH has only QN, so every link inverts.
+# Scan chains by location and clock gate: the flops are dealt into eight strips
+# of equal count from west to east, and each chain runs down one half of its
+# strip and back up the other, so that it starts and ends near the north edge.
+# Within each half the flops of one clock gate follow each other, because a
+# link between two gates' subtrees sees their skew at the scan input's hold
+# check, and the repair otherwise pads it with hold buffers. SDFH has only QN,
+# so every link inverts.
 
 set block [ord::get_db_block]
 set chains 8
@@ -17,14 +20,60 @@ if {[llength $flops] < $chains} {
   error "only [llength $flops] scan flops for $chains chains"
 }
 
+# Clock gate above a clock pin, or none on the ungated tree
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          return [clock_gate $input]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# A half strip by clock gate: the gates in the order of their flops' mean
+# height, each gate's flops by height, all going one way
+proc by_gate {flops direction} {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [clock_gate [[lindex $flop 0] findITerm CLK]] $flop
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set total 0
+    foreach flop $members {
+      incr total [lindex $flop 2]
+    }
+    lappend keyed [list [expr {double($total) / [llength $members]}] [lsort -integer $direction -index 2 $members]]
+  }
+  set order {}
+  foreach group [lsort -real $direction -index 0 $keyed] {
+    set order [concat $order [lindex $group 1]]
+  }
+  return $order
+}
+
 # Order of each chain
 set by_x [lsort -integer -index 1 $flops]
 set count [llength $by_x]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set strip [lrange $by_x [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
   set half [expr {[llength $strip] / 2}]
-  set down [lsort -integer -decreasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-  set up [lsort -integer -increasing -index 2 [lrange $strip $half end]]
+  set down [by_gate [lrange $strip 0 [expr {$half - 1}]] -decreasing]
+  set up [by_gate [lrange $strip $half end] -increasing]
   set order($chain) [concat $down $up]
 }
 
