@@ -1,6 +1,38 @@
-# Slice trunk and timing repair after the tree
+# Clock entry, slice trunk and timing repair after the tree
 set block [ord::get_db_block]
-set clock_net [[$block findBTerm clk] getNet]
+set port_net [[$block findBTerm clk] getNet]
+
+# Clock entry
+# The port's net runs about 100 um up the channel between the south slices, and both the spine's
+# root buffer and the slices' trunk used to hang on it, so no part of that wire was common to the
+# two branches and none of its variation was credited back. One buffer at the wire's north end now
+# takes it alone, and every branch starts on its output. The wire also gets double width and
+# spacing, which halves its resistance and keeps the ingress wires beside it further off.
+set loads [lmap iterm [$port_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set iterm
+}]
+set x_total 0
+set y_total 0
+foreach iterm $loads {
+  lassign [$iterm getAvgXY] found x y
+  incr x_total $x
+  incr y_total $y
+}
+set entry [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_entry]
+set clock_net [odb::dbNet_create $block clock_entry]
+$clock_net setSigType CLOCK
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $clock_net
+}
+[$entry findITerm A] connect $port_net
+[$entry findITerm Y] connect $clock_net
+$entry setLocation [expr {$x_total / [llength $loads]}] [expr {$y_total / [llength $loads]}]
+$entry setPlacementStatus PLACED
+create_ndr -name clock_entry_wire -width *2 -spacing *2
+assign_ndr -ndr clock_entry_wire -net [$port_net getName]
+utl::info FLW 933 "clock entry buffer takes [llength $loads] loads off the port's net"
 
 # Clock pins by side
 # The east pair of slice clock pins stands about 14 um further from the die's centre than the
@@ -41,7 +73,7 @@ foreach side {west east} {
   }
   lappend trunk_cells $arm
 }
-lappend trunk_cells $head
+lappend trunk_cells $head $entry
 detailed_placement
 global_connect
 
