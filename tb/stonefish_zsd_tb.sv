@@ -1643,6 +1643,28 @@ module stonefish_zsd_tb;
     recover_core();
     status_check();
     clear_status(32'h1);
+
+    // With test_mode at 1 the pin reaches the core without its synchronizer,
+    // so act_ready falls with the pin. test_mode returns to 0 before the pin
+    // rises, and the core leaves reset through the synchronizer as usual.
+    wait_quiet();
+    @(posedge clk);
+    #0.2 test_mode = 1'b1;
+    @(posedge clk);
+    #0.3 rst_n = 1'b0;
+    for (int edge_count = 0; edge_count < 3; edge_count++) begin
+      if (edge_count > 0)
+        @(posedge clk);
+      #0.1;
+      if (act_ready !== 1'b0)
+        fail($sformatf("act_ready is %b %0d edges after rst_n fell with test_mode at 1", act_ready, edge_count));
+    end
+    #0.1 test_mode = 1'b0;
+    repeat (4) @(posedge clk);
+    #0.3 rst_n = 1'b1;
+    recover_core();
+    status_check();
+    clear_status(32'h1);
     random_nonzeros = 64;
     random_traffic = 1'b1;
     repeat (200) @(posedge clk);
@@ -2012,6 +2034,28 @@ module stonefish_zsd_tb;
     end
     wait_quiet();
 
+    // Lists claimed while they are still written, on every lane in turn. With
+    // stealing off, lanes 0 to k-1 of each slice hold dense tokens, so lane k
+    // claims a token whose first beat fills one row and whose second beat
+    // comes a few cycles later. The first round adds an odd number of rows, so
+    // over the two rounds that first row falls in both halves of the staging
+    // window, and the row before it in the other half belongs to a closed token.
+    set_steal(-1, 1'b0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int round = 0; round < 2; round++) begin
+        for (int index = 0; index < SLICES * lane; index++)
+          send_new(CHANNELS, 1'b0);
+        for (int index = 0; index < SLICES; index++) begin
+          make_token(token, 1 + random_below(16), 1'b1, 0, 63);
+          fill(token, round == 0 ? 32 : 16, 64, 127);
+          pool_beat_gap[token] = 4 + random_below(6);
+          send(token);
+        end
+        wait_quiet();
+      end
+    end
+    set_steal(-1, 1'b1);
+
     // Random traffic with gaps, withdrawn beats and data changing while a beat waits
     random_nonzeros = -1;
     random_tile = 2;
@@ -2116,6 +2160,65 @@ module stonefish_zsd_tb;
       fail("too few tokens finished together to judge the order of reports");
   endtask
 
+  task automatic wait_in_flight(input int count);
+    for (int edge_count = 0; edge_count < 3000; edge_count++) begin
+      if (token_queue.size() == 0 && !driver_busy && weight_queue.size() == 0 && tokens_in_flight <= count)
+        return;
+      @(posedge clk);
+    end
+    fail($sformatf("%0d tokens still in flight, expected %0d", tokens_in_flight, count));
+  endtask
+
+  // Stimulus only: tokens sent after all earlier ones are reported are dealt
+  // round robin from deal_next, and a slice gives each new token its lowest
+  // free slot. Each episode starts from a core reset, so every ring starts at
+  // row 0 and the two dense tokens' rows never wrap. Stage one puts
+  // one-nonzero fillers below slot oldest and a dense token in it, stage two
+  // fillers in the free slots below slot second and a dense token in it, and
+  // stage three dense tokens until the ring is full. A weight stream holds
+  // every lane in each stage, so the fillers finish only between stages and
+  // the two dense tokens, with stealing off, keep most of their rows unread. A ring head taken
+  // from any other slot lets the third stage overwrite them.
+  localparam int HEAD_DISTANCE [SLICES] = '{3, 4, -4, -3};
+  localparam int HEAD_FILLERS = SLOTS - 1;
+  localparam int HEAD_DENSE = SLOTS + 2;
+
+  task automatic ring_head_episode(input int oldest, input int second [SLICES]);
+    int first_slice;
+    int position [SLICES];
+    longint stalls_before;
+
+    core_reset_pulse(0.3, 4.0);
+    @(posedge clk);
+    while (rst_n !== 1'b1 || core_rise_edges <= 4)
+      @(posedge clk);
+    wait_ready();
+    set_steal(-1, 1'b0);
+    load_tile(0, 8'(oldest));
+    wait_weights();
+    first_slice = deal_next;
+
+    weight_stream(1, 8'(oldest), SLICES * 2 * (oldest + 1) + 24, 4);
+    for (int index = 0; index < SLICES * (oldest + 1); index++)
+      send_new(index / SLICES == oldest ? CHANNELS : 1, 1'b0);
+    wait_in_flight(SLICES);
+
+    for (int slice = 0; slice < SLICES; slice++)
+      position[slice] = second[slice] < oldest ? second[slice] : second[slice] - 1;
+    weight_stream(1, 8'(oldest + 16), SLICES * 2 * HEAD_FILLERS + 24, 4);
+    for (int index = 0; index < SLICES * HEAD_FILLERS; index++)
+      send_new(index / SLICES == position[(first_slice + index) % SLICES] ? CHANNELS : 1, 1'b0);
+    wait_in_flight(2 * SLICES);
+
+    stalls_before = stall_cycles;
+    weight_stream(1, 8'(oldest + 32), SLICES * 2 * HEAD_DENSE + 48, 4);
+    for (int index = 0; index < SLICES * HEAD_DENSE; index++)
+      send_new(CHANNELS, 1'b0);
+    wait_quiet();
+    if (stall_cycles == stalls_before)
+      fail($sformatf("the ring never filled behind oldest slot %0d", oldest));
+  endtask
+
   task automatic test_ring_full();
     longint stalls_before;
     load_tile(0, 0);
@@ -2182,6 +2285,17 @@ module stonefish_zsd_tb;
     $display("ring_full with mixed traffic: act_ready held a beat for %0d cycles", stall_cycles - stalls_before);
     if (stall_cycles == stalls_before)
       fail("act_ready never fell in mixed traffic with frequent loads");
+    set_steal(-1, 1'b1);
+
+    // Every slot of every slice is once the oldest token at the ring head, with
+    // the next oldest three or four slots above or below it, the distance
+    // rotating over the slices
+    for (int oldest = 0; oldest < SLOTS; oldest++) begin
+      int second [SLICES];
+      for (int slice = 0; slice < SLICES; slice++)
+        second[slice] = (oldest + SLOTS + HEAD_DISTANCE[(slice + oldest) % SLICES]) % SLOTS;
+      ring_head_episode(oldest, second);
+    end
     set_steal(-1, 1'b1);
   endtask
 
