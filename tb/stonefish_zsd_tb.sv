@@ -232,7 +232,9 @@ module stonefish_zsd_tb;
   int order_ties = 0;
 
   // A token taken while no other is in flight goes to the slice after the
-  // one that took the token before it
+  // one that took the token before it. With a token in flight the interface
+  // leaves the choice free, and only the whole token's pairs and report
+  // coming from one slice are judged.
   int token_deal [TAGS];
   int deal_next = 0;
   bit deal_known = 1'b1;
@@ -507,7 +509,11 @@ module stonefish_zsd_tb;
 
   // A token with a nonzero channel in block 7 completes with its last pair.
   // It is reported REPORT_DELAY cycles later, or, while older tokens of its
-  // slice are reported, in the first cycle left free by them.
+  // slice are reported, in the first cycle left free by them. Any other token
+  // also waits for its empty last block to pass through the slice, which the
+  // ports do not show, so the interface leaves its report free within 1 to 16
+  // cycles of its last pair. Such a token is judged by that window, and it
+  // must never be reported while an older token that ends in block 7 waits.
   function automatic void check_report_delay(input int slice, input int slot, input logic [7:0] tag);
     longint due;
     if (pair_count[slice][slot] == 0 || token_values[tag][1023:896] == 0)
@@ -899,13 +905,15 @@ module stonefish_zsd_tb;
     check_weight_write();
     if (checks_armed)
       check_reset_edge();
-    taken = check_ingress();
+    // Reports are taken before beats, so a first beat taken at the edge that
+    // ends the last report in flight counts as taken with nothing in flight
     if (core_zero_window)
       check_outputs_zero();
     else if (checks_armed) begin
       check_pairs();
       check_dones();
     end
+    taken = check_ingress();
     if (core_window && !core_window_before)
       flush_core_reset();
     if (core_window)
