@@ -19,19 +19,20 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
 
 # M8 and M9 straps
-# Every M9 strap runs under one column of bumps of its own net, and the columns alternate between
-# VSS and VDD. Both nets get as many columns, as far apart as the die allows up to 17.5 um, so the
-# bumps of one net are at most 35 um apart, the most that the weight-bank rows allow. The outer
-# columns keep their 16 um pads 1 um inside the die.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 17.28 -offset 4.32
+# Both are 2.0 um wide, the widest that the kit allows, because most of the drop at the slices
+# builds up along them between the bumps. Every M9 strap runs under one column of bumps of its own
+# net, and the columns alternate between VSS and VDD. Both nets get as many columns, as far apart
+# as the die allows up to 17.5 um, so the bumps of one net are at most 35 um apart, the most that
+# the weight-bank rows allow. The outer columns keep their 16 um pads 1 um inside the die.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 17.28 -offset 4.32
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set span [expr {double([[$block getDieArea] dx]) / $dbu - 2 * (8.0 + 1.0)}]
 set columns [expr {2 * int(ceil(($span / 17.5 + 1) / 2.0))}]
 set column_pitch [expr {floor($span / ($columns - 1) * 100) / 100}]
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch [expr {2 * $column_pitch}] \
-    -spacing [expr {$column_pitch - 1.6}] -offset [expr {9.0 - $core_x0}]
+add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch [expr {2 * $column_pitch}] \
+    -spacing [expr {$column_pitch - 2.0}] -offset [expr {9.0 - $core_x0 - 0.2}]
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
