@@ -181,6 +181,38 @@ foreach net $candidates {
 [$head findITerm A] disconnect
 [$head findITerm A] connect [lindex $chosen 0]
 estimate_parasitics -placement
+
+# Head left out
+# Where the slices are late even with the head on the entry buffer's net, the arms take that net
+# themselves, one buffer stage earlier, if that balances better.
+if {[lindex $chosen 0] eq $clock_net && [lindex $chosen 1] < 0} {
+  set arms [lmap inst $trunk_cells {
+    if {$inst eq $head || $inst eq $entry} continue
+    set inst
+  }]
+  foreach arm $arms {
+    [$arm findITerm A] disconnect
+    [$arm findITerm A] connect $clock_net
+  }
+  estimate_parasitics -placement
+  set lag [slice_lag slow [dict get $spine_mean slow] $view_lib]
+  utl::info FLW 934 [format "slice arms on %s without the head: slices' registers %.1f ps before the spine's at the slow corner" [$clock_net getName] $lag]
+  if {abs($lag) < abs([lindex $chosen 1])} {
+    set trunk [[$head findITerm Y] getNet]
+    [$head findITerm A] disconnect
+    [$head findITerm Y] disconnect
+    odb::dbInst_destroy $head
+    odb::dbNet_destroy $trunk
+    set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $head]
+    set chosen [list $clock_net $lag]
+  } else {
+    foreach arm $arms {
+      [$arm findITerm A] disconnect
+      [$arm findITerm A] connect [[$head findITerm Y] getNet]
+    }
+  }
+  estimate_parasitics -placement
+}
 foreach corner {slow fast} {
   utl::info FLW 932 [format "slice trunk on %s, %s corner: spine's registers at %.1f ps, slices' %.1f ps before them" \
     [[lindex $chosen 0] getName] $corner [dict get $spine_mean $corner] \
