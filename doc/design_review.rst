@@ -167,3 +167,107 @@ handshake (``ahb_reset``), the spine's horizontal routing capacity and the M7
 room beside the egress wires (top global route), hold buffers for the SRAM
 inputs (slice clock tree run), and the balance of the clock trunk between the
 slice clock pins and the spine's registers (flat timing).
+
+Mutants
+-------
+
+The mutant check of sign-off draws 30 mutants over the RTL of a level and 20
+more in its control logic. Every mutant that survived the testbench on the
+frozen RTL is listed below. Either a testbench run now catches it, or it
+cannot change anything seen at the ports or registers of the interface, for
+the reason given. The design was not changed for any of them. With the
+testbench of commit ce8c771, ``signoff run --only mutants`` catches 29 of 30
+mutants and 17 of 20 in control logic in the slice (27 of 30 and 16 of 20
+before), and 27 of 30 and 20 of 20 at the top (25 of 30 and 20 of 20 before,
+on the same RTL).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 8 40 27
+
+   * - mutant
+     - level
+     - effect
+     - outcome
+   * - ``zsd_oldest_select`` in the ring head of ``zsd_slot_table``: slot 8
+       not beaten by slot 11, slot 9 not beaten by slots 0 to 6, slot 2 not
+       beaten by slot 6
+     - slice, top
+     - Two slots are taken as the oldest token, and the ring head becomes the
+       OR of their first rows. That lies past the true head, so the slice
+       takes rows over the oldest token's unread entries.
+     - Caught by ``ring_full``. In sixteen episodes, each from a core reset,
+       every slot of every slice holds the oldest token once, with the next
+       oldest three or four slots away, and the ring is filled while weight
+       writes hold every lane.
+   * - ``zsd_lane``: the snoop of row writes stuck at 1 in lane 1
+     - slice
+     - A lane holding a token that is still written takes the count and
+       close flag of the staging half written last, also in cycles without a
+       row write. When that half holds a closed token's last row, the lane
+       ends the list at that token's count and reads rows never written.
+     - Caught by ``zeros``: lists claimed while still written on every lane,
+       with the token's first row in both halves of the staging window.
+   * - ``zsd_reset_sync``: ``functional_mode`` stuck at 1 in the core's
+       synchronizer
+     - top
+     - With ``test_mode`` at 1 the core enters reset two edges after the pin
+       falls instead of at once.
+     - Caught by ``core_reset``, which checks that ``act_ready`` falls with
+       the pin while ``test_mode`` is 1.
+   * - ``zsd_staging``: ``end_position == p`` inverted for one entry of
+       ``window_end``
+     - slice
+     - The stored end flag is set on the wrong entries.
+     - Cannot be seen. The flag is written to the entry banks, but a lane
+       keeps only 15 bits of each entry, so no port depends on it. It is
+       checked by the slice's assertion on every closing row, which the
+       mutant check leaves out.
+   * - ``zsd_lane``: the reset term of the egress gate's enable stuck at 1
+     - slice
+     - The egress gate never closes, so the egress register loads zero in
+       every idle cycle.
+     - Cannot be seen. The gate closes only in the second cycle after a
+       lane's last pair, and the register has loaded zero in the cycle
+       before, so it already holds zero whenever the gate is closed. Only
+       the power changes.
+   * - ``zsd_lane``: ``egress_busy`` reset to 1
+     - top
+     - The egress gate stays open for the first cycle after a reset.
+     - Cannot be seen. ``issue_valid`` is 0 in that cycle, so the register
+       loads the zero that the reset already left in it.
+   * - ``zsd_slice``: ``weight_write`` not reset
+     - slice
+     - The register follows ``wgt_valid`` while the slice's reset register is
+       set.
+     - Cannot be seen. At the top the spine's weight register and the
+       slice's reset register load from the same synchronized reset at the
+       same edge, so ``wgt_valid`` is 0 in every cycle in which the slice's
+       reset register is set. At the slice's own ports the only difference
+       is a weight write in the slice's first edge after reset, into a bank
+       whose contents the interface declares lost at every core reset.
+   * - ``zsd_claim_queue``: ``5'(i) == count`` inverted for the last place
+       (``i = 15``)
+     - slice
+     - The queue's last place is written on pushes at other counts, and not
+       on a push at count 15 without a claim.
+     - Cannot be seen. After such a push sixteen tokens would wait, so every
+       slot waits and no lane holds a list. Every lane is then ready and the
+       head, allocated fifteen tokens earlier, has its first row written, so
+       a claim is made in that cycle. The count never passes 15, and the last
+       place is never read.
+   * - ``zsd_slice_input``: bit 4 of ``rows_after`` stuck at 1 in
+       ``rows_after <= 127``
+     - top
+     - Changes the input of the ring-full compare.
+     - Cannot be seen. ``rows_after`` is at most 130, and the compare holds
+       exactly when its bit 7 is 0, whatever bit 4 is. The proof of this did
+       not finish at the top.
+   * - ``zsd_steal_arbiter``: bit 1 of a lane's remaining word count inverted
+     - top
+     - The search for the longest list may pick a shorter one (four words
+       compare as six). The candidate still needs four words, because bits
+       5 to 2 are unchanged, and the split is planned from the chosen list's
+       own pointer and limit.
+     - Cannot be seen. Every entry still issues exactly once. Only the lane
+       and cycle of pairs change, which the interface leaves free.
