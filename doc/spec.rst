@@ -907,16 +907,23 @@ Test bypass of the reset synchronizers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In each reset synchronizer ``test_mode`` selects the reset pin in place of the
-synchronized reset. Synthesis maps that mux to one OA222 whose consensus term
-joins the raw reset to the synchronized one. With ``test_mode`` at 0 the term
-cancels, but case analysis cannot see that. In the AHB synchronizer
-``hresetn`` thus reached ``hreadyout`` and ``hresp`` and missed its bound by
-270 ps (``runs/stonefish_zsd_route.rst``). The functional constraints cut the
-gate's arc from ``C1`` to ``Y`` in that synchronizer, with the reduction
-written above the command. The netlist's equivalence with the RTL shows that
-the cell is the mux. The crossing check finds the same joins from ``rst_n``
-and ``hresetn``, and the top's sign-off configuration allows them. A bypass
-built from a gate that case analysis closes would remove both.
+synchronized reset. The select is one instantiated kit cell,
+``AO22x1_ASAP7_75t_R``, with ``test_mode`` and the pin on one AND term and the
+inverted ``test_mode`` and the synchronized reset on the other. Synthesis keeps
+it as it stands. With ``test_mode`` at 0 the pin's term is 0, so case analysis
+closes the pin's arc through the cell, and the pin reaches only the
+synchronizer's first stages in ``func``.
+
+The first netlists let synthesis build the select. It came out as an OA222
+whose consensus term joins the pin to the synchronized reset, which case
+analysis cannot close. ``rst_n`` then reached 2,668 endpoints under its
+crossing bound (every synchronous reset of the ``clk`` domain among them), and
+``hresetn`` reached ``hreadyout`` and ``hresp`` until a ``set_disable_timing``
+cut the cell's arc. A static timing run on the new netlist with the functional
+constraints lists the AO22's ``A2`` to ``Y`` arc as disabled by the constant
+on ``A1``, and the paths from each reset pin end at the bypass cell and at the
+two first stages (``runs/stonefish_zsd_exceptions.rst``). The cut and the
+crossing entry that allowed the joins are gone.
 
 Power
 -----
