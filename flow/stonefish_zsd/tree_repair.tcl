@@ -1,6 +1,38 @@
-# Slice trunk and timing repair after the tree
+# Clock entry, slice trunk and timing repair after the tree
 set block [ord::get_db_block]
-set clock_net [[$block findBTerm clk] getNet]
+set port_net [[$block findBTerm clk] getNet]
+
+# Clock entry
+# The port's net runs about 100 um up the channel between the south slices, and both the spine's
+# root buffer and the slices' trunk used to hang on it, so no part of that wire was common to the
+# two branches and none of its variation was credited back. One buffer at the wire's north end now
+# takes it alone, and every branch starts on its output. The wire also gets double width and
+# spacing, which halves its resistance and keeps the ingress wires beside it further off.
+set loads [lmap iterm [$port_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set iterm
+}]
+set x_total 0
+set y_total 0
+foreach iterm $loads {
+  lassign [$iterm getAvgXY] found x y
+  incr x_total $x
+  incr y_total $y
+}
+set entry [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_entry]
+set clock_net [odb::dbNet_create $block clock_entry]
+$clock_net setSigType CLOCK
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $clock_net
+}
+[$entry findITerm A] connect $port_net
+[$entry findITerm Y] connect $clock_net
+$entry setLocation [expr {$x_total / [llength $loads]}] [expr {$y_total / [llength $loads]}]
+$entry setPlacementStatus PLACED
+create_ndr -name clock_entry_wire -width *2 -spacing *2
+assign_ndr -ndr clock_entry_wire -net [$port_net getName]
+utl::info FLW 933 "clock entry buffer takes [llength $loads] loads off the port's net"
 
 # Clock pins by side
 # The east pair of slice clock pins stands about 14 um further from the die's centre than the
@@ -41,7 +73,7 @@ foreach side {west east} {
   }
   lappend trunk_cells $arm
 }
-lappend trunk_cells $head
+lappend trunk_cells $head $entry
 detailed_placement
 global_connect
 
@@ -149,6 +181,38 @@ foreach net $candidates {
 [$head findITerm A] disconnect
 [$head findITerm A] connect [lindex $chosen 0]
 estimate_parasitics -placement
+
+# Head left out
+# Where the slices are late even with the head on the entry buffer's net, the arms take that net
+# themselves, one buffer stage earlier, if that balances better.
+if {[lindex $chosen 0] eq $clock_net && [lindex $chosen 1] < 0} {
+  set arms [lmap inst $trunk_cells {
+    if {$inst eq $head || $inst eq $entry} continue
+    set inst
+  }]
+  foreach arm $arms {
+    [$arm findITerm A] disconnect
+    [$arm findITerm A] connect $clock_net
+  }
+  estimate_parasitics -placement
+  set lag [slice_lag slow [dict get $spine_mean slow] $view_lib]
+  utl::info FLW 934 [format "slice arms on %s without the head: slices' registers %.1f ps before the spine's at the slow corner" [$clock_net getName] $lag]
+  if {abs($lag) < abs([lindex $chosen 1])} {
+    set trunk [[$head findITerm Y] getNet]
+    [$head findITerm A] disconnect
+    [$head findITerm Y] disconnect
+    odb::dbInst_destroy $head
+    odb::dbNet_destroy $trunk
+    set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $head]
+    set chosen [list $clock_net $lag]
+  } else {
+    foreach arm $arms {
+      [$arm findITerm A] disconnect
+      [$arm findITerm A] connect [[$head findITerm Y] getNet]
+    }
+  }
+  estimate_parasitics -placement
+}
 foreach corner {slow fast} {
   utl::info FLW 932 [format "slice trunk on %s, %s corner: spine's registers at %.1f ps, slices' %.1f ps before them" \
     [[lindex $chosen 0] getName] $corner [dict get $spine_mean $corner] \
