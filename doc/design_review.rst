@@ -271,3 +271,17 @@ on the same RTL).
        own pointer and limit.
      - Cannot be seen. Every entry still issues exactly once. Only the lane
        and cycle of pairs change, which the interface leaves free.
+   * - ``zsd_slice_config``: bit 0 or 1 of ``STEAL_THRESHOLD`` inverted or
+       stuck, on the slice with the threshold
+     - slice
+     - The threshold in force differs from the one written by 1 to 3.
+     - Survives, and is listed as a miss of the ``threshold`` runs. The
+       interface fixes the threshold's outcome at the ports only for
+       thresholds 0 to 4, which behave as the slice without the register,
+       for the one-lane bound of ``max(T, 4) + 8`` nonzero channels, for a
+       lone dense token either side of 107 and 108, and from 120 on. No
+       change in bits 0 and 1 carries a threshold across 107 and 108, and a
+       granted steal always plans at least 8 entries (the candidate needs
+       four whole words), so 0 to 7 behave alike. The mutant could show only
+       through the one-lane bound, for a token of exactly ``max(T, 4) + 8``
+       nonzero channels planned before its lane has read a word of it.
