@@ -126,11 +126,37 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
-# New flops take the clock leaf and scan enable of the nearest flop on the
-# same clock, since the netlist hangs them on the clock port ahead of the tree
+# New flops take the clock leaf and scan enable of the closed flop that
+# leads them in their chain, since the netlist hangs them on the clock port
+# ahead of the tree. Sharing its leaf keeps the skew on the scan link small.
+# A new flop outside a chain takes those of the nearest flop on its clock.
+proc chain_leader {inst} {
+  global start_master
+  for {set step 0} {$step < 100} {incr step} {
+    set net [[$inst findITerm SI] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [[net_root $net] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match SDFH* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    if {[info exists start_master([$driver getName])]} {
+      return $driver
+    }
+    set inst $driver
+  }
+  return ""
+}
+
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $added $inst] < 0} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [info exists start_master([$inst getName])]} {
     lappend flops $inst
   }
 }
@@ -138,23 +164,26 @@ foreach inst $added {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set clock [net_root [[$inst findITerm CLK] getNet]]
-  lassign [$inst getLocation] x y
-  set best ""
-  foreach flop $flops {
-    if {[net_root [[$flop findITerm CLK] getNet]] ne $clock} {
-      continue
+  set neighbour [chain_leader $inst]
+  if {$neighbour eq ""} {
+    set clock [net_root [[$inst findITerm CLK] getNet]]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach flop $flops {
+      if {[net_root [[$flop findITerm CLK] getNet]] ne $clock} {
+        continue
+      }
+      lassign [$flop getLocation] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $flop]
+      }
     }
-    lassign [$flop getLocation] fx fy
-    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $flop]
+    if {$best eq ""} {
+      error "eco: no flop on the clock of [$inst getName]"
     }
+    set neighbour [lindex $best 1]
   }
-  if {$best eq ""} {
-    error "eco: no flop on the clock of [$inst getName]"
-  }
-  set neighbour [lindex $best 1]
   foreach pin {CLK SE} {
     set iterm [$inst findITerm $pin]
     $iterm disconnect
