@@ -20,7 +20,7 @@ foreach iterm $loads {
   incr y_total $y
 }
 set entry [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_entry]
-set clock_net [odb::dbNet_create $block clock_entry]
+set clock_net [odb::dbNet_create $block clock_entry_out]
 $clock_net setSigType CLOCK
 foreach iterm $loads {
   $iterm disconnect
