@@ -2064,6 +2064,40 @@ module stonefish_zsd_tb;
     end
     set_steal(-1, 1'b1);
 
+    // A lane holding a list that is still written is not idle. The gapped
+    // token goes to a slice whose lanes 0 to k-1 hold dense tokens, and
+    // stealing is turned on while it waits for its second beat on lane k, so
+    // an idle lane above k must take the first split.
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int round = 0; round < SLICES; round++) begin
+        set_steal(-1, 1'b0);
+        for (int index = 0; index < SLICES * lane + round; index++)
+          send_new(CHANNELS, 1'b0);
+        make_token(token, 1 + random_below(16), 1'b1, 0, 63);
+        fill(token, 16, 64, 127);
+        pool_beat_gap[token] = 40;
+        send(token);
+        while (!(driver_busy && driver_second && driver_token == token))
+          @(posedge clk);
+        set_steal(-1, 1'b1);
+        wait_quiet();
+      end
+    end
+
+    // A token still written in the last free slot of its slice. Fillers held
+    // by a weight stream take slots 0 to 14, and the stream ends while the
+    // token waits for its second beat, so its lane catches up with it.
+    for (int round = 0; round < SLICES; round++) begin
+      weight_stream(1, 8'(round), SLICES * 2 * (SLOTS - 1) + 2 * round + 16, 4);
+      for (int index = 0; index < SLICES * (SLOTS - 1) + round; index++)
+        send_new(1, 1'b0);
+      make_token(token, 1 + random_below(16), 1'b0, 0, 63);
+      fill(token, 16, 64, 127);
+      pool_beat_gap[token] = 60;
+      send(token);
+      wait_quiet();
+    end
+
     // Random traffic with gaps, withdrawn beats and data changing while a beat waits
     random_nonzeros = -1;
     random_tile = 2;
