@@ -32,6 +32,12 @@ $(ECO_SOURCE_DIR)/applied: $(addprefix $(ECO_BASE)/,$(RTL_zsd_slice) designs/zsd
 	  design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
 	  json.dump(design, open(sys.argv[3], "w"), indent=2)' \
 	  $(ECO_BASE)/designs/zsd_slice.json $(ECO_SOURCE_DIR) $(ECO_SOURCE_DIR)/zsd_slice.json
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); copy = lambda path: \
+	  sys.argv[2] + "/" + path if path.split("/")[0] in ("rtl", "tb", "model") else path; \
+	  design["files"] = [copy(path) for path in design["files"]]; design["model"] = copy(design["model"]); \
+	  design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	  $(ECO_BASE)/design.json $(ECO_SOURCE_DIR) $(ECO_SOURCE_DIR)/stonefish_zsd.json
 	touch $@
 
 $(ECO_RTL): $(ECO_SOURCE_DIR)/applied ;
@@ -155,3 +161,51 @@ endef
 $(eval $(call eco_view_rule,slow,$(SLOW_LIBS)))
 $(eval $(call eco_view_rule,fast,$(FAST_LIBS)))
 $(eval $(call eco_view_rule,typ,$(TYP_LIBS)))
+
+# Top with the changed slice (make eco-stonefish_zsd)
+# The top's routed database stays as it is. Its finish stage runs again as
+# variant eco, with the changed slice's views and its GDS merged in all four
+# places, and its views are written against the changed slice's.
+ECO_TOP_BUILD ?= $(BUILD)/stonefish_zsd_eco
+ECO_TOP_RESULTS = $(ECO_TOP_BUILD)/results/asap7/stonefish_zsd/eco
+ECO_SLICE_VIEWS = $(addprefix $(ECO_BUILD)/views/zsd_slice,.lef _slow.lib _fast.lib _typ.lib)
+
+.PHONY: eco-stonefish_zsd
+eco-stonefish_zsd: $(ECO_TOP_BUILD)/final.def $(ECO_TOP_BUILD)/final.gds $(ECO_TOP_BUILD)/final_report.txt
+
+$(ECO_TOP_RESULTS)/5_route.odb: $(call results,stonefish_zsd)/6_final.gds
+	rm -rf $(ECO_TOP_RESULTS) $(ECO_TOP_BUILD)/logs $(ECO_TOP_BUILD)/reports
+	mkdir -p $(ECO_TOP_RESULTS)
+	cp $(call results,stonefish_zsd)/5_route.odb $(ECO_TOP_RESULTS)/5_route.odb
+	cp $(call results,stonefish_zsd)/5_route.sdc $(ECO_TOP_RESULTS)/5_route.sdc
+
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/5_route.odb $(ECO_BUILD)/final.gds $(ECO_SLICE_VIEWS)
+	rm -f $(ECO_TOP_RESULTS)/6_*
+	$(TIME) $(call ORFS,stonefish_zsd) WORK_HOME=$(abspath $(ECO_TOP_BUILD)) FLOW_VARIANT=eco \
+	  SLICE_VIEWS=$(abspath $(ECO_BUILD)/views) SLICE_GDS=$(abspath $(ECO_BUILD)/final.gds) \
+	  -o $(abspath $(ECO_TOP_RESULTS))/5_route.odb -o $(abspath $(ECO_TOP_RESULTS))/5_route.sdc do-finish do-gds
+
+$(ECO_TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_final.def $(ECO_TOP_RESULTS)/6_final.spef \
+  $(ECO_TOP_RESULTS)/6_final.v: $(ECO_TOP_RESULTS)/6_final.gds ;
+
+$(ECO_TOP_BUILD)/final.def: $(ECO_TOP_RESULTS)/6_final.def
+	cp $< $@
+
+$(ECO_TOP_BUILD)/final.gds: $(ECO_TOP_RESULTS)/6_final.gds
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  options = db.SaveLayoutOptions(); options.gds2_write_timestamps = False; layout.write(sys.argv[2], options)' $< $@
+
+$(ECO_TOP_BUILD)/final_report.txt: $(ECO_TOP_RESULTS)/6_final.gds
+	rm -f $@ $@.part
+	@for corner in slow fast; do for mode in func shift; do \
+	  echo "report of $(ECO_TOP_RESULTS)/6_final.odb, $$mode mode, $$corner corner"; \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  if [ $$mode = func ]; then sdc=$(SDC_stonefish_zsd); else sdc=$(SHIFT_SDC_stonefish_zsd); fi; \
+	  LIB_FILES="$$libs" SLICE_VIEW_DIR=$(ECO_BUILD)/views REPORT_SDC=$$sdc REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+	  DESIGN_DB=$(ECO_TOP_RESULTS)/6_final.odb DESIGN_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/stonefish_zsd/final_report.tcl > $@.tmp 2>&1 || { tail $@.tmp; exit 1; }; \
+	  grep -v "^read " $@.tmp >> $@.part; \
+	done; done
+	rm $@.tmp
+	mv $@.part $@
+	grep -E "^(mode|worst slack|tns|cells)" $@

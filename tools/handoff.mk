@@ -8,7 +8,7 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SLICE ?= $(BUILD)/zsd_slice_eco
 HANDOFF_SLICE_RESULTS ?= $(HANDOFF_SLICE)/results/asap7/zsd_slice/eco
 HANDOFF_TOP ?= $(BUILD)/stonefish_zsd_eco
-HANDOFF_TOP_RESULTS ?= $(HANDOFF_TOP)/results/asap7/stonefish_zsd/base
+HANDOFF_TOP_RESULTS ?= $(HANDOFF_TOP)/results/asap7/stonefish_zsd/eco
 HANDOFF_CORNERS := slow typ fast
 
 # The finish stage writes the netlist along with the GDS
