@@ -6,8 +6,11 @@ set port_net [[$block findBTerm clk] getNet]
 # The port's net runs about 100 um up the channel between the south slices, and both the spine's
 # root buffer and the slices' trunk used to hang on it, so no part of that wire was common to the
 # two branches and none of its variation was credited back. One buffer at the wire's north end now
-# takes it alone, and every branch starts on its output. The wire also gets double width and
-# spacing, which halves its resistance and keeps the ingress wires beside it further off.
+# takes it alone, and every branch starts on its output. The channel has no rows, so the buffer
+# cannot stand at the port. The wire gets double spacing, which keeps the ingress wires beside it
+# further off. It keeps the default width, because the kit's width tables allow nothing between
+# one and five times that on M4 to M7, and a wider wire adds capacitance that the port's driver
+# must charge.
 set loads [lmap iterm [$port_net getITerms] {
   if {![$iterm isInputSignal]} continue
   set iterm
@@ -30,7 +33,7 @@ foreach iterm $loads {
 [$entry findITerm Y] connect $clock_net
 $entry setLocation [expr {$x_total / [llength $loads]}] [expr {$y_total / [llength $loads]}]
 $entry setPlacementStatus PLACED
-create_ndr -name clock_entry_wire -width *2 -spacing *2
+create_ndr -name clock_entry_wire -spacing *2
 assign_ndr -ndr clock_entry_wire -net [$port_net getName]
 utl::info FLW 933 "clock entry buffer takes [llength $loads] loads off the port's net"
 
