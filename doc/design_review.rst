@@ -285,3 +285,18 @@ on the same RTL).
        four whole words), so 0 to 7 behave alike. The mutant could show only
        through the one-lane bound, for a token of exactly ``max(T, 4) + 8``
        nonzero channels planned before its lane has read a word of it.
+
+On the slice with the threshold (the RTL under ``rtl/`` with the patch of
+``eco/`` applied, and the bench with the ``threshold`` and
+``threshold_traffic`` runs), the mutant check of the usual draw catches 29 of
+30 and 17 of 20, with the same survivors as the frozen slice. Its one mutant
+of the new logic, the threshold's write enable inverted, is caught by
+``threshold_traffic``. A second draw (``--seed 2``) catches 26 of 30 and 18 of
+20 after the two ``zeros`` passes of commit af9a5db, which catch a lane given a
+steal while its list is still written and a token closed early in slot 15. Its
+survivors are the threshold's bit 1 (row above), two more terms of an egress
+gate's enable and the half of the stored end flag (which change nothing seen,
+as the rows above explain), the queue's last place written on every claim
+(never read, as above), and one window entry written in cycles without a
+block. That entry lies at or past the write pointer, so the next block writes
+it again before any lane may read it.
