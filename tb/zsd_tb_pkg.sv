@@ -21,10 +21,6 @@ package zsd_tb_pkg;
   localparam logic [31:0] BROADCAST_WINDOW = 32'h800;
   localparam logic [31:0] ID_VALUE = 32'h5A5D_0108;
 
-  // Slice configuration addresses
-  localparam int CONTROL_ADDRESS = 0;
-  localparam int THRESHOLD_ADDRESS = 1;
-
   localparam int CORE_RESET_BIT = 0;
   localparam int PROTO_ERR_BIT = 1;
   localparam int CORE_IN_RESET_BIT = 2;
