@@ -19,25 +19,27 @@ eco-zsd_slice: $(ECO_START_DEF) $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds $(
   $(ECO_BUILD)/final_report.txt $(ECO_BUILD)/final.png $(ECO_BUILD)/eco_area.png
 eco-synth-zsd_slice: $(ECO_BUILD)/synth.v
 
-# Changed RTL, bench and model, and a design description of the changed
-# slice for its sign-off, which names the copies
-$(ECO_SOURCE_DIR)/applied: $(addprefix $(ECO_BASE)/,$(RTL_zsd_slice) designs/zsd_slice.json) $(ECO_PATCHES)
+# Changed RTL, bench, model and bench lists, and design descriptions of the
+# changed slice and of the top that holds it for their sign-off, which name
+# the copies
+$(ECO_SOURCE_DIR)/applied: $(addprefix $(ECO_BASE)/,$(RTL_zsd_slice) designs/zsd_slice.json design.json) \
+  $(wildcard $(ECO_BASE)/tb/* $(ECO_BASE)/model/*) $(ECO_PATCHES)
 	rm -rf $(ECO_SOURCE_DIR)
 	mkdir -p $(ECO_SOURCE_DIR)
-	cd $(ECO_BASE) && cp -r --parents rtl tb model $(abspath $(ECO_SOURCE_DIR))/
+	cd $(ECO_BASE) && cp -r --parents rtl tb model designs/zsd_slice.json design.json $(abspath $(ECO_SOURCE_DIR))/
 	$(foreach patch,$(ECO_PATCHES),patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) < $(patch) &&) true
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); copy = lambda path: \
 	  sys.argv[2] + "/" + path if path.split("/")[0] in ("rtl", "tb", "model") else path; \
 	  design["files"] = [copy(path) for path in design["files"]]; design["model"] = copy(design["model"]); \
 	  design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
 	  json.dump(design, open(sys.argv[3], "w"), indent=2)' \
-	  $(ECO_BASE)/designs/zsd_slice.json $(ECO_SOURCE_DIR) $(ECO_SOURCE_DIR)/zsd_slice.json
+	  $(ECO_SOURCE_DIR)/designs/zsd_slice.json $(ECO_SOURCE_DIR) $(ECO_SOURCE_DIR)/zsd_slice.json
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); copy = lambda path: \
 	  sys.argv[2] + "/" + path if path.split("/")[0] in ("rtl", "tb", "model") else path; \
 	  design["files"] = [copy(path) for path in design["files"]]; design["model"] = copy(design["model"]); \
 	  design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
 	  json.dump(design, open(sys.argv[3], "w"), indent=2)' \
-	  $(ECO_BASE)/design.json $(ECO_SOURCE_DIR) $(ECO_SOURCE_DIR)/stonefish_zsd.json
+	  $(ECO_SOURCE_DIR)/design.json $(ECO_SOURCE_DIR) $(ECO_SOURCE_DIR)/stonefish_zsd.json
 	touch $@
 
 $(ECO_RTL): $(ECO_SOURCE_DIR)/applied ;
