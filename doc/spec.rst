@@ -54,6 +54,13 @@ the plan's 23,000 placed cells a slice (``runs/lanes.rst``). Every figure in
 this document is for ``LANES = 8``, except in the section on sizing with
 ``LANES``.
 
+The spine was planned at about 14,000 cells, and the specification's ceiling
+of 28,000 is twice that. The plan is corrected here to about 22,000 cells
+synthesized, because the function needs them. Each slice's deal buffer holds
+three 512-bit beats with their tags and block masks, so the four deal buffers
+alone hold 6,312 registers, and the spine synthesized to
+21,498 cells (whole sign-off, commit 1f94b23). The ceiling stays as it is.
+
 Data flow
 ---------
 
