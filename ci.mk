@@ -4,7 +4,7 @@
 include checks.mk
 
 CI_OUT := $(BUILD)/ci
-CI_STEPS := model function-top function-slice place-slice place-top early-slice early-top
+CI_STEPS := model function-top function-slice function-eco place-slice place-top early-slice early-top
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -30,6 +30,10 @@ ci-function-top:
 
 ci-function-slice:
 	signoff run signoff/zsd_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_slice
+
+# The changed slice of the ECO: the frozen RTL, bench and model with the patches of eco/
+ci-function-eco: $(BUILD)/zsd_slice_eco/source/applied
+	signoff run signoff/zsd_slice_eco.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_eco
 
 # The slice through global placement, with its floorplan, scan and constraint checks and the
 # equivalence of that netlist with the RTL; then the top's floorplan, scan and constraint
