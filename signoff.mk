@@ -15,10 +15,10 @@ signoff-stonefish_zsd: signoff-zsd_slice final-stonefish_zsd
 	signoff run signoff/stonefish_zsd.toml --out $(BUILD)/signoff/stonefish_zsd
 
 signoff-zsd_slice_eco: signoff-stonefish_zsd eco-zsd_slice
-	signoff run signoff/zsd_slice_eco.toml --out $(BUILD)/signoff/zsd_slice_eco
+	signoff run signoff/zsd_slice_eco.toml --release --out $(BUILD)/signoff/zsd_slice_eco
 
 signoff-stonefish_zsd_eco: signoff-zsd_slice_eco eco-stonefish_zsd
-	signoff run signoff/stonefish_zsd_eco.toml --out $(BUILD)/signoff/stonefish_zsd_eco
+	signoff run signoff/stonefish_zsd_eco.toml --release --out $(BUILD)/signoff/stonefish_zsd_eco
 
 own-checks: final-zsd_slice final-stonefish_zsd
 	$(MAKE) --no-print-directory check-scan check-reset check-flat check-targets
