@@ -932,6 +932,60 @@ on ``A1``, and the paths from each reset pin end at the bypass cell and at the
 two first stages (``runs/stonefish_zsd_exceptions.rst``). The cut and the
 crossing entry that allowed the joins are gone.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every exception of both levels is listed here with the endpoints that it
+covers on the routed layouts and what shows that it is safe. The counts are
+per exception, and ``runs/stonefish_zsd_exceptions.rst`` lists the endpoints
+and the counts before the AO22 bypass (5,988 in 17 exceptions).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - exception
+     - endpoints
+     - reason, and the proof or testbench check
+   * - slice, ``func`` and ``shift``
+     - ``set_case_analysis`` on ``scan_en`` (0 and 1)
+     - none
+     - defines the mode; the bench holds ``scan_en`` at 0 and the scan shift
+       simulation at 1
+   * - top, ``func`` and ``shift``
+     - ``set_case_analysis`` on ``scan_en`` and ``test_mode`` (0 and 1)
+     - none
+     - defines the mode; the bench holds both at 0 except in ``core_reset``,
+       which checks the bypass, and the scan shift simulation holds both at 1
+   * - top, ``func``
+     - ``set_max_delay -ignore_clock_latency 888.8`` and
+       ``set_false_path -hold`` from ``rst_n``
+     - 3 each
+     - the pin is asynchronous and reaches only the two first stages of its
+       synchronizer and the closed bypass pin; ``core_reset`` applies it at
+       many phases against ``clk``
+   * - top, ``func``
+     - the same from ``hresetn``
+     - 3 each
+     - the same for ``hclk``; ``ahb_reset`` applies it during handshakes
+   * - top, ``func`` and ``shift``
+     - ``set_max_delay -ignore_clock_latency`` of one period and
+       ``set_false_path -hold`` from ``hclk`` to ``clk``
+     - 93 each
+     - ``clk`` and ``hclk`` are asynchronous; each crossing enters a two-stage
+       synchronizer or carries command fields held stable from before the
+       request until its acknowledge (sign-off's crossing check, with the
+       ``[[crossing]]`` entries of the top's configuration)
+   * - top, ``func`` and ``shift``
+     - the same from ``clk`` to ``hclk``
+     - 68 each
+     - the same, for the status synchronizer and the counter snapshots held
+       from before the acknowledge until the next request
+
+No multicycle path is used at either level. The held command fields and
+snapshots rest on the handshake's structure and on sign-off's crossing check;
+no testbench assertion watches their stability.
+
 Power
 -----
 
