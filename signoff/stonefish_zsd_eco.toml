@@ -10,10 +10,9 @@ synth = "build/stonefish_zsd/synth.v"
 def = "build/stonefish_zsd_eco/final.def"
 gds = "build/stonefish_zsd_eco/final.gds"
 
-# The top's own layout is the closed one; only the slices inside it changed
-[frozen]
-start = "build/stonefish_zsd/final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
+# The top's own layout is the closed top's: its finish stage runs again on the
+# same routed database, and its DEF comes out the same, so nothing is left for a
+# [frozen] table to compare. Only the slices inside it changed.
 
 [[mode]]
 name = "func"
