@@ -64,15 +64,37 @@ both clocks, in both modes. ``hclk`` needs no phase or frequency relation to
 ``clk``, because every crossing is a handshake or a synchronized level.
 
 Inside, ``clk`` runs from its pin up the channel between the two south slices
-to the spine. There a tree feeds the spine's registers, and a balanced trunk of
-its own feeds the four slice clock pins. The port budgets below count from the
-mean arrival of the clock at the block's port registers, not from the pin. They
-hold as written when the registers of the global buffer and the MAC array are
-clocked at that same arrival, which is the block's insertion delay of ``clk``,
-366 to 373 ps at the slow corner in the top's last routing run
-(``runs/stonefish_zsd_route.rst``). The slices are clocked within a few
-picoseconds of that arrival. The Liberty view's arcs count from the ``clk`` pin
-and include it. The insertion delay of ``hclk`` is 98 ps.
+to one buffer at the channel's north end. From its output a tree feeds the
+spine's registers, and two arm buffers of their own feed the four slice clock
+pins. The port budgets below count from the mean arrival of the clock at the
+block's port registers, not from the pin. They hold as written when the
+registers of the global buffer and the MAC array are clocked at that same
+arrival, which is the block's insertion delay of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - insertion delay, slow corner
+     - skew
+   * - ``clk``
+     - spine, all 10,229 (3,091 at the ports)
+     - 375.3 to 391.3 ps
+     - 16.0 ps
+   * - ``clk``
+     - slice, port registers
+     - 217.7 to 241.1 ps after the slice's pin
+     - 23.4 ps
+   * - ``hclk``
+     - all 121 (100 at the ports)
+     - 83.7 to 84.9 ps
+     - 1.2 ps
+
+The slices' registers are clocked within about 10 ps of the spine's. The
+Liberty view's arcs count from the ``clk`` pin and include the insertion delay.
+The figures come from ``make check-targets`` on the routed layouts of the
+release (``runs/own_checks.txt``).
 
 Resets
 ------
@@ -205,12 +227,32 @@ allows 3% of static drop from the bump to the cells, shared as 2.25% in the
 top's grid and 0.75% inside each slice. Drop outside the block, up to the
 bumps, is the chip's.
 
-The block draws 438.9 mW with the activity of the testbench's workload run, in
-the top's sign-off run (``runs/stonefish_zsd_route.rst``). It rests on typical-
-only SRAM views and is an estimate. With that power the top's grid drops 2.88%
-on ``VDD`` and 2.81% on ``VSS``, against its 2.25%, and the slice drops 0.25%
-in its own sign-off run. The top's drop is open, and the grid or the bump array
-over the slices may still change to close it.
+The block draws 294.1 mW with the activity of the testbench's workload run,
+65.7 mW in each slice, of which 50.5 mW is the slice's twelve SRAMs. The
+figures rest on typical-only SRAM views and are estimates. The static drop of
+each rail, from the bumps to the cells, is the top's grid plus a slice's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - top's grid
+     - inside a slice
+     - total
+     - limit
+   * - ``VDD``
+     - 1.71%
+     - 0.23%
+     - 1.94%
+     - 3%
+   * - ``VSS``
+     - 1.45%
+     - 0.24%
+     - 1.69%
+     - 3%
+
+The changed slice of the ECO draws within 0.1 mW of the closed one, and the
+drop does not move. The specification gives the runs.
 
 Scan
 ----
@@ -233,9 +275,33 @@ own skew on 40 parallel chains at 100 MHz, and each shift path inside the
 block needs well under a nanosecond. The functional ports keep their
 functional budgets in ``shift``.
 
-A slice's chains hold 690 or 691 flops and the spine's seven ``clk`` chains
-1,461 each, so a load takes 1,461 shift cycles, 14.6 us at 100 MHz. The
-specification names the runs that these lengths come from.
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - where
+     - clock
+     - flops each
+   * - 0 to 31
+     - eight in each slice, slice ``s`` holding chains 8 s to 8 s + 7
+     - ``clk``
+     - 690 or 691, and 698 in each slice's chain 2 after the ECO
+   * - 32 to 38
+     - spine
+     - ``clk``
+     - 1,461
+   * - 39
+     - spine, the AHB-Lite side
+     - ``hclk``
+     - 119
+
+The longest chain holds 1,461 flops, so a load takes 1,461 shift cycles,
+14.6 us at 100 MHz. Each chain takes its flops clock gate by clock gate, so
+that neighbours in a chain share a branch of the clock tree. Every link runs
+from an inverting output, so a chain inverts when it holds an odd number of
+flops, and the tester's patterns must allow for that. The ECO added seven
+flops, the new threshold register, to each slice's chain 2, right after
+``u_config.steal_enable``.
 
 In functional mode ``scan_en``, ``test_mode`` and ``scan_in`` must be 0, and
 ``scan_out`` has no meaning.
@@ -243,9 +309,13 @@ In functional mode ``scan_en``, ``test_mode`` and ``scan_in`` must be 0, and
 Hand-off views
 --------------
 
-The Makefile builds every view below from a clean checkout. Timing views are
-written for the slow corner (SS, 0.63 V, 100 C), where setup is signed off, and
-for the fast corner (FF, 0.77 V, 0 C), where hold is also signed off.
+``make handoff`` builds every view below from a clean checkout, from the final
+layouts (the changed slice of the ECO and the top that holds it), into
+``build/handoff/``. Its ``manifest.json`` lists each file with its SHA-256, its
+level, view and corner or mode, and the commit it was built from. Timing views
+are written for the slow corner (SS, 0.63 V, 100 C), where setup is signed
+off, the typical corner (TT, 0.7 V, 25 C) and the fast corner (FF, 0.77 V,
+0 C), where hold is also signed off, each in a session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -254,10 +324,10 @@ for the fast corner (FF, 0.77 V, 0 C), where hold is also signed off.
      - level
      - contents
    * - GDS
-     - top
-     - the whole block with the slices merged in. The kit's SRAMs have no
-       layout, so their cells stay empty, and memories of the same outline
-       and pins take their place in the chip.
+     - top, slice
+     - the whole block with the slices merged in, and the slice alone. The
+       kit's SRAMs have no layout, so their cells stay empty, and memories of
+       the same outline and pins take their place in the chip.
    * - LEF
      - top, slice
      - abstract with pins, obstructions and supply pins, in R0
@@ -269,13 +339,47 @@ for the fast corner (FF, 0.77 V, 0 C), where hold is also signed off.
      - Verilog after routing, with scan, the top instantiating the slice
    * - SPEF
      - top, slice
-     - parasitics for each corner, the slice's read once for each instance
+     - parasitics, one file for each corner. The kit has one set of RC rules,
+       so the three files hold the same extraction.
    * - SDC
      - top, slice
      - constraints for each mode, ``func`` and ``shift``
 
 Arcs that pass through an SRAM rest on the kit's typical-only views and carry
-a 10% derate, so they are estimates.
+a 10% derate, so they are estimates. The timing models leave out the
+exceptions between ``clk`` and ``hclk``, so arcs between the two clocks can
+read tighter than the block is. The SDC files set their port delays from the
+mean clock arrival with a helper procedure of the sign-off installation
+(``/opt/signoff/sdc.tcl``). A chip flow without it must set the delays from
+the budgets in the table above.
+
+Steal threshold
+---------------
+
+The ECO added one configuration register to each slice, ``STEAL_THRESHOLD``
+at slice address 0x01. Software writes it at AHB address 0x404 + 0x100 s for
+slice ``s`` or 0x804 for all four, and cannot read it back. Bits 6:0 hold the
+threshold and bits 15:7 are ignored. A lane steals from another lane's list
+only while that list holds more entries than the threshold, counted as the
+interface document gives. The reset value 0 keeps the behaviour of the slice
+before the ECO, cycle for cycle. A core reset returns the register to 0 and an
+AHB reset leaves it as it is, so software writes it again after a core reset
+with the other slice registers.
+
+Open items
+----------
+
+Nothing is open in the sign-off of either level. The following are known and
+left as they are:
+
+- The SRAMs are the kit's fake memories with typical-only views, so every
+  figure that passes through them (timing into and out of the banks, power,
+  drop) is an estimate.
+- DRC runs on the sign-off's sample of windows of each die, not on the whole
+  area.
+- No shield runs beside the clock entry's wire, because the router has no
+  shielding command. The wire has double spacing instead.
+- The SDC files need the sign-off installation's helper, as above.
 
 What software does after a core reset
 -------------------------------------
@@ -289,8 +393,9 @@ a core reset, or when it finds ``CORE_RESET`` set, software does the following.
    ``SNAPSHOT`` or to ``STATUS`` get an ERROR response.
 #. Write 1 to ``CORE_RESET`` and wait until it reads 0. Clearing it first means
    that a second core reset during the steps below is seen.
-#. Write the slice configuration registers again, through the broadcast window
-   where all four slices take the same value.
+#. Write the slice configuration registers (``CONTROL`` and
+   ``STEAL_THRESHOLD``) again, through the broadcast window where all four
+   slices take the same value.
 #. Have the global buffer load both weight tiles again (256 rows on ``wgt_``)
    before it offers a token.
 #. Write ``SNAPSHOT`` to start the counters' baseline again, since the core

@@ -836,8 +836,17 @@ Left on ``clk`` with the spine's registers, the four slice clock pins were
 sinks whose insertion delay the tree builder balanced from the port on. That
 delayed the spine's registers to 446 to 460 ps. The slice clock pins therefore
 leave ``clk`` before the tree is built, and the builder makes the spine's tree
-alone. Its first 120 ps is the unbuffered wire up the channel, which has no
-rows.
+alone.
+
+The port's wire climbs about 104 um up the channel between the south slices,
+which has no rows, so no buffer can stand next to the port. One buffer
+(``clock_entry``) stands at the wire's north end and takes it alone, and both
+the spine's tree and the slice trunk start on its output. The wire and that
+buffer are then common to every check between a spine register and a slice,
+and their variation comes back as 13 ps of CRPR at the slow corner, where it
+came back as none when the two branches parted at the port. The wire has
+double spacing, which halved its coupling to the ingress wires beside it
+(``runs/stonefish_zsd_clock_entry.rst``).
 
 A slice's ``clk`` pin follows 470 other pins in the pin order, about 106 um
 from the slice's west end. All four slices keep that order, so the east pair
@@ -847,7 +856,9 @@ pairs, 7 um east of the die's centre, so both arms are 104 um long. Each arm
 ends in a buffer between the two slices of its side, which drives their pins
 18 um up and down. The head hangs on the net of the spine's tree that puts the
 slices' mean register arrival nearest the spine registers' mean. Of the nets
-tried from the port down, that is the port's own net.
+tried, the entry buffer's own net comes nearest, and there the slices were
+still late by 25.8 ps at the slow corner on the placement's estimate, so the
+arms hang on that net themselves and the head is left out.
 
 .. list-table::
    :header-rows: 1
@@ -1005,18 +1016,25 @@ symmetric.
 The top's grid has M1 and M2 rails and M5 and M6 straps every 5.4 um in the
 spine. M7 straps, a pair every 10.8 um, cross the whole die and land on the
 slices' M6 straps. They take about 13% of the M7 tracks. M8 straps, a pair
-every 17.28 um, run across them. The M9 straps form 24 columns 17.03 um apart,
+every 17.28 um, run across them. M8 and M9 straps are 2.0 um wide, the widest
+that the kit allows. The M9 straps form 24 columns 17.03 um apart,
 alternating between the nets, and each column carries one bump a row in seven
 rows 35 um apart. A net therefore has 84 bumps, at most 35 um apart both ways.
 Sign-off takes the bumps as sources on the straps under each pad, from the list
 that the top's flow writes.
 
-Each SRAM is taken at 3 mW, which is 36 mW a slice and 144 mW for the die.
-Clock gates (``zsd_clock_gate``) stop the clock to an idle lane's egress
-register, the staging window, the lane buffers and the spine's deal buffers.
-Sign-off measures the power of the routed design at the typical corner with
-the activity of the bench's workload run. The figures rest on the SRAMs'
-typical views and are estimates.
+Each SRAM is taken at its own Liberty power, 1.345 pJ a clock edge, which is
+3.0 mW for a one-port weight bank and 6.1 mW for a two-port entry bank at
+1.125 GHz. The specification asks for at least 3 mW an SRAM, and the slice's
+power report gives each of the twelve at least that: 3.16 to 3.21 mW for the
+weight banks and 6.24 to 6.25 mW for the entry banks (slice sign-off,
+``build/signoff/zsd_slice/power/instances.tsv``). Earlier runs added 3 mW to
+each SRAM on top of its Liberty power, which counted it twice and gave
+102.1 mW a slice. Clock gates (``zsd_clock_gate``) stop the clock to an idle
+lane's egress register, the staging window, the lane buffers and the spine's
+deal buffers. Sign-off measures the power of the routed design at the typical
+corner with the activity of the bench's workload run. The figures rest on the
+SRAMs' typical views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1026,53 +1044,63 @@ typical views and are estimates.
      - of it in the SRAMs
      - run
    * - slice
-     - 102.1 mW
-     - 86.5 mW
+     - 65.7 mW
+     - 50.5 mW
      - slice sign-off, ``runs/zsd_slice_route.rst``
    * - top, slices included
-     - 438.9 mW
-     - 4 x 86.5 mW
+     - 294.1 mW
+     - 4 x 50.5 mW
      - top sign-off, ``runs/stonefish_zsd_route.rst``
 
 IR drop
 ~~~~~~~
 
 The specification allows 3% of static drop per rail. The drop inside a slice
-adds to the drop of the top's grid above it, so the 3% is shared. The measured
-figures are the worst rail of each level's whole sign-off run.
+adds to the drop of the top's grid above it, so the 3% is shared, 2.25% for
+the top and 0.75% for a slice, and the top's grid is designed to keep 10% of
+margin under its share (2.03%). The figures are the worst of each level's
+sign-off run at the typical 0.7 V.
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - share
-     - at the typical 0.7 V
-     - measured
-   * - slice
-     - 0.75%
-     - 5.3 mV
-     - 0.25% (1.76 mV, VSS)
-   * - top
-     - 2.25%
-     - 15.8 mV
-     - 2.88% (20.2 mV, VDD), open
-   * - total
+   * - rail
+     - top, worst
+     - slice's own, worst
+     - total
+     - limit
+   * - ``VDD``
+     - 1.71% (11.9 mV, at ``u_slice_3``)
+     - 0.23% (1.64 mV)
+     - 1.94%
      - 3%
-     - 21 mV
-     - about 3.1%, open
+   * - ``VSS``
+     - 1.45% (10.2 mV, at ``u_slice_0``)
+     - 0.24% (1.67 mV)
+     - 1.69%
+     - 3%
 
 The slice's supply pins are fed from above by the top's M7 straps, so its own
 drop stays local to a few micrometres of M6, M5 and the rails. The 0.75% is
 several times what such a grid shows (Design review, R12), and the rest goes
-to the top, where the current gathers.
+to the top, where the current gathers. The spine's own worst cell drops
+11.3 mV on ``VDD`` and 10.0 mV on ``VSS``, about as much as the slices.
 
-The top's drop misses its share on both rails (VDD 2.88% at ``u_slice_3``,
-VSS 2.81% at ``u_slice_0``) and stands open in ``signoff/pending``. The top's
-grid and its bump rows were laid out for 60 mW a slice, 36 mW of SRAMs and an
-assumed 24 mW of logic, and each slice draws 102.1 mW in its own sign-off run.
-More bumps, or wider M8 and M9 straps over the slices, are needed. The drop
-was not analysed by layer, so the share of the straps and of the bump pitch
-in it is not known.
+With M8 and M9 straps 1.6 um wide and 102.1 mW counted for each slice, the
+top dropped 2.88% on ``VDD`` and 2.81% on ``VSS``. The slice's power fell to
+65.7 mW once each SRAM was counted once, and the drop scales with it to about
+1.89%, inside the share but with little of the 10% margin. An analysis by
+part (``runs/stonefish_zsd_ir.rst``) puts the largest share of the drop at a
+slice in the last micrometres of the slice's own M6 pin straps, where
+sign-off's solver ties the slice's current to the middle and the ends of each
+strap (60% on ``VDD``, 37% on ``VSS``). Those straps belong to the closed
+slice. Of the top's own grid, the M8 straps take the most (17% and 23%), then
+the M7 straps over the slices (11% and 12%), and the bumps with M9 take 6% of
+the ``VDD`` drop and 22% of the ``VSS`` drop. The M8 and M9 straps were
+therefore widened from 1.6 to 2.0 um, the widest the kit allows, which took
+about 1 mV off ``VDD`` and 1.7 mV off ``VSS``. The M7 straps stay at their
+pitch, because the egress wires need the tracks between them, and the bump
+array is unchanged.
 
 Bump pitch
 ~~~~~~~~~~
@@ -1110,9 +1138,9 @@ A grid fed from a square array of bumps drops in proportion to the power
 density and to the square of the pitch. Each rail's bumps are at most 35 um
 apart over the four bank rows, which lie along the die's south and north
 edges. At that pitch the banks take about 1.4%, and the rest of the top's share
-is left for the logic above and beside them. The SRAMs' views give about 7 mW
-each (86.5 mW for the twelve of a slice), more than this estimate takes, and
-the measured drop is given in the previous section.
+is left for the logic above and beside them. The weight banks' views give
+3.2 mW each, about what this estimate takes, and the measured drop is given in
+the previous section.
 
 Test
 ----
