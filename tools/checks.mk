@@ -32,7 +32,7 @@ $(CHECKS)/flat/$(1)_$(2).rpt: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_T
 	mkdir -p $$(@D)
 	LIB_FILES="$(FLAT_LIBS_$(2))" FLAT_MODE=$(1) FLAT_CORNER=$(2) SDC=$(FLAT_SDC_$(1)) \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) SLICE_SPEF=$(FLAT_SLICE_SPEF) \
-	  CLOCK_TREE=$(LAYOUT_CLOCK_TREE_stonefish_zsd) PARASITICS="$(FLAT_PARASITICS)" \
+	  CLOCK_TREE=$(LAYOUT_CLOCK_TREE_stonefish_zsd) PARASITICS="$(FLAT_PARASITICS)" FLAT_LOGIC="$(FLAT_LOGIC)" \
 	  $(CHECK_TIMEOUT) $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $$@.tmp 2>&1 \
 	  || { tail -20 $$@.tmp; exit 1; }
 	mv $$@.tmp $$@
