@@ -44,6 +44,26 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call layout_variables,$(level))))
 LAYOUT_LIBS_zsd_slice = $(SLOW_LIBS)
 LAYOUT_LIBS_stonefish_zsd = $(SLOW_LIBS) $(SLICE_VIEW)
 
+# Layouts after the ECO
+# With CHECK_LAYOUTS=eco (make check-eco) the checks read the changed slice
+# and the top that holds it, and write to build/checks_eco/. The top's layout
+# is the closed one finished again, so its own stitch report stands, while
+# the slice's chains are told by scripts/eco_chains.py.
+CHECK_LAYOUTS := closed
+eco_results = $(abspath $(BUILD)/$(1)_eco/results/asap7/$(1)/eco)
+ECO_SLICE_BUILD = $(abspath $(BUILD)/zsd_slice_eco)
+CLOSED_STITCH_LOG_zsd_slice := $(STITCH_LOG_zsd_slice)
+ifeq ($(CHECK_LAYOUTS),eco)
+CHECKS = $(BUILD)/checks_eco
+$(foreach level,$(CHECK_LEVELS),$(eval LAYOUT_DB_$(level) = $(call eco_results,$(level))/6_final.odb))
+$(foreach level,$(CHECK_LEVELS),$(eval LAYOUT_PARASITICS_$(level) = extracted))
+$(foreach level,$(CHECK_LEVELS),$(eval LAYOUT_CLOCK_TREE_$(level) = 1))
+LAYOUT_LIBS_stonefish_zsd = $(SLOW_LIBS) $(ECO_SLICE_BUILD)/views/zsd_slice_slow.lib
+STITCH_LOG_zsd_slice = $(CHECKS)/scan/zsd_slice_eco_chains.txt
+else ifneq ($(CHECK_LAYOUTS),closed)
+$(error CHECK_LAYOUTS is '$(CHECK_LAYOUTS)', not closed or eco)
+endif
+
 # Simulation models of the kit's cells in every Vt flavour
 $(CHECKS)/cells.v: scripts/cell_models.py
 	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
@@ -76,6 +96,15 @@ $(CHECKS)/scan/$(1).txt: $(CHECKS)/scan/$(1).log $(call stitch_logs,$(1)) script
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_rules,$(level))))
 
+# The changed slice's chains: the closed ones with the new flops that the
+# ECO's scan netlist appends
+$(CHECKS)/scan/zsd_slice_eco_chains.txt: $(CLOSED_STITCH_LOG_zsd_slice) $(ECO_SLICE_BUILD)/chains.txt \
+  $(ECO_SLICE_BUILD)/scan_netlist.log scripts/eco_chains.py
+	mkdir -p $(@D)
+	python3 scripts/eco_chains.py --stitch $(CLOSED_STITCH_LOG_zsd_slice) --links $(ECO_SLICE_BUILD)/chains.txt \
+	  --changes $(ECO_SLICE_BUILD)/scan_netlist.log > $@.part
+	mv $@.part $@
+
 # Reset
 # The top from an unknown start, as RTL and as the synthesized netlists of both
 # levels. RESET_RTL is the folder that holds rtl/, so that a bad case can
@@ -84,6 +113,10 @@ RESET_RTL = .
 RESET_FILES_rtl = $(addprefix $(RESET_RTL)/,$(RTL_stonefish_zsd))
 RESET_FILES_synth = $(abspath $(BUILD)/stonefish_zsd/synth/stonefish_zsd.v $(BUILD)/zsd_slice/synth/zsd_slice.v)
 RESET_RUNS = rtl synth
+ifeq ($(CHECK_LAYOUTS),eco)
+RESET_RTL = $(ECO_SLICE_BUILD)/source
+RESET_FILES_synth = $(abspath $(BUILD)/stonefish_zsd/synth/stonefish_zsd.v) $(ECO_SLICE_BUILD)/synth/zsd_slice.v
+endif
 
 define reset_rules
 $(CHECKS)/reset/$(1).f: $(RESET_FILES_$(1)) $(CHECKS)/cells.v tests/reset_top_tb.sv
@@ -112,6 +145,10 @@ FLAT_TOP_SPEF = $(CHECKS)/stonefish_zsd/parasitics.spef
 FLAT_SLICE_SPEF = $(CHECKS)/zsd_slice/parasitics.spef
 parasitics_source = $(if $(filter extracted,$(1)),extracted from the routes,estimated from the placement)
 FLAT_PARASITICS = top $(call parasitics_source,$(LAYOUT_PARASITICS_stonefish_zsd)), slice $(call parasitics_source,$(LAYOUT_PARASITICS_zsd_slice))
+FLAT_LOGIC =
+ifeq ($(CHECK_LAYOUTS),eco)
+FLAT_LOGIC = u_config.steal_threshold* u_steal_arbiter.plan_valid*
+endif
 FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat/$(mode)_$(corner).rpt))
 
 $(CHECKS)/flat/summary.txt: $(FLAT_REPORTS) scripts/flat_summary.py
@@ -125,6 +162,11 @@ TARGET_DB_floorplan = $(call flow_results,$(1))/2_floorplan.odb
 TARGET_DB_place = $(call flow_results,$(1))/3_place.odb
 TARGET_DB_final = $(call flow_results,$(1))/6_final.odb
 target_stages = synth floorplan place $(if $(filter 6_final,$(call layout_stage,$(1))),final)
+# The ECO starts from the closed databases, so only the final stage changes
+ifeq ($(CHECK_LAYOUTS),eco)
+TARGET_DB_final = $(call eco_results,$(1))/6_final.odb
+target_stages = synth floorplan place final
+endif
 TARGET_FIGURES = $(foreach level,$(CHECK_LEVELS),$(foreach stage,$(call target_stages,$(level)),$(CHECKS)/targets/$(level)_$(stage).txt))
 
 $(CHECKS)/targets/table.txt: $(TARGET_FIGURES) scripts/targets.py
@@ -137,6 +179,9 @@ include tools/checks.mk
 # the check fails, and the check's output is kept as the case's result.
 CASES := scan_broken_chains reset_lane_egress reset_spine_egress flat_missing_spef flat_wrong_spef \
   flat_missing_corner flat_setup_miss targets_bad_layout
+ifeq ($(CHECK_LAYOUTS),eco)
+CASES := scan_eco_closed_slice flat_eco_closed_slice
+endif
 
 # $(1) result file, $(2) the command that must fail
 expect_failure = mkdir -p $(dir $(1)); \
@@ -186,6 +231,19 @@ $(CHECKS)/cases/targets_bad_layout.txt: $(foreach level,$(CHECK_LEVELS),$(CHECKS
 	  'TARGET_DB_place=$(CHECKS)/cases/targets_bad_layout/$$(1).odb' 'target_stages=synth floorplan place' \
 	  $(CHECKS)/cases/targets_bad_layout/targets/table.txt)
 
+# The ECO's scan and flat checks must refuse the closed slice, which lacks
+# the seven threshold flops
+CLOSED_SLICE_DB = $(call flow_results,zsd_slice)/6_final.odb
+
+$(CHECKS)/cases/scan_eco_closed_slice.txt: $(CLOSED_SLICE_DB)
+	@$(call expect_failure,$@,$(CHECKS_MAKE) CHECK_LAYOUTS=eco CHECKS=$(CHECKS)/cases/scan_eco_closed_slice \
+	  LAYOUT_DB_zsd_slice=$< $(CHECKS)/cases/scan_eco_closed_slice/scan/zsd_slice.txt)
+
+$(CHECKS)/cases/flat_eco_closed_slice.txt: $(CLOSED_SLICE_DB) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
+	@$(call expect_failure,$@,$(CHECKS_MAKE) CHECK_LAYOUTS=eco CHECKS=$(CHECKS)/cases/flat_eco_closed_slice \
+	  LAYOUT_DB_zsd_slice=$< FLAT_MODES=func FLAT_CORNERS=ss FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) $(CHECKS)/cases/flat_eco_closed_slice/flat/summary.txt)
+
 # A check whose inputs from the flow are missing cannot run. With the
 # makefile's .SECONDARY, make would take an older result instead.
 # $(1) files
@@ -206,5 +264,12 @@ check-targets: $(CHECKS)/targets/table.txt
 	@cat $^
 check-cases: $(foreach case,$(CASES),$(CHECKS)/cases/$(case).txt)
 	@echo "$(words $(CASES)) passed, 0 failed"
+
+# The same checks and their own cases on the ECO layouts
+.PHONY: check-eco check-eco-cases
+check-eco:
+	@$(CHECKS_MAKE) CHECK_LAYOUTS=eco check-scan check-reset check-flat check-targets
+check-eco-cases:
+	@$(CHECKS_MAKE) CHECK_LAYOUTS=eco check-cases
 
 endif

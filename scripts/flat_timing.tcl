@@ -22,6 +22,21 @@ foreach slice $slices {
   }
 }
 
+# Named logic of the slices
+# Each pattern names cells inside a slice, and must match in every slice, so
+# that a netlist without that logic fails here.
+set logic {}
+if {[info exists ::env(FLAT_LOGIC)]} {
+  set logic $::env(FLAT_LOGIC)
+}
+foreach pattern $logic {
+  foreach slice $slices {
+    if {[llength [get_cells -quiet $slice/$pattern]] == 0} {
+      error "flat timing: no cell $slice/$pattern"
+    }
+  }
+}
+
 # Parasitics, constraints, parasitics again
 # The SDC's port budgets read the clock arrivals, and its loads are timed
 # wrongly until the SPEF is read after them, so the files are read twice.
@@ -107,6 +122,72 @@ foreach delay {max min} {
   }
   dict set boundary_slack $delay $worst
   report_checks -path_delay $delay -through $boundary -fields {slew capacitance fanout} -digits 1
+}
+
+# Worst paths by instance
+# An endpoint counts for the slice that holds it, and every other endpoint
+# (the top's own registers and its output ports) for the spine.
+set instances [concat $slices spine]
+set worst {}
+foreach delay {max min} {
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set instance [lindex [split $endpoint /] 0]
+    if {$instance ni $slices || $instance eq $endpoint} {
+      set instance spine
+    }
+    if {![dict exists $worst $delay $instance] || [get_property $path slack] < [get_property [dict get $worst $delay $instance] slack]} {
+      dict set worst $delay $instance $path
+    }
+  }
+}
+proc path_line {label check path} {
+  format "%-48s %-5s %8.1f  %s -> %s" $label $check [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+}
+puts "\nworst paths by instance, slack in ps"
+foreach instance $instances {
+  foreach delay {max min} check {setup hold} {
+    if {![dict exists $worst $delay $instance]} {
+      error "flat timing: no $check path ends in $instance"
+    }
+    puts [path_line $instance $check [dict get $worst $delay $instance]]
+  }
+}
+
+# Paths launched and captured by the named logic
+if {[llength $logic]} {
+  puts "\nworst paths from and to the named logic, slack in ps"
+}
+foreach pattern $logic {
+  foreach slice $slices {
+    set cells [get_cells $slice/$pattern]
+    foreach delay {max min} check {setup hold} {
+      foreach direction {from to} {
+        set label "$direction $slice/$pattern"
+        set paths [find_timing_paths -path_delay $delay -$direction $cells -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $paths] == 0} {
+          puts [format "%-48s %-5s %8s" $label $check none]
+          continue
+        }
+        set path [lindex $paths 0]
+        foreach other $paths {
+          if {[get_property $other slack] < [get_property $path slack]} {
+            set path $other
+          }
+        }
+        puts [path_line $label $check $path]
+      }
+    }
+  }
+}
+foreach pattern $logic {
+  set cells [get_cells [lmap slice $slices {string cat $slice / $pattern}]]
+  foreach delay {max min} {
+    foreach direction {from to} {
+      report_checks -path_delay $delay -$direction $cells -fields {slew capacitance fanout} -digits 1
+    }
+  }
 }
 
 puts [format "flat summary: mode %s corner %s setup %.1f tns %.1f hold %.1f boundary_setup %.1f boundary_hold %.1f unannotated %d parasitics %s" \
