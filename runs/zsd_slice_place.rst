@@ -57,14 +57,21 @@ them logic, 5,526 scan flops, 5.0% SLVT).
      - place (lower left, um)
      - orientation
    * - weight banks of lanes 0 to 3
-     - x 0, 24.732, 41.472, 66.204; y 0.54
+     - x 0, 24.732, 41.526, 66.204; y 2.16
      - MY, R0, MY, R0
    * - weight banks of lanes 4 to 7
-     - x 114.858, 139.59, 156.33, 181.062; y 0.54
+     - x 114.858, 139.59, 156.384, 181.062; y 2.16
      - MY, R0, MY, R0
    * - entry banks 0 to 3
-     - x 64.962, 81.324, 89.694, 106.056; y 54.27
+     - x 64.962, 81.324, 89.802, 106.056; y 56.16
      - MY, R0, MY, R0
+
+The places are those of the routed slice's DEF, in die coordinates, after
+``flow/zsd_slice/macros.tcl`` has moved each macro up by whole rows until its
+M4 pins lie on the tracks (six rows for the weight banks, seven for the entry
+banks) and east by whole sites where a back-to-back neighbour stood closer
+than 72 nm (the weight banks of lanes 2 and 6 by one site, entry bank 2 by
+two).
 
 Each facing pair leaves an 8 um channel for the SRAM pins, and the pairs
 stand back to back against the side edges, so no short row is left between
