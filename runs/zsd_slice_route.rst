@@ -24,7 +24,8 @@ back-to-back macros, which the site grid had left 10 and 20 nm apart, where
 wide M4 needs 72 nm. The others were pins hemmed in by an entry bank's own M4
 supply stripes.
 
-``macro_snap.tcl`` now runs right after macro placement. It moves each macro
+``macro_snap.tcl`` (since folded into ``macros.tcl``) now runs right after macro
+placement. It moves each macro
 up by whole rows until its pins are on the M4 tracks (six rows, 1.62 um, for
 the weight banks and seven for the entry banks), then moves a macro east by
 whole sites until it clears its west neighbour by 72 nm (lanes 2 and 6 by
