@@ -2,19 +2,35 @@ name,figure,value
 stonefish_zsd,bench_cycles,3388
 stonefish_zsd,bench_first_pair_latency_cycles,13
 stonefish_zsd,bench_pairs_per_kcycle,31934
-stonefish_zsd,cell_area_um2,6894.98
-stonefish_zsd,core_area_um2,14674.4
-stonefish_zsd,die_area_um2,98502.3
-stonefish_zsd,excepted_endpoints,5988
-stonefish_zsd,exceptions,17
-stonefish_zsd,hold_slack_ns,0.011391
-stonefish_zsd,max_delays_ns,10.8888
+stonefish_zsd,cell_area_um2,6286.8
+stonefish_zsd,core_area_um2,14674
+stonefish_zsd,die_area_um2,98502
+stonefish_zsd,excepted_endpoints,656
+stonefish_zsd,exceptions,16
+stonefish_zsd,hold_slack_ns,0.01318
+stonefish_zsd,max_delays_ns,10.889
 stonefish_zsd,period_ns,0.8888
-stonefish_zsd,power_mw,438.881
-stonefish_zsd,setup_slack_ns,0.032573
+stonefish_zsd,power_mw,294.13
+stonefish_zsd,setup_slack_ns,0.0835
 stonefish_zsd,synth_cells,21498
-stonefish_zsd,timed_endpoints,48397
-stonefish_zsd,wire_length_um,828569
+stonefish_zsd,timed_endpoints,48396
+stonefish_zsd,wire_length_um,8.0097e+05
+stonefish_zsd_eco,bench_cycles,3388
+stonefish_zsd_eco,bench_first_pair_latency_cycles,13
+stonefish_zsd_eco,bench_pairs_per_kcycle,31934
+stonefish_zsd_eco,cell_area_um2,6286.8
+stonefish_zsd_eco,core_area_um2,14674
+stonefish_zsd_eco,die_area_um2,98502
+stonefish_zsd_eco,excepted_endpoints,656
+stonefish_zsd_eco,exceptions,16
+stonefish_zsd_eco,hold_slack_ns,0.01318
+stonefish_zsd_eco,max_delays_ns,10.889
+stonefish_zsd_eco,period_ns,0.8888
+stonefish_zsd_eco,power_mw,294.23
+stonefish_zsd_eco,setup_slack_ns,0.075949
+stonefish_zsd_eco,synth_cells,21498
+stonefish_zsd_eco,timed_endpoints,48444
+stonefish_zsd_eco,wire_length_um,8.0097e+05
 zsd_slice,bench_cycles,3388
 zsd_slice,bench_first_pair_latency_cycles,13
 zsd_slice,bench_pairs_per_kcycle,31934
@@ -30,3 +46,18 @@ zsd_slice,setup_slack_ns,0.068992
 zsd_slice,synth_cells,20591
 zsd_slice,timed_endpoints,25266
 zsd_slice,wire_length_um,2.458e+05
+zsd_slice_eco,bench_cycles,3388
+zsd_slice_eco,bench_first_pair_latency_cycles,13
+zsd_slice_eco,bench_pairs_per_kcycle,31934
+zsd_slice_eco,cell_area_um2,3883.5
+zsd_slice_eco,core_area_um2,19547
+zsd_slice_eco,die_area_um2,19760
+zsd_slice_eco,excepted_endpoints,0
+zsd_slice_eco,exceptions,2
+zsd_slice_eco,hold_slack_ns,0.012144
+zsd_slice_eco,period_ns,0.8888
+zsd_slice_eco,power_mw,65.737
+zsd_slice_eco,setup_slack_ns,0.04818
+zsd_slice_eco,synth_cells,20526
+zsd_slice_eco,timed_endpoints,25294
+zsd_slice_eco,wire_length_um,2.4701e+05
