@@ -112,7 +112,8 @@ cts-$(1): $(call results,$(1))/4_cts.odb
 route-$(1): $(call results,$(1))/5_route.odb
 gds-$(1): $(call results,$(1))/6_final.gds
 views-$(1): $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _fast.lib _typ.lib)
-final-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final_report.txt $(BUILD)/$(1)/final.png
+final-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final_report.txt $(BUILD)/$(1)/final.png \
+  $(BUILD)/$(1)/synth.v
 
 # The routed layout where the sign-off configuration reads it
 $(BUILD)/$(1)/final.def: $(call results,$(1))/6_final.def
