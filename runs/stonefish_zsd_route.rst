@@ -248,3 +248,55 @@ check and the flat timing read the views and netlists as they are, so the
 slices' figures through their SRAMs rest on typical views. The drop was not
 analysed by layer, so the share of the M8 and M9 straps and of the bump pitch
 in it is not known.
+
+Closure re-flow
+---------------
+
+For the closure the top was built again from its floorplan with the slice's
+re-flowed views, on commit d64d5d9 (``make final-stonefish_zsd``, four
+threads). The changes, each with its own record:
+
+- each reset synchronizer's test bypass is one kept AO22, so case analysis
+  closes the pin's arc and the OA222 arc cut is gone
+  (``runs/stonefish_zsd_exceptions.rst``);
+- the spine's scan chains take their flops clock gate by clock gate
+  (``runs/scan_hold_cells.rst``);
+- one buffer at the north end of the clock entry's wire takes the wire for
+  both branches, the wire has double spacing, and the slice arms hang on the
+  buffer's net without the trunk head (``runs/stonefish_zsd_clock_entry.rst``);
+- the M8 and M9 straps are 2.0 um wide (``runs/stonefish_zsd_ir.rst``).
+
+The flow's final report, extracted, with the slices as their views, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - run 3 (92913fb)
+     - re-flow (d64d5d9)
+   * - setup, ``func``, slow corner
+     - +41.5
+     - +85.3
+   * - hold, fast corner
+     - +12.5
+     - +13.3
+   * - spine cells
+     - 39,428
+     - 30,730
+   * - hold cells
+     - 9,399
+     - 1,333
+   * - cell area
+     - 6,895 um2
+     - 6,286.3 um2
+
+Three tries came before it. With the trunk head on the entry buffer's net the
+slices were 25.8 ps late on the placement's estimate, which led to the arms
+hanging on that net themselves. The first layout with the entry buffer named
+the buffer and its net alike, and sign-off's netlist reader refused it
+(``crossings`` stopped with "Cannot add cell ``\clock_entry``"), so the net
+was renamed. The layout after that asked for double width on the wire as well,
+but the router kept the default width, because the kit's width tables allow
+no double width on M4 to M7, so the rule now asks for double spacing alone. On the routed layout the slices' registers turned out about
+9.5 ps ahead of the spine's at the slow corner, where the placement's
+estimate had them 10.6 ps behind.

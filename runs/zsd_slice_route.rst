@@ -176,3 +176,42 @@ flags leave the netlist as it was, gave ``SIGNOFF PASS`` with 28 checks passed
 and six not applicable (``build/so/slice_full4``). DRC runs on 40 of the die's 200 windows. A second
 draw of 40 (``--only drc --seed 2``) passed too, and 120 windows are still
 unchecked. The SRAMs are black boxes to DRC and LVS.
+
+Closure re-flow
+---------------
+
+For the closure the slice was built again from its floorplan on commit
+017901b (``make final-zsd_slice``, four threads), with two changes and the
+RTL frozen at 9d00a31. The macros' track and clearance step moved from
+``macro_snap.tcl`` into ``macros.tcl``, with the same result, and the scan
+chains are stitched clock gate by clock gate within each half strip
+(``runs/scan_hold_cells.rst``). The flow's final report, extracted, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - before (f65502a)
+     - after (017901b)
+   * - setup, ``func``, slow corner
+     - +38.9
+     - +55.9
+   * - hold, fast corner
+     - +10.9
+     - +13.1
+   * - cells
+     - 25,238
+     - 23,799
+   * - hold cells
+     - 1,786
+     - 515
+   * - cell area
+     - 3,975 um2
+     - 3,860.7 um2
+
+Its whole sign-off run (``build/signoff/zsd_slice``, started at commit
+1fe8657) gave SIGNOFF PASS with 29 checks passed: setup +69.0 ps, hold
++13.1 ps, 65.7 mW, drop 0.23% on ``VDD`` and 0.24% on ``VSS``. The power no
+longer adds 3 mW to each SRAM, which the specification's limits had counted
+twice, and every SRAM draws at least 3 mW by its own Liberty power (3.16 to
+6.25 mW).
