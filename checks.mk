@@ -105,6 +105,41 @@ $(CHECKS)/scan/zsd_slice_eco_chains.txt: $(CLOSED_STITCH_LOG_zsd_slice) $(ECO_SL
 	  --changes $(ECO_SLICE_BUILD)/scan_netlist.log > $@.part
 	mv $@.part $@
 
+# Timed scan shift
+# The routed levels in shift mode at the fast corner, annotated with their SDF,
+# with the cells' timing checks on. The slice's delays come from its routed
+# database. The top's come from the netlists of both levels timed as one, so
+# that the spine's clock tree and those of the slices meet in one SDF.
+# A level that is only placed has no SPEF here, so the check cannot run.
+SCAN_SDF_DB_zsd_slice = $(LAYOUT_DB_zsd_slice)
+SCAN_SDF_SPEF_zsd_slice = $(LAYOUT_DB_zsd_slice:.odb=.spef)
+SCAN_SDF_SPEF_stonefish_zsd = $(LAYOUT_DB_stonefish_zsd:.odb=.spef)
+SCAN_SDF_INPUTS_zsd_slice = $(SCAN_SDF_DB_zsd_slice) $(SCAN_SDF_SPEF_zsd_slice)
+SCAN_SDF_INPUTS_stonefish_zsd = $(SCAN_NETLISTS_stonefish_zsd) $(SCAN_SDF_SPEF_stonefish_zsd) $(SCAN_SDF_SPEF_zsd_slice)
+
+# A late clock on one slice flop, for the bad cases. At 36 ps its scan input
+# changes inside the flop's hold window, and at 100 ps the flop takes the new
+# bit, so its chain comes out one flop short.
+SCAN_SDF_CASE_PIN = u_input.storage[5][58]$$_DFFE_PP_/CLK
+SCAN_SDF_LATE_hold = '$(SCAN_SDF_CASE_PIN)' 36
+SCAN_SDF_LATE_race = '$(SCAN_SDF_CASE_PIN)' 100
+SCAN_SDF_CASE =
+
+# scan_en holds every scan flop on its scan input, so the checks on the
+# functional inputs are taken out, as case analysis does in the timing.
+$(CHECKS)/scan_sdf/%_shift.sdf: $(CHECKS)/scan_sdf/%.sdf scripts/sdf_shift.py
+	python3 scripts/sdf_shift.py $< $@ $(if $(SCAN_SDF_CASE),--late-clock $(SCAN_SDF_LATE_$(SCAN_SDF_CASE)))
+
+define scan_sdf_rules
+$(CHECKS)/scan_sdf/$(1).txt: $(CHECKS)/scan_sdf/$(1).log $(CHECKS)/scan_sdf/$(1).violations $(call stitch_logs,$(1)) scripts/scan_check.py
+	@python3 scripts/scan_check.py $$< $(call scan_stitch,$(1)) > $$@.out; result=$$$$?; \
+	  violations=$$$$(grep -c . $(CHECKS)/scan_sdf/$(1).violations); \
+	  echo "$$$$violations timing check violations" >> $$@.out; \
+	  head -5 $(CHECKS)/scan_sdf/$(1).violations >> $$@.out; \
+	  if [ $$$$result -eq 0 ] && [ $$$$violations -eq 0 ]; then mv $$@.out $$@; else cat $$@.out; exit 1; fi
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_sdf_rules,$(level))))
+
 # Reset
 # The top from an unknown start, as RTL and as the synthesized netlists of both
 # levels. RESET_RTL is the folder that holds rtl/, so that a bad case can
@@ -178,7 +213,7 @@ include tools/checks.mk
 # Each check must fail on its bad input in tests/cases/. A case passes when
 # the check fails, and the check's output is kept as the case's result.
 CASES := scan_broken_chains reset_lane_egress reset_spine_egress flat_missing_spef flat_wrong_spef \
-  flat_missing_corner flat_setup_miss targets_bad_layout
+  flat_missing_corner flat_setup_miss targets_bad_layout scan_sdf_hold scan_sdf_race
 ifeq ($(CHECK_LAYOUTS),eco)
 CASES := scan_eco_closed_slice flat_eco_closed_slice
 endif
@@ -195,6 +230,10 @@ expect_failure = mkdir -p $(dir $(1)); \
 $(CHECKS)/cases/scan_broken_chains.txt: $(CHECKS)/cases/scan_broken_chains/zsd_slice.odb
 	@$(call expect_failure,$@,$(CHECKS_MAKE) CHECKS=$(CHECKS)/cases/scan_broken_chains \
 	  LAYOUT_DB_zsd_slice=$< LAYOUT_PARASITICS_zsd_slice=estimated $(CHECKS)/cases/scan_broken_chains/scan/zsd_slice.txt)
+
+$(CHECKS)/cases/scan_sdf_%.txt: $(SCAN_SDF_INPUTS_zsd_slice)
+	@$(call expect_failure,$@,$(CHECKS_MAKE) CHECKS=$(CHECKS)/cases/scan_sdf_$* SCAN_SDF_CASE=$* \
+	  $(CHECKS)/cases/scan_sdf_$*/scan_sdf/zsd_slice.txt)
 
 $(CHECKS)/cases/%/copy/rtl: tests/cases/%.patch $(RTL_stonefish_zsd)
 	rm -rf $(@D)
@@ -249,10 +288,13 @@ $(CHECKS)/cases/flat_eco_closed_slice.txt: $(CLOSED_SLICE_DB) $(FLAT_TOP_NETLIST
 # $(1) files
 require = for file in $(1); do test -f $$file || { echo "check cannot run: no $$file"; exit 1; }; done
 
-.PHONY: check-scan check-reset check-flat check-targets check-cases
+.PHONY: check-scan check-scan-sdf check-reset check-flat check-targets check-cases
 check-scan: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/scan/$(level).txt)
 	@$(call require,$(foreach level,$(CHECK_LEVELS),$(LAYOUT_DB_$(level)) $(STITCH_LOG_$(level))))
 	@for result in $^; do echo "scan check of $$(basename $$result .txt)"; cat $$result; done
+check-scan-sdf: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/scan_sdf/$(level).txt)
+	@$(call require,$(foreach level,$(CHECK_LEVELS),$(SCAN_SDF_INPUTS_$(level)) $(STITCH_LOG_$(level))))
+	@for result in $^; do echo "timed scan check of $$(basename $$result .txt)"; cat $$result; done
 check-reset: $(foreach run,$(RESET_RUNS),$(CHECKS)/reset/$(run).txt)
 	@$(call require,$(foreach run,$(RESET_RUNS),$(RESET_FILES_$(run))))
 	@cat $^
