@@ -20,6 +20,41 @@ $(CHECKS)/scan/$(1).log: $(CHECKS)/scan/$(1).f $(CHECKS)/scan/$(1).cycles
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_scan_rules,$(level))))
 
+# Shift-mode SDF at the fast corner, from the slice's routed database and from
+# both levels' netlists for the top
+SCAN_SDF_ENV_zsd_slice = DESIGN_DB=$(SCAN_SDF_DB_zsd_slice) SPEF=$(SCAN_SDF_SPEF_zsd_slice)
+SCAN_SDF_ENV_stonefish_zsd = TOP_NETLIST=$(CHECKS)/stonefish_zsd/netlist.v SLICE_NETLIST=$(CHECKS)/zsd_slice/netlist.v \
+  SPEF=$(SCAN_SDF_SPEF_stonefish_zsd) SLICE_SPEF=$(SCAN_SDF_SPEF_zsd_slice)
+
+# Timed scan shift with the SDF's minimum delays. poppy's summary must show
+# every cell and wire of the SDF placed, and its report of timing checks
+# becomes a plain list of violations.
+define check_scan_sdf_rules
+$(CHECKS)/scan_sdf/$(1).sdf: $(SCAN_SDF_INPUTS_$(1)) $(SHIFT_SDC_$(1)) scripts/scan_sdf.tcl
+	mkdir -p $$(@D)
+	LIB_FILES="$(FAST_LIBS)" $(SCAN_SDF_ENV_$(1)) SDC=$(SHIFT_SDC_$(1)) SDF=$$@ \
+	  $(CHECK_TIMEOUT) $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/scan_sdf.tcl \
+	  > $(CHECKS)/scan_sdf/$(1)_sdf.log 2>&1 || { tail $(CHECKS)/scan_sdf/$(1)_sdf.log; exit 1; }
+
+$(CHECKS)/scan_sdf/$(1).log $(CHECKS)/scan_sdf/$(1).violations &: $(CHECKS)/scan/$(1).f $(CHECKS)/scan/$(1).cycles $(CHECKS)/scan_sdf/$(1)_shift.sdf
+	rm -f $(CHECKS)/scan_sdf/$(1).tchk
+	$(CHECK_TIMEOUT) $(POPPY) sim -f $(CHECKS)/scan/$(1).f --top $(SCAN_BENCH_$(1)) --threads $(CHECK_THREADS) \
+	  --timescale-override 1ns/1ps -sdf min:$(SCAN_BENCH_$(1)).dut=$(CHECKS)/scan_sdf/$(1)_shift.sdf \
+	  -neg_tchk -tchk_xgen -tchk_report $(CHECKS)/scan_sdf/$(1).tchk \
+	  +cycles=$$$$(cat $(CHECKS)/scan/$(1).cycles) > $(CHECKS)/scan_sdf/$(1).log.tmp 2>&1 \
+	  || { tail $(CHECKS)/scan_sdf/$(1).log.tmp; exit 1; }
+	@grep -E '^\[sdf\] .* cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\2 applied\); .*, 0 unresolved\); TIMINGCHECK ([0-9]+) \(\3 applied\);.* skipped constructs 0; parse errors 0;' \
+	  $(CHECKS)/scan_sdf/$(1).log.tmp > /dev/null \
+	  || { grep '^\[sdf\]' $(CHECKS)/scan_sdf/$(1).log.tmp; echo "timed scan $(1): the SDF was not placed in full"; exit 1; }
+	@grep -E '^\[tchk\] timing checks \(notifier x-injection ON' $(CHECKS)/scan_sdf/$(1).log.tmp > /dev/null \
+	  || { echo "timed scan $(1): timing checks were not on"; exit 1; }
+	@head -1 $(CHECKS)/scan_sdf/$(1).tchk | grep -E '^t	instance	cell	check' > /dev/null \
+	  || { echo "timed scan $(1): no report of timing checks"; exit 1; }
+	tail -n +2 $(CHECKS)/scan_sdf/$(1).tchk > $(CHECKS)/scan_sdf/$(1).violations
+	mv $(CHECKS)/scan_sdf/$(1).log.tmp $(CHECKS)/scan_sdf/$(1).log
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_scan_sdf_rules,$(level))))
+
 # Reset simulation; poppy exits 1 on the bench's $error
 $(CHECKS)/reset/%.log: $(CHECKS)/reset/%.f
 	$(CHECK_TIMEOUT) $(POPPY) sim -f $< --top reset_top_tb -nospecify --threads $(CHECK_THREADS) > $@.tmp 2>&1 \
