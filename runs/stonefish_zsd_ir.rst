@@ -99,6 +99,16 @@ place-and-route tool gives far less drop at the slices:
      - 5.92 mV (u_slice_1)
      - 10.43 mV
 
+OpenROAD's own report of the baseline reads::
+
+    Net              : VDD
+    Total power      : 2.95e-01 W
+    Worstcase IR drop: 1.32e-02 V
+    Percentage drop  : 1.89 %
+    Net              : VSS
+    Worstcase IR drop: 1.32e-02 V
+    Percentage drop  : 1.88 %
+
 The scaled sign-off figures take each pin's drop of run ``top_full2`` (slices
 at 102.1 mW) less that of run ``m3_top_ir1`` (slices at 0 W, the same
 layout), scale the rest to 66.07 mW and add the spine's part back.
