@@ -1096,7 +1096,7 @@ sign-off's solver ties the slice's current to the middle and the ends of each
 strap (60% on ``VDD``, 37% on ``VSS``). Those straps belong to the closed
 slice. Of the top's own grid, the M8 straps take the most (17% and 23%), then
 the M7 straps over the slices (11% and 12%), and the bumps with M9 take 6% of
-the ``VDD`` drop and 22% of the ``VSS`` drop. The M8 and M9 straps were
+the ``VDD`` drop and 23% of the ``VSS`` drop. The M8 and M9 straps were
 therefore widened from 1.6 to 2.0 um, the widest the kit allows, which took
 about 1 mV off ``VDD`` and 1.7 mV off ``VSS``. The M7 straps stay at their
 pitch, because the egress wires need the tracks between them, and the bump
