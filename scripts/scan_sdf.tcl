@@ -41,6 +41,38 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_parasitics $slices
 
+# Nets without parasitics
+# Tie cells and drivers with no load need none. Any other net left out means
+# that a SPEF does not belong to its netlist, and its wires would simulate
+# with no delay.
+utl::redirectStringBegin
+report_parasitic_annotation -report_unannotated
+set said [utl::redirectStringEnd]
+set unannotated 0
+foreach line [split $said "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] == 0} {
+    set pins [get_ports -quiet $name]
+  }
+  if {[llength $pins] != 1} {
+    error "scan sdf: unannotated driver '$name' not found"
+  }
+  # An unconnected pin gives NULL, not an empty list, when the design comes
+  # from a database
+  set net [get_nets -quiet -of_objects $pins]
+  if {$net in {"" NULL}} continue
+  set loads [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+  if {$loads == 0} continue
+  if {[get_cells -quiet -of_objects $pins -filter "ref_name =~ TIE*"] ne ""} continue
+  incr unannotated
+  puts "scan sdf: net of $name has no parasitics"
+}
+if {$unannotated > 0} {
+  error "scan sdf: $unannotated driven nets have no parasitics"
+}
+
 # Hold slack in shift, for the run record beside the simulation
 report_worst_slack -min
 report_checks -path_delay min -fields {slew capacitance} -digits 1
