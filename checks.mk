@@ -125,8 +125,10 @@ SCAN_SDF_LATE_hold = '$(SCAN_SDF_CASE_PIN)' 36
 SCAN_SDF_LATE_race = '$(SCAN_SDF_CASE_PIN)' 100
 SCAN_SDF_CASE =
 
-# scan_en holds every scan flop on its scan input, so the checks on the
-# functional inputs are taken out, as case analysis does in the timing.
+# With scan_en at 1 the D pin of a scan flop and the ENA pin of a clock gate
+# reach nothing, so their timing checks are taken out. The kit's models check
+# D whatever SE is, and the status registers' D changes on the clock edge in
+# shift, fed from hclk through a crossing that has no hold check.
 $(CHECKS)/scan_sdf/%_shift.sdf: $(CHECKS)/scan_sdf/%.sdf scripts/sdf_shift.py
 	python3 scripts/sdf_shift.py $< $@ $(if $(SCAN_SDF_CASE),--late-clock $(SCAN_SDF_LATE_$(SCAN_SDF_CASE)))
 
