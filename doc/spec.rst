@@ -868,23 +868,24 @@ arms hang on that net themselves and the head is left out.
      - latency, slow corner
      - skew
    * - ``clk``, spine
-     - 844 LVT in 7 levels
-     - 366 to 373 ps
-     - 7.2 ps (bound 25 ps)
+     - the entry buffer, then 659 LVT in 7 levels
+     - 375.3 to 391.3 ps
+     - 16.0 ps (bound 25 ps)
    * - ``clk``, slice trunk
-     - 3
+     - 2 arm buffers on the entry buffer's net
      -
-     - 0.5 ps at the four slice pins
+     - at the four slice pins within 1 ps
    * - ``hclk``
      - 12
-     - 98 ps
-     - 0.6 ps
+     - 83.7 to 84.9 ps
+     - 1.2 ps
 
-The slices' mean register arrival, taken as the pin's arrival plus the mean of
-the slice view's shortest and longest clock path, is 2.8 ps behind the spine
-registers' mean at the slow corner and 6.1 ps behind at the fast corner. That
-figure rests on the slice's views and is an estimate. The table and this
-figure come from run 3 in ``runs/stonefish_zsd_route.rst``.
+On the routed top the slices' registers are clocked about 9.5 ps ahead of the
+spine's at the slow corner and 0.8 ps ahead at the fast corner, taking each
+slice's register arrival as its pin's arrival plus the mean of the slice
+view's shortest and longest clock path. That figure rests on the slice's views
+and is an estimate (``runs/stonefish_zsd_clock_entry.rst``). The latencies and
+skews are those of ``make check-targets`` on the routed top.
 
 Slice clock tree
 ~~~~~~~~~~~~~~~~
