@@ -12,3 +12,8 @@ top-route-2,stonefish_zsd,GDS,41.7,0,-9.6,1767,0,6865,
 top-route-3,stonefish_zsd,GDS,41.5,0,12.5,1767,0,6895,92913fb
 top-signoff-1,stonefish_zsd,sign-off,32.6,0,11.4,,0,6895,92913fb
 top-signoff-2,stonefish_zsd,sign-off,32.6,0,11.4,,0,6895,1f94b23
+slice-route-2,zsd_slice,GDS,55.9,0,13.1,,,3861,017901b
+slice-signoff-2,zsd_slice,sign-off,69.0,0,13.1,,0,3873,1fe8657
+top-route-4,stonefish_zsd,GDS,85.3,0,13.3,,,6286,d64d5d9
+slice-eco-1,zsd_slice_eco,ECO,48.2,0,12.1,,,3884,c47c6fb
+top-eco-1,stonefish_zsd_eco,GDS,63.0,0,13.3,,,6286,c47c6fb
