@@ -103,7 +103,9 @@ Exceptions and endpoints
      - 656 in 16 exceptions
 
 After the change the functional mode covers 334 endpoints and the shift mode
-322. Sign-off's own count on the new layout was not run for this record. The
+322. Sign-off counts the same on the re-flowed top: 16 exceptions over 656
+endpoints (``exceptions`` and ``excepted_endpoints`` of its whole run in
+release 1.0, and of the partial run that recorded ``runs/signoff.csv``). The
 slice's two exceptions, ``set_case_analysis 0`` on ``scan_en`` in ``func`` and
 ``set_case_analysis 1`` in ``shift``, cover no endpoint before or after, and
 its constraints have not changed since commit e9527a7.
