@@ -58,8 +58,8 @@ The spine was planned at about 14,000 cells, and the specification's ceiling
 of 28,000 is twice that. The plan is corrected here to about 22,000 cells
 synthesized, because the function needs them. Each slice's deal buffer holds
 three 512-bit beats with their tags and block masks, so the four deal buffers
-alone hold 6,312 registers, and the spine synthesized to
-21,498 cells (whole sign-off, commit 1f94b23). The ceiling stays as it is.
+alone hold 6,312 registers, and the spine synthesizes to
+21,710 cells (top sign-off of release 1.0). The ceiling stays as it is.
 
 Data flow
 ---------
