@@ -9,9 +9,14 @@ at a scratch build folder (``ECO_START``, ``ECO_START_DEF`` and
 ``ECO_BUILD``). The closed slice is the re-flowed one whose sign-off figures
 stand in ``runs/signoff.csv`` at 1fe8657. The ECO ran on the scripts of
 41d1a2d with four threads, and
-``signoff run signoff/zsd_slice_eco.toml --only`` judged the result. No whole
-sign-off run of the changed slice has been made yet. The SRAMs have typical
-views only, so every timing figure through them is an estimate.
+``signoff run signoff/zsd_slice_eco.toml --only`` judged the result. The same
+stage, run by ``make signoff`` from a clean checkout of release 1.0 (commit
+21da28c) on the closed slice that it built, gave the same layout byte for byte,
+and its whole run with the release bars ended in SIGNOFF PASS with 29 checks
+passed (``runs/zsd_slice_eco_signoff.txt``): setup +48.2 ps, hold +12.1 ps,
+65.7 mW, drop 0.23% and 0.24%, mutants 29 of 30 and 17 of 20, and the frozen
+check's four items unchanged. The SRAMs have typical views only, so every
+timing figure through them is an estimate.
 
 .. image:: zsd_slice_eco.png
    :width: 600
