@@ -17,3 +17,7 @@ slice-signoff-2,zsd_slice,sign-off,69.0,0,13.1,,0,3873,1fe8657
 top-route-4,stonefish_zsd,GDS,85.3,0,13.3,,,6286,d64d5d9
 slice-eco-1,zsd_slice_eco,ECO,48.2,0,12.1,,,3884,c47c6fb
 top-eco-1,stonefish_zsd_eco,GDS,63.0,0,13.3,,,6286,c47c6fb
+release-slice,zsd_slice,sign-off,69.0,0,13.1,,0,3873,21da28c
+release-top,stonefish_zsd,sign-off,83.5,0,13.2,,0,6287,21da28c
+release-slice-eco,zsd_slice_eco,sign-off,48.2,0,12.1,,0,3884,21da28c
+release-top-eco,stonefish_zsd_eco,sign-off,75.9,0,13.2,,0,6287,21da28c
