@@ -380,6 +380,11 @@ left as they are:
 - No shield runs beside the clock entry's wire, because the router has no
   shielding command. The wire has double spacing instead.
 - The SDC files need the sign-off installation's helper, as above.
+- The closed slice read only bit 0 of ``cfg_wdata``, so the top's wires to
+  bits 6 to 1 were never held to the slice's 400 ps input budget. After the
+  ECO, ``cfg_wdata[3]`` reaches ``u_slice_3`` about 566 ps after its launch.
+  Timing across both levels still meets by 62.6 ps, because the logic behind
+  the pin is short, but the budget does not hold for those bits at the top.
 
 What software does after a core reset
 -------------------------------------
