@@ -153,7 +153,7 @@ pin on its net, both grids whole, no SDC name without a match and nothing that
 ``check_setup`` reports. The netlist after global placement, with the chains
 stitched and the scan outputs taken off, is equivalent to the RTL with
 ``scan_en`` at 0. The checks were seen to fail once on each bad input: an SDC
-with a port that does not exist, an SDC without the out_ delays (621
+with a port that does not exist, an SDC without the ``out_`` delays (621
 unconstrained endpoints), a weight bank moved onto its neighbour, and one
 flop's VDD pin cut.
 
