@@ -768,7 +768,12 @@ RTL freeze
 
 The RTL is frozen at commit 9d00a31. From there the outlines below are fixed,
 and the die areas join the specification's limits. An RTL change after freeze
-needs a reason from a run record, a review or a failing test.
+needs a reason from a run record, a review or a failing test. One was made:
+the reset synchronizer's test bypass became an instantiated AO22 (commit
+82d8414), on the review of the constraints, because case analysis could not
+close the OA222 that synthesis had built (see the test bypass of the reset
+synchronizers). It changes the spine alone. The late change on stealing is
+kept apart as a patch, as below.
 
 .. list-table::
    :header-rows: 1
@@ -1261,6 +1266,13 @@ to a copy of it. Placement near the steal arbiter and the configuration
 decoder is kept below 60% density so that the new cells fit without moving
 others, and the ECO goes into all four placements with outline and pins
 unchanged.
+
+The ECO (``runs/zsd_slice_eco.rst``) added 111 cells and removed 2, and moved
+or resized none. The changed slice kept its pins, pin order, outline and every
+placed cell, and passed its own sign-off with setup +48.2 ps and hold
++12.1 ps, against +69.0 and +13.1 ps before. The top that holds it in all four
+places passed too, and timing across both levels still meets, by 53.6 ps of
+setup and 13.1 ps of hold (``runs/flat_eco.rst``).
 
 The reference model takes a threshold for each slice
 (``python3 model/zsd_model.py --threshold T0 T1 T2 T3``) and counts steals.
