@@ -5,7 +5,9 @@ The routed top held 9,399 hold cells, 24% of its 39,428 cells, for 10,346
 scan flip-flops, and the routed slice held 1,786. Nearly all of them padded
 scan inputs. We traced the cause to the order of the scan chains, stitched
 the chains by clock gate instead (commit 017901b), and re-flowed both levels.
-The spine now holds 1,333 hold cells in 31,328 cells and the slice 515.
+The spine held 1,333 hold cells in 31,328 cells on the first re-flow, and
+holds 646 in 30,730 cells on the final one of release 1.0. The slice holds
+515.
 
 Every figure here comes from static timing of the routed layouts at the fast
 corner in the shift mode (``constraints/*_shift.sdc``, ``scan_en`` at 1), with
@@ -303,3 +305,45 @@ simulation was not rerun on the new chains here. The extra scan wire of the
 jumps between groups was not measured. The slack without hold cells comes from
 a bypass in memory whose new wire is estimated, and the slice's SRAMs have
 typical views only, so figures on paths into them are estimates.
+
+The final top
+-------------
+
+The figures above are of the top re-flowed on f6fc514. The top of release 1.0
+was re-flowed once more, on d64d5d9, where the clock entry's wire kept double
+spacing alone, and its hold repair came out lighter. The same census on that
+layout, with the same script and settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold cells by what they feed
+     - run 3 (92913fb)
+     - f6fc514
+     - release 1.0 (d64d5d9)
+   * - scan inputs
+     - 8,669
+     - 310
+     - 262
+   * - functional D inputs
+     - 698
+     - 948
+     - 342
+   * - other logic
+     - 32
+     - 75
+     - 42
+   * - all
+     - 9,399
+     - 1,333
+     - 646
+   * - spine cells
+     - 39,428
+     - 31,328
+     - 30,730
+
+Of the 262 scan-input cells, 241 stand on 223 links between ungated flops on
+different leaf buffers, where the stitch, made before the tree exists, could
+not follow the leaves. The rise of the functional ones on f6fc514 was not
+traced, and it did not come back on the final layout.
+

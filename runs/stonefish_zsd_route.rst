@@ -285,7 +285,7 @@ The flow's final report, extracted, with the slices as their views, in ps:
      - 30,730
    * - hold cells
      - 9,399
-     - 1,333
+     - 646
    * - cell area
      - 6,895 um2
      - 6,286.3 um2
