@@ -5,7 +5,25 @@ BUILD := build
 SEED ?= 1
 TIME := env time -f 'elapsed %e s, peak memory %M kB'
 LEVELS := zsd_slice stonefish_zsd
-LAYOUT_LEVELS := $(filter $(LEVELS),$(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk)))
+
+# Speed grade 1.25 GHz
+# The same modules built again from RTL at 800 ps, each level in a folder of
+# its own. The slice is the changed one of eco/, and its settings start from
+# those of the 1.125 GHz level named as its base.
+GRADE_LEVELS := zsd_slice_1250 stonefish_zsd_1250
+DESIGN_zsd_slice_1250 := zsd_slice
+DESIGN_stonefish_zsd_1250 := stonefish_zsd
+BASE_zsd_slice_1250 := zsd_slice
+BASE_stonefish_zsd_1250 := stonefish_zsd
+design_of = $(or $(DESIGN_$(1)),$(1))
+
+ALL_LEVELS := $(LEVELS) $(GRADE_LEVELS)
+LAYOUT_LEVELS := $(filter $(ALL_LEVELS),$(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk)))
+
+# A level's script, its own or else its base level's
+hook = $(or $(wildcard flow/$(1)/$(2).tcl),flow/$(or $(BASE_$(1)),$(1))/$(2).tcl)
+synth_netlist = $(BUILD)/$(1)/synth/$(call design_of,$(1)).v
+view_file = $(BUILD)/$(1)/views/$(call design_of,$(1))
 
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -16,11 +34,21 @@ design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(ope
 RTL_zsd_slice := $(call design_files,designs/zsd_slice.json)
 RTL_stonefish_zsd := $(call design_files,design.json)
 RTL := $(sort $(RTL_stonefish_zsd))
+GRADE_SOURCE := $(BUILD)/zsd_slice_eco/source
+RTL_zsd_slice_1250 := $(addprefix $(GRADE_SOURCE)/,$(RTL_zsd_slice))
+RTL_stonefish_zsd_1250 := $(addprefix $(GRADE_SOURCE)/,$(RTL_stonefish_zsd))
+REFERENCE_RTL_zsd_slice_1250 := $(sort $(RTL_stonefish_zsd_1250))
+REFERENCE_RTL_stonefish_zsd_1250 := $(sort $(RTL_stonefish_zsd_1250))
 KEEP_MODULES_stonefish_zsd := zsd_reset_sync
+KEEP_MODULES_stonefish_zsd_1250 := zsd_reset_sync
 SDC_zsd_slice := constraints/zsd_slice_func.sdc
 SHIFT_SDC_zsd_slice := constraints/zsd_slice_shift.sdc
 SDC_stonefish_zsd := constraints/stonefish_zsd_func.sdc
 SHIFT_SDC_stonefish_zsd := constraints/stonefish_zsd_shift.sdc
+SDC_zsd_slice_1250 := constraints/zsd_slice_1250_func.sdc
+SHIFT_SDC_zsd_slice_1250 := constraints/zsd_slice_shift.sdc
+SDC_stonefish_zsd_1250 := constraints/stonefish_zsd_1250_func.sdc
+SHIFT_SDC_stonefish_zsd_1250 := constraints/stonefish_zsd_shift.sdc
 KIT_MACROS := $(FLOW_HOME)/platforms/asap7
 MACRO_LIBS_zsd_slice := $(KIT_MACROS)/lib/NLDM/fakeram_256x64.lib $(KIT_MACROS)/lib/NLDM/fakeregfile_128x64.lib
 MACRO_LEFS_zsd_slice := $(KIT_MACROS)/lef/fakeram_256x64.lef $(KIT_MACROS)/lef/fakeregfile_128x64.lef
@@ -29,6 +57,14 @@ MACRO_LIBS_stonefish_zsd := $(BUILD)/zsd_slice/views/zsd_slice_slow.lib
 MACRO_LEFS_stonefish_zsd := $(BUILD)/zsd_slice/views/zsd_slice.lef
 LAYOUT_VIEWS_zsd_slice := $(MACRO_LIBS_zsd_slice) $(MACRO_LEFS_zsd_slice)
 LAYOUT_VIEWS_stonefish_zsd := $(addprefix $(BUILD)/zsd_slice/views/zsd_slice,.lef _slow.lib _fast.lib)
+MACRO_LIBS_zsd_slice_1250 := $(MACRO_LIBS_zsd_slice)
+MACRO_LEFS_zsd_slice_1250 := $(MACRO_LEFS_zsd_slice)
+BLACKBOXES_stonefish_zsd_1250 := zsd_slice
+GRADE_SLICE_VIEWS ?= $(BUILD)/zsd_slice_1250/views
+MACRO_LIBS_stonefish_zsd_1250 := $(GRADE_SLICE_VIEWS)/zsd_slice_slow.lib
+MACRO_LEFS_stonefish_zsd_1250 := $(GRADE_SLICE_VIEWS)/zsd_slice.lef
+LAYOUT_VIEWS_zsd_slice_1250 := $(LAYOUT_VIEWS_zsd_slice)
+LAYOUT_VIEWS_stonefish_zsd_1250 := $(addprefix $(GRADE_SLICE_VIEWS)/zsd_slice,.lef _slow.lib _fast.lib)
 
 # Hooks read by each layout stage
 FLOORPLAN_HOOKS_zsd_slice := pins macros taps pdn scan_swap
@@ -39,9 +75,18 @@ FLOORPLAN_HOOKS_stonefish_zsd := outline floorplan scan_swap pdn pins
 GLOBAL_PLACE_HOOKS_stonefish_zsd := first_place scan_stitch
 PLACE_HOOKS_stonefish_zsd := place_repair
 TREE_HOOKS_stonefish_zsd := tree_prepare modes tree_repair
+FLOORPLAN_HOOKS_zsd_slice_1250 := $(FLOORPLAN_HOOKS_zsd_slice)
+GLOBAL_PLACE_HOOKS_zsd_slice_1250 := first_place scan_stitch
+PLACE_HOOKS_zsd_slice_1250 := $(PLACE_HOOKS_zsd_slice)
+TREE_HOOKS_zsd_slice_1250 := $(TREE_HOOKS_zsd_slice)
+FLOORPLAN_HOOKS_stonefish_zsd_1250 := $(FLOORPLAN_HOOKS_stonefish_zsd)
+GLOBAL_PLACE_HOOKS_stonefish_zsd_1250 := $(GLOBAL_PLACE_HOOKS_stonefish_zsd)
+PLACE_HOOKS_stonefish_zsd_1250 := $(PLACE_HOOKS_stonefish_zsd)
+TREE_HOOKS_stonefish_zsd_1250 := $(TREE_HOOKS_stonefish_zsd)
 # The top's GDS is merged with the slice's, and made again when that changes
 FINISH_INPUTS_stonefish_zsd := $(BUILD)/zsd_slice/final.gds
-hooks = $(addprefix flow/$(1)/,$(addsuffix .tcl,$(2)))
+FINISH_INPUTS_stonefish_zsd_1250 := $(BUILD)/zsd_slice_1250/final.gds
+hooks = $(foreach name,$(2),$(call hook,$(1),$(name)))
 
 include tools/flow.mk
 
@@ -53,11 +98,11 @@ update_key = mkdir -p $(dir $@); { $(1); } | sha256sum > $@.new; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 define key_rules
-$(BUILD)/$(1)/synth.key: FORCE
+$(BUILD)/$(1)/synth.key: $(if $(filter $(GRADE_LEVELS),$(1)),$(GRADE_SOURCE)/applied) FORCE
 	@$$(call update_key,sha256sum $(RTL_$(1)) tools/synth.tcl $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LEFS_$(1)); echo '$(TOOL_VERSIONS) $(SYNTH_VT) $(KEEP_MODULES_$(1))')
 
-$(BUILD)/$(1)/floorplan.key: $(BUILD)/$(1)/synth/$(1).v FORCE
-	@$$(call update_key,sha256sum $(BUILD)/$(1)/synth/$(1).v $(SDC_$(1)) $(LAYOUT_VIEWS_$(1)) flow/$(1)/config.mk $(call hooks,$(1),$(FLOORPLAN_HOOKS_$(1))); echo '$(DONT_USE)')
+$(BUILD)/$(1)/floorplan.key: $(call synth_netlist,$(1)) FORCE
+	@$$(call update_key,sha256sum $(call synth_netlist,$(1)) $(SDC_$(1)) $(LAYOUT_VIEWS_$(1)) flow/$(1)/config.mk $(call hooks,$(1),$(FLOORPLAN_HOOKS_$(1))); echo '$(DONT_USE)')
 
 $(BUILD)/$(1)/global_place.key: $(call results,$(1))/2_floorplan.odb FORCE
 	@$$(call update_key,cat $(BUILD)/$(1)/floorplan.key; sha256sum flow/$(1)/config.mk $(call hooks,$(1),$(GLOBAL_PLACE_HOOKS_$(1))))
@@ -86,20 +131,20 @@ $(BUILD)/$(1)/final.key: $(call results,$(1))/6_final.gds FORCE
 	@$$(call update_key,cat $(BUILD)/$(1)/finish.key; sha256sum $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(call hooks,$(1),final_report picture views))
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call key_rules,$(level))))
-$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call key_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level),slow,$(SLOW_LIBS))))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level),fast,$(FAST_LIBS))))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level),typ,$(TYP_LIBS))))
-$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level),$(BUILD)/$(level)/synth/$(level).v,equivalence)))
+$(foreach level,$(ALL_LEVELS),$(eval $(call equivalence_rules,$(level),$(call synth_netlist,$(level)),equivalence)))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call equivalence_rules,$(level),$(BUILD)/$(level)/ci_netlist.v,ci_equivalence,scan_out)))
 $(eval $(bumps_rules))
 
 # Targets by level
 define level_targets
 .PHONY: synth-$(1) equivalence-$(1)
-synth-$(1): $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth.v
+synth-$(1): $(call synth_netlist,$(1)) $(BUILD)/$(1)/synth.v
 equivalence-$(1): $(BUILD)/$(1)/equivalence/pass
 endef
 
@@ -111,7 +156,7 @@ ci-place-$(1): $(BUILD)/$(1)/ci_place.log $(BUILD)/$(1)/ci_equivalence/pass
 cts-$(1): $(call results,$(1))/4_cts.odb
 route-$(1): $(call results,$(1))/5_route.odb
 gds-$(1): $(call results,$(1))/6_final.gds
-views-$(1): $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _fast.lib _typ.lib)
+views-$(1): $(addprefix $(call view_file,$(1)),.lef _slow.lib _fast.lib _typ.lib)
 final-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final_report.txt $(BUILD)/$(1)/final.png \
   $(BUILD)/$(1)/synth.v
 
@@ -129,16 +174,16 @@ $(BUILD)/$(1)/final.gds: $(call results,$(1))/6_final.gds
 # to eight colours
 $(BUILD)/$(1)/place.png: $(call results,$(1))/3_place.def $(BUILD)/$(1)/report.key
 	PICTURE_DEF=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/$(1)/picture.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+	  openroad -no_init -no_splash -exit $(call hook,$(1),picture) > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 	convert $$@ -colors 8 PNG8:$$@
 
 $(BUILD)/$(1)/final.png: $(call results,$(1))/6_final.def $(BUILD)/$(1)/final.key
 	PICTURE_DEF=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/$(1)/picture.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+	  openroad -no_init -no_splash -exit $(call hook,$(1),picture) > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 	convert $$@ -colors 8 PNG8:$$@
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call level_targets,$(level))))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_targets,$(level))))
 
 include ci.mk
