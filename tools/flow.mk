@@ -29,16 +29,16 @@ TYP_LIBS = $(call corner_libs,TT)
 
 TOOL_VERSIONS := $(shell $(GATESYN) --version; $(LAYPNR) -version 2>/dev/null | tail -1; $(POPPY) --version; $(EQCHECK) --version)
 
-results = $(BUILD)/$(1)/results/asap7/$(1)/base
-logs = $(BUILD)/$(1)/logs/asap7/$(1)/base
+results = $(BUILD)/$(1)/results/asap7/$(call design_of,$(1))/base
+logs = $(BUILD)/$(1)/logs/asap7/$(call design_of,$(1))/base
 
 # Synthesis
 # $(1) level
 define synth_rules
-$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.key
+$(call synth_netlist,$(1)): $(BUILD)/$(1)/synth.key
 	rm -rf $(BUILD)/$(1)/synth
 	mkdir -p $(BUILD)/$(1)/synth
-	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_SDC=$(SDC_$(1)) \
+	SYNTH_TOP=$(call design_of,$(1)) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_SDC=$(SDC_$(1)) \
 	SYNTH_SOURCES="$(RTL_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_KEEP="$(KEEP_MODULES_$(1))" \
 	SYNTH_MACRO_LIBS="$(MACRO_LIBS_$(1))" SYNTH_MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 	SYNTH_VT="$(SYNTH_VT)" PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
@@ -47,7 +47,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth.key
 	grep -E "FLOW-040|PROOF-001" $(BUILD)/$(1)/synth/synth.log
 
 # The netlist where the sign-off configuration reads it
-$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth/$(1).v
+$(BUILD)/$(1)/synth.v: $(call synth_netlist,$(1))
 	cp $$< $$@
 endef
 
@@ -56,6 +56,8 @@ endef
 # bounds it, so the slice's tree is held to 20 ps and the top's to 25 ps.
 TREE_OPTIONS_zsd_slice := -max_skew 20
 TREE_OPTIONS_stonefish_zsd := -max_skew 25
+TREE_OPTIONS_zsd_slice_1250 := $(TREE_OPTIONS_zsd_slice)
+TREE_OPTIONS_stonefish_zsd_1250 := $(TREE_OPTIONS_stonefish_zsd)
 
 # laypnr's own steps in a level's routing, as hooks of that stage: its
 # settings for global routing, and its repair on extracted wires after
@@ -63,6 +65,9 @@ TREE_OPTIONS_stonefish_zsd := -max_skew 25
 GLOBAL_ROUTE_TOOL_HOOK_stonefish_zsd := tools/top_route.tcl
 DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd := tools/top_routed.tcl
 ROUTE_TOOL_HOOKS_stonefish_zsd := $(GLOBAL_ROUTE_TOOL_HOOK_stonefish_zsd) $(DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd)
+GLOBAL_ROUTE_TOOL_HOOK_stonefish_zsd_1250 := $(GLOBAL_ROUTE_TOOL_HOOK_stonefish_zsd)
+DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd_1250 := $(DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd)
+ROUTE_TOOL_HOOKS_stonefish_zsd_1250 := $(ROUTE_TOOL_HOOKS_stonefish_zsd)
 
 # Layout stages in the stock flow, with the synthesized netlist in place of
 # its own synthesis step
@@ -72,7 +77,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TREE_OPTIONS="$(TREE_OPTIONS_$(1))" \
   $(if $(GLOBAL_ROUTE_TOOL_HOOK_$(1)),PRE_GLOBAL_ROUTE_TCL=$(abspath $(GLOBAL_ROUTE_TOOL_HOOK_$(1)))) \
   $(if $(DETAIL_ROUTE_TOOL_HOOK_$(1)),POST_DETAIL_ROUTE_TCL=$(abspath $(DETAIL_ROUTE_TOOL_HOOK_$(1)))) \
-  SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$(1)/synth/$(1).v) \
+  SYNTH_NETLIST_FILES=$(abspath $(call synth_netlist,$(1))) \
   -o $(abspath $(call results,$(1)))/1_2_yosys.v -o $(abspath $(call results,$(1)))/1_2_yosys.sdc
 
 # Results of earlier stages that a stage's run must take as they are
@@ -84,7 +89,7 @@ define layout_rules
 $(call results,$(1))/2_floorplan.odb: $(BUILD)/$(1)/floorplan.key
 	rm -rf $(call results,$(1)) $(call logs,$(1)) $(BUILD)/$(1)/reports $(BUILD)/$(1)/objects
 	mkdir -p $(call results,$(1))
-	cp $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
+	cp $(call synth_netlist,$(1)) $(call results,$(1))/1_2_yosys.v
 	cp $(SDC_$(1)) $(call results,$(1))/1_2_yosys.sdc
 	$(call ORFS,$(1)) floorplan
 
@@ -128,7 +133,7 @@ $(BUILD)/$(1)/ci_place.log: $(call results,$(1))/3_3_place_gp.odb $(BUILD)/$(1)/
 	@for sdc in $(SDC_$(1)) $(SHIFT_SDC_$(1)); do \
 	  echo "checks of $$< in $$$$sdc"; \
 	  LIB_FILES="$(SLOW_LIBS)" DESIGN_DB=$$< CHECK_SDC=$$$$sdc \
-	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/$(1)/ci_check.tcl > $$@.tmp 2>&1 \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit $(call hook,$(1),ci_check) > $$@.tmp 2>&1 \
 	  || { grep -E "ERROR|FAULT|Error" $$@.tmp; exit 1; }; \
 	  if grep -E "WARNING STA-[0-9]+\] .* not found|^Warning: There (is|are) [0-9]+" $$@.tmp; then exit 1; fi; \
 	  grep "^ci_check:" $$@.tmp >> $$@.part || exit 1; \
@@ -138,13 +143,13 @@ $(BUILD)/$(1)/ci_place.log: $(call results,$(1))/3_3_place_gp.odb $(BUILD)/$(1)/
 
 # Netlist of the globally placed design for its equivalence check in CI
 $(BUILD)/$(1)/ci_netlist.v: $(call results,$(1))/3_3_place_gp.odb $(BUILD)/$(1)/ci.key
-	DESIGN_DB=$$< NETLIST=$$@ $(LAYPNR) -exit flow/$(1)/ci_netlist.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
+	DESIGN_DB=$$< NETLIST=$$@ $(LAYPNR) -exit $(call hook,$(1),ci_netlist) > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 
 # Placed timing at the slow corner, cell counts, utilization and ECO areas
 $(BUILD)/$(1)/place_report.txt: $(call results,$(1))/3_place.odb $(BUILD)/$(1)/report.key
 	@echo "report of $$<"
 	@LIB_FILES="$(SLOW_LIBS)" DESIGN_DB=$$< REPORT_SDC=$(SDC_$(1)) \
-	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/$(1)/report_place.tcl > $$@.tmp 2>&1 || { tail $$@.tmp; exit 1; }
+	  $(LAYPNR) -threads $(NUM_CORES) -exit $(call hook,$(1),report_place) > $$@.tmp 2>&1 || { tail $$@.tmp; exit 1; }
 	grep -v "^read " $$@.tmp > $$@
 	rm $$@.tmp
 	grep -E "^(worst slack|tns|core|cells|utilization|ECO)" $$@
@@ -158,7 +163,7 @@ $(BUILD)/$(1)/final_report.txt: $(call results,$(1))/6_final.gds $(BUILD)/$(1)/f
 	  if [ $$$$mode = func ]; then sdc=$(SDC_$(1)); else sdc=$(SHIFT_SDC_$(1)); fi; \
 	  LIB_FILES="$$$$libs" REPORT_SDC=$$$$sdc REPORT_MODE=$$$$mode REPORT_CORNER=$$$$corner \
 	  DESIGN_DB=$(call results,$(1))/6_final.odb DESIGN_SPEF=$(call results,$(1))/6_final.spef \
-	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/$(1)/final_report.tcl > $$@.tmp 2>&1 || { tail $$@.tmp; exit 1; }; \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit $(call hook,$(1),final_report) > $$@.tmp 2>&1 || { tail $$@.tmp; exit 1; }; \
 	  grep -v "^read " $$@.tmp >> $$@.part; \
 	done; done
 	rm $$@.tmp
@@ -167,19 +172,19 @@ $(BUILD)/$(1)/final_report.txt: $(call results,$(1))/6_final.gds $(BUILD)/$(1)/f
 
 # Block views for the level above: a timing model of each corner, in a
 # session of its own from constraints without port drivers, and the abstract
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib ;
+$(call view_file,$(1)).lef: $(call view_file,$(1))_slow.lib ;
 endef
 
 # $(1) level, $(2) corner, $(3) its libraries
 define view_rules
-$(BUILD)/$(1)/views/$(1)_$(2).lib: $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final.key
+$(call view_file,$(1))_$(2).lib: $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final.key
 	mkdir -p $(BUILD)/$(1)/views
-	grep -v set_driving_cell $(SDC_$(1)) > $(BUILD)/$(1)/views/$(1).sdc
+	grep -v set_driving_cell $(SDC_$(1)) > $(call view_file,$(1)).sdc
 	@echo "timing view $$@"
 	@VIEW_CORNER=$(2) VIEW_LIB_FILES="$(3)" DESIGN_DB=$(call results,$(1))/6_final.odb \
-	  VIEW_SPEF=$(call results,$(1))/6_final.spef VIEW_SDC=$(BUILD)/$(1)/views/$(1).sdc \
-	  VIEW_DIR=$(BUILD)/$(1)/views DESIGN_NAME=$(1) \
-	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/$(1)/views.tcl > $(BUILD)/$(1)/views/$(2).log 2>&1 \
+	  VIEW_SPEF=$(call results,$(1))/6_final.spef VIEW_SDC=$(call view_file,$(1)).sdc \
+	  VIEW_DIR=$(BUILD)/$(1)/views DESIGN_NAME=$(call design_of,$(1)) \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit $(call hook,$(1),views) > $(BUILD)/$(1)/views/$(2).log 2>&1 \
 	  || { tail $(BUILD)/$(1)/views/$(2).log; exit 1; }
 endef
 
@@ -187,19 +192,19 @@ endef
 # $(1) level, $(2) netlist, $(3) folder of the check, $(4) output ports that
 # the netlist lacks
 define equivalence_rules
-$(BUILD)/$(1)/$(3)/pass: $(2) $(BUILD)/$(1)/synth/$(1).v
+$(BUILD)/$(1)/$(3)/pass: $(2) $(call synth_netlist,$(1))
 	rm -rf $(BUILD)/$(1)/$(3)
 	mkdir -p $(BUILD)/$(1)/$(3)/in
-	$(if $(4),$(GATESYN) ref --top $(1) --ignore-assertions $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	$(if $(4),$(GATESYN) ref --top $(call design_of,$(1)) --ignore-assertions $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	  $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) $(foreach port,$(4),--remove-port $(port)) \
-	  --findings $(BUILD)/$(1)/$(3)/in/reference.findings -o $(BUILD)/$(1)/$(3)/in/reference.v $(RTL) \
+	  --findings $(BUILD)/$(1)/$(3)/in/reference.findings -o $(BUILD)/$(1)/$(3)/in/reference.v $(or $(REFERENCE_RTL_$(1)),$(RTL)) \
 	  > $(BUILD)/$(1)/$(3)/reference.log 2>&1 || { tail $(BUILD)/$(1)/$(3)/reference.log; exit 1; },\
 	  cp $(BUILD)/$(1)/synth/reference.v $(BUILD)/$(1)/synth/reference.v.boxes $(BUILD)/$(1)/$(3)/in/)
 	cp $(2) $(BUILD)/$(1)/$(3)/in/netlist.v
 	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/$(3)/in/stages
 	printf '%s\n' \
 	  "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/netlist.v', 'in/reference.v.boxes']" \
-	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
+	  "verilog_design1_top: $(call design_of,$(1))" "verilog_design2_top: $(call design_of,$(1))" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(strip $(SLOW_LIBS))))]" \
 	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [clk]" \
 	  "constants: {scan_en: 0}" "hints: ['in/stages']" "budget_wall_s: 3600" \
