@@ -33,7 +33,7 @@ Each slice draws 66.07 mW. The slice's latest recorded power
 (``runs/signoff.csv``) is 65.71 mW, so every slice figure here is about 0.5%
 high. The spine's 39,440 cells draw 30.60 mW
 in total, each with its own power from the activity-based power table of
-sign-off run ``m3_top_ir1``. The sources are the 420 points a supply of the
+sign-off run ``top_ir_92913fb``. The sources are the 420 points a supply of the
 sign-off's bump table (``signoff/stonefish_zsd_bumps.toml``), five on the M9
 strap under each bump, each a 1 um square. With each bump as one 16 um source
 instead (the flow's ``build/stonefish_zsd/bumps/*.vsrc``), the worst drop at
@@ -110,7 +110,7 @@ OpenROAD's own report of the baseline reads::
     Percentage drop  : 1.88 %
 
 The scaled sign-off figures take each pin's drop of run ``top_full2`` (slices
-at 102.1 mW) less that of run ``m3_top_ir1`` (slices at 0 W, the same
+at 102.1 mW) less that of run ``top_ir_92913fb`` (slices at 0 W, the same
 layout), scale the rest to 66.07 mW and add the spine's part back.
 
 The difference lies in how a slice's current enters the grid. OpenROAD ties
@@ -259,7 +259,7 @@ does not fit it, and there both layouts were solved with the slices alone
      - 12.10
      - 11.21
 
-Sign-off run ``m3_top_ir2`` later solved the re-flowed layout with the
+Sign-off run ``top_ir_d64d5d9`` later solved the re-flowed layout with the
 slices at 65.71 mW and the spine loaded, and gave 11.9 mV (1.71%) at
 u_slice_3 on VDD and 10.2 mV (1.45%) at u_slice_0 on VSS. OpenROAD with the
 same slice power and sources gives 12.02 mV and 11.15 mV with the slices

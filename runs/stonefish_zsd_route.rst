@@ -7,7 +7,7 @@ gave the routed layout to sign-off. The last run is ``make final-stonefish_zsd``
 on commit 92913fb with six threads, with the slice as the views of its routed
 layout (``build/zsd_slice/views``, from commit f65502a). The SRAMs inside the
 slice have typical views only, so every figure on a path through a slice is an
-estimate. The picture is ``build/stonefish_zsd/final.png``.
+estimate. The picture is ``build/stonefish_zsd/final.png`` of the closure re-flow (d64d5d9), drawn by ``flow/stonefish_zsd/picture.tcl``.
 
 .. image:: stonefish_zsd_route.png
    :width: 600
