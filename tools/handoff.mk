@@ -1,5 +1,5 @@
 # Hand-off of both levels from their final layouts (make handoff), with the
-# top's views written by laypnr
+# top's views and every level's resolved SDCs written by laypnr
 
 # Final layouts
 # The changed slice comes from the ECO stage's folder. The top that holds it is
@@ -41,6 +41,89 @@ $(eval $(call handoff_top_view_rule,typ,$(TYP_LIBS)))
 $(eval $(call handoff_top_view_rule,fast,$(FAST_LIBS)))
 endif
 
+# Hand-off SDC
+# The project's SDCs take their port delays from sign-off's helper, which
+# picks a register clock pin of the built tree as the reference. Each mode is
+# read once a corner on the routed layout and written out resolved, since the
+# pin that the helper picks differs between corners. Each file is then timed
+# alone on the handed-off netlist, SPEF and Liberty, and must give the slacks
+# of the project's constraints, overall and at every port.
+HANDOFF_WORK ?= $(HANDOFF_DIR)_sdc
+HANDOFF_MODES := func shift
+HANDOFF_LIBS_slow = $(SLOW_LIBS)
+HANDOFF_LIBS_typ = $(TYP_LIBS)
+HANDOFF_LIBS_fast = $(FAST_LIBS)
+HANDOFF_RESULTS_zsd_slice = $(HANDOFF_SLICE_RESULTS)
+HANDOFF_RESULTS_stonefish_zsd = $(HANDOFF_TOP_RESULTS)
+
+# Layout products by absolute path
+# The flow's rules match only the relative names, which stay order-only, so
+# the SDCs are written again only when a layout is newer, never because make
+# walks the flow's chain of stages.
+handoff_product = $(abspath $(HANDOFF_RESULTS_$(1))/6_final.$(2))
+handoff_slice_view = $(if $(filter stonefish_zsd,$(1)),$(abspath $(HANDOFF_SLICE)/views/zsd_slice_$(2).lib))
+
+# $(1) level, $(2) mode, $(3) corner
+handoff_sdc = $(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(3)
+handoff_project_sdc = $(if $(filter shift,$(2)),$(SHIFT_SDC_$(1)),$(SDC_$(1)))
+handoff_libs = $(HANDOFF_LIBS_$(2)) $(call handoff_slice_view,$(1),$(2))
+
+# A fresh session with the hand-off files and the SDC $(4), logged to $(5).log.
+# Any warning but the one on a design linked without LEF is a fault, because a
+# name that matches nothing is only a warning.
+handoff_check = { LIB_FILES="$(call handoff_libs,$(1),$(3))" LEVEL=$(1) MODE=$(2) CORNER=$(3) \
+  NETLIST=$(call handoff_product,$(1),v) SPEF=$(call handoff_product,$(1),spef) HANDOFF_SDC=$(4) \
+  SLACKS=$(call handoff_sdc,$(1),$(2),$(3)).slacks \
+  $(LAYPNR) -threads $(NUM_CORES) -exit scripts/handoff_sdc_check.tcl > $(5).log 2>&1; status=$$$$?; \
+  grep -E "^handoff sdc|^Error" $(5).log || echo "handoff sdc FAIL: $(1) $(2) $(3): no result in $(5).log"; \
+  if grep WARNING $(5).log | grep -v LPN-0068; then echo "handoff sdc FAIL: $(1) $(2) $(3): warnings in $(5).log"; status=1; fi; \
+  test $$$$status = 0; }
+
+define handoff_sdc_rules
+$(call handoff_sdc,$(1),$(2),$(3)).sdc $(call handoff_sdc,$(1),$(2),$(3)).slacks &: $(call handoff_product,$(1),odb) \
+  $(call handoff_product,$(1),spef) $(call handoff_project_sdc,$(1),$(2)) $(call handoff_libs,$(1),$(3)) \
+  scripts/handoff_sdc.tcl scripts/handoff_slacks.tcl | $(HANDOFF_RESULTS_$(1))/6_final.v \
+  $(if $(filter stonefish_zsd,$(1)),$(HANDOFF_SLICE)/views/zsd_slice_$(3).lib)
+	mkdir -p $$(@D)
+	@echo "hand-off SDC $(1) $(2) $(3)"
+	@LIB_FILES="$(call handoff_libs,$(1),$(3))" DESIGN_DB=$(call handoff_product,$(1),odb) \
+	  SPEF=$(call handoff_product,$(1),spef) SDC=$(call handoff_project_sdc,$(1),$(2)) CORNER=$(3) \
+	  HANDOFF_SDC=$(call handoff_sdc,$(1),$(2),$(3)).sdc SLACKS=$(call handoff_sdc,$(1),$(2),$(3)).slacks \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit scripts/handoff_sdc.tcl > $(call handoff_sdc,$(1),$(2),$(3)).log 2>&1 \
+	  || { tail $(call handoff_sdc,$(1),$(2),$(3)).log; exit 1; }
+
+$(call handoff_sdc,$(1),$(2),$(3)).check: $(call handoff_sdc,$(1),$(2),$(3)).sdc $(call handoff_sdc,$(1),$(2),$(3)).slacks \
+  $(call handoff_product,$(1),v) scripts/handoff_sdc_check.tcl
+	@$(call handoff_check,$(1),$(2),$(3),$(call handoff_sdc,$(1),$(2),$(3)).sdc,$(call handoff_sdc,$(1),$(2),$(3))_check) > $$@.tmp \
+	  || { cat $$@.tmp; exit 1; }
+	@mv $$@.tmp $$@
+endef
+$(foreach level,zsd_slice stonefish_zsd,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))))))
+
+HANDOFF_CHECKS := $(foreach level,zsd_slice stonefish_zsd,$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(level),$(mode),$(corner)).check)))
+
+# Bad input
+# The slice's functional SDC at the slow corner loses the setup delay of one
+# input, and the comparison must refuse it.
+HANDOFF_CASE := $(HANDOFF_WORK)/cases/handoff_missing_delay
+
+define handoff_case_rules
+$(HANDOFF_CASE)/zsd_slice_func_slow.sdc: $(call handoff_sdc,zsd_slice,func,slow).sdc tests/cases/handoff_missing_delay.tcl
+	mkdir -p $$(@D)
+	tclsh tests/cases/handoff_missing_delay.tcl $$< $$@
+
+$(HANDOFF_CASE).txt: $(HANDOFF_CASE)/zsd_slice_func_slow.sdc $(call handoff_sdc,zsd_slice,func,slow).slacks \
+  $(call handoff_product,zsd_slice,v) scripts/handoff_sdc_check.tcl
+	$$(if $$(value expect_failure),,$$(error the case needs expect_failure of checks.mk))
+	@$$(call expect_failure,$$@,$(call handoff_check,zsd_slice,func,slow,$(HANDOFF_CASE)/zsd_slice_func_slow.sdc,$(HANDOFF_CASE)/check))
+endef
+$(eval $(call handoff_case_rules))
+
+.PHONY: handoff-cases
+handoff-cases: $(HANDOFF_CASE).txt
+
 # Files of a level
 # $(1) level, $(2) its layout folder, $(3) its results folder
 handoff_files = \
@@ -49,8 +132,7 @@ handoff_files = \
   $(foreach corner,$(HANDOFF_CORNERS),$(1) liberty $(corner) $(2)/views/$(1)_$(corner).lib) \
   $(1) netlist - $(3)/6_final.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(1) spef $(corner) $(3)/6_final.spef) \
-  $(1) sdc func $(SDC_$(1)) \
-  $(1) sdc shift $(SHIFT_SDC_$(1))
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1) sdc $(mode)_$(corner) $(call handoff_sdc,$(1),$(mode),$(corner)).sdc))
 
 HANDOFF_FILES := $(call handoff_files,zsd_slice,$(HANDOFF_SLICE),$(HANDOFF_SLICE_RESULTS)) \
   $(call handoff_files,stonefish_zsd,$(HANDOFF_TOP),$(HANDOFF_TOP_RESULTS))
@@ -60,7 +142,8 @@ handoff_sources = $(if $(1),$(word 4,$(1)) $(call handoff_sources,$(wordlist 5,$
 handoff_arguments = $(if $(1),--file $(wordlist 1,4,$(1)) $(call handoff_arguments,$(wordlist 5,$(words $(1)),$(1))))
 
 .PHONY: handoff
-handoff: $(sort $(call handoff_sources,$(HANDOFF_FILES))) scripts/handoff_manifest.py
+handoff: $(sort $(call handoff_sources,$(HANDOFF_FILES))) $(HANDOFF_CHECKS) scripts/handoff_manifest.py
+	@cat $(HANDOFF_CHECKS)
 	$(PYTHON_EXE) scripts/handoff_manifest.py --out $(HANDOFF_DIR) $(call handoff_arguments,$(HANDOFF_FILES)) \
 	  --source-folder zsd_slice $(HANDOFF_SLICE) --source-folder stonefish_zsd $(HANDOFF_TOP) \
 	  --holds stonefish_zsd zsd_slice \
@@ -69,4 +152,5 @@ handoff: $(sort $(call handoff_sources,$(HANDOFF_FILES))) scripts/handoff_manife
 	  --note "The timing models leave out path exceptions given with -through or -to, such as the top's clock crossings, so they can be tighter than the block." \
 	  --note "The LEF is the abstract written in the slow corner's session." \
 	  --note "The netlists leave out physical-only cells (taps, fill and decaps)." \
-	  --note "The top's SDC sources /opt/signoff/sdc.tcl for the clock arrival at its ports."
+	  --note "Each SDC stands alone. It holds one mode at one corner, with every port delay counted from the clock arrival at a named register clock pin, as the timer resolved the project's constraints on the routed layout at that corner." \
+	  --checked "Each SDC, read alone with the level's netlist, SPEF and the corner's Liberty (and the slice's Liberty at the top), gives the worst setup and hold slack overall and at every signal port within 1 ps of the project's constraints on the routed layout."
