@@ -312,7 +312,7 @@ Hand-off views
 ``make handoff`` builds every view below from a clean checkout, from the final
 layouts (the changed slice of the ECO and the top that holds it), into
 ``build/handoff/``. Its ``manifest.json`` lists each file with its SHA-256, its
-level, view and corner or mode, and the commit it was built from. Timing views
+level, view, corner and, for an SDC, mode, and the commit it was built from. Timing views
 are written for the slow corner (SS, 0.63 V, 100 C), where setup is signed
 off, the typical corner (TT, 0.7 V, 25 C) and the fast corner (FF, 0.77 V,
 0 C), where hold is also signed off, each in a session of its own.
@@ -343,15 +343,23 @@ off, the typical corner (TT, 0.7 V, 25 C) and the fast corner (FF, 0.77 V,
        so the three files hold the same extraction.
    * - SDC
      - top, slice
-     - constraints for each mode, ``func`` and ``shift``
+     - constraints for each mode, ``func`` and ``shift``, one file for each
+       corner, with every port delay resolved on the routed layout
 
 Arcs that pass through an SRAM rest on the kit's typical-only views and carry
 a 10% derate, so they are estimates. The timing models leave out the
 exceptions between ``clk`` and ``hclk``, so arcs between the two clocks can
-read tighter than the block is. The SDC files set their port delays from the
-mean clock arrival with a helper procedure of the sign-off installation
-(``/opt/signoff/sdc.tcl``). A chip flow without it must set the delays from
-the budgets in the table above.
+read tighter than the block is.
+
+The SDC files stand alone. The timer wrote them from the project's constraints
+on the routed layout, one for each mode and corner, and each port delay counts
+from the clock arrival at one named register clock pin (``-reference_pin``),
+the register nearest the mean arrival at that corner. That pin differs between
+corners, so the files differ too. Read alone with the netlist, the SPEF and the
+corner's Liberty (at the top also the slice's), each file gives the same worst
+setup and hold slack, overall and at every port, as the project's constraints
+within 1 ps (``make handoff``, ``runs/handoff_sdc.rst``). The reasons for the
+exceptions stand in the project's constraints in ``constraints/``.
 
 Steal threshold
 ---------------

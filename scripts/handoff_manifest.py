@@ -12,7 +12,9 @@ import sys
 import klayout.db as db
 
 EXTENSIONS = {"gds": "gds", "lef": "lef", "liberty": "lib", "netlist": "v", "spef": "spef", "sdc": "sdc"}
-CONDITIONS = {"liberty": ("slow", "typ", "fast"), "spef": ("slow", "typ", "fast"), "sdc": ("func", "shift")}
+CORNERS = ("slow", "typ", "fast")
+MODES = ("func", "shift")
+CONDITIONS = {"liberty": CORNERS, "spef": CORNERS, "sdc": tuple(f"{mode}_{corner}" for mode in MODES for corner in CORNERS)}
 GDS_HEADER = b"\x00\x06\x00\x02"
 
 
@@ -39,6 +41,7 @@ def content_fault(path, view, level):
         "liberty": rf'^\s*cell \("?{level}"?\)',
         "netlist": rf"^module {level} ",
         "spef": rf'^\*DESIGN "{level}"$',
+        "sdc": rf"^current_design {level}$",
     }
     if view not in patterns:
         return None
@@ -84,6 +87,7 @@ def main():
                         help="layout build that a level's files come from")
     parser.add_argument("--holds", nargs=2, action="append", default=[], metavar=("TOP", "BLOCK"),
                         help="the GDS of TOP must hold the GDS of BLOCK unchanged")
+    parser.add_argument("--checked", action="append", default=[], help="a check that make ran on the files")
     parser.add_argument("--note", action="append", default=[])
     arguments = parser.parse_args()
 
@@ -156,8 +160,10 @@ def main():
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(source_path, target)
         record = {"path": name, "level": level, "view": view}
-        if condition != "-":
-            record["mode" if view == "sdc" else "corner"] = condition
+        if view == "sdc":
+            record["mode"], record["corner"] = condition.split("_")
+        elif condition != "-":
+            record["corner"] = condition
         record.update({"source": str(source_path), "bytes": target.stat().st_size, "sha256": sha256(target)})
         files.append(record)
 
@@ -168,7 +174,7 @@ def main():
         "changes": changes,
         "layouts": dict(arguments.source_folder),
         "checked": [f"{top}'s GDS holds the structure {block} with the same shapes on every layer and the same "
-                    f"instances as {block}'s GDS" for top, block in arguments.holds],
+                    f"instances as {block}'s GDS" for top, block in arguments.holds] + arguments.checked,
         "notes": arguments.note,
         "files": files,
     }
