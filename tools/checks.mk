@@ -74,6 +74,24 @@ $(CHECKS)/flat/$(1)_$(2).rpt: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_T
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call check_flat_rules,$(mode),$(corner)))))
 
+# Slice port budgets: the slice alone with its own SDC, then both levels flat
+$(CHECKS)/budgets/slice_ports.txt: $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(BUDGET_SLICE_SDC) scripts/slice_ports.tcl
+	mkdir -p $(@D)
+	LIB_FILES="$(SLOW_LIBS)" SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) SDC=$(BUDGET_SLICE_SDC) \
+	  BUDGET_SDC=$(@D)/slice.sdc PORT_TABLE=$@.tmp \
+	  $(CHECK_TIMEOUT) $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/slice_ports.tcl > $(@D)/slice_ports.log 2>&1 \
+	  || { tail $(@D)/slice_ports.log; exit 1; }
+	mv $@.tmp $@
+
+$(CHECKS)/budgets/flat.rpt: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF) $(BUDGET_TOP_SDC) \
+  $(CHECKS)/budgets/slice_ports.txt scripts/slice_budgets.tcl
+	mkdir -p $(@D)
+	LIB_FILES="$(SLOW_LIBS)" SDC=$(BUDGET_TOP_SDC) PORT_TABLE=$(CHECKS)/budgets/slice_ports.txt \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	  $(CHECK_TIMEOUT) $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/slice_budgets.tcl > $@.tmp 2>&1 \
+	  || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
 # Figures of one level at one stage
 define check_target_rules
 $(CHECKS)/targets/$(1)_$(2).txt: $(call TARGET_DB_$(2),$(1)) scripts/measure_targets.tcl scripts/measure_clocks.tcl \
