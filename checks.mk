@@ -191,6 +191,22 @@ FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(C
 $(CHECKS)/flat/summary.txt: $(FLAT_REPORTS) scripts/flat_summary.py
 	@$(call keep_if_passed,$@,python3 scripts/flat_summary.py $(@D) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS))
 
+# Slice port budgets
+# Every pin of the four slices against the budget that the slice's SDC gives
+# its port, at SS with both levels' parasitics. The slice's and the top's own
+# functional SDCs set derates and uncertainty. The table is kept only when no
+# pin is past its budget, and on a failure the worst pins are shown.
+BUDGET_SLICE_SDC = $(SDC_zsd_slice)
+BUDGET_TOP_SDC = $(FLAT_SDC_func)
+
+$(CHECKS)/budgets/table.txt: $(CHECKS)/budgets/flat.rpt
+	@test "$(LAYOUT_PARASITICS_zsd_slice) $(LAYOUT_PARASITICS_stonefish_zsd)" = "extracted extracted" \
+	  || { echo "slice budgets: both levels must be routed, with a clock tree and extracted parasitics"; exit 1; }
+	@sed -n '/^slice port budgets/,$$p' $< > $@.out
+	@if grep -Eq '^budget result: [0-9]+ checks .*, 0 failed$$' $@.out; then mv $@.out $@; else \
+	  grep -v '^FAIL \|^budget result: ' $@.out; grep '^FAIL ' $@.out | head -20; \
+	  grep '^budget result: ' $@.out || echo "slice budgets: no result in $<"; exit 1; fi
+
 # Targets
 # Each level is measured from its synthesized netlist, its floorplan, its
 # placement and, once routed, its final layout.
@@ -215,7 +231,7 @@ include tools/checks.mk
 # Each check must fail on its bad input in tests/cases/. A case passes when
 # the check fails, and the check's output is kept as the case's result.
 CASES := scan_broken_chains reset_lane_egress reset_spine_egress flat_missing_spef flat_wrong_spef \
-  flat_missing_corner flat_setup_miss targets_bad_layout scan_sdf_hold scan_sdf_race
+  flat_missing_corner flat_setup_miss targets_bad_layout scan_sdf_hold scan_sdf_race budgets_reset_cut
 ifeq ($(CHECK_LAYOUTS),eco)
 CASES := scan_eco_closed_slice flat_eco_closed_slice
 endif
@@ -266,6 +282,15 @@ $(CHECKS)/cases/flat_missing_corner.txt: $(FLAT_REPORTS) scripts/flat_summary.py
 	cp $(filter-out %/func_ss.rpt,$(FLAT_REPORTS)) $(CHECKS)/cases/flat_missing_corner/
 	@$(call expect_failure,$@,python3 scripts/flat_summary.py $(CHECKS)/cases/flat_missing_corner --modes func --corners ss)
 
+# The closed top already misses other budgets, so this case passes only
+# when the cut port's own rows fail
+$(CHECKS)/cases/budgets_reset_cut.txt: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF) \
+  tests/cases/budgets_reset_cut.sdc
+	@$(call expect_failure,$@,( $(CHECKS_MAKE) CHECKS=$(CHECKS)/cases/budgets_reset_cut BUDGET_SLICE_SDC=tests/cases/budgets_reset_cut.sdc \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) $(CHECKS)/cases/budgets_reset_cut/budgets/table.txt; \
+	  ! grep -E '^u_slice_[0-3] +rst_n +input +max .*FAIL$$' $(CHECKS)/cases/budgets_reset_cut/budgets/table.txt.out ))
+
 # The sub-make reads $(1) in TARGET_DB_place as each level's name
 $(CHECKS)/cases/targets_bad_layout.txt: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/cases/targets_bad_layout/$(level).odb)
 	@$(call expect_failure,$@,$(CHECKS_MAKE) CHECKS=$(CHECKS)/cases/targets_bad_layout \
@@ -290,7 +315,7 @@ $(CHECKS)/cases/flat_eco_closed_slice.txt: $(CLOSED_SLICE_DB) $(FLAT_TOP_NETLIST
 # $(1) files
 require = for file in $(1); do test -f $$file || { echo "check cannot run: no $$file"; exit 1; }; done
 
-.PHONY: check-scan check-scan-sdf check-reset check-flat check-targets check-cases
+.PHONY: check-scan check-scan-sdf check-reset check-flat check-targets check-budgets check-cases
 check-scan: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/scan/$(level).txt)
 	@$(call require,$(foreach level,$(CHECK_LEVELS),$(LAYOUT_DB_$(level)) $(STITCH_LOG_$(level))))
 	@for result in $^; do echo "scan check of $$(basename $$result .txt)"; cat $$result; done
@@ -306,13 +331,16 @@ check-flat: $(CHECKS)/flat/summary.txt
 check-targets: $(CHECKS)/targets/table.txt
 	@$(call require,$(foreach level,$(CHECK_LEVELS),$(foreach stage,$(call target_stages,$(level)),$(call TARGET_DB_$(stage),$(level)))))
 	@cat $^
+check-budgets: $(CHECKS)/budgets/table.txt
+	@$(call require,$(foreach level,$(CHECK_LEVELS),$(LAYOUT_DB_$(level))))
+	@cat $^
 check-cases: $(foreach case,$(CASES),$(CHECKS)/cases/$(case).txt)
 	@echo "$(words $(CASES)) passed, 0 failed"
 
 # The same checks and their own cases on the ECO layouts
 .PHONY: check-eco check-eco-cases
 check-eco:
-	@$(CHECKS_MAKE) CHECK_LAYOUTS=eco check-scan check-reset check-flat check-targets
+	@$(CHECKS_MAKE) CHECK_LAYOUTS=eco check-scan check-reset check-flat check-targets check-budgets
 check-eco-cases:
 	@$(CHECKS_MAKE) CHECK_LAYOUTS=eco check-cases
 

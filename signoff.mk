@@ -21,6 +21,6 @@ signoff-stonefish_zsd_eco: signoff-zsd_slice_eco eco-stonefish_zsd
 	signoff run signoff/stonefish_zsd_eco.toml --release --out $(BUILD)/signoff/stonefish_zsd_eco
 
 own-checks: final-zsd_slice final-stonefish_zsd eco-zsd_slice eco-stonefish_zsd
-	$(MAKE) --no-print-directory check-scan check-scan-sdf check-reset check-flat check-targets
+	$(MAKE) --no-print-directory check-scan check-scan-sdf check-reset check-flat check-targets check-budgets
 	$(MAKE) --no-print-directory check-eco
 	$(MAKE) --no-print-directory check-scan-sdf CHECK_LAYOUTS=eco
