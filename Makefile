@@ -66,6 +66,12 @@ MACRO_LEFS_stonefish_zsd_1250 := $(GRADE_SLICE_VIEWS)/zsd_slice.lef
 LAYOUT_VIEWS_zsd_slice_1250 := $(LAYOUT_VIEWS_zsd_slice)
 LAYOUT_VIEWS_stonefish_zsd_1250 := $(addprefix $(GRADE_SLICE_VIEWS)/zsd_slice,.lef _slow.lib _fast.lib)
 
+# The grade top's scripts read the grade slice's views, where the top's read
+# build/zsd_slice/views when nothing is set
+SLICE_VIEW_DIR_stonefish_zsd_1250 = $(GRADE_SLICE_VIEWS)
+slice_view_env = $(if $(SLICE_VIEW_DIR_$(1)),SLICE_VIEW_DIR=$(SLICE_VIEW_DIR_$(1)) \
+  SLICE_SLOW_LIB=$(SLICE_VIEW_DIR_$(1))/zsd_slice_slow.lib SLICE_LEF=$(SLICE_VIEW_DIR_$(1))/zsd_slice.lef)
+
 # Hooks read by each layout stage
 FLOORPLAN_HOOKS_zsd_slice := pins macros taps pdn scan_swap
 GLOBAL_PLACE_HOOKS_zsd_slice := first_place scan_stitch eco_room eco_release
@@ -173,12 +179,12 @@ $(BUILD)/$(1)/final.gds: $(call results,$(1))/6_final.gds
 # Placed and routed layout pictures, drawn by OpenROAD from the DEF and cut
 # to eight colours
 $(BUILD)/$(1)/place.png: $(call results,$(1))/3_place.def $(BUILD)/$(1)/report.key
-	PICTURE_DEF=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	$(call slice_view_env,$(1)) PICTURE_DEF=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(call hook,$(1),picture) > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 	convert $$@ -colors 8 PNG8:$$@
 
 $(BUILD)/$(1)/final.png: $(call results,$(1))/6_final.def $(BUILD)/$(1)/final.key
-	PICTURE_DEF=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
+	$(call slice_view_env,$(1)) PICTURE_DEF=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(call hook,$(1),picture) > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 	convert $$@ -colors 8 PNG8:$$@
 endef
