@@ -132,7 +132,7 @@ $(BUILD)/$(1)/ci_place.log: $(call results,$(1))/3_3_place_gp.odb $(BUILD)/$(1)/
 	rm -f $$@ $$@.part
 	@for sdc in $(SDC_$(1)) $(SHIFT_SDC_$(1)); do \
 	  echo "checks of $$< in $$$$sdc"; \
-	  LIB_FILES="$(SLOW_LIBS)" DESIGN_DB=$$< CHECK_SDC=$$$$sdc \
+	  $(call slice_view_env,$(1)) LIB_FILES="$(SLOW_LIBS)" DESIGN_DB=$$< CHECK_SDC=$$$$sdc \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit $(call hook,$(1),ci_check) > $$@.tmp 2>&1 \
 	  || { grep -E "ERROR|FAULT|Error" $$@.tmp; exit 1; }; \
 	  if grep -E "WARNING STA-[0-9]+\] .* not found|^Warning: There (is|are) [0-9]+" $$@.tmp; then exit 1; fi; \
@@ -148,7 +148,7 @@ $(BUILD)/$(1)/ci_netlist.v: $(call results,$(1))/3_3_place_gp.odb $(BUILD)/$(1)/
 # Placed timing at the slow corner, cell counts, utilization and ECO areas
 $(BUILD)/$(1)/place_report.txt: $(call results,$(1))/3_place.odb $(BUILD)/$(1)/report.key
 	@echo "report of $$<"
-	@LIB_FILES="$(SLOW_LIBS)" DESIGN_DB=$$< REPORT_SDC=$(SDC_$(1)) \
+	@$(call slice_view_env,$(1)) LIB_FILES="$(SLOW_LIBS)" DESIGN_DB=$$< REPORT_SDC=$(SDC_$(1)) \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit $(call hook,$(1),report_place) > $$@.tmp 2>&1 || { tail $$@.tmp; exit 1; }
 	grep -v "^read " $$@.tmp > $$@
 	rm $$@.tmp
@@ -161,7 +161,7 @@ $(BUILD)/$(1)/final_report.txt: $(call results,$(1))/6_final.gds $(BUILD)/$(1)/f
 	  echo "report of $(call results,$(1))/6_final.odb, $$$$mode mode, $$$$corner corner"; \
 	  if [ $$$$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
 	  if [ $$$$mode = func ]; then sdc=$(SDC_$(1)); else sdc=$(SHIFT_SDC_$(1)); fi; \
-	  LIB_FILES="$$$$libs" REPORT_SDC=$$$$sdc REPORT_MODE=$$$$mode REPORT_CORNER=$$$$corner \
+	  $(call slice_view_env,$(1)) LIB_FILES="$$$$libs" REPORT_SDC=$$$$sdc REPORT_MODE=$$$$mode REPORT_CORNER=$$$$corner \
 	  DESIGN_DB=$(call results,$(1))/6_final.odb DESIGN_SPEF=$(call results,$(1))/6_final.spef \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit $(call hook,$(1),final_report) > $$@.tmp 2>&1 || { tail $$@.tmp; exit 1; }; \
 	  grep -v "^read " $$@.tmp >> $$@.part; \
@@ -181,7 +181,7 @@ $(call view_file,$(1))_$(2).lib: $(call results,$(1))/6_final.gds $(BUILD)/$(1)/
 	mkdir -p $(BUILD)/$(1)/views
 	grep -v set_driving_cell $(SDC_$(1)) > $(call view_file,$(1)).sdc
 	@echo "timing view $$@"
-	@VIEW_CORNER=$(2) VIEW_LIB_FILES="$(3)" DESIGN_DB=$(call results,$(1))/6_final.odb \
+	@$(call slice_view_env,$(1)) VIEW_CORNER=$(2) VIEW_LIB_FILES="$(3)" DESIGN_DB=$(call results,$(1))/6_final.odb \
 	  VIEW_SPEF=$(call results,$(1))/6_final.spef VIEW_SDC=$(call view_file,$(1)).sdc \
 	  VIEW_DIR=$(BUILD)/$(1)/views DESIGN_NAME=$(call design_of,$(1)) \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit $(call hook,$(1),views) > $(BUILD)/$(1)/views/$(2).log 2>&1 \
