@@ -1,16 +1,48 @@
 # Hand-off of both levels from their final layouts (make handoff), with the
 # top's views and every level's resolved SDCs written by laypnr
 
+# Speed grades
+# make handoff-1250 runs these rules again with HANDOFF_GRADE=1250 for the
+# 1.25 GHz grade's levels, into a folder of its own. The files keep the module
+# names, since the chip takes either grade in the same place. The manifest
+# names the grade and holds every functional SDC to the grade's clk period.
+HANDOFF_GRADE ?=
+HANDOFF_GRADE_NAME_1250 := 1.25 GHz
+HANDOFF_GRADE_CLOCK_1250 := clk 800
+
+.PHONY: handoff-1250
+handoff-1250:
+	$(MAKE) --no-print-directory handoff HANDOFF_GRADE=1250
+
+ifneq ($(HANDOFF_GRADE),)
+ifeq ($(HANDOFF_GRADE_NAME_$(HANDOFF_GRADE)),)
+$(error HANDOFF_GRADE=$(HANDOFF_GRADE) names no speed grade)
+endif
+endif
+
+HANDOFF_LEVEL_zsd_slice := zsd_slice$(HANDOFF_GRADE:%=_%)
+HANDOFF_LEVEL_stonefish_zsd := stonefish_zsd$(HANDOFF_GRADE:%=_%)
+
 # Final layouts
 # The changed slice comes from the ECO stage's folder. The top that holds it is
 # built in a folder of its own with the same layout as $(BUILD)/stonefish_zsd.
+# A grade's levels are the Makefile's own, each in its build folder.
+ifeq ($(HANDOFF_GRADE),)
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SLICE ?= $(BUILD)/zsd_slice_eco
 HANDOFF_SLICE_RESULTS ?= $(HANDOFF_SLICE)/results/asap7/zsd_slice/eco
 HANDOFF_TOP ?= $(BUILD)/stonefish_zsd_eco
 HANDOFF_TOP_RESULTS ?= $(HANDOFF_TOP)/results/asap7/stonefish_zsd/eco
+else
+HANDOFF_DIR ?= $(BUILD)/handoff_$(HANDOFF_GRADE)
+HANDOFF_SLICE ?= $(BUILD)/$(HANDOFF_LEVEL_zsd_slice)
+HANDOFF_SLICE_RESULTS ?= $(call results,$(HANDOFF_LEVEL_zsd_slice))
+HANDOFF_TOP ?= $(BUILD)/$(HANDOFF_LEVEL_stonefish_zsd)
+HANDOFF_TOP_RESULTS ?= $(call results,$(HANDOFF_LEVEL_stonefish_zsd))
+endif
 HANDOFF_CORNERS := slow typ fast
 
+ifeq ($(HANDOFF_GRADE),)
 # The finish stage writes the netlist along with the GDS
 $(HANDOFF_SLICE_RESULTS)/6_final.v: $(HANDOFF_SLICE_RESULTS)/6_final.gds
 $(HANDOFF_TOP_RESULTS)/6_final.v: $(HANDOFF_TOP_RESULTS)/6_final.gds
@@ -18,6 +50,7 @@ $(HANDOFF_TOP_RESULTS)/6_final.v: $(HANDOFF_TOP_RESULTS)/6_final.gds
 # Top views
 # The Makefile's own view rules serve the top in $(BUILD)/stonefish_zsd. In any
 # other folder they are made here, against the slice's views of the same corner.
+# A grade's top views come from the Makefile's views-<level>.
 ifneq ($(abspath $(HANDOFF_TOP)),$(abspath $(BUILD)/stonefish_zsd))
 $(HANDOFF_TOP)/views/stonefish_zsd.sdc: $(SDC_stonefish_zsd)
 	mkdir -p $(@D)
@@ -39,6 +72,7 @@ endef
 $(eval $(call handoff_top_view_rule,slow,$(SLOW_LIBS)))
 $(eval $(call handoff_top_view_rule,typ,$(TYP_LIBS)))
 $(eval $(call handoff_top_view_rule,fast,$(FAST_LIBS)))
+endif
 endif
 
 # Hand-off SDC
@@ -63,9 +97,40 @@ HANDOFF_RESULTS_stonefish_zsd = $(HANDOFF_TOP_RESULTS)
 handoff_product = $(abspath $(HANDOFF_RESULTS_$(1))/6_final.$(2))
 handoff_slice_view = $(if $(filter stonefish_zsd,$(1)),$(abspath $(HANDOFF_SLICE)/views/zsd_slice_$(2).lib))
 
+# A grade names every file of its layouts by absolute path, and its rules here
+# only refuse a file that is missing or older than its layout. The grade's
+# stages are redone by content keys, which make would compute again on the way,
+# and a script edited since a layout was built would start that stage over.
+handoff_built = $(if $(HANDOFF_GRADE),$(abspath $(1)),$(1))
+
+ifneq ($(HANDOFF_GRADE),)
+# $(1) module, $(2) level, $(3) layout folder, $(4) results folder. The layout
+# itself is a prerequisite of the hand-off. The Makefile makes every file
+# secondary, and make would otherwise not miss a layout that was removed while
+# its views remain.
+define handoff_layout_rules
+handoff: $(abspath $(4)/6_final.gds $(4)/6_final.odb)
+
+$(foreach type,gds odb spef v,$(abspath $(4)/6_final.$(type))):
+	@echo "handoff: $$@ is missing, make final-$(2) writes it"; exit 1
+
+$(abspath $(3)/final.gds): $(abspath $(4)/6_final.gds)
+	@echo "handoff: $$@ is missing or older than $$?, make final-$(2) writes it"; exit 1
+
+$(abspath $(addprefix $(3)/views/$(1),.lef $(HANDOFF_CORNERS:%=_%.lib))): $(abspath $(4)/6_final.gds)
+	@echo "handoff: $$@ is missing or older than $$?, make views-$(2) writes it"; exit 1
+endef
+$(eval $(call handoff_layout_rules,zsd_slice,$(HANDOFF_LEVEL_zsd_slice),$(HANDOFF_SLICE),$(HANDOFF_SLICE_RESULTS)))
+$(eval $(call handoff_layout_rules,stonefish_zsd,$(HANDOFF_LEVEL_stonefish_zsd),$(HANDOFF_TOP),$(HANDOFF_TOP_RESULTS)))
+
+# The top's model reads the slice's of the same corner
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(abspath $(HANDOFF_TOP)/views/stonefish_zsd_$(corner).lib): \
+  $(abspath $(HANDOFF_SLICE)/views/zsd_slice_$(corner).lib)))
+endif
+
 # $(1) level, $(2) mode, $(3) corner
 handoff_sdc = $(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(3)
-handoff_project_sdc = $(if $(filter shift,$(2)),$(SHIFT_SDC_$(1)),$(SDC_$(1)))
+handoff_project_sdc = $(if $(filter shift,$(2)),$(SHIFT_SDC_$(HANDOFF_LEVEL_$(1))),$(SDC_$(HANDOFF_LEVEL_$(1))))
 handoff_libs = $(HANDOFF_LIBS_$(2)) $(call handoff_slice_view,$(1),$(2))
 
 # A fresh session with the hand-off files and the SDC $(4), logged to $(5).log.
@@ -82,8 +147,8 @@ handoff_check = { LIB_FILES="$(call handoff_libs,$(1),$(3))" LEVEL=$(1) MODE=$(2
 define handoff_sdc_rules
 $(call handoff_sdc,$(1),$(2),$(3)).sdc $(call handoff_sdc,$(1),$(2),$(3)).slacks &: $(call handoff_product,$(1),odb) \
   $(call handoff_product,$(1),spef) $(call handoff_project_sdc,$(1),$(2)) $(call handoff_libs,$(1),$(3)) \
-  scripts/handoff_sdc.tcl scripts/handoff_slacks.tcl | $(HANDOFF_RESULTS_$(1))/6_final.v \
-  $(if $(filter stonefish_zsd,$(1)),$(HANDOFF_SLICE)/views/zsd_slice_$(3).lib)
+  scripts/handoff_sdc.tcl scripts/handoff_slacks.tcl | $(call handoff_built,$(HANDOFF_RESULTS_$(1))/6_final.v) \
+  $(if $(filter stonefish_zsd,$(1)),$(call handoff_built,$(HANDOFF_SLICE)/views/zsd_slice_$(3).lib))
 	mkdir -p $$(@D)
 	@echo "hand-off SDC $(1) $(2) $(3)"
 	@LIB_FILES="$(call handoff_libs,$(1),$(3))" DESIGN_DB=$(call handoff_product,$(1),odb) \
@@ -140,11 +205,16 @@ HANDOFF_FILES := $(call handoff_files,zsd_slice,$(HANDOFF_SLICE),$(HANDOFF_SLICE
 # Every fourth word is a file, after its level, view and corner or mode
 handoff_sources = $(if $(1),$(word 4,$(1)) $(call handoff_sources,$(wordlist 5,$(words $(1)),$(1))))
 handoff_arguments = $(if $(1),--file $(wordlist 1,4,$(1)) $(call handoff_arguments,$(wordlist 5,$(words $(1)),$(1))))
+handoff_grade_arguments = $(if $(HANDOFF_GRADE),--goal handoff-$(HANDOFF_GRADE) \
+  --grade "$(HANDOFF_GRADE_NAME_$(HANDOFF_GRADE))" $(HANDOFF_GRADE_CLOCK_$(HANDOFF_GRADE)))
+
+HANDOFF_SOURCES := $(call handoff_sources,$(HANDOFF_FILES))
 
 .PHONY: handoff
-handoff: $(sort $(call handoff_sources,$(HANDOFF_FILES))) $(HANDOFF_CHECKS) scripts/handoff_manifest.py
+handoff: $(sort $(call handoff_built,$(filter-out $(HANDOFF_WORK)/%,$(HANDOFF_SOURCES))) \
+  $(filter $(HANDOFF_WORK)/%,$(HANDOFF_SOURCES))) $(HANDOFF_CHECKS) scripts/handoff_manifest.py
 	@cat $(HANDOFF_CHECKS)
-	$(PYTHON_EXE) scripts/handoff_manifest.py --out $(HANDOFF_DIR) $(call handoff_arguments,$(HANDOFF_FILES)) \
+	$(PYTHON_EXE) scripts/handoff_manifest.py --out $(HANDOFF_DIR) $(call handoff_arguments,$(HANDOFF_FILES)) $(handoff_grade_arguments) \
 	  --source-folder zsd_slice $(HANDOFF_SLICE) --source-folder stonefish_zsd $(HANDOFF_TOP) \
 	  --holds stonefish_zsd zsd_slice \
 	  --note "Each level's SPEF is the one extraction of its finish stage, with the kit's single set of RC rules, so the same file is handed off for every corner." \
