@@ -52,6 +52,17 @@ def content_fault(path, view, level):
     return f"has no line matching {patterns[view]}"
 
 
+def clock_period(path, clock):
+    with open(path, errors="replace") as stream:
+        for line in stream:
+            words = line.split()
+            if words[:1] != ["create_clock"] or "-name" not in words or "-period" not in words:
+                continue
+            if words[words.index("-name") + 1] == clock:
+                return float(words[words.index("-period") + 1])
+    return None
+
+
 # The block's own shapes and instances as they stand in a GDS, layer by layer
 def block_digest(path, name):
     layout = db.Layout()
@@ -89,6 +100,9 @@ def main():
                         help="the GDS of TOP must hold the GDS of BLOCK unchanged")
     parser.add_argument("--checked", action="append", default=[], help="a check that make ran on the files")
     parser.add_argument("--note", action="append", default=[])
+    parser.add_argument("--goal", default="handoff", help="make goal that writes the folder")
+    parser.add_argument("--grade", nargs=3, metavar=("NAME", "CLOCK", "PERIOD"),
+                        help="speed grade of the files; every functional SDC must give CLOCK this period")
     arguments = parser.parse_args()
 
     # Inputs
@@ -142,6 +156,23 @@ def main():
             differing = sorted(key for key in inside.keys() | alone.keys() if inside.get(key) != alone.get(key))
             if differing:
                 faults.append(f"{top}: {block} in {gds[top]} differs from {gds[block]} in {', '.join(differing)}")
+
+    # Functional SDCs of the grade
+    grade = None
+    grade_checked = []
+    if arguments.grade:
+        name, clock, period = arguments.grade
+        period = float(period)
+        grade = {"name": name, "clock": clock, "period_ps": int(period) if period.is_integer() else period}
+        for _, _, view, condition, path in entries:
+            if view != "sdc" or not condition.startswith("func_"):
+                continue
+            found = clock_period(path, clock)
+            if found is None:
+                faults.append(f"{path}: no create_clock for {clock}")
+            elif abs(found - period) > 1e-3:
+                faults.append(f"{path}: {clock} has a period of {found:g} ps, not the {name} grade's {period:g} ps")
+        grade_checked.append(f"Every functional SDC gives {clock} the {name} grade's period of {period:g} ps")
     if faults:
         for fault in faults:
             print(f"handoff: {fault}", file=sys.stderr)
@@ -167,17 +198,19 @@ def main():
         record.update({"source": str(source_path), "bytes": target.stat().st_size, "sha256": sha256(target)})
         files.append(record)
 
-    manifest = {
-        "generator": "scripts/handoff_manifest.py (make handoff)",
+    manifest = {"generator": f"scripts/handoff_manifest.py (make {arguments.goal})"}
+    if grade:
+        manifest["grade"] = grade
+    manifest.update({
         "commit": commit,
         "dirty": bool(changes),
         "changes": changes,
         "layouts": dict(arguments.source_folder),
         "checked": [f"{top}'s GDS holds the structure {block} with the same shapes on every layer and the same "
-                    f"instances as {block}'s GDS" for top, block in arguments.holds] + arguments.checked,
+                    f"instances as {block}'s GDS" for top, block in arguments.holds] + grade_checked + arguments.checked,
         "notes": arguments.note,
         "files": files,
-    }
+    })
     (staging / "manifest.json").write_text(json.dumps(manifest, indent=2) + "\n")
     shutil.rmtree(arguments.out, ignore_errors=True)
     staging.rename(arguments.out)
