@@ -165,21 +165,65 @@ $(eval $(call eco_view_rule,fast,$(FAST_LIBS)))
 $(eval $(call eco_view_rule,typ,$(TYP_LIBS)))
 
 # Top with the changed slice (make eco-stonefish_zsd)
-# The top's routed database stays as it is. Its finish stage runs again as
-# variant eco, with the changed slice's views and its GDS merged in all four
-# places, and its views are written against the changed slice's.
+# The spine's nets into slice pins that miss their input budget against the
+# changed slice are repaired on the closed top's routed database, with every
+# other cell in place, and the touched nets are routed again. Hold is then
+# judged at the fast corner alone. The finish stage runs as variant eco, with
+# the changed slice's views and its GDS merged in all four places, and the
+# top's views are written against the changed slice's.
 ECO_TOP_BUILD ?= $(BUILD)/stonefish_zsd_eco
+ECO_TOP_START = $(call results,stonefish_zsd)
 ECO_TOP_RESULTS = $(ECO_TOP_BUILD)/results/asap7/stonefish_zsd/eco
+ECO_TOP_REPORTS = $(ECO_TOP_BUILD)/reports
 ECO_SLICE_VIEWS = $(addprefix $(ECO_BUILD)/views/zsd_slice,.lef _slow.lib _fast.lib _typ.lib)
 
 .PHONY: eco-stonefish_zsd
-eco-stonefish_zsd: $(ECO_TOP_BUILD)/final.def $(ECO_TOP_BUILD)/final.gds $(ECO_TOP_BUILD)/final_report.txt
+eco-stonefish_zsd: $(ECO_TOP_BUILD)/final.def $(ECO_TOP_BUILD)/final.gds $(ECO_TOP_BUILD)/final_report.txt \
+  $(ECO_TOP_BUILD)/budget_report.txt
 
-$(ECO_TOP_RESULTS)/5_route.odb: $(call results,stonefish_zsd)/6_final.gds
-	rm -rf $(ECO_TOP_RESULTS) $(ECO_TOP_BUILD)/logs $(ECO_TOP_BUILD)/reports
+# Clock arrival at the changed slice's reference register, from which its
+# input budgets count
+define eco_slice_clock_rule
+$(ECO_TOP_BUILD)/slice_clock_$(1).txt: $(ECO_SLICE_VIEWS) flow/stonefish_zsd/eco_slice_clock.tcl
+	mkdir -p $(ECO_TOP_BUILD)
+	LIB_FILES="$(2)" SLICE_DB=$(ECO_RESULTS)/6_final.odb SLICE_SPEF=$(ECO_RESULTS)/6_final.spef \
+	  SLICE_SDC=$(ECO_BUILD)/views/zsd_slice.sdc SLICE_CORNER=$(1) SLICE_CLOCK=$$@.part \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/stonefish_zsd/eco_slice_clock.tcl > $(ECO_TOP_BUILD)/slice_clock_$(1).log 2>&1 \
+	  || { tail $(ECO_TOP_BUILD)/slice_clock_$(1).log; exit 1; }
+	mv $$@.part $$@
+	grep "^eco:" $(ECO_TOP_BUILD)/slice_clock_$(1).log
+endef
+
+$(eval $(call eco_slice_clock_rule,slow,$(SLOW_LIBS)))
+$(eval $(call eco_slice_clock_rule,fast,$(FAST_LIBS)))
+
+ECO_TOP_SCRIPTS = $(addprefix flow/stonefish_zsd/,eco.tcl eco_hold.tcl eco_budgets.tcl)
+
+# Repair and incremental routing, with both corners in one session
+$(ECO_TOP_BUILD)/eco_routed.odb: $(ECO_TOP_START)/6_final.gds $(ECO_SLICE_VIEWS) $(ECO_TOP_BUILD)/slice_clock_slow.txt \
+  $(ECO_TOP_SCRIPTS) $(SDC_stonefish_zsd)
+	rm -rf $(ECO_TOP_REPORTS)
+	mkdir -p $(ECO_TOP_REPORTS)
+	ECO_START_DB=$(ECO_TOP_START)/5_route.odb ECO_SDC=$(SDC_stonefish_zsd) ECO_DB=$@.part ECO_REPORTS=$(ECO_TOP_REPORTS) \
+	SLICE_VIEW_DIR=$(ECO_BUILD)/views SLICE_CLOCK=$(ECO_TOP_BUILD)/slice_clock_slow.txt \
+	SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE)" \
+	$(TIME) $(LAYPNR) -threads $(NUM_CORES) -exit flow/stonefish_zsd/eco.tcl \
+	  > $(ECO_TOP_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_TOP_BUILD)/eco.log; exit 1; }
+	mv $@.part $@
+	grep -E "^eco: [0-9]+ (of|cells|nets)" $(ECO_TOP_BUILD)/eco.log
+
+# Hold at the fast corner alone, fill and the record of the change
+$(ECO_TOP_RESULTS)/5_route.odb: $(ECO_TOP_BUILD)/eco_routed.odb $(ECO_TOP_BUILD)/slice_clock_fast.txt $(ECO_TOP_SCRIPTS)
+	rm -rf $(ECO_TOP_RESULTS) $(ECO_TOP_BUILD)/logs
 	mkdir -p $(ECO_TOP_RESULTS)
-	cp $(call results,stonefish_zsd)/5_route.odb $(ECO_TOP_RESULTS)/5_route.odb
-	cp $(call results,stonefish_zsd)/5_route.sdc $(ECO_TOP_RESULTS)/5_route.sdc
+	cp $(ECO_TOP_START)/5_route.sdc $(ECO_TOP_RESULTS)/5_route.sdc
+	ECO_ROUTED_DB=$< ECO_SDC=$(SDC_stonefish_zsd) ECO_DB=$@.part ECO_REPORTS=$(ECO_TOP_REPORTS) \
+	SLICE_VIEW_DIR=$(ECO_BUILD)/views SLICE_CLOCK=$(ECO_TOP_BUILD)/slice_clock_fast.txt \
+	FAST_LIB_FILES="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE)" \
+	$(TIME) $(LAYPNR) -threads $(NUM_CORES) -exit flow/stonefish_zsd/eco_hold.tcl \
+	  > $(ECO_TOP_BUILD)/eco_hold.log 2>&1 || { tail -30 $(ECO_TOP_BUILD)/eco_hold.log; exit 1; }
+	mv $@.part $@
+	grep -E "^eco: [0-9]+ cells" $(ECO_TOP_BUILD)/eco_hold.log
 
 $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/5_route.odb $(ECO_BUILD)/final.gds $(ECO_SLICE_VIEWS)
 	rm -f $(ECO_TOP_RESULTS)/6_*
@@ -211,3 +255,18 @@ $(ECO_TOP_BUILD)/final_report.txt: $(ECO_TOP_RESULTS)/6_final.gds
 	rm $@.tmp
 	mv $@.part $@
 	grep -E "^(mode|worst slack|tns|cells)" $@
+
+# Slice input budgets of the final top at each corner
+$(ECO_TOP_BUILD)/budget_report.txt: $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_BUILD)/slice_clock_slow.txt \
+  $(ECO_TOP_BUILD)/slice_clock_fast.txt flow/stonefish_zsd/eco_budget_report.tcl flow/stonefish_zsd/eco_budgets.tcl
+	rm -f $@ $@.part
+	@for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	  LIB_FILES="$$libs" SLICE_VIEW_DIR=$(ECO_BUILD)/views REPORT_SDC=$(SDC_stonefish_zsd) REPORT_CORNER=$$corner \
+	  SLICE_CLOCK=$(ECO_TOP_BUILD)/slice_clock_$$corner.txt \
+	  DESIGN_DB=$(ECO_TOP_RESULTS)/6_final.odb DESIGN_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/stonefish_zsd/eco_budget_report.tcl > $@.tmp 2>&1 || { tail $@.tmp; exit 1; }; \
+	  grep -E "^(eco|budget|worst)" $@.tmp >> $@.part; \
+	done
+	rm $@.tmp
+	mv $@.part $@
