@@ -98,7 +98,7 @@ $(CHECKS)/targets/$(1)_$(2).txt: $(call TARGET_DB_$(2),$(1)) scripts/measure_tar
   $(if $(filter final,$(2)),$(CHECKS)/$(1)/parasitics.spef)
 	mkdir -p $$(@D)
 	LIB_FILES="$(LAYOUT_LIBS_$(1))" LEVEL=$(1) STAGE=$(2) DESIGN_DB=$(call TARGET_DB_$(2),$(1)) \
-	  CLOCK_TREE=$(if $(filter final,$(2)),1,0) SDC=$(SDC_$(1)) SPEF=$(CHECKS)/$(1)/parasitics.spef \
+	  CLOCK_TREE=$(if $(filter final,$(2)),1,0) SDC=$(TARGET_SDC_$(1)) SPEF=$(CHECKS)/$(1)/parasitics.spef \
 	  $(CHECK_TIMEOUT) $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/measure_targets.tcl > $$@.tmp 2>&1 \
 	  || { tail $$@.tmp; exit 1; }
 	mv $$@.tmp $$@
