@@ -33,14 +33,15 @@ SLICE_VIEW = $(abspath $(BUILD)/zsd_slice/views/zsd_slice_slow.lib)
 # The routed database once the flow has written it, with extracted parasitics
 # and a clock tree. Until then the placed one, with parasitics estimated from
 # the placement and ideal clocks.
+# $(1) module, $(2) the level whose build holds it
 layout_stage = $(if $(wildcard $(call flow_results,$(1))/6_final.odb),6_final,3_place)
 define layout_variables
-LAYOUT_DB_$(1) = $$(call flow_results,$(1))/$$(call layout_stage,$(1)).odb
-LAYOUT_PARASITICS_$(1) = $$(if $$(filter 6_final,$$(call layout_stage,$(1))),extracted,estimated)
-LAYOUT_CLOCK_TREE_$(1) = $$(if $$(filter 6_final,$$(call layout_stage,$(1))),1,0)
-STITCH_LOG_$(1) = $$(call flow_logs,$(1))/3_1_place_gp_skip_io.log
+LAYOUT_DB_$(1) = $$(call flow_results,$(2))/$$(call layout_stage,$(2)).odb
+LAYOUT_PARASITICS_$(1) = $$(if $$(filter 6_final,$$(call layout_stage,$(2))),extracted,estimated)
+LAYOUT_CLOCK_TREE_$(1) = $$(if $$(filter 6_final,$$(call layout_stage,$(2))),1,0)
+STITCH_LOG_$(1) = $$(call flow_logs,$(2))/3_1_place_gp_skip_io.log
 endef
-$(foreach level,$(CHECK_LEVELS),$(eval $(call layout_variables,$(level))))
+$(foreach level,$(CHECK_LEVELS),$(eval $(call layout_variables,$(level),$(level))))
 LAYOUT_LIBS_zsd_slice = $(SLOW_LIBS)
 LAYOUT_LIBS_stonefish_zsd = $(SLOW_LIBS) $(SLICE_VIEW)
 
@@ -60,8 +61,17 @@ $(foreach level,$(CHECK_LEVELS),$(eval LAYOUT_PARASITICS_$(level) = extracted))
 $(foreach level,$(CHECK_LEVELS),$(eval LAYOUT_CLOCK_TREE_$(level) = 1))
 LAYOUT_LIBS_stonefish_zsd = $(SLOW_LIBS) $(ECO_SLICE_BUILD)/views/zsd_slice_slow.lib
 STITCH_LOG_zsd_slice = $(CHECKS)/scan/zsd_slice_eco_chains.txt
+
+# The 1.25 GHz grade
+# With CHECK_LAYOUTS=1250 (make check-1250) the checks read the grade's levels
+# as they stand, each routed or else placed, with the grade slice's views, and
+# write to build/checks_1250/.
+else ifeq ($(CHECK_LAYOUTS),1250)
+CHECKS = $(BUILD)/checks_1250
+$(foreach level,$(CHECK_LEVELS),$(eval $(call layout_variables,$(level),$(level)_1250)))
+LAYOUT_LIBS_stonefish_zsd = $(SLOW_LIBS) $(abspath $(GRADE_SLICE_VIEWS))/zsd_slice_slow.lib
 else ifneq ($(CHECK_LAYOUTS),closed)
-$(error CHECK_LAYOUTS is '$(CHECK_LAYOUTS)', not closed or eco)
+$(error CHECK_LAYOUTS is '$(CHECK_LAYOUTS)', not closed, eco or 1250)
 endif
 
 # Simulation models of the kit's cells in every Vt flavour
@@ -79,7 +89,14 @@ SCAN_NETLISTS_zsd_slice = $(CHECKS)/zsd_slice/netlist.v
 SCAN_NETLISTS_stonefish_zsd = $(CHECKS)/stonefish_zsd/netlist.v $(CHECKS)/zsd_slice/netlist.v
 SCAN_STITCH_zsd_slice = 0:$(STITCH_LOG_zsd_slice)
 SCAN_STITCH_stonefish_zsd = $(foreach offset,0 8 16 24,$(offset):$(STITCH_LOG_zsd_slice)) 0:$(STITCH_LOG_stonefish_zsd)
-scan_stitch = --chains $(SCAN_CHAINS_$(1)) $(addprefix --stitch ,$(SCAN_STITCH_$(1)))
+SCAN_OPTIONS_zsd_slice :=
+SCAN_OPTIONS_stonefish_zsd :=
+# The grade top appends a segment of spine flops behind each slice chain, and
+# its stitch report gives that segment's length on the chain's own line
+ifeq ($(CHECK_LAYOUTS),1250)
+SCAN_OPTIONS_stonefish_zsd := --add-segments
+endif
+scan_stitch = --chains $(SCAN_CHAINS_$(1)) $(SCAN_OPTIONS_$(1)) $(addprefix --stitch ,$(SCAN_STITCH_$(1)))
 stitch_logs = $(sort $(foreach item,$(SCAN_STITCH_$(1)),$(word 2,$(subst :, ,$(item)))))
 
 define scan_rules
@@ -154,6 +171,11 @@ ifeq ($(CHECK_LAYOUTS),eco)
 RESET_RTL = $(ECO_SLICE_BUILD)/source
 RESET_FILES_synth = $(abspath $(BUILD)/stonefish_zsd/synth/stonefish_zsd.v) $(ECO_SLICE_BUILD)/synth/zsd_slice.v
 endif
+# The grade is built from the changed RTL, which make applies in the ECO's copy
+ifeq ($(CHECK_LAYOUTS),1250)
+RESET_RTL = $(ECO_SLICE_BUILD)/source
+RESET_FILES_synth = $(abspath $(call synth_netlist,stonefish_zsd_1250) $(call synth_netlist,zsd_slice_1250))
+endif
 
 define reset_rules
 $(CHECKS)/reset/$(1).f: $(RESET_FILES_$(1)) $(CHECKS)/cells.v tests/reset_top_tb.sv
@@ -183,8 +205,11 @@ FLAT_SLICE_SPEF = $(CHECKS)/zsd_slice/parasitics.spef
 parasitics_source = $(if $(filter extracted,$(1)),extracted from the routes,estimated from the placement)
 FLAT_PARASITICS = top $(call parasitics_source,$(LAYOUT_PARASITICS_stonefish_zsd)), slice $(call parasitics_source,$(LAYOUT_PARASITICS_zsd_slice))
 FLAT_LOGIC =
-ifeq ($(CHECK_LAYOUTS),eco)
+ifneq ($(filter eco 1250,$(CHECK_LAYOUTS)),)
 FLAT_LOGIC = u_config.steal_threshold* u_steal_arbiter.plan_valid*
+endif
+ifeq ($(CHECK_LAYOUTS),1250)
+FLAT_SDC_func = $(SDC_stonefish_zsd_1250)
 endif
 FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat/$(mode)_$(corner).rpt))
 
@@ -198,6 +223,9 @@ $(CHECKS)/flat/summary.txt: $(FLAT_REPORTS) scripts/flat_summary.py
 # pin is past its budget, and on a failure the worst pins are shown.
 BUDGET_SLICE_SDC = $(SDC_zsd_slice)
 BUDGET_TOP_SDC = $(FLAT_SDC_func)
+ifeq ($(CHECK_LAYOUTS),1250)
+BUDGET_SLICE_SDC = $(SDC_zsd_slice_1250)
+endif
 
 $(CHECKS)/budgets/table.txt: $(CHECKS)/budgets/flat.rpt
 	@test "$(LAYOUT_PARASITICS_zsd_slice) $(LAYOUT_PARASITICS_stonefish_zsd)" = "extracted extracted" \
@@ -215,10 +243,21 @@ TARGET_DB_floorplan = $(call flow_results,$(1))/2_floorplan.odb
 TARGET_DB_place = $(call flow_results,$(1))/3_place.odb
 TARGET_DB_final = $(call flow_results,$(1))/6_final.odb
 target_stages = synth floorplan place $(if $(filter 6_final,$(call layout_stage,$(1))),final)
+TARGET_SDC_zsd_slice = $(SDC_zsd_slice)
+TARGET_SDC_stonefish_zsd = $(SDC_stonefish_zsd)
 # The ECO starts from the closed databases, so only the final stage changes
 ifeq ($(CHECK_LAYOUTS),eco)
 TARGET_DB_final = $(call eco_results,$(1))/6_final.odb
 target_stages = synth floorplan place final
+endif
+ifeq ($(CHECK_LAYOUTS),1250)
+TARGET_DB_synth = $(call flow_results,$(1)_1250)/1_synth.odb
+TARGET_DB_floorplan = $(call flow_results,$(1)_1250)/2_floorplan.odb
+TARGET_DB_place = $(call flow_results,$(1)_1250)/3_place.odb
+TARGET_DB_final = $(call flow_results,$(1)_1250)/6_final.odb
+target_stages = synth floorplan place $(if $(filter 6_final,$(call layout_stage,$(1)_1250)),final)
+TARGET_SDC_zsd_slice = $(SDC_zsd_slice_1250)
+TARGET_SDC_stonefish_zsd = $(SDC_stonefish_zsd_1250)
 endif
 TARGET_FIGURES = $(foreach level,$(CHECK_LEVELS),$(foreach stage,$(call target_stages,$(level)),$(CHECKS)/targets/$(level)_$(stage).txt))
 
@@ -231,9 +270,13 @@ include tools/checks.mk
 # Each check must fail on its bad input in tests/cases/. A case passes when
 # the check fails, and the check's output is kept as the case's result.
 CASES := scan_broken_chains reset_lane_egress reset_spine_egress flat_missing_spef flat_wrong_spef \
-  flat_missing_corner flat_setup_miss targets_bad_layout scan_sdf_hold scan_sdf_race budgets_reset_cut
+  flat_missing_corner flat_setup_miss targets_bad_layout scan_sdf_hold scan_sdf_race budgets_reset_cut \
+  scan_segment_extra
 ifeq ($(CHECK_LAYOUTS),eco)
 CASES := scan_eco_closed_slice flat_eco_closed_slice
+endif
+ifeq ($(CHECK_LAYOUTS),1250)
+CASES := scan_1250_closed_slice flat_1250_closed_slice
 endif
 
 # $(1) result file, $(2) the command that must fail
@@ -291,24 +334,36 @@ $(CHECKS)/cases/budgets_reset_cut.txt: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)
 	  FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) $(CHECKS)/cases/budgets_reset_cut/budgets/table.txt; \
 	  ! grep -E '^u_slice_[0-3] +rst_n +input +max .*FAIL$$' $(CHECKS)/cases/budgets_reset_cut/budgets/table.txt.out ))
 
+# Spine segments that the closed top does not have, appended to its own
+# stitch report. Its 32 slice chains must then come out short, and its eight
+# spine chains still pass.
+SEGMENT_CASE = $(CHECKS)/cases/scan_segment_extra
+$(CHECKS)/cases/scan_segment_extra.txt: $(CHECKS)/scan/stonefish_zsd.log $(call stitch_logs,stonefish_zsd) \
+  tests/cases/scan_segment_extra.log scripts/scan_check.py
+	mkdir -p $(SEGMENT_CASE)
+	cat $(STITCH_LOG_stonefish_zsd) tests/cases/scan_segment_extra.log > $(SEGMENT_CASE)/stitch.log
+	@$(call expect_failure,$@,( python3 scripts/scan_check.py $< --add-segments \
+	  $(subst :$(STITCH_LOG_stonefish_zsd),:$(SEGMENT_CASE)/stitch.log,$(call scan_stitch,stonefish_zsd)) > $(SEGMENT_CASE)/scan.txt; \
+	  cat $(SEGMENT_CASE)/scan.txt; ! grep -qx '8 passed, 32 failed' $(SEGMENT_CASE)/scan.txt ))
+
 # The sub-make reads $(1) in TARGET_DB_place as each level's name
 $(CHECKS)/cases/targets_bad_layout.txt: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/cases/targets_bad_layout/$(level).odb)
 	@$(call expect_failure,$@,$(CHECKS_MAKE) CHECKS=$(CHECKS)/cases/targets_bad_layout \
 	  'TARGET_DB_place=$(CHECKS)/cases/targets_bad_layout/$$(1).odb' 'target_stages=synth floorplan place' \
 	  $(CHECKS)/cases/targets_bad_layout/targets/table.txt)
 
-# The ECO's scan and flat checks must refuse the closed slice, which lacks
-# the seven threshold flops
+# The scan and flat checks of the ECO and of the grade must refuse the closed
+# slice, which lacks the seven threshold flops
 CLOSED_SLICE_DB = $(call flow_results,zsd_slice)/6_final.odb
 
-$(CHECKS)/cases/scan_eco_closed_slice.txt: $(CLOSED_SLICE_DB)
-	@$(call expect_failure,$@,$(CHECKS_MAKE) CHECK_LAYOUTS=eco CHECKS=$(CHECKS)/cases/scan_eco_closed_slice \
-	  LAYOUT_DB_zsd_slice=$< $(CHECKS)/cases/scan_eco_closed_slice/scan/zsd_slice.txt)
+$(CHECKS)/cases/scan_%_closed_slice.txt: $(CLOSED_SLICE_DB)
+	@$(call expect_failure,$@,$(CHECKS_MAKE) CHECK_LAYOUTS=$* CHECKS=$(CHECKS)/cases/scan_$*_closed_slice \
+	  LAYOUT_DB_zsd_slice=$< $(CHECKS)/cases/scan_$*_closed_slice/scan/zsd_slice.txt)
 
-$(CHECKS)/cases/flat_eco_closed_slice.txt: $(CLOSED_SLICE_DB) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
-	@$(call expect_failure,$@,$(CHECKS_MAKE) CHECK_LAYOUTS=eco CHECKS=$(CHECKS)/cases/flat_eco_closed_slice \
+$(CHECKS)/cases/flat_%_closed_slice.txt: $(CLOSED_SLICE_DB) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF)
+	@$(call expect_failure,$@,$(CHECKS_MAKE) CHECK_LAYOUTS=$* CHECKS=$(CHECKS)/cases/flat_$*_closed_slice \
 	  LAYOUT_DB_zsd_slice=$< FLAT_MODES=func FLAT_CORNERS=ss FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) $(CHECKS)/cases/flat_eco_closed_slice/flat/summary.txt)
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) $(CHECKS)/cases/flat_$*_closed_slice/flat/summary.txt)
 
 # A check whose inputs from the flow are missing cannot run. With the
 # makefile's .SECONDARY, make would take an older result instead.
@@ -337,11 +392,33 @@ check-budgets: $(CHECKS)/budgets/table.txt
 check-cases: $(foreach case,$(CASES),$(CHECKS)/cases/$(case).txt)
 	@echo "$(words $(CASES)) passed, 0 failed"
 
-# The same checks and their own cases on the ECO layouts
-.PHONY: check-eco check-eco-cases
+# Runs of several checks
+# Every check runs even when one before it has failed, and the run ends with
+# a line per check and fails if any of them failed.
+# $(1) layouts, $(2) checks
+CHECK_TARGETS := check-scan check-scan-sdf check-reset check-flat check-targets check-budgets
+ECO_CHECK_TARGETS := $(filter-out check-scan-sdf,$(CHECK_TARGETS))
+run_checks = summary=""; failed=0; total=0; \
+  for layouts in $(1); do \
+    for check in $(2); do \
+      total=$$((total + 1)); \
+      if $(CHECKS_MAKE) CHECK_LAYOUTS=$$layouts $$check; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+      summary="$$summary$$result $$check, $$layouts layouts|"; \
+    done; \
+  done; \
+  echo "$$summary" | tr '|' '\n' | sed '/^$$/d'; \
+  echo "$$((total - failed)) passed, $$failed failed"; \
+  test $$failed -eq 0
+
+# The same checks and their own cases on the ECO layouts and on the grade's
+.PHONY: check-eco check-eco-cases check-1250 check-1250-cases
 check-eco:
-	@$(CHECKS_MAKE) CHECK_LAYOUTS=eco check-scan check-reset check-flat check-targets check-budgets
+	@$(call run_checks,eco,$(ECO_CHECK_TARGETS))
 check-eco-cases:
 	@$(CHECKS_MAKE) CHECK_LAYOUTS=eco check-cases
+check-1250:
+	@$(call run_checks,1250,$(CHECK_TARGETS))
+check-1250-cases:
+	@$(CHECKS_MAKE) CHECK_LAYOUTS=1250 check-cases
 
 endif

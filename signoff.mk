@@ -5,6 +5,7 @@
 # layouts. Each whole run goes to build/signoff/NAME.
 
 .PHONY: signoff signoff-zsd_slice signoff-stonefish_zsd signoff-zsd_slice_eco signoff-stonefish_zsd_eco own-checks
+.PHONY: signoff-1250 signoff-zsd_slice_1250 signoff-stonefish_zsd_1250
 
 signoff: signoff-zsd_slice signoff-stonefish_zsd signoff-zsd_slice_eco signoff-stonefish_zsd_eco own-checks
 
@@ -21,6 +22,15 @@ signoff-stonefish_zsd_eco: signoff-zsd_slice_eco eco-stonefish_zsd
 	signoff run signoff/stonefish_zsd_eco.toml --release --out $(BUILD)/signoff/stonefish_zsd_eco
 
 own-checks: final-zsd_slice final-stonefish_zsd eco-zsd_slice eco-stonefish_zsd
-	$(MAKE) --no-print-directory check-scan check-scan-sdf check-reset check-flat check-targets check-budgets
-	$(MAKE) --no-print-directory check-eco
-	$(MAKE) --no-print-directory check-scan-sdf CHECK_LAYOUTS=eco
+	@$(call run_checks,closed eco,$(CHECK_TARGETS))
+
+# The 1.25 GHz grade: its slice, then its top, whose levels check reads the
+# slice's run, and the project's own checks on both
+signoff-1250: signoff-zsd_slice_1250 signoff-stonefish_zsd_1250
+	$(MAKE) --no-print-directory check-1250
+
+signoff-zsd_slice_1250: final-zsd_slice_1250 views-zsd_slice_1250
+	signoff run signoff/zsd_slice_1250.toml --out $(BUILD)/signoff/zsd_slice_1250
+
+signoff-stonefish_zsd_1250: signoff-zsd_slice_1250 final-stonefish_zsd_1250
+	signoff run signoff/stonefish_zsd_1250.toml --out $(BUILD)/signoff/stonefish_zsd_1250

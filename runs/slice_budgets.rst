@@ -414,12 +414,92 @@ misses them by similar amounts:
 - ``scan_in`` and ``scan_out`` on every slice, by up to 347.8 ps
   (``u_slice_3/scan_in[0]``) and 270.4 ps (``u_slice_2/scan_out[1]``).
   The slice's SDC budgets the scan pins in the functional mode, although
-  they carry no data there, and the top's route was not held to that.
+  they carry no test data there. The timer still times them (see "Scan
+  ports" below), and the top's route was not held to the slice's figure.
 
 Flat timing across both levels meets on both tops, because the logic behind
 these pins is short. The budgets are what a later change inside a slice relies on, so the
 misses stand as failures of the check (see the run record "Flat timing and
 scan of the top with the changed slice").
+
+Scan ports
+----------
+
+We looked at judging ``scan_in`` and ``scan_out`` in the shift mode alone,
+where they carry test data, and leaving them out of the functional rows.
+Two runs showed that this would not be sound yet, so the check still judges
+them in the functional mode.
+
+The scan inputs are timed in the functional mode. With ``scan_en`` at 0 by
+case analysis, the slice alone under its functional SDC times ``scan_in[0]``
+to the SI pin of ``g_lane[0].u_lane.egress_weight[36]`` with 377.9 ps of
+setup slack and 49.7 ps of hold slack at SS. The links between the flops of
+a chain, from one flop's QN to the next flop's SI, are timed as well. The
+kit's scan flops (SDFH) have setup and hold arcs on SI without a condition,
+beside the ones conditioned on SE, and the timer keeps them with
+``scan_en`` at 0. Flat at the top, ``u_slice_0/scan_in[0]`` has 157.5 ps of
+setup and 98.8 ps of hold slack. The last flop of a chain drives
+``scan_out`` and changes in the functional mode as well, so the port is
+timed there too (``u_slice_2/scan_out[1]`` to the top's ``scan_out[17]``,
+91.9 ps of setup slack). These slacks were read with ``report_checks``
+through the pins, on the netlists and parasitics that ``make check-budgets``
+extracts from the closed layouts, under each level's functional SDC. The
+functional budgets on the scan pins are therefore constraints that the timer
+applies at both levels.
+
+The shift budgets of the two levels do not agree either. The top's shift SDC
+drives the scan inputs and the bypassed reset from the tester at mid-period
+(5000 ps) and strobes the scan outputs there, while the slice's shift SDC
+gives every port 2000 ps. We ran the check's two scripts with the shift SDCs
+of both levels (``constraints/zsd_slice_shift.sdc`` and
+``constraints/stonefish_zsd_shift.sdc``) on the netlists and parasitics that
+``make check-budgets`` extracts from the closed layouts. That run misses 68
+of its 6,896 checks, every one on the -max side of ``scan_in``, ``scan_out``
+or ``rst_n``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - ``scan_in``, worst pin
+     - figure
+     - ``scan_out``, worst pin
+     - figure
+     - ``rst_n`` figure
+   * - u_slice_0
+     - ``scan_in[0]``
+     - 5227.1
+     - ``scan_out[6]``
+     - 5072.5
+     - 5418.1
+   * - u_slice_1
+     - ``scan_in[1]``
+     - 5203.2
+     - ``scan_out[4]``
+     - 5060.1
+     - 5515.3
+   * - u_slice_2
+     - ``scan_in[0]``
+     - 5229.9
+     - ``scan_out[1]``
+     - 5100.4
+     - 5425.4
+   * - u_slice_3
+     - ``scan_in[0]``
+     - 5247.8
+     - ``scan_out[7]``
+     - 5085.5
+     - 5533.6
+
+Every budget in that table is 2000 ps. Every functional port passes in the
+shift mode, the closest being ``u_slice_2/wgt_data[11]`` with 1532.7 ps to
+spare, and every -min check passes. The shift paths themselves meet, since
+flat timing in the shift mode at SS leaves 3607.2 ps of setup slack
+(``make check-flat`` on the closed layouts). It is the two levels' budgets
+that disagree. Before the scan pins can be judged in the shift mode alone,
+the slice's shift budgets on ``scan_in``, ``scan_out`` and ``rst_n`` must be
+set from the top's tester timing, and the functional SDCs of both levels
+must stop the timer from checking SI in the functional mode.
 
 After the top's ECO is repaired
 -------------------------------
@@ -450,7 +530,8 @@ What was not checked
 --------------------
 
 - The shift mode, and the fast corner. The check reads the functional SDCs
-  at SS, so hold is checked at SS alone.
+  at SS, so hold is checked at SS alone. The shift run above was made by
+  hand and is not part of the check.
 - Input pins that reach no cell inside the slice. They are listed, not
   measured.
 - The bad input ``tests/cases/budgets_reset_cut.sdc``, which cuts the reset's

@@ -7,6 +7,8 @@ import sys
 
 LINE = re.compile(r"scan (\d+) in ([01xz]+) out ([01xz]+)$")
 STITCH = re.compile(r"scan chain (\d+): (\d+) flops")
+SEGMENT = re.compile(r"scan chain (\d+): (\d+) spine flops behind (\S+)\s*$")
+SEGMENT_HEAD = re.compile(r"/scan_out\[(\d+)\]$")
 MINIMUM_CHECKED = 64
 
 
@@ -14,8 +16,10 @@ class CheckError(Exception):
     pass
 
 
-def stitch_lengths(sources, chains):
+def stitch_lengths(sources, chains, add_segments=False):
     lengths = {}
+    origins = {}
+    segments = {}
     for source in sources:
         offset, _, path = source.partition(":")
         path = pathlib.Path(path)
@@ -23,6 +27,18 @@ def stitch_lengths(sources, chains):
             raise CheckError(f"stitch report {source} is not OFFSET:FILE of an existing file")
         found = 0
         for line in path.read_text(errors="replace").splitlines():
+            match = SEGMENT.search(line)
+            if not match and "spine flops" in line:
+                raise CheckError(f"{path}: line not understood: {line.strip()}")
+            if match:
+                if not add_segments:
+                    raise CheckError(f"{path} appends spine flops to a chain, which only --add-segments reads: {line.strip()}")
+                chain = int(offset) + int(match.group(1))
+                if chain in segments:
+                    raise CheckError(f"chain {chain} is given two segments")
+                segments[chain] = (int(match.group(2)), match.group(3), path)
+                found += 1
+                continue
             match = STITCH.search(line)
             if not match:
                 continue
@@ -31,14 +47,29 @@ def stitch_lengths(sources, chains):
             if lengths.get(chain, length) != length:
                 raise CheckError(f"chain {chain} is reported with {lengths[chain]} and {length} flops")
             lengths[chain] = length
+            origins[chain] = (int(match.group(1)), path)
             found += 1
         if not found:
             raise CheckError(f"{path} reports no scan chain")
+
+    # A segment follows the scan output of the chain that it extends, so
+    # the pin it names carries that chain's own number in its report
+    parts = {}
+    for chain, (length, head, path) in sorted(segments.items()):
+        if chain not in lengths:
+            raise CheckError(f"chain {chain} has a segment behind {head} in {path} but no chain ahead of it")
+        own_chain, own_path = origins[chain]
+        match = SEGMENT_HEAD.search(head)
+        if own_path == path or not match or int(match.group(1)) != own_chain:
+            raise CheckError(f"chain {chain}: the segment behind {head} does not follow chain {own_chain} of {own_path}")
+        parts[chain] = (lengths[chain], length)
+        lengths[chain] += length
+
     missing = [chain for chain in range(chains) if chain not in lengths]
     extra = [chain for chain in lengths if chain >= chains]
     if missing or extra:
         raise CheckError(f"stitch reports lack chains {missing} or add chains {extra}")
-    return lengths
+    return lengths, parts
 
 
 # Lines "scan T in BITS out BITS", with chain 0 as the last bit
@@ -102,13 +133,15 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--stitch", action="append", required=True,
                         help="OFFSET:FILE, a layout log whose chain K is chain OFFSET+K here")
+    parser.add_argument("--add-segments", action="store_true",
+                        help="add the spine flops that a report appends behind a chain of another report")
     parser.add_argument("--cycles-needed", action="store_true",
                         help="print the cycles that the simulation must run, and stop")
     arguments = parser.parse_args()
 
     if arguments.cycles_needed:
         try:
-            lengths = stitch_lengths(arguments.stitch, arguments.chains)
+            lengths, _ = stitch_lengths(arguments.stitch, arguments.chains, arguments.add_segments)
         except CheckError as error:
             sys.exit(f"scan check cannot run: {error}")
         print(max(lengths.values()) + 2 * MINIMUM_CHECKED)
@@ -117,7 +150,7 @@ def main():
         parser.error("the simulation log is needed")
 
     try:
-        lengths = stitch_lengths(arguments.stitch, arguments.chains)
+        lengths, parts = stitch_lengths(arguments.stitch, arguments.chains, arguments.add_segments)
         inputs, outputs = simulation(arguments.log, arguments.chains)
     except CheckError as error:
         print(f"scan check cannot run: {error}")
@@ -128,11 +161,12 @@ def main():
     for chain in range(arguments.chains):
         length = lengths[chain]
         polarity = "inverting" if length % 2 else "not inverting"
+        sum_text = " = {} + {} spine".format(*parts[chain]) if chain in parts else ""
         fault = judge(chain, length, inputs, outputs)
         if fault:
-            print(f"chain {chain:2d}: length {length:5d} {polarity:13s} FAIL: {fault}")
+            print(f"chain {chain:2d}: length {length:5d}{sum_text} {polarity:13s} FAIL: {fault}")
         else:
-            print(f"chain {chain:2d}: length {length:5d} {polarity:13s} pass")
+            print(f"chain {chain:2d}: length {length:5d}{sum_text} {polarity:13s} pass")
             passed += 1
     failed = arguments.chains - passed
     print(f"{passed} passed, {failed} failed")
