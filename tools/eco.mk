@@ -165,9 +165,9 @@ $(eval $(call eco_view_rule,fast,$(FAST_LIBS)))
 $(eval $(call eco_view_rule,typ,$(TYP_LIBS)))
 
 # Top with the changed slice (make eco-stonefish_zsd)
-# The spine's nets into slice pins that miss their input budget against the
-# changed slice are repaired on the closed top's routed database, with every
-# other cell in place, and the touched nets are routed again. Hold is then
+# The spine's nets into and out of slice pins that miss their budget against
+# the changed slice are repaired on the closed top's routed database, with
+# every other cell in place, and the touched nets are routed again. Hold is then
 # judged at the fast corner alone. The finish stage runs as variant eco, with
 # the changed slice's views and its GDS merged in all four places, and the
 # top's views are written against the changed slice's.
@@ -182,7 +182,7 @@ eco-stonefish_zsd: $(ECO_TOP_BUILD)/final.def $(ECO_TOP_BUILD)/final.gds $(ECO_T
   $(ECO_TOP_BUILD)/budget_report.txt
 
 # Clock arrival at the changed slice's reference register, from which its
-# input budgets count
+# port budgets count
 define eco_slice_clock_rule
 $(ECO_TOP_BUILD)/slice_clock_$(1).txt: $(ECO_SLICE_VIEWS) flow/stonefish_zsd/eco_slice_clock.tcl
 	mkdir -p $(ECO_TOP_BUILD)
@@ -256,7 +256,7 @@ $(ECO_TOP_BUILD)/final_report.txt: $(ECO_TOP_RESULTS)/6_final.gds
 	mv $@.part $@
 	grep -E "^(mode|worst slack|tns|cells)" $@
 
-# Slice input budgets of the final top at each corner
+# Slice port budgets of the final top at each corner
 $(ECO_TOP_BUILD)/budget_report.txt: $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_BUILD)/slice_clock_slow.txt \
   $(ECO_TOP_BUILD)/slice_clock_fast.txt flow/stonefish_zsd/eco_budget_report.tcl flow/stonefish_zsd/eco_budgets.tcl
 	rm -f $@ $@.part
