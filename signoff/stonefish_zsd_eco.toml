@@ -16,16 +16,17 @@ def = "$eco/final.def"
 gds = "$eco/final.gds"
 
 # The top's ECO only adds buffers and sizes cells on the spine's paths into
-# the slice pins. Cells that grew and no longer fit their sites are moved.
+# and out of the slice pins. Cells that grew and no longer fit their sites
+# are moved.
 [frozen]
 start = "$start"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = [
-  "_24595_", "_24614_", "_24622_", "_24643_", "_24649_", "_24650_",
-  "_24655_", "_24656_", "_24660_", "_24663_", "_24673_", "_24681_",
-  "_24686_", "_24689_", "_24691_", "_24695_", "_24699_", "_24709_",
-  "_24710_", "_24711_", "_24717_", "_24718_", "_24728_", "_24742_",
-  "_24748_", "_24749_", "_24987_", "_25112_", "load_slew18750", "load_slew18757",
+  "_24595_", "_24614_", "_24622_", "_24643_", "_24649_", "_24655_",
+  "_24656_", "_24660_", "_24663_", "_24673_", "_24681_", "_24686_",
+  "_24689_", "_24691_", "_24695_", "_24699_", "_24709_", "_24710_",
+  "_24711_", "_24717_", "_24718_", "_24728_", "_24742_", "_24748_",
+  "_24749_", "_24987_", "_25112_", "_25682_", "load_slew18750", "load_slew18757",
   "load_slew18758", "load_slew18761", "load_slew18767", "load_slew18768", "load_slew18769", "load_slew18771",
   "load_slew18775", "load_slew18781", "load_slew18788", "load_slew18798", "load_slew18801", "load_slew18813",
   "load_slew18927", "load_slew18930", "load_slew18931", "load_slew18935", "load_slew18941", "load_slew18943",
@@ -34,10 +35,10 @@ except = [
   "rebuffer5297", "rebuffer5301", "rebuffer5311", "rebuffer5312", "rebuffer5317", "rebuffer5318",
   "rebuffer5326", "rebuffer5341", "rebuffer5346", "rebuffer5349", "rebuffer5356", "rebuffer5363",
   "rebuffer5365", "rebuffer5370", "rebuffer5389", "rebuffer5404", "rebuffer5420", "rebuffer5421",
-  "rebuffer5425", "rebuffer5459", "rebuffer5469", "rebuffer5472", "rebuffer5483", "rebuffer5509",
-  "rebuffer5545", "rebuffer5578", "rebuffer12572", "rebuffer19321", "u_core_reset_sync/rebuffer23181"
+  "rebuffer5425", "rebuffer5437", "rebuffer5459", "rebuffer5469", "rebuffer5472", "rebuffer5483",
+  "rebuffer5509", "rebuffer5545", "rebuffer5578", "rebuffer12572", "rebuffer19321", "u_core_reset_sync/rebuffer23181"
 ]
-reason = "the budget repair of the spine's nets into the slice pins gives cells on those paths larger sizes, and these 89 no longer fit their sites, so legalization moves them to the nearest free ones; no cell of the closed top is removed"
+reason = "the budget repair of the spine's nets into and out of the slice pins gives cells on those paths larger sizes, and these 90 no longer fit their sites, so legalization moves them to the nearest free ones; no cell of the closed top is removed"
 
 [[mode]]
 name = "func"

@@ -1,5 +1,5 @@
-# ECO of the routed top for the changed slice: the spine's nets into slice
-# pins that miss their input budget get buffers and larger drivers, every
+# ECO of the routed top for the changed slice: the spine's nets into and out
+# of slice pins that miss their budget get buffers and larger drivers, every
 # other cell stays where it is, and the touched nets are routed again.
 
 define_corners slow fast
@@ -171,6 +171,96 @@ proc repair_slice_pins {targets} {
   return $missed_pins
 }
 
+# Output targets
+# The spine's need after a slice output falls as the required time at the pin
+# rises, so each pin gets the least required time that keeps its need at the
+# budget less the margin. The flat timing of both levels (make check-budgets)
+# read the outputs' need up to 14 ps above this session's figure, so outputs
+# get 15 ps more margin.
+set output_allowance 15
+proc output_targets {margin} {
+  global slice_clock
+  set targets {}
+  foreach row [slice_output_table $slice_clock] {
+    lassign $row slice group pin need budget
+    set name $slice/$pin
+    dict set targets $name [expr {[pin_required [get_pins $name] max] + $need - $budget + $margin}]
+  }
+  return $targets
+}
+
+# Repair of the paths that leave the output pins in targets (pin name and
+# least required time). The need does not depend on the arrival at the pin,
+# so a path can meet its capturing register with room to spare and still miss
+# the budget. Each missed pin therefore gets a path delay limit through it
+# that sets the slack at the pin to its required time less the target. The
+# limit replaces the clock's own check on those paths, it is found from the
+# slack under a zero limit, and it lives in this session alone.
+proc repair_slice_outputs {targets} {
+  global block
+  set missed {}
+  set shortfall {}
+  dict for {name target} $targets {
+    set required [pin_required [get_pins $name] max]
+    if {$required < $target} {
+      lappend missed $name
+      dict set shortfall $name [expr {$required - $target}]
+    }
+  }
+  puts "eco: [llength $missed] of [dict size $targets] slice output pins miss their target"
+  if {![llength $missed]} {
+    return 0
+  }
+  set missed_pins [get_pins $missed]
+  foreach pin $missed_pins {
+    set_max_delay 0 -through $pin
+  }
+  set limits {}
+  foreach pin $missed_pins {
+    set name [get_full_name $pin]
+    dict set limits $name [expr {[dict get $shortfall $name] - [get_property $pin slack_max]}]
+  }
+  foreach pin $missed_pins {
+    set_max_delay [dict get $limits [get_full_name $pin]] -through $pin
+  }
+
+  set free {}
+  foreach path_end [find_timing_paths -path_delay max -through $missed_pins -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+    foreach point [$path_end points] {
+      set name [get_full_name [[$point pin] instance]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|ICG|DLL|DHL)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      dict set free $name 1
+    }
+  }
+  puts "eco: [dict size $free] cells on the late slice output paths may be sized"
+
+  # The cells that the input repair added are held as well, so that their
+  # sizes and flavours stay as that repair left them.
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch [expr {![dict exists $free [$inst getName]]}]
+  }
+  repair_timing -setup -sequence {buffer size vt_swap} -skip_last_gasp -skip_pin_swap \
+    -skip_gate_cloning -skip_buffer_removal
+  foreach pin $missed_pins {
+    unset_path_exceptions -through $pin
+  }
+  set late [lmap name $missed {
+    if {[pin_required [get_pins $name] max] >= [dict get $targets $name]} continue
+    set name
+  }]
+  puts "eco: [llength $late] slice output pins still miss their target"
+
+  repair_design
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  return [llength $missed]
+}
+
 # Legal places for new and grown cells, with the closed top's other cells
 # locked, and new routes for every net whose pins differ from reference. The
 # repair legalizes the cells that it sizes, and moves some neighbours with
@@ -257,7 +347,9 @@ foreach row [budget_rows] {
   lassign $row slice group pin late late_limit
   dict set targets $slice/$pin [expr {$late_limit - $budget_margin}]
 }
-if {![repair_slice_pins $targets]} {
+set missed_pins [repair_slice_pins $targets]
+incr missed_pins [repair_slice_outputs [output_targets [expr {$budget_margin + $output_allowance}]]]
+if {!$missed_pins} {
   error "eco: no slice pin misses its budget, so there is nothing to repair"
 }
 set rerouted [route_changes [array get start_pins]]
@@ -280,7 +372,17 @@ foreach row [budget_rows] {
   }
 }
 puts "eco: $late_pins slice input pins miss their budget less $final_margin ps on extracted wires"
-if {$late_pins} {
+set output_shortfall {}
+set late_outputs 0
+foreach row [slice_output_table $slice_clock] {
+  lassign $row slice group pin need budget
+  dict set output_shortfall $slice/$pin [expr {$need - $budget + $budget_margin + $output_allowance}]
+  if {$need > $budget - $output_allowance - $final_margin} {
+    incr late_outputs
+  }
+}
+puts "eco: $late_outputs slice output pins miss their budget less $final_margin ps on extracted wires"
+if {$late_pins || $late_outputs} {
   set routed [net_signatures]
   global_route -start_incremental
   estimate_parasitics -global_routing
@@ -289,6 +391,11 @@ if {$late_pins} {
     dict set targets $name [expr {[late_arrival [get_pins $name]] + $margin}]
   }
   repair_slice_pins $targets
+  set targets {}
+  dict for {name shortfall} $output_shortfall {
+    dict set targets $name [expr {[pin_required [get_pins $name] max] + $shortfall}]
+  }
+  repair_slice_outputs $targets
   lappend rerouted {*}[route_changes $routed]
   extract_slow
   report_slice_budgets "after the second repair, on extracted wires" $slice_clock

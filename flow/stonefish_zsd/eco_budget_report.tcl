@@ -1,4 +1,4 @@
-# Slice input budgets of a routed top in one corner, with the slices by their views
+# Slice port budgets of a routed top in one corner, with the slices by their views
 
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
