@@ -169,8 +169,10 @@ Inside, each is bounded to one ``clk`` period on its way to the first stages of
 its synchronizer.
 
 The slice ports are inside the block, so the chip does not see them. Their
-budgets are given in the specification's table of slice port budgets, and flat
-timing across both levels checks the split.
+budgets are given in the specification's table of slice port budgets. Flat
+timing across both levels checks the split, and ``make check-budgets`` holds
+every pin of the four slices to its own budget at SS, from the routed
+parasitics of both levels (``runs/slice_budgets.rst``).
 
 Slices and their orientation
 ----------------------------
@@ -377,8 +379,8 @@ with the other slice registers.
 Open items
 ----------
 
-Nothing is open in the sign-off of either level. The following are known and
-left as they are:
+Every level passes sign-off. One own check stays open, as listed in
+``signoff/pending``, and the following are known and left as they are:
 
 - The SRAMs are the kit's fake memories with typical-only views, so every
   figure that passes through them (timing into and out of the banks, power,
@@ -387,12 +389,20 @@ left as they are:
   area.
 - No shield runs beside the clock entry's wire, because the router has no
   shielding command. The wire has double spacing instead.
-- The SDC files need the sign-off installation's helper, as above.
-- The closed slice read only bit 0 of ``cfg_wdata``, so the top's wires to
-  bits 6 to 1 were never held to the slice's 400 ps input budget. After the
-  ECO, ``cfg_wdata[3]`` reaches ``u_slice_3`` about 566 ps after its launch.
-  Timing across both levels still meets by 62.6 ps, because the logic behind
-  the pin is short, but the budget does not hold for those bits at the top.
+- The scan ports of the slices do not meet their budgets in the ``func``
+  mode. The top gives its own ``scan_in`` and ``scan_out`` ports 400 ps and
+  350 ps in that mode and wires them straight to the slice pins, whose
+  constraints allow 300 ps and 180 ps, so the two levels' constraints disagree
+  on these pins whatever the layout. The scan flops still time their ``SI``
+  pins in ``func``, and timing across both levels meets on these paths. Both
+  constraint files are frozen with the closed layouts, so the disagreement is
+  listed in ``signoff/pending`` rather than mended here.
+- The closed top of release 1.0 was never held to the slice budgets. On it the
+  weight rows reach the slice pins up to 167 ps past their 300 ps budget, and
+  some ingress, egress and configuration pins miss by 15 to 62 ps
+  (``runs/slice_budgets.rst``). Timing across both levels meets there. The
+  handed-off top, which holds the changed slice, is repaired in its ECO stage
+  and meets every functional budget (``runs/stonefish_zsd_eco_repair.rst``).
 
 What software does after a core reset
 -------------------------------------

@@ -504,8 +504,12 @@ must stop the timer from checking SI in the functional mode.
 After the top's ECO is repaired
 -------------------------------
 
-This section is for the figures of ``make check-eco`` on the repaired top
-with the changed slice. It has not been run yet.
+``make check-budgets CHECK_LAYOUTS=eco`` on the top with the changed slice as
+the repaired ECO stage builds it (``make eco-stonefish_zsd`` at commit
+ff999b0, the same ``final.def`` and ``final.gds`` as the stage's trial run)
+reads 6,944 checks with 64 failed, every one on a ``scan_in`` or ``scan_out``
+pin (u_slice_3/scan_in[0] worst, 344.0 ps over). Every functional pin of the
+four slices meets its budget, on both sides. The worst functional rows:
 
 .. list-table::
    :header-rows: 1
@@ -513,18 +517,55 @@ with the changed slice. It has not been run yet.
    * - instance
      - group
      - worst pin
-     - figure
-     - margin
+     - figure (ps)
+     - budget (ps)
+     - margin (ps)
    * - u_slice_1
-     - ``cfg_``
-     - not run
-     -
-     -
+     - ``out_``
+     - out_weight[246]
+     - 164.0
+     - 180.0
+     - 16.0
+   * - u_slice_2
+     - ``wgt_``
+     - wgt_data[4]
+     - 262.3
+     - 300.0
+     - 37.7
+   * - u_slice_3
+     - ``in_``
+     - in_data[47]
+     - 257.4
+     - 300.0
+     - 42.6
    * - u_slice_3
      - ``cfg_``
-     - not run
-     -
-     -
+     - cfg_wdata[2]
+     - 350.4
+     - 400.0
+     - 49.6
+   * - u_slice_1
+     - ``cfg_``
+     - cfg_wdata[2]
+     - 348.8
+     - 400.0
+     - 51.2
+   * - u_slice_3
+     - ``rst_n``
+     - rst_n
+     - 317.7
+     - 400.0
+     - 82.3
+   * - u_slice_0
+     - ``in_credit``
+     - in_credit
+     - 91.7
+     - 180.0
+     - 88.3
+
+The scan rows miss by construction, since the top's own scan ports take 400
+and 350 ps in ``func`` and feed the slice pins directly. They stand in
+``signoff/pending``, as do the closed top's misses above.
 
 What was not checked
 --------------------
