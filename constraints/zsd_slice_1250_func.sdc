@@ -28,20 +28,23 @@ set_load 5 [all_outputs]
 
 # Port budgets
 # Every input comes from a spine register in the band beside the slice's north
-# edge and every output goes to one. Placed at the top with these budgets
-# enforced, the link registers reached the in_ pins after 251 ps at SS and the
-# weight registers the wgt_ pins after 210 ps, so both get 300 ps. The
-# configuration and reset registers sit at the AHB end of the spine and reached
-# the pins after 349 and 316 ps, so they get 400 ps. On the output side the
-# spine needs at most 161 ps after a slice pin for its buffer, wire and setup,
-# so outputs get 180 ps. The least input delay is the fast corner's
+# edge and every output goes to one. Placed at the top at 800 ps with every
+# input pin held to 180 ps from the spine's clock and every output pin to 180 ps
+# before the spine's capture, the link registers reached the in_ pins after
+# 202 ps at SS and the weight registers the wgt_ pins after 268 ps, so both get
+# 300 ps. The configuration registers, placed midway between the west and east
+# slices, reached the cfg_ pins after 222 ps and the reset synchronizer the
+# rst_n pins after 205 ps, so they get 300 ps too. Those two figures rest on
+# placement until the routed top is timed flat. On the output side the spine
+# needs at most 196 ps after a slice pin for its buffer, wire and setup, so
+# outputs get 220 ps. The least input delay is the fast corner's
 # clock-to-output of 40 ps less 30 ps of port skew.
 source /opt/signoff/sdc.tcl
 set clock_side [at_mean_arrival clk]
 set link_budget 300
-set control_budget 400
+set control_budget 300
 set input_hold 10
-set output_budget 180
+set output_budget 220
 set output_hold 0
 
 # Ingress link and credit return

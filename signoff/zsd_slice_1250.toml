@@ -26,14 +26,14 @@ load_ff = 5
 [[timing.port]]
 name = ["cfg_*", "rst_n"]
 modes = ["func"]
-input_ns = [0.01, 0.40]
+input_ns = [0.01, 0.30]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = ["in_credit", "out_*", "scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.18]
+output_ns = [0.0, 0.22]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

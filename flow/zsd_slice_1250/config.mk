@@ -26,3 +26,8 @@ export POST_DETAIL_PLACE_TCL = $(call grade_hook,place_repair)
 # Clock tree
 export PRE_CTS_TCL = $(call grade_hook,tree_prepare)
 export POST_CTS_TCL = $(call grade_hook,tree_repair)
+
+# Timing repair after the tree and at global routing
+# Hold on the port paths reads 4 to 5 ps worse at sign-off than on the flow's
+# extraction, so the grade repairs hold to 16 ps to keep about 12 ps there.
+export HOLD_SLACK_MARGIN = 16
