@@ -34,8 +34,9 @@ set_load 5 [all_outputs]
 # 202 ps at SS and the weight registers the wgt_ pins after 268 ps, so both get
 # 300 ps. The configuration registers, placed midway between the west and east
 # slices, reached the cfg_ pins after 222 ps and the reset synchronizer the
-# rst_n pins after 205 ps, so they get 300 ps too. Those two figures rest on
-# placement until the routed top is timed flat. On the output side the spine
+# rst_n pins after 205 ps, so they get 300 ps too. Timed flat with this slice
+# after routing, the top delivers cfg_ within 234 ps and rst_n within 222 ps
+# at all four instances, which keeps 300 ps. On the output side the spine
 # needs at most 196 ps after a slice pin for its buffer, wire and setup, so
 # outputs get 220 ps. The least input delay is the fast corner's
 # clock-to-output of 40 ps less 30 ps of port skew.

@@ -68,7 +68,7 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by location after global placement, and each slice chain runs on through spine flip-flops to its scan_out"
 
 # AHB-Lite inputs that the register file does not read, as the interface specification states
 [[allow]]
