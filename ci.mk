@@ -4,7 +4,8 @@
 include checks.mk
 
 CI_OUT := $(BUILD)/ci
-CI_STEPS := model function-top function-slice function-eco place-slice place-top early-slice early-top
+CI_STEPS := model function-top function-slice function-eco place-slice place-top early-slice early-top \
+  place-slice-1250 early-slice-1250
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -49,3 +50,10 @@ ci-early-slice: $(call results,zsd_slice)/3_3_place_gp.def
 
 ci-early-top: $(call results,stonefish_zsd)/3_3_place_gp.def
 	signoff run signoff/stonefish_zsd.toml --early $< --out $(CI_OUT)/early_top
+
+# The 1.25 GHz grade's slice through global placement, with the same checks and
+# equivalence, and its early sign-off
+ci-place-slice-1250: ci-place-zsd_slice_1250
+
+ci-early-slice-1250: $(call results,zsd_slice_1250)/3_3_place_gp.def
+	signoff run signoff/zsd_slice_1250.toml --early $< --out $(CI_OUT)/early_slice_1250
