@@ -5,8 +5,10 @@ Before design work began, the plan was checked against the requirements by
 working concrete cases through it, by reading and arithmetic. Cases R1 to R13
 failed on the plan as first written, and the plan was changed. Cases D1 to D3
 were worked through the same way after the RTL was written, and the design
-already handled each of them. The last column names the testbench run
-(``+test=NAME``) or the flow run that covers the case.
+already handled each of them. Cases S1 and S2 were worked through the plan
+of the 1.25 GHz grade, from the released records, before its layouts were
+built. The last column names the testbench run (``+test=NAME``) or the flow
+run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +161,31 @@ already handled each of them. The last column names the testbench run
        only by a handshaken write, and its level is synchronized into the
        status register.
      - ``ahb_reset`` and ``core_reset`` cover each of the three orders.
+   * - S1
+     - At 800 ps the configuration port is the long path. ``cfg_wdata[3]``
+       into ``u_slice_3`` crossed the boundary with 62.6 ps at 888.8 ps, which
+       leaves -26.2 ps at 800 ps, and inside the changed slice ``cfg_addr[4]``
+       to the threshold flops closes only with a budget of 359 ps or less.
+     - high
+     - The configuration registers are placed midway between the west and
+       east slices' pins, and the repair after the tree holds every slice
+       input to its budget. The routed top delivers ``cfg_`` within 234 ps at
+       all four slices, so ``cfg_`` gets 300 ps, and the slice closes
+       ``cfg_addr[4]`` with 124.8 ps to spare at that budget.
+     - ``make check-1250`` (slice budgets) and the grade's sign-off,
+       ``runs/stonefish_zsd_1250_closure.rst``.
+   * - S2
+     - The entry banks' write clocks lead by 39 to 46 ps at FF to clear the
+       SRAMs' 50 ps hold, which costs about 70 ps at SS on every SRAM input
+       and leaves those inputs near zero at 800 ps. SLVT on those cones, or
+       a later SRAM clock, would break hold.
+     - medium
+     - The SRAM clocks stay as at 888.8 ps, SLVT is kept off the cones into
+       the SRAM inputs, and the hold cells at the entry-bank write pins are
+       counted before routing. The grade slice routed with +80.6 ps into the
+       entry banks and +17.4 ps of hold at FF, with 17 hold cells on their
+       inputs.
+     - The grade slice's sign-off, ``runs/zsd_slice_1250_closure.rst``.
 
 Cases that were suspected and not shown are left to the design and are tested
 where they can be: a core reset between a token's two beats (``core_reset``),
