@@ -296,3 +296,22 @@ change that removes flops, because the record does not say from which chain.
 The closed figures of the new logic were not made by a make target but by
 the command above. No gate-level simulation of the changed top with the
 threshold written was run here.
+
+After the top's budget repair (release 1.1)
+-------------------------------------------
+
+The figures above are those of release 1.0's top with the changed slice. In
+release 1.1 the top's ECO stage repairs the spine's nets to and from the slice
+pins against the slice's budgets (``runs/stonefish_zsd_eco_repair.rst``). The
+own checks of the release run (commit 9868662, ``runs/own_checks.txt``) read::
+
+  mode   corner     setup        tns     hold  across setup  across hold  result
+  func   SS          53.6        0.0     31.5          96.8         98.6  pass
+  func   FF         239.0        0.0     13.1         476.2         35.6  pass
+  shift  SS        3607.2        0.0     31.5        4268.9         80.5  pass
+  shift  FF        3797.3        0.0     13.1        4593.8         28.8  pass
+
+The worst path across a slice boundary gained 34.2 ps (62.6 to 96.8 ps), and
+``cfg_wdata[3]`` of ``u_slice_3`` now meets its 400 ps budget with about 50 ps
+to spare. The worst paths of the whole design lie inside the slices, so they
+did not move.

@@ -21,29 +21,34 @@ release-slice,zsd_slice,sign-off,69.0,0,13.1,,0,3873,21da28c
 release-top,stonefish_zsd,sign-off,83.5,0,13.2,,0,6287,21da28c
 release-slice-eco,zsd_slice_eco,sign-off,48.2,0,12.1,,0,3884,21da28c
 release-top-eco,stonefish_zsd_eco,sign-off,75.9,0,13.2,,0,6287,21da28c
-grade-slice-route-0,zsd_slice_1250,global placement,,,,,,,
-grade-slice-route-1,zsd_slice_1250,GDS,37.5,0,12.0,0,0,3885,
-grade-slice-signoff-1,zsd_slice_1250,sign-off (slack and electrical),47.4,0,11.8,,,3885,
-grade-slice-place-2,zsd_slice_1250,detailed placement,78.5,0,,,,3744,
-grade-slice-route-2,zsd_slice_1250,GDS,34.3,0,11.6,0,0,3869,
-grade-slice-signoff-2,zsd_slice_1250,sign-off (slack and electrical),45.0,0,10.1,,,3869,
-grade-slice-route-3,zsd_slice_1250,clock tree,37.2,0,16.0,,,,
-grade-slice-route-3,zsd_slice_1250,GDS,37.6,0,13.4,0,0,3873,
-grade-slice-signoff-3,zsd_slice_1250,sign-off (slack and electrical),44.1,0,14.5,,,3873,
-grade-top-place-t1,stonefish_zsd_1250,detailed placement,36.6,0,29.5,,,5732,
-grade-top-route-t1,stonefish_zsd_1250,GDS,12.0,0,11.9,,,6676,
-grade-top-route-t2,stonefish_zsd_1250,GDS,4.8,0,8.8,12745,0,6779,
-grade-top-signoff-t2,stonefish_zsd_1250,sign-off (slack and electrical),0.6,0,13.6,,,6779,
-grade-top-place-1,stonefish_zsd_1250,detailed placement,7.2,0,32.1,,,5853,
-grade-top-route-1,stonefish_zsd_1250,GDS,20.3,0,6.0,,,6731,
-grade-top-signoff-1,stonefish_zsd_1250,sign-off (slack and electrical),21.0,0,2.7,,,6731,
-grade-top-route-2,stonefish_zsd_1250,GDS,10.9,0,14.0,,,6201,
-grade-top-signoff-2,stonefish_zsd_1250,sign-off (slack and electrical),-2.1,-2.1,13.7,,,6201,
-grade-top-route-3,stonefish_zsd_1250,GDS,5.3,0,12.2,,,6179,
-grade-top-signoff-3,stonefish_zsd_1250,sign-off (slack and electrical),6.3,0,7.3,,,6179,
-grade-top-route-5,stonefish_zsd_1250,GDS,15.5,0,7.3,,,6286,
-grade-top-signoff-5,stonefish_zsd_1250,sign-off (slack and electrical),11.7,0,0.2,,,6286,
-grade-top-route-6,stonefish_zsd_1250,GDS,11.7,0,14.7,16332,0,6250,
-grade-top-signoff-6,stonefish_zsd_1250,sign-off (slack and electrical),14.9,0,13.1,,,6250,
-grade-top-route-7,stonefish_zsd_1250,GDS,17.0,0,12.5,602,0,6169,
-grade-top-signoff-7,stonefish_zsd_1250,sign-off (slack and electrical),14.1,0,13.3,,,6169,
+top-eco-repair-1,stonefish_zsd_eco,GDS,84.9,0,13.1,,,6331,ff999b0
+release-1.1-slice,zsd_slice,sign-off,69.0,0,13.1,,0,3873,9868662
+release-1.1-top,stonefish_zsd,sign-off,83.5,0,13.2,,0,6287,9868662
+release-1.1-slice-eco,zsd_slice_eco,sign-off,48.2,0,12.1,,0,3884,9868662
+release-1.1-top-eco,stonefish_zsd_eco,sign-off,85.6,0,13.2,,0,6331,9868662
+grade-slice-route-0,zsd_slice_1250,global placement,,,,,,,2f0aaea
+grade-slice-route-1,zsd_slice_1250,GDS,37.5,0,12.0,0,0,3885,2f0aaea
+grade-slice-signoff-1,zsd_slice_1250,sign-off (slack and electrical),47.4,0,11.8,,,3885,2f0aaea
+grade-slice-place-2,zsd_slice_1250,detailed placement,78.5,0,,,,3744,2f0aaea
+grade-slice-route-2,zsd_slice_1250,GDS,34.3,0,11.6,0,0,3869,2f0aaea
+grade-slice-signoff-2,zsd_slice_1250,sign-off (slack and electrical),45.0,0,10.1,,,3869,2f0aaea
+grade-slice-route-3,zsd_slice_1250,clock tree,37.2,0,16.0,,,,2f0aaea
+grade-slice-route-3,zsd_slice_1250,GDS,37.6,0,13.4,0,0,3873,2f0aaea
+grade-slice-signoff-3,zsd_slice_1250,sign-off (slack and electrical),44.1,0,14.5,,,3873,2f0aaea
+grade-top-place-t1,stonefish_zsd_1250,detailed placement,36.6,0,29.5,,,5732,de54687
+grade-top-route-t1,stonefish_zsd_1250,GDS,12.0,0,11.9,,,6676,de54687
+grade-top-route-t2,stonefish_zsd_1250,GDS,4.8,0,8.8,12745,0,6779,de54687
+grade-top-signoff-t2,stonefish_zsd_1250,sign-off (slack and electrical),0.6,0,13.6,,,6779,de54687
+grade-top-place-1,stonefish_zsd_1250,detailed placement,7.2,0,32.1,,,5853,de54687
+grade-top-route-1,stonefish_zsd_1250,GDS,20.3,0,6.0,,,6731,de54687
+grade-top-signoff-1,stonefish_zsd_1250,sign-off (slack and electrical),21.0,0,2.7,,,6731,de54687
+grade-top-route-2,stonefish_zsd_1250,GDS,10.9,0,14.0,,,6201,de54687
+grade-top-signoff-2,stonefish_zsd_1250,sign-off (slack and electrical),-2.1,-2.1,13.7,,,6201,de54687
+grade-top-route-3,stonefish_zsd_1250,GDS,5.3,0,12.2,,,6179,de54687
+grade-top-signoff-3,stonefish_zsd_1250,sign-off (slack and electrical),6.3,0,7.3,,,6179,de54687
+grade-top-route-5,stonefish_zsd_1250,GDS,15.5,0,7.3,,,6286,de54687
+grade-top-signoff-5,stonefish_zsd_1250,sign-off (slack and electrical),11.7,0,0.2,,,6286,de54687
+grade-top-route-6,stonefish_zsd_1250,GDS,11.7,0,14.7,16332,0,6250,de54687
+grade-top-signoff-6,stonefish_zsd_1250,sign-off (slack and electrical),14.9,0,13.1,,,6250,de54687
+grade-top-route-7,stonefish_zsd_1250,GDS,17.0,0,12.5,602,0,6169,de54687
+grade-top-signoff-7,stonefish_zsd_1250,sign-off (slack and electrical),14.1,0,13.3,,,6169,de54687

@@ -12,13 +12,13 @@ stonefish_zsd,max_delays_ns,10.889
 stonefish_zsd,period_ns,0.8888
 stonefish_zsd,power_mw,294.13
 stonefish_zsd,setup_slack_ns,0.0835
-stonefish_zsd,synth_cells,21498
+stonefish_zsd,synth_cells,21710
 stonefish_zsd,timed_endpoints,48396
 stonefish_zsd,wire_length_um,8.0097e+05
 stonefish_zsd_eco,bench_cycles,3388
 stonefish_zsd_eco,bench_first_pair_latency_cycles,13
 stonefish_zsd_eco,bench_pairs_per_kcycle,31934
-stonefish_zsd_eco,cell_area_um2,6286.8
+stonefish_zsd_eco,cell_area_um2,6331
 stonefish_zsd_eco,core_area_um2,14674
 stonefish_zsd_eco,die_area_um2,98502
 stonefish_zsd_eco,excepted_endpoints,656
@@ -26,11 +26,11 @@ stonefish_zsd_eco,exceptions,16
 stonefish_zsd_eco,hold_slack_ns,0.01318
 stonefish_zsd_eco,max_delays_ns,10.889
 stonefish_zsd_eco,period_ns,0.8888
-stonefish_zsd_eco,power_mw,294.23
-stonefish_zsd_eco,setup_slack_ns,0.075949
-stonefish_zsd_eco,synth_cells,21498
+stonefish_zsd_eco,power_mw,294.36
+stonefish_zsd_eco,setup_slack_ns,0.085591
+stonefish_zsd_eco,synth_cells,21710
 stonefish_zsd_eco,timed_endpoints,48444
-stonefish_zsd_eco,wire_length_um,8.0097e+05
+stonefish_zsd_eco,wire_length_um,8.0092e+05
 zsd_slice,bench_cycles,3388
 zsd_slice,bench_first_pair_latency_cycles,13
 zsd_slice,bench_pairs_per_kcycle,31934
@@ -43,7 +43,7 @@ zsd_slice,hold_slack_ns,0.013099
 zsd_slice,period_ns,0.8888
 zsd_slice,power_mw,65.713
 zsd_slice,setup_slack_ns,0.068992
-zsd_slice,synth_cells,20591
+zsd_slice,synth_cells,20611
 zsd_slice,timed_endpoints,25266
 zsd_slice,wire_length_um,2.458e+05
 zsd_slice_eco,bench_cycles,3388
