@@ -181,3 +181,16 @@ same way. The comparison covers slacks at the ports and overall, not every
 internal endpoint, so a changed exception that does not move a worst slack
 would pass. ``write_sdc`` drops the comments, so each file names the project
 SDC where the reasons for its exceptions stand.
+
+Release 1.1
+-----------
+
+``make handoff`` in the clean checkout of release 1.1 (commit 9868662), after
+its ``make signoff``, wrote 30 files with a clean manifest, and every SDC
+matched the project's constraints within 1 ps. The slice's figures are those
+above. The top's differ in ``func``, since the top's ECO stage now repairs the
+spine's nets to the slice pins::
+
+  handoff sdc stonefish_zsd func slow: setup 81.22 ps, hold 36.84 ps, 3280 ports, as the project's constraints within 1 ps
+  handoff sdc stonefish_zsd func typ: setup 196.72 ps, hold 20.78 ps, 3280 ports, as the project's constraints within 1 ps
+  handoff sdc stonefish_zsd func fast: setup 246.01 ps, hold 13.83 ps, 3280 ports, as the project's constraints within 1 ps
