@@ -363,6 +363,31 @@ setup and hold slack, overall and at every port, as the project's constraints
 within 1 ps (``make handoff``, ``runs/handoff_sdc.rst``). The reasons for the
 exceptions stand in the project's constraints in ``constraints/``.
 
+Speed grade 1.25 GHz
+--------------------
+
+The block also comes in a faster grade, with ``clk`` at 800 ps and every
+other target unchanged. Both grades have the same modules, instance names,
+ports, pin order, outlines, macros and macro places, so a chip can take
+either in the same place. The 1.25 GHz grade holds the changed slice, with
+the steal threshold in its RTL. Its levels are ``zsd_slice_1250`` and
+``stonefish_zsd_1250``, and ``make handoff-1250`` writes its views into
+``build/handoff_1250`` with the same file names. The manifest's ``grade``
+entry tells the two grades apart.
+
+The ports keep their absolute budgets outside the block, so the block keeps
+less inside: 375 ps for the activation ingress and ``act_ready``, 325 ps for
+the weight rows and 425 ps for the egress to the MAC array, each after the
+25 ps of setup uncertainty.
+
+The scan chains are balanced in this grade. Chains 0 to 31 run from
+``scan_in`` through their slice's chain and then through a segment of 137 to
+139 spine flops to ``scan_out``, chains 32 to 38 hold spine flops alone, and
+every ``clk`` chain holds 829 or 830 flops. Chain 39 keeps the 119 ``hclk``
+flops. A load takes 830 shift cycles, 8.3 us at 100 MHz, against 14.6 us in
+the 1.125 GHz grade. The ports, the tester's budget and the clocks in shift
+are as above.
+
 Steal threshold
 ---------------
 
