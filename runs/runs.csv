@@ -52,3 +52,9 @@ grade-top-route-6,stonefish_zsd_1250,GDS,11.7,0,14.7,16332,0,6250,de54687
 grade-top-signoff-6,stonefish_zsd_1250,sign-off (slack and electrical),14.9,0,13.1,,,6250,de54687
 grade-top-route-7,stonefish_zsd_1250,GDS,17.0,0,12.5,602,0,6169,de54687
 grade-top-signoff-7,stonefish_zsd_1250,sign-off (slack and electrical),14.1,0,13.3,,,6169,de54687
+grade-slice-route-4,zsd_slice_1250,GDS,38.8,0,6.6,16,0,3904,b5e29ed
+grade-slice-signoff-4,zsd_slice_1250,sign-off (slack and electrical),45.3,0,11.2,,,3904,b5e29ed
+grade-slice-route-5,zsd_slice_1250,GDS,45.6,0,5.4,20,0,3915,b5e29ed
+grade-top-route-8,stonefish_zsd_1250,GDS,35.9,0,12.1,400,0,6089,b5e29ed
+grade-top-signoff-8,stonefish_zsd_1250,sign-off (slack and electrical),26.2,0,13.0,,,6089,b5e29ed
+grade-top-route-9,stonefish_zsd_1250,GDS,39.7,0,-6.4,147,,6097,b5e29ed
