@@ -194,3 +194,20 @@ spine's nets to the slice pins::
   handoff sdc stonefish_zsd func slow: setup 81.22 ps, hold 36.84 ps, 3280 ports, as the project's constraints within 1 ps
   handoff sdc stonefish_zsd func typ: setup 196.72 ps, hold 20.78 ps, 3280 ports, as the project's constraints within 1 ps
   handoff sdc stonefish_zsd func fast: setup 246.01 ps, hold 13.83 ps, 3280 ports, as the project's constraints within 1 ps
+
+The 1.25 GHz grade
+------------------
+
+``make views-stonefish_zsd_1250 handoff-1250`` in the clean checkout of
+release 1.2 (commit f5f6058), after its ``make signoff-1250``, wrote 30 files
+into ``build/handoff_1250`` with a clean manifest whose ``grade`` entry reads
+1.25 GHz, ``clk`` at 800 ps. Every SDC matched the project's constraints
+within 1 ps::
+
+  handoff sdc zsd_slice func slow: setup 37.58 ps, hold 31.06 ps, 879 ports, as the project's constraints within 1 ps
+  handoff sdc zsd_slice func fast: setup 268.08 ps, hold 13.33 ps, 879 ports, as the project's constraints within 1 ps
+  handoff sdc stonefish_zsd func slow: setup 24.96 ps, hold 37.82 ps, 3280 ports, as the project's constraints within 1 ps
+  handoff sdc stonefish_zsd func fast: setup 159.06 ps, hold 12.91 ps, 3280 ports, as the project's constraints within 1 ps
+
+The top's views are not part of ``make signoff-1250``, and the hand-off
+writes no view itself, so ``views-stonefish_zsd_1250`` comes first.

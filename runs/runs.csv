@@ -58,3 +58,5 @@ grade-slice-route-5,zsd_slice_1250,GDS,45.6,0,5.4,20,0,3915,b5e29ed
 grade-top-route-8,stonefish_zsd_1250,GDS,35.9,0,12.1,400,0,6089,b5e29ed
 grade-top-signoff-8,stonefish_zsd_1250,sign-off (slack and electrical),26.2,0,13.0,,,6089,b5e29ed
 grade-top-route-9,stonefish_zsd_1250,GDS,39.7,0,-6.4,147,,6097,b5e29ed
+release-1.2-slice-1250,zsd_slice_1250,sign-off,44.1,0,14.5,,0,3885,f5f6058
+release-1.2-top-1250,stonefish_zsd_1250,sign-off,14.1,0,13.3,,0,6169,f5f6058
