@@ -676,3 +676,44 @@ What failed or went unchecked
 * If the grade slice is laid out again, the top must be rebuilt and checked
   again, since its scan stitch writes in the slice chains' lengths and its
   repair takes the slice's views.
+
+Release 1.2 run
+---------------
+
+``make signoff-1250`` from a clean checkout of commit f5f6058 built the grade
+again from committed files and signed both levels off whole (78 minutes).
+Its top is not byte for byte the working tree's run 7, which was built before
+the slice's constraints got their last comment, but its figures stand close:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - top
+   * - verdict
+     - OPEN, 25 passed
+     - OPEN, 25 passed
+   * - open
+     - bench, coverage, mutants, gatesim (``core_reset``)
+     - the same, and ``levels``
+   * - setup, hold (ps)
+     - +44.1, +14.5
+     - +14.1, +13.3
+   * - power (mW)
+     - 72.6
+     - 323.3
+   * - drop, VDD and VSS
+     - 0.24%
+     - 1.89%, 1.63%
+   * - SLVT share
+     - 3.1%
+     - 12.1%
+
+The own checks of that run (``runs/own_checks_1250.txt``) passed scan (every
+chain, 829 or 830 flops on the ``clk`` chains, also timed at FF), reset and
+flat timing (+26.7 ps setup at SS, +12.9 ps hold at FF) and the targets, and
+failed the budget check on the 32 ``scan_in`` pins (up to 342.8 ps over) and
+on the hold of 5 ``scan_out`` pins (up to 7.7 ps short). Every functional
+slice pin met its budget, the least margin 12.3 ps (hold of
+``u_slice_2/out_weight[450]``).
