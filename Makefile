@@ -87,8 +87,12 @@ PLACE_HOOKS_zsd_slice_1250 := $(PLACE_HOOKS_zsd_slice)
 TREE_HOOKS_zsd_slice_1250 := $(TREE_HOOKS_zsd_slice)
 FLOORPLAN_HOOKS_stonefish_zsd_1250 := $(FLOORPLAN_HOOKS_stonefish_zsd)
 GLOBAL_PLACE_HOOKS_stonefish_zsd_1250 := $(GLOBAL_PLACE_HOOKS_stonefish_zsd)
+GLOBAL_PLACE_SCRIPTS_stonefish_zsd_1250 := flow/stonefish_zsd_1250/slice_chains.tcl
 PLACE_HOOKS_stonefish_zsd_1250 := $(PLACE_HOOKS_stonefish_zsd)
 TREE_HOOKS_stonefish_zsd_1250 := $(TREE_HOOKS_stonefish_zsd)
+# The grade top's scan stitch reads the slice chains' lengths from the grade
+# slice's stitch report, so the top is stitched again when they change
+GLOBAL_PLACE_READS_stonefish_zsd_1250 := $(BUILD)/zsd_slice_1250/logs/asap7/zsd_slice/base/3_1_place_gp_skip_io.log
 # The top's GDS is merged with the slice's, and made again when that changes
 FINISH_INPUTS_stonefish_zsd := $(BUILD)/zsd_slice/final.gds
 FINISH_INPUTS_stonefish_zsd_1250 := $(BUILD)/zsd_slice_1250/final.gds
@@ -108,10 +112,10 @@ $(BUILD)/$(1)/synth.key: $(if $(filter $(GRADE_LEVELS),$(1)),$(GRADE_SOURCE)/app
 	@$$(call update_key,sha256sum $(RTL_$(1)) tools/synth.tcl $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LEFS_$(1)); echo '$(TOOL_VERSIONS) $(SYNTH_VT) $(KEEP_MODULES_$(1))')
 
 $(BUILD)/$(1)/floorplan.key: $(call synth_netlist,$(1)) FORCE
-	@$$(call update_key,sha256sum $(call synth_netlist,$(1)) $(SDC_$(1)) $(LAYOUT_VIEWS_$(1)) flow/$(1)/config.mk $(call hooks,$(1),$(FLOORPLAN_HOOKS_$(1))); echo '$(DONT_USE)')
+	@$$(call update_key,sha256sum $(call synth_netlist,$(1)) $(SDC_$(1)) $(LAYOUT_VIEWS_$(1)) flow/$(1)/config.mk $(call hooks,$(1),$(FLOORPLAN_HOOKS_$(1))) $(FLOORPLAN_TOOL_HOOK_$(1)); echo '$(DONT_USE)')
 
 $(BUILD)/$(1)/global_place.key: $(call results,$(1))/2_floorplan.odb FORCE
-	@$$(call update_key,cat $(BUILD)/$(1)/floorplan.key; sha256sum flow/$(1)/config.mk $(call hooks,$(1),$(GLOBAL_PLACE_HOOKS_$(1))))
+	@$$(call update_key,cat $(BUILD)/$(1)/floorplan.key; sha256sum flow/$(1)/config.mk $(call hooks,$(1),$(GLOBAL_PLACE_HOOKS_$(1))) $(GLOBAL_PLACE_SCRIPTS_$(1))$(if $(GLOBAL_PLACE_READS_$(1)),; grep -h FLW-0903 $(GLOBAL_PLACE_READS_$(1))))
 
 $(BUILD)/$(1)/place.key: $(call results,$(1))/3_3_place_gp.odb FORCE
 	@$$(call update_key,cat $(BUILD)/$(1)/global_place.key; sha256sum flow/$(1)/config.mk $(call hooks,$(1),$(PLACE_HOOKS_$(1))))

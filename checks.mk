@@ -276,7 +276,7 @@ ifeq ($(CHECK_LAYOUTS),eco)
 CASES := scan_eco_closed_slice flat_eco_closed_slice
 endif
 ifeq ($(CHECK_LAYOUTS),1250)
-CASES := scan_1250_closed_slice flat_1250_closed_slice
+CASES := scan_1250_closed_slice flat_1250_closed_slice stitch_seven_chains
 endif
 
 # $(1) result file, $(2) the command that must fail
@@ -364,6 +364,12 @@ $(CHECKS)/cases/flat_%_closed_slice.txt: $(CLOSED_SLICE_DB) $(FLAT_TOP_NETLIST) 
 	@$(call expect_failure,$@,$(CHECKS_MAKE) CHECK_LAYOUTS=$* CHECKS=$(CHECKS)/cases/flat_$*_closed_slice \
 	  LAYOUT_DB_zsd_slice=$< FLAT_MODES=func FLAT_CORNERS=ss FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) $(CHECKS)/cases/flat_$*_closed_slice/flat/summary.txt)
+
+# The grade top's scan stitch must stop on a slice stitch report with seven
+# chains, where the slice has eight scan_out pins
+$(CHECKS)/cases/stitch_seven_chains.txt: tests/cases/stitch_seven_chains.log tests/cases/stitch_slice_chains.tcl \
+  flow/stonefish_zsd_1250/slice_chains.tcl
+	@$(call expect_failure,$@,tclsh tests/cases/stitch_slice_chains.tcl $<)
 
 # A check whose inputs from the flow are missing cannot run. With the
 # makefile's .SECONDARY, make would take an older result instead.

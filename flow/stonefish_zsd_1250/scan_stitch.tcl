@@ -134,10 +134,24 @@ if {[llength $sequence] < $first_chain + $clk_chains || [llength [dict get $flop
 }
 
 # Slice chains
-# Flops of each of the slice's eight chains, from the grade slice's stitch report (FLW-0903). The
-# top cannot see them in the abstract, and a few flops more or less in a rebuilt slice only shift
-# the balance by as many.
-set slice_chain_flops {691 692 691 692 692 691 692 692}
+# Flops of each slice chain, read from the grade slice's stitch report. Every slice must have the
+# same scan_out pins, since the four are one block.
+source [file join [file dirname [info script]] slice_chains.tcl]
+set slice_chains {}
+foreach slice {u_slice_0 u_slice_1 u_slice_2 u_slice_3} {
+    set pins 0
+    foreach iterm [[$block findInst $slice] getITerms] {
+        if {[string match scan_out* [[$iterm getMTerm] getName]]} {
+            incr pins
+        }
+    }
+    lappend slice_chains $pins
+}
+if {[llength [lsort -unique $slice_chains]] != 1 || 4 * [lindex $slice_chains 0] != $first_chain} {
+    error "scan_stitch.tcl: the slices have $slice_chains scan_out pins, and chains 0 to [expr {$first_chain - 1}] need [expr {$first_chain / 4}] each"
+}
+set slice_chain_flops [slice_chain_lengths $::env(SLICE_STITCH_REPORT) [lindex $slice_chains 0]]
+utl::info FLW 917 "slice chains of $::env(SLICE_STITCH_REPORT): $slice_chain_flops flops"
 set slice_flops 0
 set consumers {}
 for {set chain 0} {$chain < $first_chain} {incr chain} {
