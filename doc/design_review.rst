@@ -7,8 +7,11 @@ failed on the plan as first written, and the plan was changed. Cases D1 to D3
 were worked through the same way after the RTL was written, and the design
 already handled each of them. Cases S1 and S2 were worked through the plan
 of the 1.25 GHz grade, from the released records, before its layouts were
-built. The last column names the testbench run (``+test=NAME``) or the flow
-run that covers the case.
+built. Cases T1 to T8 were worked through the testbench's core reset pulses,
+as written for 888.8 ps and as rewritten in shares and multiples of the
+``clk`` period, before the rewrite was committed, by arithmetic and by short
+runs of a copy of the testbench with a monitor on the resets. The last column
+names the testbench run (``+test=NAME``) or the flow run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +189,76 @@ run that covers the case.
        entry banks and +17.4 ps of hold at FF, with 17 hold cells on their
        inputs.
      - The grade slice's sign-off, ``runs/zsd_slice_1250_closure.rst``.
+   * - T1
+     - With each pulse's fall written in ns before an edge, the sixth pulse of
+       ``core_reset`` falls 850 ps before an edge that is 800 ps away, a delay
+       of -50 ps, and the run stops. The rises of the second and seventh
+       pulses move past another edge.
+     - high
+     - Each fall is a share of the period, so every pulse falls before the
+       same edge at both periods, and every rise keeps its place within 1.3%
+       of a cycle. The fifth pulse falls on the falling ``clk`` edge at
+       800 ps, which nothing samples.
+     - ``core_reset`` at 800 ps and 888.8 ps, seeds 1 to 24
+   * - T2
+     - Widths in ns cover more edges at 800 ps: the second pulse 7 in place
+       of 6, and the seventh 15 in place of 14.
+     - medium
+     - Widths are multiples of the period. Every pulse covers the same edges
+       at both periods (5 for the 0.3375 and 4.5 cycle pulse of ``ahb_reset``
+       and ``ring_full``), and the shortest, 0.3375 of a cycle, still covers
+       one.
+     - ``core_reset``, ``ahb_reset`` and ``ring_full`` at 800 ps
+   * - T3
+     - A shorter period might leave fewer busy lanes at the reset edges, so
+       that ``reset_edge_checks`` falls under 3.
+     - low
+     - No failing case. The traffic before each pulse is counted in cycles.
+       Only the five even pulses can count, and all five counted in each of
+       24 seeds at both periods.
+     - ``core_reset``, seeds 1 to 24
+   * - T4
+     - The fourth pulse spans the status checks on ``hclk``, which must read
+       ``CORE_IN_RESET`` and see four writes refused before the ``hclk`` side
+       sees the core leave reset.
+     - low
+     - It stays 60 ns at any period. Its last refused write completes 14.0 ns
+       before the ``hclk`` side sees the core running at both periods, and a
+       width of 67.5 cycles would take 6 ns of that at 800 ps.
+     - ``core_reset`` at 800 ps and 888.8 ps
+   * - T5
+     - The pulse of two cycles between two ``hclk`` edges, written as
+       1.7776 ns, is 2.22 cycles at 800 ps and covers three edges after every
+       second rising ``hclk`` edge.
+     - medium
+     - Its width is two periods, and it still starts 0.1 ns after an ``hclk``
+       edge. At 800 ps it covers exactly two edges and ends 300 ps before the
+       next rising ``hclk`` edge (122 ps at 888.8 ps).
+     - ``core_reset`` at 800 ps and 888.8 ps
+   * - T6
+     - At 888.8 ps a share times the period might round to another ps than
+       the old time and change the stimulus, a ``clk`` time might be left in
+       ns, or an ``hclk`` time converted.
+     - low
+     - Every changed delay rounds to the old ps (the closest is 4.5 times
+       0.8888 ns, 3999.6 ps against 4000 ps). Times left in ns are tied to
+       ``hclk`` or to time zero.
+     - Every run of both benches at 888.8 ps, logs compared with release
+       1.1's (``runs/bench_periods.rst``)
+   * - T7
+     - The status checks go to every pulse wider than 40 ns, so above a
+       period of 2.94 ns the seventh pulse gets them too.
+     - low
+     - No failing case at either grade, and the check is left as it was. At
+       3.0 ns the seventh pulse passes them with 8 ns to spare.
+     - ``core_reset`` at 3.0 ns, in the copy
+   * - T8
+     - The ECO's bench patch still calls the pulse with 0.3 ns before the
+       edge and a 4.0 ns width, and the 1.25 GHz grade runs that copy.
+     - low
+     - At 800 ps that pulse falls 300 ps before an edge, covers five edges and
+       runs. The patch is frozen and applies unchanged.
+     - The grade's ``threshold`` runs
 
 Cases that were suspected and not shown are left to the design and are tested
 where they can be: a core reset between a token's two beats (``core_reset``),

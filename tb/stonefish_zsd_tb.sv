@@ -1251,7 +1251,7 @@ module stonefish_zsd_tb;
     repeat (6) @(posedge clk);
     #0.21 hresetn = 1'b1;
     repeat (3) @(posedge clk);
-    #0.3 rst_n = 1'b1;
+    #(0.3375 * period_ns) rst_n = 1'b1;
     wait_ready();
   endtask
 
@@ -1608,8 +1608,14 @@ module stonefish_zsd_tb;
   task automatic test_core_reset();
     real before_edge [9];
     real width [9];
-    before_edge = '{0.300, 0.100, 0.020, 0.610, 0.444, 0.850, 0.200, 0.700, 0.300};
-    width = '{1.7776, 5.3, 0.3, 60.0, 1.0, 3.4, 12.1, 0.9, 2.6};
+    // Each pulse falls a share of a clk cycle before an edge and lasts a number
+    // of cycles (the 888.8 ps period's times over that period), so that it keeps
+    // its place in the cycle at any period. The fourth lasts 60 ns at any
+    // period, since it spans the status checks on hclk.
+    before_edge = '{0.3375 * period_ns, 0.1125 * period_ns, 0.0225 * period_ns, 0.6863 * period_ns, 0.4996 * period_ns,
+                    0.9563 * period_ns, 0.2250 * period_ns, 0.7876 * period_ns, 0.3375 * period_ns};
+    width = '{2.0 * period_ns, 5.963 * period_ns, 0.3375 * period_ns, 60.0, 1.1251 * period_ns,
+              3.8254 * period_ns, 13.6139 * period_ns, 1.0126 * period_ns, 2.9253 * period_ns};
     load_tile(0, 0);
     load_tile(1, 0);
     wait_weights();
@@ -1627,6 +1633,8 @@ module stonefish_zsd_tb;
         load_tile(1, 0);
         repeat (10 + random_below(60)) @(posedge clk);
       end
+      $display("core_reset pulse %0d: falls %0.4f of a clk cycle before an edge, lasts %0.4f cycles",
+               index, before_edge[index] / period_ns, width[index] / period_ns);
       fork
         core_reset_pulse(before_edge[index], width[index]);
         if (width[index] > 40.0)
@@ -1647,7 +1655,7 @@ module stonefish_zsd_tb;
     // A core reset of two clk cycles between two hclk edges
     @(posedge hclk);
     #0.1 rst_n = 1'b0;
-    #1.7776 rst_n = 1'b1;
+    #(2.0 * period_ns) rst_n = 1'b1;
     recover_core();
     status_check();
     clear_status(32'h1);
@@ -1657,19 +1665,19 @@ module stonefish_zsd_tb;
     // rises, and the core leaves reset through the synchronizer as usual.
     wait_quiet();
     @(posedge clk);
-    #0.2 test_mode = 1'b1;
+    #(0.2250 * period_ns) test_mode = 1'b1;
     @(posedge clk);
-    #0.3 rst_n = 1'b0;
+    #(0.3375 * period_ns) rst_n = 1'b0;
     for (int edge_count = 0; edge_count < 3; edge_count++) begin
       if (edge_count > 0)
         @(posedge clk);
-      #0.1;
+      #(0.1125 * period_ns);
       if (act_ready !== 1'b0)
         fail($sformatf("act_ready is %b %0d edges after rst_n fell with test_mode at 1", act_ready, edge_count));
     end
-    #0.1 test_mode = 1'b0;
+    #(0.1125 * period_ns) test_mode = 1'b0;
     repeat (4) @(posedge clk);
-    #0.3 rst_n = 1'b1;
+    #(0.3375 * period_ns) rst_n = 1'b1;
     recover_core();
     status_check();
     clear_status(32'h1);
@@ -1735,7 +1743,7 @@ module stonefish_zsd_tb;
     status_check();
 
     // Sticky CORE_RESET: an AHB reset before software reads it
-    core_reset_pulse(0.3, 4.0);
+    core_reset_pulse(0.3375 * period_ns, 4.5 * period_ns);
     recover_core();
     ahb_reset_pulse(9.0);
     status_check();
@@ -2230,7 +2238,7 @@ module stonefish_zsd_tb;
     int position [SLICES];
     longint stalls_before;
 
-    core_reset_pulse(0.3, 4.0);
+    core_reset_pulse(0.3375 * period_ns, 4.5 * period_ns);
     @(posedge clk);
     while (rst_n !== 1'b1 || core_rise_edges <= 4)
       @(posedge clk);
