@@ -1,0 +1,28 @@
+#!/bin/bash
+# Compares every run's log of two testbench runs: compare_bench_logs.sh OLD_DIR NEW_DIR
+# The simulator's wall and cpu times and the source line of $finish are left out of both, and the
+# core_reset pulse lines, which only the newer testbench prints, out of the new one.
+set -u
+old=$1
+new=$2
+runs=0
+differ=0
+clean() {
+  sed -E -e 's/; walltime .*//' -e '/^- Verilator: cpu /d' -e 's/^- .*:[0-9]+: Verilog /- Verilog /' "$1"
+}
+for log in "$old"/run.*.log; do
+  test -f "$log" || { echo "no run logs in $old"; exit 1; }
+  name=$(basename "$log")
+  runs=$((runs + 1))
+  if [ ! -f "$new/$name" ]; then
+    echo "missing $name"
+    differ=$((differ + 1))
+  elif diff <(clean "$log") <(clean "$new/$name" | grep -v '^core_reset pulse ') > /dev/null; then
+    echo "same $name, $(grep -c '^core_reset pulse ' "$new/$name") pulse lines added"
+  else
+    echo "differs $name"
+    differ=$((differ + 1))
+  fi
+done
+echo "$runs runs, $differ differ"
+test "$differ" -eq 0
