@@ -66,6 +66,9 @@ GLOBAL_ROUTE_TOOL_HOOK_stonefish_zsd := tools/top_route.tcl
 DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd := tools/top_routed.tcl
 ROUTE_TOOL_HOOKS_stonefish_zsd := $(GLOBAL_ROUTE_TOOL_HOOK_stonefish_zsd) $(DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd)
 GLOBAL_ROUTE_TOOL_HOOK_stonefish_zsd_1250 := $(GLOBAL_ROUTE_TOOL_HOOK_stonefish_zsd)
+# laypnr's setting at the grade top's floorplan, which keeps every port's
+# buffer through the repairs
+FLOORPLAN_TOOL_HOOK_stonefish_zsd_1250 := tools/top_floorplan.tcl
 DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd_1250 := $(DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd)
 ROUTE_TOOL_HOOKS_stonefish_zsd_1250 := $(ROUTE_TOOL_HOOKS_stonefish_zsd)
 
@@ -75,6 +78,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(BUILD)/$(1)) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
   TREE_OPTIONS="$(TREE_OPTIONS_$(1))" \
+  $(if $(FLOORPLAN_TOOL_HOOK_$(1)),PRE_FLOORPLAN_TCL=$(abspath $(FLOORPLAN_TOOL_HOOK_$(1)))) \
   $(if $(GLOBAL_ROUTE_TOOL_HOOK_$(1)),PRE_GLOBAL_ROUTE_TCL=$(abspath $(GLOBAL_ROUTE_TOOL_HOOK_$(1)))) \
   $(if $(DETAIL_ROUTE_TOOL_HOOK_$(1)),POST_DETAIL_ROUTE_TCL=$(abspath $(DETAIL_ROUTE_TOOL_HOOK_$(1)))) \
   SYNTH_NETLIST_FILES=$(abspath $(call synth_netlist,$(1))) \
