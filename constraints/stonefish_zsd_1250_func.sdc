@@ -84,19 +84,21 @@ set_max_delay -ignore_clock_latency 800 -from [get_clocks clk] -to [get_clocks h
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # Scan pins
-# scan_in and scan_out carry no data in functional mode. They keep the shift mode's tester
-# budgets against their chain's clock, so that no port is left unconstrained.
+# scan_in and scan_out carry no data in functional mode, but the scan flops still time SI, so
+# each port keeps a budget against its chain's clock. scan_in takes 200 ps: the first 32 reach
+# their slice pins up to 243 ps after the port, and the slice needs up to 214 ps from the pin
+# to the chain's first flop, so 400 ps left no room inside the slice at 800 ps.
 set clk_chains {}
 for {set chain 0} {$chain < 39} {incr chain} {
     lappend clk_chains $chain
 }
 set clk_scan_inputs [get_ports [lmap chain $clk_chains {string cat scan_in\[$chain\]}]]
 set clk_scan_outputs [get_ports [lmap chain $clk_chains {string cat scan_out\[$chain\]}]]
-set_input_delay {*}$clk_outside -max 400 $clk_scan_inputs
+set_input_delay {*}$clk_outside -max 200 $clk_scan_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
 set_output_delay {*}$clk_outside -max 350 $clk_scan_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
-set_input_delay {*}$hclk_outside -max 400 [get_ports scan_in[39]]
+set_input_delay {*}$hclk_outside -max 200 [get_ports scan_in[39]]
 set_input_delay {*}$hclk_outside -min 0 [get_ports scan_in[39]]
 set_output_delay {*}$hclk_outside -max 350 [get_ports scan_out[39]]
 set_output_delay {*}$hclk_outside -min 0 [get_ports scan_out[39]]

@@ -40,6 +40,16 @@ set_load 5 [all_outputs]
 # needs at most 196 ps after a slice pin for its buffer, wire and setup, so
 # outputs get 220 ps. The least input delay is the fast corner's
 # clock-to-output of 40 ps less 30 ps of port skew.
+# The scan ports are wired to the top's own scan ports and to the spine's chain
+# segments, so their budgets come from the routed top. With the top's scan_in
+# ports at 400 ps the scan_in pins saw up to 643 ps, 243 ps of route past the
+# port, and the slice needs up to 214 ps from its pin to the first flop's SI
+# (input buffer, setup, uncertainty and the capture clock's lead on the
+# reference register), so 643 ps could never close. The top's scan_in ports
+# therefore take 200 ps, which puts the pins at 443 ps, and scan_in gets 500 ps.
+# The spine's segment heads need up to 7.7 ps of hold after a scan_out pin, so
+# scan_out is held 20 ps past the clock. Its -max stays with the other outputs,
+# since the spine needs at most 128 ps after the pin.
 source /opt/signoff/sdc.tcl
 set clock_side [at_mean_arrival clk]
 set link_budget 300
@@ -47,6 +57,8 @@ set control_budget 300
 set input_hold 10
 set output_budget 220
 set output_hold 0
+set scan_in_budget 500
+set scan_out_hold -20
 
 # Ingress link and credit return
 set_input_delay {*}$clock_side -max $link_budget [get_ports {in_valid in_data[*] in_tag[*] in_tile in_block[*] in_last}]
@@ -70,8 +82,9 @@ set_output_delay {*}$clock_side -min $output_hold [get_ports {out_value[*] out_w
 set_input_delay {*}$clock_side -max $control_budget [get_ports rst_n]
 set_input_delay {*}$clock_side -min $input_hold [get_ports rst_n]
 
-# Scan chains, idle in this mode
-set_input_delay {*}$clock_side -max $link_budget [get_ports {scan_in[*]}]
+# Scan chains
+# The kit's scan flops time SI without a condition, so the chains are timed in this mode as well.
+set_input_delay {*}$clock_side -max $scan_in_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$clock_side -min $input_hold [get_ports {scan_in[*]}]
 set_output_delay {*}$clock_side -max $output_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$clock_side -min $output_hold [get_ports {scan_out[*]}]
+set_output_delay {*}$clock_side -min $scan_out_hold [get_ports {scan_out[*]}]

@@ -17,10 +17,12 @@ name = "shift"
 sdc = ["constraints/stonefish_zsd_shift.sdc"]
 
 # Ports that the specification's limits leave open
+# The scan inputs take 200 ps in func, so that the slice pins that they feed stay within the
+# slice's own scan_in budget of 500 ps (derived in the top's constraints)
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.35]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5

@@ -17,9 +17,18 @@ sdc = ["constraints/zsd_slice_shift.sdc"]
 
 # Port budgets of the slice, derived from the top's floorplan in the slice's constraints
 [[timing.port]]
-name = ["in_*", "wgt_*", "scan_in*"]
+name = ["in_*", "wgt_*"]
 modes = ["func"]
 input_ns = [0.01, 0.30]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# The scan pins' budgets come from the routed top: scan_in arrives up to 443 ps after the
+# clock, and scan_out is held 20 ps
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.01, 0.50]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
