@@ -25,12 +25,13 @@ own-checks: final-zsd_slice final-stonefish_zsd eco-zsd_slice eco-stonefish_zsd
 	@$(call run_checks,closed eco,$(CHECK_TARGETS))
 
 # The 1.25 GHz grade: its slice, then its top, whose levels check reads the
-# slice's run, and the project's own checks on both
+# slice's run, both against the release bars, and the project's own checks on
+# both
 signoff-1250: signoff-zsd_slice_1250 signoff-stonefish_zsd_1250
 	$(MAKE) --no-print-directory check-1250
 
 signoff-zsd_slice_1250: final-zsd_slice_1250 views-zsd_slice_1250
-	signoff run signoff/zsd_slice_1250.toml --out $(BUILD)/signoff/zsd_slice_1250
+	signoff run signoff/zsd_slice_1250.toml --release --out $(BUILD)/signoff/zsd_slice_1250
 
 signoff-stonefish_zsd_1250: signoff-zsd_slice_1250 final-stonefish_zsd_1250
-	signoff run signoff/stonefish_zsd_1250.toml --out $(BUILD)/signoff/stonefish_zsd_1250
+	signoff run signoff/stonefish_zsd_1250.toml --release --out $(BUILD)/signoff/stonefish_zsd_1250
