@@ -20,7 +20,10 @@ foreach slice {u_slice_0 u_slice_1 u_slice_2 u_slice_3} {
 set south_top [[[$block findInst u_slice_0] getBBox] yMax]
 set north_bottom [[[$block findInst u_slice_2] getBBox] yMin]
 set centre_x [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
-set half_width [expr {6 * $dbu}]
+# The region is 4 um wide, room for its 26 flops several times over. Other cells keep out of it,
+# and at 12 um it pushed the ingress and deal buffer cells into the columns beside it, where the
+# global route overflowed by 629 tracks, against 371 at 4 um.
+set half_width [expr {2 * $dbu}]
 set region [odb::dbRegion_create $block cfg_registers]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {$centre_x - $half_width}] [expr {$south_top + $dbu}] \
