@@ -5,7 +5,7 @@ include checks.mk
 
 CI_OUT := $(BUILD)/ci
 CI_STEPS := model function-top function-slice function-eco place-slice place-top early-slice early-top \
-  place-slice-1250 early-slice-1250
+  function-1250 place-slice-1250 early-slice-1250
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -50,6 +50,10 @@ ci-early-slice: $(call results,zsd_slice)/3_3_place_gp.def
 
 ci-early-top: $(call results,stonefish_zsd)/3_3_place_gp.def
 	signoff run signoff/stonefish_zsd.toml --early $< --out $(CI_OUT)/early_top
+
+# The 1.25 GHz grade's testbench runs at 800 ps on the changed slice's RTL
+ci-function-1250: $(GRADE_SOURCE)/applied
+	signoff run signoff/zsd_slice_1250.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_1250
 
 # The 1.25 GHz grade's slice through global placement, with the same checks and
 # equivalence, and its early sign-off
