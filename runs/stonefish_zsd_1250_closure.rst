@@ -717,3 +717,180 @@ failed the budget check on the 32 ``scan_in`` pins (up to 342.8 ps over) and
 on the hold of 5 ``scan_out`` pins (up to 7.7 ps short). Every functional
 slice pin met its budget, the least margin 12.3 ps (hold of
 ``u_slice_2/out_weight[450]``).
+
+Scan port budgets
+-----------------
+
+In ``func`` the scan ports carry no data, but SDFH times SI whatever
+``scan_en`` holds, so both levels budget them. The top gave its ``scan_in``
+ports 400 ps, as the other ports of the sign-off configuration, and wired the
+first 32 straight to the slices. Those slice pins then saw up to 643 ps (243 ps
+of route past the port), while the slice budgeted them like its link inputs at
+300 ps, and the slice needs up to 214 ps from the pin to the first flop's SI
+(input buffer, setup, uncertainty and the capture clock's lead on its
+reference register). No layout can meet both at 800 ps. The budgets now agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - before
+     - now
+     - where
+   * - top ``scan_in``, ``func``
+     - 400 ps
+     - 200 ps
+     - ``constraints/stonefish_zsd_1250_func.sdc``, port row of
+       ``signoff/stonefish_zsd_1250.toml``
+   * - slice ``scan_in``
+     - 300 ps
+     - 500 ps (443 ps arrive at most)
+     - ``constraints/zsd_slice_1250_func.sdc``, port row of
+       ``signoff/zsd_slice_1250.toml``
+   * - slice ``scan_out``, hold
+     - 0 ps
+     - held 20 ps past the clock (the spine's segment heads need up to 7.7 ps)
+     - ``constraints/zsd_slice_1250_func.sdc``
+
+The first top built with these budgets (on branch ``grade-scan-budgets``, sign-off
+``build/so/h10/top``) passed slack, with setup
++26.2 ps and hold +13.0 ps, but electrical failed one item::
+
+  port_buffers fail 2 ports meet logic with no buffer or pad between: wgt_data[14], wgt_data[6]
+
+The other items held their limits (worst slew 0.284 ns at ``input139/A``
+against 0.32 ns, worst load 9.0 fF at ``_31820_/Y`` against 23.04 fF, no
+fanout limit given). Each port's net was traced through the stages of that
+build:
+
+.. list-table:: Loads of the port's net
+   :header-rows: 1
+
+   * - stage
+     - ``wgt_data[14]``
+     - ``wgt_data[6]``
+   * - global placement
+     - ``rebuffer13977`` (``BUFx2``)
+     - ``rebuffer13996`` (``BUFx2``)
+   * - placed and repaired
+     - ``_27915_`` (``AO32x1``)
+     - ``_27907_`` (``AO32x1``)
+   * - clock tree and after
+     - ``remap26286`` (``AO22x1``, SLVT)
+     - ``remap26285`` (``AO22x1``, SLVT)
+
+The driver is the port itself, with the constraints' ``BUFx2``. The repair at
+placement took out the only buffer between each port and its first gate, and
+the repair after the tree rebuilt that gate's cone onto the port's net. In the
+release 1.2 top the same nets had kept their buffer (``input626``) by chance.
+The fix is at the repairs: the grade top's floorplan now tells the layout tool
+to keep every port's buffer (``tools/top_floorplan.tcl``, described in
+``tools/README.rst``), and the setting stays in the database for every later
+stage. The input buffers then also stand next to their pins, which shortened
+the ``act_`` and ``wgt_`` input paths. Run g1 (``build/so/s1/g1``) passed
+electrical, 13 of 13, with setup +43.2 ps (``wgt_addr[2]``) and hold +8.1 ps
+at FF (``act_data[33]``), and ``make check-1250`` passed all six checks on it,
+the budget check with 0 of 6,944 failing.
+
+Global route overflow
+---------------------
+
+Every top so far started detailed routing from a global route that left more
+than the adjusted capacity on a few hundred gcell edges ("all have free
+tracks", so detailed routing was clean): 1,327 tracks at 1.125 GHz (release
+1.1), 602 in run 7 and 620 in release 1.2's clean build, 629 in run g1. The
+overflow is horizontal (M2, M4 and M6) and lies in the spine band at x = 165
+to 225 um, over its whole height, in single gcell columns 5.4 um apart. Those
+columns lie under the spine's M5 straps, whose via stacks down to the M2
+rails at every row take horizontal tracks, so they are the band's narrowest
+columns. Horizontal wires exist only inside the band (36 um), since over the
+slices only M7 is left. About 1,000 to 1,250 nets cross each column near the
+centre. The nets on the overflowing edges of g1 are mostly the activation path
+(``act_data`` to the ingress, ingress to the deal buffers, deal buffers to the
+slices' ``in_`` pins), then the egress, the weight pipe and the configuration
+registers.
+
+Three layouts were tried after g1 (flow runs in scratch worktrees, sign-off
+``--only slack,electrical``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow (tracks)
+     - setup, hold (ps)
+   * - g1
+     - budgets and port buffers as above
+     - 629
+     - +43.2, +8.1
+   * - 1
+     - configuration region 4 um wide in place of 12 um
+     - 371
+     - +10.6, +13.8
+   * - A
+     - as 1, and the 512 beat registers held in pin order over their
+       ``act_data`` pins through global placement
+     - 551
+     - +11.2, +8.2
+   * - C
+     - as A, and each slice's 128 link registers held over its ``in_data``
+       pins
+     - 1,866
+     - +15.5, +12.5
+
+The configuration region stayed almost empty of other cells (7.9% of its
+column), so at 12 um it pushed the ingress and deal buffer cells into the
+columns beside it. At 4 um it still holds its 26 flops with room to spare,
+and run 1 cut the overflow to 371 tracks. In A the ``act_data`` nets left the
+centre columns (none crossed x = 212.8 um, against 205 in run 1), but the deal
+buffers' entries followed the beat registers west and the overflow moved to
+x = 153 to 180 um. In C every slice's deal buffer stood on its own side
+(dealer nets at the centre columns fell from about 400 to 23 to 46), but the
+packed deal buffers pushed the egress cells into the centre, where egress
+nets rose from 50 to 170 to 320 to 590 a column.
+
+Run 1 is kept (commit 0e02b4e): the first global route overflows by 371
+tracks, detailed routing leaves no fault, and the tightest area is
+(168.7, 107.2) to (171.0, 109.4) um at 104% of what detailed routing can
+fill. The overflow is not gone, and it stays listed
+(``signoff/pending``, ``route_overflow_1250``) with that figure. What remains
+would need the deal buffers on their slices' sides without displacing the
+egress (C with the egress registers held at their ``mac_`` ports, not run), or
+fewer via stacks under the M5 straps, which carry most of the grid's current.
+
+.. list-table:: Worst paths at sign-off, before and after
+   :header-rows: 1
+
+   * - run
+     - setup, func SS
+     - hold, func FF
+   * - 7 (release 1.2)
+     - +14.1 ps, ``wgt_data[13]`` to ``u_weight_pipe.row_data[13]``
+     - +13.3 ps, ``hwdata[9]`` to ``u_ahb_regs.command_data[9]``
+   * - g1
+     - +43.2 ps, ``wgt_addr[2]`` to ``u_weight_pipe.row_addr[2]``
+     - +8.1 ps, ``act_data[33]`` to ``u_ingress.beat_data[33]``
+   * - 1 (kept)
+     - +10.6 ps, ``wgt_valid`` to ``u_weight_pipe.row_data[16]``
+     - +13.8 ps, ``hsel`` to ``u_ahb_regs.phase_valid``
+
+``make check-1250`` on run 1 passed all six checks: flat timing +25.4 ps of
+setup at SS and +14.4 ps of hold at FF in ``func``, and the budget check with
+none of 6,944 failing.
+
+Slice chains read from the slice's build
+----------------------------------------
+
+The scan stitch no longer has the slice chains' lengths written in. It reads
+them from the grade slice's stitch report
+(``build/zsd_slice_1250/logs/asap7/zsd_slice/base/3_1_place_gp_skip_io.log``,
+lines FLW-0903, through ``flow/stonefish_zsd_1250/slice_chains.tcl``) and
+prints them (FLW-0917). It stops when the four slices do not have the same
+number of ``scan_out`` pins, or when the report does not name each of those
+chains exactly once with at least one flop. The global placement's content
+key holds the report's chain lines, so a slice with other chains restitches
+the top. ``make check-1250-cases`` feeds a report of seven chains
+(``tests/cases/stitch_seven_chains.log``), and the stitch stops as it must::
+
+  slice_chains.tcl: cannot stitch from tests/cases/stitch_seven_chains.log, which has 7 chains where the slice has 8 scan_out pins
