@@ -677,8 +677,8 @@ What failed or went unchecked
   again, since its scan stitch writes in the slice chains' lengths and its
   repair takes the slice's views.
 
-Release 1.2 run
----------------
+First release 1.2 run (commit f5f6058)
+--------------------------------------
 
 ``make signoff-1250`` from a clean checkout of commit f5f6058 built the grade
 again from committed files and signed both levels off whole (78 minutes).
@@ -710,7 +710,8 @@ the slice's constraints got their last comment, but its figures stand close:
      - 3.1%
      - 12.1%
 
-The own checks of that run (``runs/own_checks_1250.txt``) passed scan (every
+The own checks of that run (``runs/own_checks_1250.txt`` as committed in
+293c001) passed scan (every
 chain, 829 or 830 flops on the ``clk`` chains, also timed at FF), reset and
 flat timing (+26.7 ps setup at SS, +12.9 ps hold at FF) and the targets, and
 failed the budget check on the 32 ``scan_in`` pins (up to 342.8 ps over) and
@@ -894,3 +895,66 @@ the top. ``make check-1250-cases`` feeds a report of seven chains
 (``tests/cases/stitch_seven_chains.log``), and the stitch stops as it must::
 
   slice_chains.tcl: cannot stitch from tests/cases/stitch_seven_chains.log, which has 7 chains where the slice has 8 scan_out pins
+
+Release 1.2 run (commit c257a67)
+--------------------------------
+
+``make signoff-1250`` from a clean checkout of commit c257a67, beside the
+specification's locked limits, with four threads and ``make signoff`` of the
+1.125 GHz grade beside it, built the grade again from committed files and
+signed both levels off whole with the release bars: SIGNOFF PASS for the
+slice (29 checks passed) and for the top (30 passed, ``levels`` reading the
+slice's run), every lock check passed, nothing open
+(``runs/zsd_slice_1250_signoff.txt``, ``runs/stonefish_zsd_1250_signoff.txt``).
+``make check-1250`` then passed all six own checks
+(``runs/own_checks_1250.txt``). The run took 70 minutes from the first
+synthesis to the last own check.
+
+.. image:: stonefish_zsd_1250_route.png
+   :width: 600
+
+The routed grade top of that run, ``build/stonefish_zsd_1250/final.png`` as
+the picture rule draws it with ``flow/stonefish_zsd/picture.tcl``, without
+the supply nets. The spine's cells fill the grey band across the middle, two
+slices stand below it in R0 and two above it mirrored, with their pins facing
+the spine. Only M7 is drawn, faint pink: the egress wires climb over the upper
+slices to the north pins, and the ingress and weight wires come up from the
+south pins over the inner halves of the lower slices. ``clk`` climbs the
+channel between the lower slices to the clock entry buffer at its north end.
+
+.. list-table:: Release 1.2 run, the grade top
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - setup, func SS
+     - +10.6 ps (``wgt_valid`` to ``u_weight_pipe.row_data[16]``)
+     - sign-off
+   * - hold, func FF
+     - +13.8 ps (``hsel`` to ``u_ahb_regs.phase_valid``)
+     - sign-off
+   * - flat setup, func SS; flat hold, func FF
+     - +25.4 ps; +14.4 ps; across a slice boundary +96.8 and +35.7 ps
+     - ``make check-1250``
+   * - slice budgets, every pin
+     - all 6,944 checks met, least margin 0.6 ps (hold of
+       ``u_slice_3/scan_out[4]``), 5.6 ps among the functional pins
+     - ``make check-1250``
+   * - cells synthesized and placed, cell area, SLVT
+     - 21,465, 30,850, 6,223.2 um2, 12.7%
+     - sign-off; ``make check-1250``
+   * - power, static drop
+     - 324.7 mW; 1.89% VDD, 1.68% VSS
+     - sign-off
+   * - global route overflow, detailed route faults
+     - 371 gcell tracks (all with free tracks), 0
+     - flow logs (``5_1_grt.log``, ``5_2_route.log``)
+   * - mutants
+     - 28 of 30, 20 of 20 in control
+     - sign-off
+
+The slice budget that holds least is the new ``scan_out`` hold of 20 ps, met
+by 0.6 ps at ``u_slice_3/scan_out[4]``. The global route's overflow equals
+run 1's, since the release run rebuilt the same layout, and stays listed in
+``signoff/pending`` (``route_overflow_1250``).

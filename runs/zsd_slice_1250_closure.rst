@@ -204,7 +204,7 @@ reads 4 to 6 ps worse in flat timing with the top, which would leave about
      - 3,868.7 um2
      - 3,872.8 um2
 
-Run 3 is the slice as it stands in ``build/zsd_slice_1250``. Its worst setup
+Run 3 was the slice until its scan port budgets changed (below). Its worst setup
 path at sign-off is ``g_lane[2].u_lane.more`` to
 ``g_lane[6].u_lane.fetch_row[6]`` and its worst hold path
 ``g_lane[6].u_lane.fetch_row[1]`` to ``u_bank_arbiter.priority_mask[12]``
@@ -212,8 +212,8 @@ path at sign-off is ``g_lane[2].u_lane.more`` to
 above the leaves, and 17 hold cells drive entry-bank inputs and 15 drive
 weight-bank inputs, so the pin channels keep their room.
 
-Final figures
--------------
+Figures of run 3
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -248,13 +248,81 @@ in this kit). ``structure`` lists nine unread inputs,
 ``cfg_wdata[15:7]``, which the configuration's ``[[allow]]`` entry covers,
 and the sign-off configuration needed no change beyond its port budget rows.
 
-What was not run
-----------------
+What was not run on run 3
+-------------------------
 
-No whole sign-off run was made, and the ``power``, ``ir``, ``drc``, ``lvs``,
+On run 3 no whole sign-off run was made, and the ``power``, ``ir``, ``drc``, ``lvs``,
 ``bench``, ``gatesim``, ``equiv``, ``rtl`` and ``crossings`` checks were not
 run on this layout. Flat timing with the grade's top was not
 run, so the 4 to 6 ps of flat hold loss is taken from the 1.125 GHz records.
 Timing at global routing was read only from the repair's log, not in a
 session of our own. The port budgets may be derived again from the routed
 top, and any change of them synthesizes and lays out the slice anew.
+
+Scan port budgets
+-----------------
+
+The slice's ``func`` constraints now budget the scan ports from the routed
+top (commit 2950e48, ``constraints/zsd_slice_1250_func.sdc``): ``scan_in``
+arrives at most 500 ps after the clock (in place of the link inputs' 300 ps),
+since the top's own ``scan_in`` ports take 200 ps and the pins see up to
+443 ps with the route, and ``scan_out`` is held 20 ps past the clock, since
+the spine's segment heads need up to 7.7 ps of hold after the pin. The sign-off
+configuration's port rows carry the same budgets. The grade top's closure
+record gives the derivation (``runs/stonefish_zsd_1250_closure.rst``, "Scan
+port budgets"). The slice is synthesized and laid out anew from those
+constraints; its RTL and every other budget are unchanged.
+
+Release 1.2 run
+---------------
+
+``make signoff-1250`` from a clean checkout of commit c257a67, beside the
+specification's locked limits, with four threads and ``make signoff`` of the
+1.125 GHz grade beside it, built this slice and signed it off with the
+release bars: SIGNOFF PASS, 29 checks passed, the lock check among them, and
+none open (``runs/zsd_slice_1250_signoff.txt``).
+
+.. image:: zsd_slice_1250_route.png
+   :width: 600
+
+The routed slice of that run, ``build/zsd_slice_1250/final.png`` as the
+picture rule draws it with ``flow/zsd_slice/picture.tcl``: cells in grey,
+macros as outlines, north up, with no layer or net drawn. The eight weight
+banks stand along the south edge under their lanes and the four entry banks
+in the middle of the logic band, below the ``in_`` pins on the north edge. The
+logic fills the band above the weight banks and runs down between them where
+the lanes meet their banks.
+
+.. list-table:: Release 1.2 run, sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, func SS
+     - +45.3 ps, ``u_input.detect_bitmap[4]`` to ``u_prefix_sum.held_value[1]``
+   * - hold, func FF
+     - +11.2 ps, ``scan_in[0]`` to ``u_input.storage[2][15]`` (SI)
+   * - hold, func SS
+     - +22.5 ps, ``in_data[28]`` to ``u_input.storage[5][28]``
+   * - cells, synthesized and placed
+     - 20,763 and 24,528
+   * - cell area
+     - 3,916.0 um2
+   * - wire length
+     - 236,947 um
+   * - power
+     - 72.9 mW, 55.9 mW of it in the SRAMs
+   * - static IR drop
+     - 0.24%
+   * - global routing
+     - 16 gcell edges over the adjusted capacity by 16 tracks, all with free
+       tracks (flow log ``5_1_grt.log``)
+   * - detailed routing, DRC
+     - 0 violations, 0 in sign-off's DRC
+   * - mutants
+     - 28 of 30 (one more set aside by the check), 17 of 20 in control
+
+The worst hold at FF is now on a ``scan_in`` path, timed from the 10 ps input
+hold that the constraints give every input. Flat timing with the grade's top,
+which times those paths from the top's own ports, is in ``make check-1250``
+(``runs/own_checks_1250.txt``).
