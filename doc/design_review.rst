@@ -385,6 +385,18 @@ on the same RTL).
        four whole words), so 0 to 7 behave alike. The mutant could show only
        through the one-lane bound, for a token of exactly ``max(T, 4) + 8``
        nonzero channels planned before its lane has read a word of it.
+   * - ``zsd_claim_queue``: bit 1 of ``count`` inverted in
+       ``5'(i + 1) == count``, in the 1.25 GHz grade's draw
+     - slice
+     - A token pushed in the cycle of a claim is written to another place
+       of the queue than the one after the last waiting token, so the head
+       can take a stale entry and a token can be lost.
+     - Caught by ``done_burst`` at 888.8 ps on the same RTL (sign-off of
+       ``zsd_slice_eco``), and survives every run at 800 ps (sign-off of
+       ``zsd_slice_1250``, release 1.2 run, mutant 10). Listed as a miss of
+       the grade's bench: the testbench is locked, so no run was added. Why
+       no run at 800 ps pushes and claims at once at a count that the flip
+       moves was not analysed.
 
 On the slice with the threshold (the RTL under ``rtl/`` with the patch of
 ``eco/`` applied, and the bench with the ``threshold`` and

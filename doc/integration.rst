@@ -378,7 +378,11 @@ entry tells the two grades apart.
 The ports keep their absolute budgets outside the block, so the block keeps
 less inside: 375 ps for the activation ingress and ``act_ready``, 325 ps for
 the weight rows and 425 ps for the egress to the MAC array, each after the
-25 ps of setup uncertainty.
+25 ps of setup uncertainty. The one exception is ``scan_in`` in ``func``,
+which must settle within 200 ps of ``clk`` (400 ps in the 1.125 GHz grade).
+The scan flops time ``SI`` in every mode, and the first 32 chains run 243 ps
+of wire from the port to their slice before the slice's own path to its first
+flop. In ``func`` the tester holds ``scan_in`` at 0 anyway.
 
 The scan chains are balanced in this grade. Chains 0 to 31 run from
 ``scan_in`` through their slice's chain and then through a segment of 137 to
@@ -404,8 +408,9 @@ with the other slice registers.
 Open items
 ----------
 
-Every level passes sign-off. One own check stays open, as listed in
-``signoff/pending``, and the following are known and left as they are:
+Every level of both grades passes sign-off. The own checks of the 1.125 GHz
+grade leave the slice budget check open, as listed in ``signoff/pending``,
+and the following are known and left as they are:
 
 - The SRAMs are the kit's fake memories with typical-only views, so every
   figure that passes through them (timing into and out of the banks, power,
@@ -428,6 +433,17 @@ Every level passes sign-off. One own check stays open, as listed in
   (``runs/slice_budgets.rst``). Timing across both levels meets there. The
   handed-off top, which holds the changed slice, is repaired in its ECO stage
   and meets every functional budget (``runs/stonefish_zsd_eco_repair.rst``).
+- In the 1.25 GHz grade, scan chain 39 holds the 119 ``hclk`` flops alone,
+  85% under the mean chain, since joining it to a ``clk`` chain would need a
+  lockup latch. It does not set the load time.
+- The 1.25 GHz top's first global route exceeds the adjusted capacity by 371
+  tracks in the spine band under the M5 straps, all with free tracks, and
+  detailed routing leaves no fault (``runs/stonefish_zsd_1250_closure.rst``).
+  The grade slice's exceeds it by 16 tracks, also with free tracks.
+- At 800 ps the bench lets one mutant of the slice's draw through (the claim
+  queue's place for a token pushed in the cycle of a claim), which its
+  ``done_burst`` run catches at 888.8 ps. The testbench is locked, so no run
+  was added (``doc/design_review.rst``, Mutants).
 
 What software does after a core reset
 -------------------------------------

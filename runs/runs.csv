@@ -60,3 +60,9 @@ grade-top-signoff-8,stonefish_zsd_1250,sign-off (slack and electrical),26.2,0,13
 grade-top-route-9,stonefish_zsd_1250,GDS,39.7,0,-6.4,147,,6097,b5e29ed
 release-1.2-slice-1250,zsd_slice_1250,sign-off,44.1,0,14.5,,0,3885,f5f6058
 release-1.2-top-1250,stonefish_zsd_1250,sign-off,14.1,0,13.3,,0,6169,f5f6058
+release-1.2-c257a67-slice,zsd_slice,sign-off,69.0,0,13.1,,0,3873,c257a67
+release-1.2-c257a67-top,stonefish_zsd,sign-off,83.5,0,13.2,,0,6287,c257a67
+release-1.2-c257a67-slice-eco,zsd_slice_eco,sign-off,48.2,0,12.1,,0,3884,c257a67
+release-1.2-c257a67-top-eco,stonefish_zsd_eco,sign-off,85.6,0,13.2,,0,6331,c257a67
+release-1.2-c257a67-slice-1250,zsd_slice_1250,sign-off,45.3,0,11.2,16,0,3916,c257a67
+release-1.2-c257a67-top-1250,stonefish_zsd_1250,sign-off,10.6,0,13.8,371,0,6223,c257a67
