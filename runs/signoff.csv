@@ -14,23 +14,23 @@ stonefish_zsd,power_mw,294.13
 stonefish_zsd,setup_slack_ns,0.0835
 stonefish_zsd,synth_cells,21710
 stonefish_zsd,timed_endpoints,48396
-stonefish_zsd,wire_length_um,8.0097e+05
+stonefish_zsd,wire_length_um,800970
 stonefish_zsd_1250,bench_cycles,3391
 stonefish_zsd_1250,bench_first_pair_latency_cycles,13
 stonefish_zsd_1250,bench_pairs_per_kcycle,31934
-stonefish_zsd_1250,cell_area_um2,6169.32
+stonefish_zsd_1250,cell_area_um2,6223.18
 stonefish_zsd_1250,core_area_um2,14674.4
 stonefish_zsd_1250,die_area_um2,98502.3
 stonefish_zsd_1250,excepted_endpoints,656
 stonefish_zsd_1250,exceptions,16
-stonefish_zsd_1250,hold_slack_ns,0.013342
+stonefish_zsd_1250,hold_slack_ns,0.013837
 stonefish_zsd_1250,max_delays_ns,10.8
 stonefish_zsd_1250,period_ns,0.8
-stonefish_zsd_1250,power_mw,323.336
-stonefish_zsd_1250,setup_slack_ns,0.01412
-stonefish_zsd_1250,synth_cells,21520
+stonefish_zsd_1250,power_mw,324.663
+stonefish_zsd_1250,setup_slack_ns,0.01061
+stonefish_zsd_1250,synth_cells,21465
 stonefish_zsd_1250,timed_endpoints,48444
-stonefish_zsd_1250,wire_length_um,760250
+stonefish_zsd_1250,wire_length_um,755455
 stonefish_zsd_eco,bench_cycles,3388
 stonefish_zsd_eco,bench_first_pair_latency_cycles,13
 stonefish_zsd_eco,bench_pairs_per_kcycle,31934
@@ -46,7 +46,7 @@ stonefish_zsd_eco,power_mw,294.36
 stonefish_zsd_eco,setup_slack_ns,0.085591
 stonefish_zsd_eco,synth_cells,21710
 stonefish_zsd_eco,timed_endpoints,48444
-stonefish_zsd_eco,wire_length_um,8.0092e+05
+stonefish_zsd_eco,wire_length_um,800920
 zsd_slice,bench_cycles,3388
 zsd_slice,bench_first_pair_latency_cycles,13
 zsd_slice,bench_pairs_per_kcycle,31934
@@ -61,22 +61,22 @@ zsd_slice,power_mw,65.713
 zsd_slice,setup_slack_ns,0.068992
 zsd_slice,synth_cells,20611
 zsd_slice,timed_endpoints,25266
-zsd_slice,wire_length_um,2.458e+05
+zsd_slice,wire_length_um,245800
 zsd_slice_1250,bench_cycles,3391
 zsd_slice_1250,bench_first_pair_latency_cycles,13
 zsd_slice_1250,bench_pairs_per_kcycle,31934
-zsd_slice_1250,cell_area_um2,3884.71
+zsd_slice_1250,cell_area_um2,3915.97
 zsd_slice_1250,core_area_um2,19546.8
 zsd_slice_1250,die_area_um2,19760.4
 zsd_slice_1250,excepted_endpoints,0
 zsd_slice_1250,exceptions,2
-zsd_slice_1250,hold_slack_ns,0.014536
+zsd_slice_1250,hold_slack_ns,0.011217
 zsd_slice_1250,period_ns,0.8
-zsd_slice_1250,power_mw,72.6118
-zsd_slice_1250,setup_slack_ns,0.044051
+zsd_slice_1250,power_mw,72.9093
+zsd_slice_1250,setup_slack_ns,0.045277
 zsd_slice_1250,synth_cells,20763
 zsd_slice_1250,timed_endpoints,25294
-zsd_slice_1250,wire_length_um,237426
+zsd_slice_1250,wire_length_um,236947
 zsd_slice_eco,bench_cycles,3388
 zsd_slice_eco,bench_first_pair_latency_cycles,13
 zsd_slice_eco,bench_pairs_per_kcycle,31934
@@ -91,4 +91,4 @@ zsd_slice_eco,power_mw,65.737
 zsd_slice_eco,setup_slack_ns,0.04818
 zsd_slice_eco,synth_cells,20526
 zsd_slice_eco,timed_endpoints,25294
-zsd_slice_eco,wire_length_um,2.4701e+05
+zsd_slice_eco,wire_length_um,247010
