@@ -394,9 +394,15 @@ on the same RTL).
      - Caught by ``done_burst`` at 888.8 ps on the same RTL (sign-off of
        ``zsd_slice_eco``), and survives every run at 800 ps (sign-off of
        ``zsd_slice_1250``, release 1.2 run, mutant 10). Listed as a miss of
-       the grade's bench: the testbench is locked, so no run was added. Why
-       no run at 800 ps pushes and claims at once at a count that the flip
-       moves was not analysed.
+       the grade's bench: the testbench is locked, so no run was added. The
+       mutant shows only in a rare cycle, and whether a run meets one is
+       chance: the release run's mutant bench
+       (``build/signoff/zsd_slice_1250/mutants/bench0``), run with
+       ``+test=done_burst +signoff_mutant=10``, fails at 888.8 ps with the
+       bench's seed 1 (one pair missing, tag 50 on slice 1, cycle 6060) and
+       at 800 ps with seeds 4 and 5, and passes at 800 ps with seeds 1 to 3
+       and 6 to 9. The AHB writes on the 2 ns ``hclk`` take another number
+       of ``clk`` cycles at 800 ps, so the same seed draws other traffic.
 
 On the slice with the threshold (the RTL under ``rtl/`` with the patch of
 ``eco/`` applied, and the bench with the ``threshold`` and

@@ -442,8 +442,9 @@ and the following are known and left as they are:
   The grade slice's exceeds it by 16 tracks, also with free tracks.
 - At 800 ps the bench lets one mutant of the slice's draw through (the claim
   queue's place for a token pushed in the cycle of a claim), which its
-  ``done_burst`` run catches at 888.8 ps. The testbench is locked, so no run
-  was added (``doc/design_review.rst``, Mutants).
+  ``done_burst`` run catches at 888.8 ps, and at 800 ps only with other
+  seeds than the bench's. The testbench is locked, so no run was added
+  (``doc/design_review.rst``, Mutants).
 
 What software does after a core reset
 -------------------------------------
