@@ -95,8 +95,8 @@ proc late_arrival {pin} {
 # such as cfg_wdata[7] of u_slice_1 and u_slice_3. Given one group at a time
 # from the start, wgt_data stalls instead.
 proc repair_slice_pins {targets} {
-  global block start_master slice_budget_groups
-  set groups [dict keys $slice_budget_groups]
+  global block start_master slice_input_groups
+  set groups $slice_input_groups
   set missed_pins 0
   foreach round [concat [list $groups] [lmap group $groups {list $group}]] {
     set pattern "^u_slice_\\d+/([join $round |])(\\\[|\$)"

@@ -1,18 +1,80 @@
 # Slice port budgets as seen from the top, for the ECO's repair and reports
 
-# Budgets of the slice's own constraints, by input group (ps)
-set slice_budget_groups {
-  in_valid 300 in_data 300 in_tag 300 in_tile 300 in_block 300 in_last 300
-  wgt_valid 300 wgt_addr 300 wgt_data 300
-  cfg_valid 400 cfg_addr 400 cfg_wdata 400 rst_n 400
+# Port groups held to their budgets, in the order of the reports. The scan
+# ports are left out, since the chains are idle in this mode.
+set slice_input_groups {
+  in_valid in_data in_tag in_tile in_block in_last
+  wgt_valid wgt_addr wgt_data
+  cfg_valid cfg_addr cfg_wdata rst_n
 }
-set slice_input_hold 10
+set slice_output_groups {out_value out_weight out_slot out_done in_credit}
 
-# Output budgets (ps), the spine's need after the pin
-set slice_output_groups {
-  out_value 180 out_weight 180 out_slot 180 out_done 180 in_credit 180
+# Port delays of the slice's constraints, as {direction bound value ports} in
+# the file's order. Only the forms that those constraints use are read, and
+# any other delay line stops the ECO, because a budget read wrongly would
+# steer the repair unnoticed.
+proc read_slice_delays {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  regsub -all {\\\n} $text { } text
+
+  set values {}
+  set delays {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {[regexp {^set (\w+) (.+)$} $line -> name value]} {
+      dict set values $name $value
+      continue
+    }
+    if {![regexp {^set_(input|output)_delay\M} $line]} {
+      continue
+    }
+    if {![regexp {^set_(input|output)_delay \{\*\}\$clock_side -(max|min) (\S+) \[get_ports (\{[^{}]*\}|[^\s{}\[\]]+)\]$} \
+            $line -> direction bound value ports]} {
+      error "eco: unparsed delay line in $file: $line"
+    }
+    if {![dict exists $values clock_side] || [dict get $values clock_side] ne {[at_mean_arrival clk]}} {
+      error "eco: $file does not count its budgets from the mean clock arrival: $line"
+    }
+    if {[regexp {^\$(\w+)$} $value -> name]} {
+      if {![dict exists $values $name]} {
+        error "eco: $file uses $name before setting it: $line"
+      }
+      set value [dict get $values $name]
+    }
+    if {![string is double -strict $value]} {
+      error "eco: no delay in ps in $file: $line"
+    }
+    lappend delays [list $direction $bound $value [string trim $ports "{}"]]
+  }
+  return $delays
 }
-set slice_output_hold 0
+
+set slice_sdc $::env(SLICE_SDC)
+set slice_delays [read_slice_delays $slice_sdc]
+
+# Budget of one slice port, taken from the last line that names it, as in the
+# constraints themselves
+proc slice_port_delay {direction bound port} {
+  global slice_sdc slice_delays
+  set delay {}
+  foreach line $slice_delays {
+    lassign $line line_direction line_bound value ports
+    if {$line_direction ne $direction || $line_bound ne $bound} {
+      continue
+    }
+    foreach pattern $ports {
+      if {[string match [string map {[ \\[ ] \\]} $pattern] $port]} {
+        set delay $value
+      }
+    }
+  }
+  if {$delay eq {}} {
+    error "eco: $slice_sdc sets no $bound $direction delay on $port"
+  }
+  return $delay
+}
 
 proc read_slice_clock {file} {
   set channel [open $file]
@@ -57,7 +119,7 @@ proc pin_required {pin min_max} {
 # at its reference register, which the top sees at the slice's clock pin plus
 # the insertion inside the slice, late for setup and early for hold.
 proc slice_budget_table {slice_clock} {
-  global slice_budget_groups slice_input_hold
+  global slice_input_groups
   lassign $slice_clock early_insertion late_insertion
   set table {}
   foreach slice [get_cells -filter "ref_name == zsd_slice" u_slice_*] {
@@ -65,7 +127,8 @@ proc slice_budget_table {slice_clock} {
     set clock_pin [get_pins $name/clk]
     set clock_late [get_property $clock_pin arrival_max_rise]
     set clock_early [get_property $clock_pin arrival_min_rise]
-    dict for {group budget} $slice_budget_groups {
+    foreach group $slice_input_groups {
+      set found 0
       foreach pin [get_pins $name/$group*] {
         if {[get_property $pin direction] ne "input"} {
           continue
@@ -74,10 +137,16 @@ proc slice_budget_table {slice_clock} {
         if {![string match $group $pin_name] && ![string match "$group\\\[*" $pin_name]} {
           continue
         }
+        incr found
+        set budget [slice_port_delay input max $pin_name]
+        set hold [slice_port_delay input min $pin_name]
         set late [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
         set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
         lappend table [list $name $group $pin_name $late [expr {$clock_late + $late_insertion + $budget}] \
-                         $early [expr {$clock_early + $early_insertion + $slice_input_hold}]]
+                         $early [expr {$clock_early + $early_insertion + $hold}]]
+      }
+      if {!$found} {
+        error "eco: $name has no input pin of group $group"
       }
     }
   }
@@ -90,7 +159,7 @@ proc slice_budget_table {slice_clock} {
 # the pin. The hold figure is the required hold time at the pin less the
 # reference register's late clock.
 proc slice_output_table {slice_clock} {
-  global slice_output_groups slice_output_hold
+  global slice_output_groups
   lassign $slice_clock early_insertion late_insertion corner
   set period [get_property [get_clocks clk] period]
   set table {}
@@ -99,19 +168,26 @@ proc slice_output_table {slice_clock} {
     set clock_pin [get_pins $name/clk]
     set reference_late [expr {[get_property $clock_pin arrival_max_rise] + $late_insertion}]
     set reference_early [expr {[early_clock_arrival $name $corner] + $early_insertion}]
-    dict for {group budget} $slice_output_groups {
+    foreach group $slice_output_groups {
+      set found 0
       foreach pin [get_pins $name/$group*] {
         if {[get_property $pin direction] ne "output"} {
           continue
         }
+        incr found
         set pin_name [get_property $pin lib_pin_name]
+        set budget [slice_port_delay output max $pin_name]
+        set hold [slice_port_delay output min $pin_name]
         set required [pin_required $pin max]
         set hold_required [pin_required $pin min]
         if {$required eq {} || $hold_required eq {}} {
           error "eco: no path leaves $name/$pin_name"
         }
         lappend table [list $name $group $pin_name [expr {$reference_early + $period - $required}] $budget \
-                         [expr {$hold_required - $reference_late}] [expr {-$slice_output_hold}]]
+                         [expr {$hold_required - $reference_late}] [expr {-$hold}]]
+      }
+      if {!$found} {
+        error "eco: $name has no output pin of group $group"
       }
     }
   }
