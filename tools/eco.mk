@@ -201,11 +201,11 @@ ECO_TOP_SCRIPTS = $(addprefix flow/stonefish_zsd/,eco.tcl eco_hold.tcl eco_budge
 
 # Repair and incremental routing, with both corners in one session
 $(ECO_TOP_BUILD)/eco_routed.odb: $(ECO_TOP_START)/6_final.gds $(ECO_SLICE_VIEWS) $(ECO_TOP_BUILD)/slice_clock_slow.txt \
-  $(ECO_TOP_SCRIPTS) $(SDC_stonefish_zsd)
+  $(ECO_TOP_SCRIPTS) $(SDC_stonefish_zsd) $(SDC_zsd_slice)
 	rm -rf $(ECO_TOP_REPORTS)
 	mkdir -p $(ECO_TOP_REPORTS)
 	ECO_START_DB=$(ECO_TOP_START)/5_route.odb ECO_SDC=$(SDC_stonefish_zsd) ECO_DB=$@.part ECO_REPORTS=$(ECO_TOP_REPORTS) \
-	SLICE_VIEW_DIR=$(ECO_BUILD)/views SLICE_CLOCK=$(ECO_TOP_BUILD)/slice_clock_slow.txt \
+	SLICE_VIEW_DIR=$(ECO_BUILD)/views SLICE_CLOCK=$(ECO_TOP_BUILD)/slice_clock_slow.txt SLICE_SDC=$(SDC_zsd_slice) \
 	SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE)" \
 	$(TIME) $(LAYPNR) -threads $(NUM_CORES) -exit flow/stonefish_zsd/eco.tcl \
 	  > $(ECO_TOP_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_TOP_BUILD)/eco.log; exit 1; }
@@ -213,12 +213,13 @@ $(ECO_TOP_BUILD)/eco_routed.odb: $(ECO_TOP_START)/6_final.gds $(ECO_SLICE_VIEWS)
 	grep -E "^eco: [0-9]+ (of|cells|nets)" $(ECO_TOP_BUILD)/eco.log
 
 # Hold at the fast corner alone, fill and the record of the change
-$(ECO_TOP_RESULTS)/5_route.odb: $(ECO_TOP_BUILD)/eco_routed.odb $(ECO_TOP_BUILD)/slice_clock_fast.txt $(ECO_TOP_SCRIPTS)
+$(ECO_TOP_RESULTS)/5_route.odb: $(ECO_TOP_BUILD)/eco_routed.odb $(ECO_TOP_BUILD)/slice_clock_fast.txt $(ECO_TOP_SCRIPTS) \
+  $(SDC_zsd_slice)
 	rm -rf $(ECO_TOP_RESULTS) $(ECO_TOP_BUILD)/logs
 	mkdir -p $(ECO_TOP_RESULTS)
 	cp $(ECO_TOP_START)/5_route.sdc $(ECO_TOP_RESULTS)/5_route.sdc
 	ECO_ROUTED_DB=$< ECO_SDC=$(SDC_stonefish_zsd) ECO_DB=$@.part ECO_REPORTS=$(ECO_TOP_REPORTS) \
-	SLICE_VIEW_DIR=$(ECO_BUILD)/views SLICE_CLOCK=$(ECO_TOP_BUILD)/slice_clock_fast.txt \
+	SLICE_VIEW_DIR=$(ECO_BUILD)/views SLICE_CLOCK=$(ECO_TOP_BUILD)/slice_clock_fast.txt SLICE_SDC=$(SDC_zsd_slice) \
 	FAST_LIB_FILES="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE)" \
 	$(TIME) $(LAYPNR) -threads $(NUM_CORES) -exit flow/stonefish_zsd/eco_hold.tcl \
 	  > $(ECO_TOP_BUILD)/eco_hold.log 2>&1 || { tail -30 $(ECO_TOP_BUILD)/eco_hold.log; exit 1; }
@@ -258,12 +259,13 @@ $(ECO_TOP_BUILD)/final_report.txt: $(ECO_TOP_RESULTS)/6_final.gds
 
 # Slice port budgets of the final top at each corner
 $(ECO_TOP_BUILD)/budget_report.txt: $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_BUILD)/slice_clock_slow.txt \
-  $(ECO_TOP_BUILD)/slice_clock_fast.txt flow/stonefish_zsd/eco_budget_report.tcl flow/stonefish_zsd/eco_budgets.tcl
+  $(ECO_TOP_BUILD)/slice_clock_fast.txt flow/stonefish_zsd/eco_budget_report.tcl flow/stonefish_zsd/eco_budgets.tcl \
+  $(SDC_zsd_slice)
 	rm -f $@ $@.part
 	@for corner in slow fast; do \
 	  if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
 	  LIB_FILES="$$libs" SLICE_VIEW_DIR=$(ECO_BUILD)/views REPORT_SDC=$(SDC_stonefish_zsd) REPORT_CORNER=$$corner \
-	  SLICE_CLOCK=$(ECO_TOP_BUILD)/slice_clock_$$corner.txt \
+	  SLICE_CLOCK=$(ECO_TOP_BUILD)/slice_clock_$$corner.txt SLICE_SDC=$(SDC_zsd_slice) \
 	  DESIGN_DB=$(ECO_TOP_RESULTS)/6_final.odb DESIGN_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/stonefish_zsd/eco_budget_report.tcl > $@.tmp 2>&1 || { tail $@.tmp; exit 1; }; \
 	  grep -E "^(eco|budget|worst)" $@.tmp >> $@.part; \
