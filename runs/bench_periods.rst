@@ -90,6 +90,58 @@ At 800 ps
 At 888.8 ps the same lines give the same shares, except that the fourth pulse
 lasts 67.5068 cycles there.
 
+Release 1.2 and the claim queue run
+-----------------------------------
+
+The testbench gained the run ``claim_push`` (``runs/claim_queue_run.rst``),
+and no existing run, check, seed, count or threshold changed. The ECO's bench
+patch applies to it 84 and 85 lines further down, with no fuzz
+(``patch -F0``, and ``make build/zsd_slice_eco/source/applied``). The logs of
+the release run were copied aside before any new run, and each level's bench
+was run again with ``signoff run CONFIG --only lock,design,bench,mutants``
+(``build/so_bench/LEVEL``) and compared::
+
+  scripts/compare_bench_logs.sh RELEASE_1_2/LEVEL/bench build/so_bench/LEVEL/bench
+
+Release 1.2's logs already hold the nine pulse lines of ``core_reset``, so the
+script now drops them from the new log only where the old one has none, and
+otherwise compares them too. Given a release 1.2 log whose fifth pulse line
+was changed, it reports ``differs run.test=core_reset.log`` and exits 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - period
+     - runs compared
+     - differ
+   * - ``zsd_slice``
+     - 888.8 ps
+     - 10
+     - 0
+   * - ``zsd_slice_eco``
+     - 888.8 ps
+     - 12
+     - 0
+   * - ``zsd_slice_1250``
+     - 800 ps
+     - 12
+     - 0
+   * - ``stonefish_zsd``
+     - 888.8 ps
+     - 10
+     - 0
+   * - ``stonefish_zsd_1250``
+     - 800 ps
+     - 12
+     - 0
+   * - ``stonefish_zsd_eco``
+     - 888.8 ps
+     - 12
+     - 0
+
+``claim_push`` itself passed at every level and period.
+
 Not covered
 -----------
 

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Compares every run's log of two testbench runs: compare_bench_logs.sh OLD_DIR NEW_DIR
-# The simulator's wall and cpu times and the source line of $finish are left out of both, and the
-# core_reset pulse lines, which only the newer testbench prints, out of the new one.
+# The simulator's wall and cpu times and the source line of $finish are left out of both. The
+# core_reset pulse lines, which the testbench prints from release 1.2 on, are left out of the new
+# log only where the old one has none.
 set -u
 old=$1
 new=$2
@@ -14,10 +15,13 @@ for log in "$old"/run.*.log; do
   test -f "$log" || { echo "no run logs in $old"; exit 1; }
   name=$(basename "$log")
   runs=$((runs + 1))
+  pulses=$(grep -c '^core_reset pulse ' "$log")
   if [ ! -f "$new/$name" ]; then
     echo "missing $name"
     differ=$((differ + 1))
-  elif diff <(clean "$log") <(clean "$new/$name" | grep -v '^core_reset pulse ') > /dev/null; then
+  elif [ "$pulses" -gt 0 ] && diff <(clean "$log") <(clean "$new/$name") > /dev/null; then
+    echo "same $name, $pulses pulse lines in both"
+  elif [ "$pulses" -eq 0 ] && diff <(clean "$log") <(clean "$new/$name" | grep -v '^core_reset pulse ') > /dev/null; then
     echo "same $name, $(grep -c '^core_reset pulse ' "$new/$name") pulse lines added"
   else
     echo "differs $name"

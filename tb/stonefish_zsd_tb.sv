@@ -2012,6 +2012,82 @@ module stonefish_zsd_tb;
     repeat (150) @(posedge clk);
   endtask
 
+  // A token reaches a slice's claim queue in the cycle that a lane claims its
+  // head. A weight stream holds every lane while the queue fills, and each
+  // episode starts from a core reset, so the bank arbiters start alike and
+  // the claims fall in the same cycles in every episode. A token sent near
+  // the end of the stream reaches the four queues 8 to 14 cycles later, two
+  // cycles apart, so a range of send cycles meets each slice's claims.
+  //
+  // With stealing off, lane 0 of each slice takes a token of 12 entries,
+  // lanes 1 to 7 tokens of 32, and depth tokens wait behind them. Lane 0
+  // claims the head 8 cycles after the stream ends, and sends from 8 cycles
+  // before to 2 after that end meet it at depths 1 to 7 with two cycles to
+  // spare either way. Eight lanes on eight tokens leave no deeper queue.
+  //
+  // With stealing on, one dense token is split over the lanes of each slice,
+  // so they hold one or two slots and 13 tokens can wait. The lanes then go
+  // idle within 30 cycles and claim the waiting tokens one by one, and sends
+  // from 8 cycles before to 27 after the end of the stream meet those claims
+  // at every depth from 13 down to 1.
+  localparam int CLAIM_SETUP = 136;
+  localparam int SPLIT_STREAM = 312;
+  localparam int SPLIT_WAITING = 14;
+
+  task automatic claim_push_episode(input bit split, input int depth, input int offset);
+    longint stream_end;
+    int stream;
+    core_reset_pulse(0.3375 * period_ns, 4.5 * period_ns);
+    @(posedge clk);
+    while (rst_n !== 1'b1 || core_rise_edges <= 4)
+      @(posedge clk);
+    wait_ready();
+    if (!split)
+      set_steal(-1, 1'b0);
+    @(posedge clk);
+
+    // The stream also loads the rows of tile 0 that the tokens use
+    stream = split ? SPLIT_STREAM : CLAIM_SETUP + 8 * depth;
+    weight_stream(0, 8'(depth), stream, 4);
+    stream_end = cycle + stream;
+    if (split) begin
+      repeat (135) @(posedge clk);
+      for (int slice = 0; slice < SLICES; slice++)
+        send_new(CHANNELS, 1'b0);
+      repeat (30) @(posedge clk);
+    end else begin
+      repeat (40) @(posedge clk);
+      for (int slice = 0; slice < SLICES; slice++)
+        send_new(12, 1'b0, 0, 15);
+      for (int index = 0; index < SLICES * (LANES - 1); index++)
+        send_new(32, 1'b0, 0, 31);
+    end
+    for (int index = 0; index < SLICES * depth; index++)
+      send_new(16, 1'b0, 0, 31);
+
+    while (cycle < stream_end + offset)
+      @(posedge clk);
+    for (int slice = 0; slice < SLICES; slice++)
+      send_new(16, 1'b0, 0, 15);
+    wait_quiet();
+  endtask
+
+  task automatic test_claim_push();
+    int episodes;
+    episodes = 0;
+    for (int depth = 1; depth < LANES; depth++) begin
+      for (int offset = -8; offset <= 2; offset++) begin
+        claim_push_episode(1'b0, depth, offset);
+        episodes++;
+      end
+    end
+    for (int offset = -8; offset <= 27; offset++) begin
+      claim_push_episode(1'b1, SPLIT_WAITING, offset);
+      episodes++;
+    end
+    $display("claim_push: %0d episodes, each from a core reset", episodes);
+  endtask
+
   task automatic test_zeros();
     int token;
     load_tile(0, 0);
@@ -2439,6 +2515,7 @@ module stonefish_zsd_tb;
       "ahb_reset": test_ahb_reset();
       "regs": test_regs();
       "steal": test_steal();
+      "claim_push": test_claim_push();
       "zeros": test_zeros();
       "done_burst": test_done_burst();
       "ring_full": test_ring_full();
