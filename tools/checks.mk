@@ -116,3 +116,20 @@ $(CHECKS)/cases/targets_bad_layout/$(1).odb: $(call flow_results,$(1))/3_place.o
 	DESIGN_DB=$$< BAD_DB=$$@ $(LAYPNR) -exit tests/cases/targets_bad_layout.tcl > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_case_layout_rules,$(level))))
+
+# Spare groups of a routed level
+define check_spare_rules
+$(CHECKS)/spares/$(1).txt: $(LAYOUT_DB_$(1)) scripts/spare_check.tcl
+	@test "$(LAYOUT_PARASITICS_$(1))" = extracted || { echo "spare check $(1): the level must be routed"; exit 1; }
+	mkdir -p $$(@D)
+	$(call spare_env,$(1),$(LAYOUT_DB_$(1))) $(CHECK_TIMEOUT) $(LAYPNR) -exit scripts/spare_check.tcl > $(CHECKS)/spares/$(1).log 2>&1; \
+	  result=$$$$?; sed -n '/^spare groups of/,$$$$p' $(CHECKS)/spares/$(1).log > $$@.out; \
+	  if [ $$$$result -eq 0 ] && grep -Eq '^spare result: [0-9]+ checks, 0 faults$$$$' $$@.out; then mv $$@.out $$@; \
+	  else cat $$@.out; tail -3 $(CHECKS)/spares/$(1).log; exit 1; fi
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_spare_rules,$(level))))
+
+# A spare group moved into a macro's halo, on a copy of the routed grade slice
+$(CHECKS)/cases/spares_in_halo/zsd_slice.odb: $(call flow_results,zsd_slice_1250)/6_final.odb tests/cases/spares_in_halo.tcl
+	mkdir -p $(@D)
+	DESIGN_DB=$< BAD_DB=$@ $(LAYPNR) -exit tests/cases/spares_in_halo.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }

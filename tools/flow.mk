@@ -69,8 +69,10 @@ GLOBAL_ROUTE_TOOL_HOOK_stonefish_zsd_1250 := $(GLOBAL_ROUTE_TOOL_HOOK_stonefish_
 # laypnr's setting at the grade top's floorplan, which keeps every port's
 # buffer through the repairs
 FLOORPLAN_TOOL_HOOK_stonefish_zsd_1250 := tools/top_floorplan.tcl
-DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd_1250 := $(DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd)
-ROUTE_TOOL_HOOKS_stonefish_zsd_1250 := $(ROUTE_TOOL_HOOKS_stonefish_zsd)
+# The grade top's routed repair holds the slice budgets again on the routed clock
+DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd_1250 := tools/top_routed_1250.tcl
+ROUTE_TOOL_HOOKS_stonefish_zsd_1250 := $(GLOBAL_ROUTE_TOOL_HOOK_stonefish_zsd_1250) $(DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd_1250) \
+  flow/stonefish_zsd_1250/slice_limits.tcl flow/stonefish_zsd_1250/hold_trim.tcl
 
 # Layout stages in the stock flow, with the synthesized netlist in place of
 # its own synthesis step
@@ -136,7 +138,7 @@ $(BUILD)/$(1)/ci_place.log: $(call results,$(1))/3_3_place_gp.odb $(BUILD)/$(1)/
 	rm -f $$@ $$@.part
 	@for sdc in $(SDC_$(1)) $(SHIFT_SDC_$(1)); do \
 	  echo "checks of $$< in $$$$sdc"; \
-	  $(call slice_view_env,$(1)) LIB_FILES="$(SLOW_LIBS)" DESIGN_DB=$$< CHECK_SDC=$$$$sdc \
+	  $(call slice_view_env,$(1)) LIB_FILES="$(SLOW_LIBS)" DESIGN_DB=$$< CHECK_SDC=$$$$sdc $(CI_CHECK_ENV_$(1)) \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit $(call hook,$(1),ci_check) > $$@.tmp 2>&1 \
 	  || { grep -E "ERROR|FAULT|Error" $$@.tmp; exit 1; }; \
 	  if grep -E "WARNING STA-[0-9]+\] .* not found|^Warning: There (is|are) [0-9]+" $$@.tmp; then exit 1; fi; \

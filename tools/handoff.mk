@@ -34,11 +34,12 @@ HANDOFF_SLICE_RESULTS ?= $(HANDOFF_SLICE)/results/asap7/zsd_slice/eco
 HANDOFF_TOP ?= $(BUILD)/stonefish_zsd_eco
 HANDOFF_TOP_RESULTS ?= $(HANDOFF_TOP)/results/asap7/stonefish_zsd/eco
 else
+# The 1.25 GHz grade hands off its metal revision, with the base's constraints
 HANDOFF_DIR ?= $(BUILD)/handoff_$(HANDOFF_GRADE)
-HANDOFF_SLICE ?= $(BUILD)/$(HANDOFF_LEVEL_zsd_slice)
-HANDOFF_SLICE_RESULTS ?= $(call results,$(HANDOFF_LEVEL_zsd_slice))
-HANDOFF_TOP ?= $(BUILD)/$(HANDOFF_LEVEL_stonefish_zsd)
-HANDOFF_TOP_RESULTS ?= $(call results,$(HANDOFF_LEVEL_stonefish_zsd))
+HANDOFF_SLICE ?= $(call metal_build,$(HANDOFF_LEVEL_zsd_slice))
+HANDOFF_SLICE_RESULTS ?= $(call metal_results,$(HANDOFF_LEVEL_zsd_slice))
+HANDOFF_TOP ?= $(call metal_build,$(HANDOFF_LEVEL_stonefish_zsd))
+HANDOFF_TOP_RESULTS ?= $(call metal_results,$(HANDOFF_LEVEL_stonefish_zsd))
 endif
 HANDOFF_CORNERS := slow typ fast
 
@@ -112,16 +113,21 @@ define handoff_layout_rules
 handoff: $(abspath $(4)/6_final.gds $(4)/6_final.odb)
 
 $(foreach type,gds odb spef v,$(abspath $(4)/6_final.$(type))):
-	@echo "handoff: $$@ is missing, make final-$(2) writes it"; exit 1
+	@echo "handoff: $$@ is missing, make metal-$(2) writes it"; exit 1
 
 $(abspath $(3)/final.gds): $(abspath $(4)/6_final.gds)
-	@echo "handoff: $$@ is missing or older than $$?, make final-$(2) writes it"; exit 1
+	@echo "handoff: $$@ is missing or older than $$?, make metal-$(2) writes it"; exit 1
 
 $(abspath $(addprefix $(3)/views/$(1),.lef $(HANDOFF_CORNERS:%=_%.lib))): $(abspath $(4)/6_final.gds)
-	@echo "handoff: $$@ is missing or older than $$?, make views-$(2) writes it"; exit 1
+	@echo "handoff: $$@ is missing or older than $$?, make metal-zsd_slice_1250 or views-$(2)_metal writes it"; exit 1
 endef
 $(eval $(call handoff_layout_rules,zsd_slice,$(HANDOFF_LEVEL_zsd_slice),$(HANDOFF_SLICE),$(HANDOFF_SLICE_RESULTS)))
 $(eval $(call handoff_layout_rules,stonefish_zsd,$(HANDOFF_LEVEL_stonefish_zsd),$(HANDOFF_TOP),$(HANDOFF_TOP_RESULTS)))
+
+# The mask lists of the metal revision go into the notes
+handoff: $(abspath $(HANDOFF_SLICE)/masks.txt $(HANDOFF_TOP)/masks.txt)
+$(abspath $(HANDOFF_SLICE)/masks.txt $(HANDOFF_TOP)/masks.txt):
+	@echo "handoff: $@ is missing, make metal-zsd_slice_1250 and metal-stonefish_zsd_1250 write it"; exit 1
 
 # The top's model reads the slice's of the same corner
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(abspath $(HANDOFF_TOP)/views/stonefish_zsd_$(corner).lib): \
@@ -205,8 +211,11 @@ HANDOFF_FILES := $(call handoff_files,zsd_slice,$(HANDOFF_SLICE),$(HANDOFF_SLICE
 # Every fourth word is a file, after its level, view and corner or mode
 handoff_sources = $(if $(1),$(word 4,$(1)) $(call handoff_sources,$(wordlist 5,$(words $(1)),$(1))))
 handoff_arguments = $(if $(1),--file $(wordlist 1,4,$(1)) $(call handoff_arguments,$(wordlist 5,$(words $(1)),$(1))))
+handoff_masks = $$(sed -n 's/^masks to order: //p' $(1))
 handoff_grade_arguments = $(if $(HANDOFF_GRADE),--goal handoff-$(HANDOFF_GRADE) \
-  --grade "$(HANDOFF_GRADE_NAME_$(HANDOFF_GRADE))" $(HANDOFF_GRADE_CLOCK_$(HANDOFF_GRADE)))
+  --grade "$(HANDOFF_GRADE_NAME_$(HANDOFF_GRADE))" $(HANDOFF_GRADE_CLOCK_$(HANDOFF_GRADE)) \
+  --note "These are the views of the grade's metal revision (ID 0x5A5D0208, STEAL_THRESHOLD resets to 8), changed in metal alone on the base layers of the grade's base with spare cells." \
+  --note "Masks that the revision orders, against the base's GDS: slice $(call handoff_masks,$(HANDOFF_SLICE)/masks.txt), top $(call handoff_masks,$(HANDOFF_TOP)/masks.txt).")
 
 HANDOFF_SOURCES := $(call handoff_sources,$(HANDOFF_FILES))
 
