@@ -82,14 +82,29 @@ GLOBAL_PLACE_HOOKS_stonefish_zsd := first_place scan_stitch
 PLACE_HOOKS_stonefish_zsd := place_repair
 TREE_HOOKS_stonefish_zsd := tree_prepare modes tree_repair
 FLOORPLAN_HOOKS_zsd_slice_1250 := $(FLOORPLAN_HOOKS_zsd_slice)
-GLOBAL_PLACE_HOOKS_zsd_slice_1250 := first_place scan_stitch
+GLOBAL_PLACE_HOOKS_zsd_slice_1250 := first_place scan_stitch spares
+GLOBAL_PLACE_SCRIPTS_zsd_slice_1250 := flow/zsd_slice_1250/spare_groups.tcl
 PLACE_HOOKS_zsd_slice_1250 := $(PLACE_HOOKS_zsd_slice)
 TREE_HOOKS_zsd_slice_1250 := $(TREE_HOOKS_zsd_slice)
 FLOORPLAN_HOOKS_stonefish_zsd_1250 := $(FLOORPLAN_HOOKS_stonefish_zsd)
-GLOBAL_PLACE_HOOKS_stonefish_zsd_1250 := $(GLOBAL_PLACE_HOOKS_stonefish_zsd)
-GLOBAL_PLACE_SCRIPTS_stonefish_zsd_1250 := flow/stonefish_zsd_1250/slice_chains.tcl
+GLOBAL_PLACE_HOOKS_stonefish_zsd_1250 := $(GLOBAL_PLACE_HOOKS_stonefish_zsd) spares
+GLOBAL_PLACE_SCRIPTS_stonefish_zsd_1250 := flow/stonefish_zsd_1250/slice_chains.tcl flow/zsd_slice_1250/spare_groups.tcl
 PLACE_HOOKS_stonefish_zsd_1250 := $(PLACE_HOOKS_stonefish_zsd)
-TREE_HOOKS_stonefish_zsd_1250 := $(TREE_HOOKS_stonefish_zsd)
+TREE_HOOKS_stonefish_zsd_1250 := $(TREE_HOOKS_stonefish_zsd) slice_limits
+
+# Spare cells
+# The grade's levels get spare groups after global placement. The rule's
+# figures and each level's named logic serve the spare check of both routed
+# levels and CI's check of the placed grade slice. The halo is the level's
+# own MACRO_ROWS_HALO_X.
+SPARE_ENV := SPARE_REACH=25 SPARE_BESIDE=10 SPARE_CHANNEL=10
+spare_halo = $(shell sed -n 's/^export MACRO_ROWS_HALO_X = *//p' flow/$(1)/config.mk)
+SPARE_NAMED_zsd_slice := u_config.* u_steal_arbiter.*
+SPARE_NAMED_stonefish_zsd := u_ahb_regs.* u_core_status.cfg_*
+CI_CHECK_ENV_zsd_slice_1250 = $(SPARE_ENV) SPARE_HALO=$(call spare_halo,zsd_slice) \
+  SPARE_NAMED="$(SPARE_NAMED_zsd_slice)" SPARE_CHECK=scripts/spare_check.tcl
+CI_CHECK_SCRIPTS_zsd_slice_1250 := scripts/spare_check.tcl
+
 # The grade top's scan stitch reads the slice chains' lengths from the grade
 # slice's stitch report, so the top is stitched again when they change
 GLOBAL_PLACE_READS_stonefish_zsd_1250 := $(BUILD)/zsd_slice_1250/logs/asap7/zsd_slice/base/3_1_place_gp_skip_io.log
@@ -132,7 +147,7 @@ $(BUILD)/$(1)/finish.key: $(call results,$(1))/5_route.odb FORCE
 
 # Checks, reports and views read these scripts and constraints
 $(BUILD)/$(1)/ci.key: $(call results,$(1))/3_3_place_gp.odb FORCE
-	@$$(call update_key,cat $(BUILD)/$(1)/global_place.key; sha256sum $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(call hooks,$(1),ci_check ci_netlist))
+	@$$(call update_key,cat $(BUILD)/$(1)/global_place.key; sha256sum $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(call hooks,$(1),ci_check ci_netlist) $(CI_CHECK_SCRIPTS_$(1)))
 
 $(BUILD)/$(1)/report.key: $(call results,$(1))/3_place.odb FORCE
 	@$$(call update_key,cat $(BUILD)/$(1)/place.key; sha256sum $(SDC_$(1)) $(call hooks,$(1),report_place picture))
@@ -199,4 +214,5 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_targets,$(level))))
 include ci.mk
 include signoff.mk
 include tools/eco.mk
+include tools/metal.mk
 include tools/handoff.mk

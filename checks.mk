@@ -70,8 +70,21 @@ else ifeq ($(CHECK_LAYOUTS),1250)
 CHECKS = $(BUILD)/checks_1250
 $(foreach level,$(CHECK_LEVELS),$(eval $(call layout_variables,$(level),$(level)_1250)))
 LAYOUT_LIBS_stonefish_zsd = $(SLOW_LIBS) $(abspath $(GRADE_SLICE_VIEWS))/zsd_slice_slow.lib
+
+# The grade's metal revision
+# With CHECK_LAYOUTS=1250_metal (make check-1250-metal) the checks read both
+# revised levels, routed and extracted, with the revised slice's views, and
+# write to build/checks_1250_metal/. The revision leaves the scan chains as
+# the base stitched them, so the base's stitch reports stand.
+else ifeq ($(CHECK_LAYOUTS),1250_metal)
+CHECKS = $(BUILD)/checks_1250_metal
+$(foreach level,$(CHECK_LEVELS),$(eval $(call layout_variables,$(level),$(level)_1250)))
+$(foreach level,$(CHECK_LEVELS),$(eval LAYOUT_DB_$(level) = $(abspath $(BUILD)/$(level)_1250_metal/results/asap7/$(level)/metal)/6_final.odb))
+$(foreach level,$(CHECK_LEVELS),$(eval LAYOUT_PARASITICS_$(level) = extracted))
+$(foreach level,$(CHECK_LEVELS),$(eval LAYOUT_CLOCK_TREE_$(level) = 1))
+LAYOUT_LIBS_stonefish_zsd = $(SLOW_LIBS) $(abspath $(BUILD)/zsd_slice_1250_metal/views)/zsd_slice_slow.lib
 else ifneq ($(CHECK_LAYOUTS),closed)
-$(error CHECK_LAYOUTS is '$(CHECK_LAYOUTS)', not closed, eco or 1250)
+$(error CHECK_LAYOUTS is '$(CHECK_LAYOUTS)', not closed, eco, 1250 or 1250_metal)
 endif
 
 # Simulation models of the kit's cells in every Vt flavour
@@ -93,7 +106,7 @@ SCAN_OPTIONS_zsd_slice :=
 SCAN_OPTIONS_stonefish_zsd :=
 # The grade top appends a segment of spine flops behind each slice chain, and
 # its stitch report gives that segment's length on the chain's own line
-ifeq ($(CHECK_LAYOUTS),1250)
+ifneq ($(filter 1250 1250_metal,$(CHECK_LAYOUTS)),)
 SCAN_OPTIONS_stonefish_zsd := --add-segments
 endif
 scan_stitch = --chains $(SCAN_CHAINS_$(1)) $(SCAN_OPTIONS_$(1)) $(addprefix --stitch ,$(SCAN_STITCH_$(1)))
@@ -205,10 +218,10 @@ FLAT_SLICE_SPEF = $(CHECKS)/zsd_slice/parasitics.spef
 parasitics_source = $(if $(filter extracted,$(1)),extracted from the routes,estimated from the placement)
 FLAT_PARASITICS = top $(call parasitics_source,$(LAYOUT_PARASITICS_stonefish_zsd)), slice $(call parasitics_source,$(LAYOUT_PARASITICS_zsd_slice))
 FLAT_LOGIC =
-ifneq ($(filter eco 1250,$(CHECK_LAYOUTS)),)
+ifneq ($(filter eco 1250 1250_metal,$(CHECK_LAYOUTS)),)
 FLAT_LOGIC = u_config.steal_threshold* u_steal_arbiter.plan_valid*
 endif
-ifeq ($(CHECK_LAYOUTS),1250)
+ifneq ($(filter 1250 1250_metal,$(CHECK_LAYOUTS)),)
 FLAT_SDC_func = $(SDC_stonefish_zsd_1250)
 endif
 FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat/$(mode)_$(corner).rpt))
@@ -223,7 +236,7 @@ $(CHECKS)/flat/summary.txt: $(FLAT_REPORTS) scripts/flat_summary.py
 # pin is past its budget, and on a failure the worst pins are shown.
 BUDGET_SLICE_SDC = $(SDC_zsd_slice)
 BUDGET_TOP_SDC = $(FLAT_SDC_func)
-ifeq ($(CHECK_LAYOUTS),1250)
+ifneq ($(filter 1250 1250_metal,$(CHECK_LAYOUTS)),)
 BUDGET_SLICE_SDC = $(SDC_zsd_slice_1250)
 endif
 
@@ -264,6 +277,11 @@ TARGET_FIGURES = $(foreach level,$(CHECK_LEVELS),$(foreach stage,$(call target_s
 $(CHECKS)/targets/table.txt: $(TARGET_FIGURES) scripts/targets.py
 	@$(call keep_if_passed,$@,python3 scripts/targets.py $(TARGET_FIGURES))
 
+# Spare cells
+# The grade's routed levels against the floorplan's rule for spare groups,
+# which the makefile gives with the levels' named logic
+spare_env = DESIGN_DB=$(2) $(SPARE_ENV) SPARE_HALO=$(call spare_halo,$(1)) SPARE_NAMED="$(SPARE_NAMED_$(1))"
+
 include tools/checks.mk
 
 # Bad inputs
@@ -276,7 +294,10 @@ ifeq ($(CHECK_LAYOUTS),eco)
 CASES := scan_eco_closed_slice flat_eco_closed_slice
 endif
 ifeq ($(CHECK_LAYOUTS),1250)
-CASES := scan_1250_closed_slice flat_1250_closed_slice stitch_seven_chains
+CASES := scan_1250_closed_slice flat_1250_closed_slice stitch_seven_chains spares_in_halo
+endif
+ifeq ($(CHECK_LAYOUTS),1250_metal)
+CASES := flat_1250_metal_closed_slice masks_unreadable
 endif
 
 # $(1) result file, $(2) the command that must fail
@@ -371,12 +392,21 @@ $(CHECKS)/cases/stitch_seven_chains.txt: tests/cases/stitch_seven_chains.log tes
   flow/stonefish_zsd_1250/slice_chains.tcl
 	@$(call expect_failure,$@,tclsh tests/cases/stitch_slice_chains.tcl $<)
 
+# A spare group of the routed grade slice moved into a macro's halo
+$(CHECKS)/cases/spares_in_halo.txt: $(CHECKS)/cases/spares_in_halo/zsd_slice.odb
+	@$(call expect_failure,$@,$(CHECKS_MAKE) CHECK_LAYOUTS=1250 CHECKS=$(CHECKS)/cases/spares_in_halo \
+	  LAYOUT_DB_zsd_slice=$< LAYOUT_PARASITICS_zsd_slice=extracted $(CHECKS)/cases/spares_in_halo/spares/zsd_slice.txt)
+
+# The mask list must stop on a file that is no GDS
+$(CHECKS)/cases/masks_unreadable.txt: tests/cases/masks_unreadable.gds scripts/mask_layers.py
+	@$(call expect_failure,$@,$(PYTHON_EXE) scripts/mask_layers.py $< $<)
+
 # A check whose inputs from the flow are missing cannot run. With the
 # makefile's .SECONDARY, make would take an older result instead.
 # $(1) files
 require = for file in $(1); do test -f $$file || { echo "check cannot run: no $$file"; exit 1; }; done
 
-.PHONY: check-scan check-scan-sdf check-reset check-flat check-targets check-budgets check-cases
+.PHONY: check-scan check-scan-sdf check-reset check-flat check-targets check-budgets check-spares check-cases
 check-scan: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/scan/$(level).txt)
 	@$(call require,$(foreach level,$(CHECK_LEVELS),$(LAYOUT_DB_$(level)) $(STITCH_LOG_$(level))))
 	@for result in $^; do echo "scan check of $$(basename $$result .txt)"; cat $$result; done
@@ -393,6 +423,9 @@ check-targets: $(CHECKS)/targets/table.txt
 	@$(call require,$(foreach level,$(CHECK_LEVELS),$(foreach stage,$(call target_stages,$(level)),$(call TARGET_DB_$(stage),$(level)))))
 	@cat $^
 check-budgets: $(CHECKS)/budgets/table.txt
+	@$(call require,$(foreach level,$(CHECK_LEVELS),$(LAYOUT_DB_$(level))))
+	@cat $^
+check-spares: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/spares/$(level).txt)
 	@$(call require,$(foreach level,$(CHECK_LEVELS),$(LAYOUT_DB_$(level))))
 	@cat $^
 check-cases: $(foreach case,$(CASES),$(CHECKS)/cases/$(case).txt)
@@ -423,8 +456,15 @@ check-eco:
 check-eco-cases:
 	@$(CHECKS_MAKE) CHECK_LAYOUTS=eco check-cases
 check-1250:
-	@$(call run_checks,1250,$(CHECK_TARGETS))
+	@$(call run_checks,1250,$(CHECK_TARGETS) check-spares)
 check-1250-cases:
 	@$(CHECKS_MAKE) CHECK_LAYOUTS=1250 check-cases
+
+# The grade's metal revision: scan, flat timing and the slice budgets
+.PHONY: check-1250-metal check-1250-metal-cases
+check-1250-metal:
+	@$(call run_checks,1250_metal,check-scan check-flat check-budgets)
+check-1250-metal-cases:
+	@$(CHECKS_MAKE) CHECK_LAYOUTS=1250_metal check-cases
 
 endif

@@ -20,6 +20,7 @@ proc figure {name value} {
 # the cells whose flavour is judged.
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
@@ -30,6 +31,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
   set signals [lmap mterm [$master getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND}} continue
     set mterm
@@ -42,6 +46,7 @@ foreach inst [$block getInsts] {
 }
 figure cell_area_um2 [format %.3f $cell_area]
 figure macro_area_um2 [format %.3f $macro_area]
+figure spare_area_um2 [format %.3f $spare_area]
 figure cells $cells
 figure slvt_cells $slvt
 

@@ -91,12 +91,17 @@ def rows(figures, level):
     latest = "final" if figures.has(level, "final") else "place"
 
     # Utilization
+    # Spare cells go in after global placement, so the placed layout gives
+    # their area, which the starting figure takes too.
     def start():
+        spares = figures.number(level, "place", "spare_area_um2")
         value = utilization(figures, level, "synth", "floorplan")
+        value += 100.0 * spares / figures.number(level, "floorplan", "core_area_um2")
+        text = f"{value:.1f}%" + (f" with {spares:.1f} um2 of spares" if spares else "")
         if level != "zsd_slice":
-            return f"{value:.1f}%", "none", None
+            return text, "none", None
         low, high = SLICE_START_UTILIZATION
-        return f"{value:.1f}%", f"{low:.0f} to {high:.0f}%", low <= value <= high
+        return text, f"{low:.0f} to {high:.0f}%", low <= value <= high
     yield "utilization, synthesized netlist at the floorplan", "synth", start
 
     for stage in ("place", "final"):

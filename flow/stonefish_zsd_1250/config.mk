@@ -24,6 +24,7 @@ export POST_PDN_TCL = $(call grade_hook,pins)
 # Placement
 # The scan stitch reads the slice chains' lengths from the slice's stitch report
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(call grade_hook,first_place)
+export POST_GLOBAL_PLACE_TCL = $(call grade_hook,spares)
 export SLICE_STITCH_REPORT ?= $(abspath $(GRADE_DIR)/../../build/zsd_slice_1250/logs/asap7/zsd_slice/base/3_1_place_gp_skip_io.log)
 export POST_DETAIL_PLACE_TCL = $(call grade_hook,place_repair)
 

@@ -18,9 +18,10 @@ export POST_TAPCELL_TCL = $(call grade_hook,taps)
 export PDN_TCL = $(call grade_hook,pdn)
 
 # Placement
-# The threshold is in the RTL, so no room is kept for a later change.
+# The threshold is in the RTL, so no room is kept for a later change. The
+# spare groups go in after global placement.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(call grade_hook,first_place)
-export POST_GLOBAL_PLACE_TCL =
+export POST_GLOBAL_PLACE_TCL = $(call grade_hook,spares)
 export POST_DETAIL_PLACE_TCL = $(call grade_hook,place_repair)
 
 # Clock tree
