@@ -5,14 +5,25 @@ include checks.mk
 
 CI_OUT := $(BUILD)/ci
 CI_STEPS := model function-top function-slice function-eco place-slice place-top early-slice early-top \
-  function-1250 place-slice-1250 early-slice-1250
+  function-1250 place-slice-1250 early-slice-1250 function-1250-metal early-slice-1250-metal
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+# The steps run in three lanes side by side, to keep CI within its 20 minutes: the testbench
+# runs of the 1.125 GHz levels and those of the 1.25 GHz grade, which read only the RTL and its
+# patched copies, and the layout steps. Each lane runs its steps one at a time, and the patched
+# copies that the lanes share are made before any starts.
+CI_LANE_grade := $(filter function-1250%,$(CI_STEPS))
+CI_LANE_function := $(filter-out $(CI_LANE_grade),$(filter model function-%,$(CI_STEPS)))
+CI_LANE_layout := $(filter-out $(CI_LANE_function) $(CI_LANE_grade),$(CI_STEPS))
+CI_SOURCES := $(BUILD)/zsd_slice_eco/source/applied $(BUILD)/zsd_slice_1250_metal/source/applied
+
+.PHONY: ci ci-lane-function ci-lane-grade ci-lane-layout $(addprefix ci-,$(CI_STEPS))
 ci:
 	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory $(CI_SOURCES) > $(CI_OUT)/sources.log 2>&1 || { tail -15 $(CI_OUT)/sources.log; exit 1; }
+	@$(MAKE) --no-print-directory -j 3 ci-lane-function ci-lane-grade ci-lane-layout
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory ci-$$step > $(CI_OUT)/$$step.log 2>&1; then \
+	  if grep -qx PASS $(CI_OUT)/$$step.result; then \
 	    echo "PASS $$step"; passed=$$((passed + 1)); \
 	  else \
 	    echo "FAIL $$step (log $(CI_OUT)/$$step.log)"; tail -15 $(CI_OUT)/$$step.log; failed=$$((failed + 1)); \
@@ -20,6 +31,12 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-lane-function ci-lane-grade ci-lane-layout:
+	@for step in $(CI_LANE_$(@:ci-lane-%=%)); do \
+	  if $(MAKE) --no-print-directory -j 1 ci-$$step > $(CI_OUT)/$$step.log 2>&1; then echo PASS; else echo FAIL; fi \
+	    > $(CI_OUT)/$$step.result; \
+	done
 
 # Reference model
 ci-model:
@@ -61,3 +78,11 @@ ci-place-slice-1250: ci-place-zsd_slice_1250
 
 ci-early-slice-1250: $(call results,zsd_slice_1250)/3_3_place_gp.def
 	signoff run signoff/zsd_slice_1250.toml --early $< --out $(CI_OUT)/early_slice_1250
+
+# The grade's metal revision: its slice's testbench and mutants on the revised RTL, and its
+# early sign-off on the base's placed slice, which holds the spares that the revision uses
+ci-function-1250-metal: $(BUILD)/zsd_slice_1250_metal/source/applied
+	signoff run signoff/zsd_slice_1250_metal.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_1250_metal
+
+ci-early-slice-1250-metal: $(call results,zsd_slice_1250)/3_3_place_gp.def $(BUILD)/zsd_slice_1250_metal/source/applied
+	signoff run signoff/zsd_slice_1250_metal.toml --early $< --out $(CI_OUT)/early_slice_1250_metal

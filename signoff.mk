@@ -24,14 +24,26 @@ signoff-stonefish_zsd_eco: signoff-zsd_slice_eco eco-stonefish_zsd
 own-checks: final-zsd_slice final-stonefish_zsd eco-zsd_slice eco-stonefish_zsd
 	@$(call run_checks,closed eco,$(CHECK_TARGETS))
 
-# The 1.25 GHz grade: its slice, then its top, whose levels check reads the
-# slice's run, both against the release bars, and the project's own checks on
-# both
-signoff-1250: signoff-zsd_slice_1250 signoff-stonefish_zsd_1250
-	$(MAKE) --no-print-directory check-1250
+# The 1.25 GHz grade: the base's slice, then its top, whose levels check reads
+# the slice's run, then the metal revision's slice and top, all against the
+# release bars, and the project's own checks on the base and on the revision
+signoff-1250: signoff-zsd_slice_1250 signoff-stonefish_zsd_1250 signoff-zsd_slice_1250_metal signoff-stonefish_zsd_1250_metal
+	$(MAKE) --no-print-directory -k check-1250 check-1250-metal
 
 signoff-zsd_slice_1250: final-zsd_slice_1250 views-zsd_slice_1250
 	signoff run signoff/zsd_slice_1250.toml --release --out $(BUILD)/signoff/zsd_slice_1250
 
 signoff-stonefish_zsd_1250: signoff-zsd_slice_1250 final-stonefish_zsd_1250
 	signoff run signoff/stonefish_zsd_1250.toml --release --out $(BUILD)/signoff/stonefish_zsd_1250
+
+# The grade's metal revision: the revised slice, then the top that holds it,
+# both against the release bars, and the project's own checks on both
+.PHONY: signoff-1250-metal signoff-zsd_slice_1250_metal signoff-stonefish_zsd_1250_metal
+signoff-1250-metal: signoff-zsd_slice_1250_metal signoff-stonefish_zsd_1250_metal
+	$(MAKE) --no-print-directory check-1250-metal
+
+signoff-zsd_slice_1250_metal: metal-zsd_slice_1250
+	signoff run signoff/zsd_slice_1250_metal.toml --release --out $(BUILD)/signoff/zsd_slice_1250_metal
+
+signoff-stonefish_zsd_1250_metal: signoff-zsd_slice_1250_metal metal-stonefish_zsd_1250
+	signoff run signoff/stonefish_zsd_1250_metal.toml --release --out $(BUILD)/signoff/stonefish_zsd_1250_metal
