@@ -10,7 +10,9 @@ of the 1.25 GHz grade, from the released records, before its layouts were
 built. Cases T1 to T8 were worked through the testbench's core reset pulses,
 as written for 888.8 ps and as rewritten in shares and multiples of the
 ``clk`` period, before the rewrite was committed, by arithmetic and by short
-runs of a copy of the testbench with a monitor on the resets. The last column
+runs of a copy of the testbench with a monitor on the resets. Cases M1 to M3
+were worked through the plan for spare cells and a metal-only change of the
+1.25 GHz grade, before its layouts were built again. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers the case.
 
 .. list-table::
@@ -259,6 +261,45 @@ names the testbench run (``+test=NAME``) or the flow run that covers the case.
      - At 800 ps that pulse falls 300 ps before an edge, covers five edges and
        runs. The patch is frozen and applies unchanged.
      - The grade's ``threshold`` runs
+   * - M1
+     - The spare rule was to be held by CI's floorplan check, but spares that
+       go in after global placement are not in the database that CI checks,
+       so the check would see no group and every cell out of reach.
+       Utilization measured at the floorplan would also leave them out.
+     - medium
+     - The groups go in at the end of global placement, so the grade slice
+       that CI places holds them and CI's floorplan check of that slice
+       holds the rule. The grade's own ``check-spares`` holds both routed
+       levels to it, and the spares' area counts in the utilization.
+     - ``check-spares`` in ``make check-1250``, its case ``spares_in_halo``
+       (a group moved into a macro's halo), CI's ``place-slice-1250``
+   * - M2
+     - Twelve groups on one row cannot reach a 198 x 55 um band within 25 um,
+       since a point on the top edge and one on the foot need groups in two
+       rows. A fixed count in the check would contradict the rule.
+     - low
+     - The script derives a staggered grid from the rule, and the check tests
+       the reach and the named groups, not a count. The slice takes 20 groups
+       (300 cells) and the spine 36 (540), more than the plan's 17 and 26,
+       because the spine's groups keep out of the rows along the slices.
+     - ``check-spares`` reports the farthest cell at each level
+       (``runs/grade_spares.rst``)
+   * - M3
+     - The threshold's bench assumes a reset value of 0, so a model left at 0
+       fails on the revised netlist, or a scoreboard that checks only pairs
+       never tests the new value.
+     - low
+     - The metal revision's bench patch moves the model's reset value to 8
+       and the checks that relied on 0, and adds a stalled list that an
+       unwritten threshold keeps on one lane, writes around core resets and
+       an ``ID`` read after every reset. The review's 12-entry case cannot
+       occur, because a granted steal plans at least 8 entries past the
+       boundary, so the case that 8 withholds and 0 grants is a 24-entry list
+       with ``N = 8``. From the top a write cannot reach a slice in the cycle
+       of its reset, so the nearest cases are driven.
+     - The metal revision's ``threshold`` run on the RTL and the netlists
+       (sign-off of ``zsd_slice_1250_metal``), failing on the base's RTL
+       (``runs/metal_bench.rst``)
 
 Cases that were suspected and not shown are left to the design and are tested
 where they can be: a core reset between a token's two beats (``core_reset``),
@@ -391,18 +432,17 @@ on the same RTL).
      - A token pushed in the cycle of a claim is written to another place
        of the queue than the one after the last waiting token, so the head
        can take a stale entry and a token can be lost.
-     - Caught by ``done_burst`` at 888.8 ps on the same RTL (sign-off of
-       ``zsd_slice_eco``), and survives every run at 800 ps (sign-off of
-       ``zsd_slice_1250``, release 1.2 run, mutant 10). Listed as a miss of
-       the grade's bench: the testbench is locked, so no run was added. The
-       mutant shows only in a rare cycle, and whether a run meets one is
-       chance: the release run's mutant bench
-       (``build/signoff/zsd_slice_1250/mutants/bench0``), run with
-       ``+test=done_burst +signoff_mutant=10``, fails at 888.8 ps with the
-       bench's seed 1 (one pair missing, tag 50 on slice 1, cycle 6060) and
-       at 800 ps with seeds 4 and 5, and passes at 800 ps with seeds 1 to 3
-       and 6 to 9. The AHB writes on the 2 ns ``hclk`` take another number
-       of ``clk`` cycles at 800 ps, so the same seed draws other traffic.
+     - Caught by ``claim_push`` at 800 ps and at 888.8 ps with the bench's
+       seed, on the frozen RTL and on the grade's (``runs/claim_queue_run.rst``).
+       The run drives a push in the cycle of a claim at queue depths 1 to 13,
+       and the mutant's lost token hangs it in the episodes with stealing on.
+       Listed as a miss all the same: ``claim_push`` stands in the testbench
+       but in no run list, because sign-off takes at most twelve runs a bench
+       and the grade's and the ECO's lists have twelve. Sign-off's mutant
+       check of ``zsd_slice_1250`` therefore still counts the mutant as a
+       survivor at 800 ps (28 of 30). ``done_burst`` catches it at 888.8 ps
+       with seed 1 and at 800 ps only with seeds 4 and 5, by the traffic
+       that the seed draws.
 
 On the slice with the threshold (the RTL under ``rtl/`` with the patch of
 ``eco/`` applied, and the bench with the ``threshold`` and

@@ -451,6 +451,40 @@ threshold can split a list that has already issued pairs, and a raised one
 stops further splits of a list that was split before. In every case each entry
 is issued exactly once, and the reports follow the rules for done reports.
 
+Revisions
+~~~~~~~~~
+
+Two reset values tell the revisions apart. Everything else in this document
+holds for all three, with ``clk`` at 800 ps in the 1.25 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``clk``
+     - ``ID``
+     - ``STEAL_THRESHOLD`` reset
+   * - 1.125 GHz
+     - 888.8 ps
+     - 0x5A5D0108
+     - 0x0000
+   * - 1.25 GHz base
+     - 800 ps
+     - 0x5A5D0108
+     - 0x0000
+   * - 1.25 GHz metal revision
+     - 800 ps
+     - 0x5A5D0208
+     - 0x0008
+
+In the metal revision a slice that has not been written since its core reset
+steals only from lists with ``N > 8``. A list that the reset value 0 would split
+with ``N`` of 5 to 8 keeps its lane, and a token of at most 16 nonzero channels
+is issued on one lane. Writes act as above. A core reset wins over a threshold
+write in the same cycle, so the threshold is 8 after it, and the first write
+after the reset is applied as usual. ``ID`` is a constant of the register file
+and reads 0x5A5D0208 from the first transfer after either reset.
+
 Resets
 ------
 

@@ -1284,6 +1284,70 @@ model plans and grants in one cycle, so it counts from the pointer after that
 cycle's read and allows somewhat more steals than the slice at the same
 threshold.
 
+Spare cells and the metal revision
+----------------------------------
+
+The 1.25 GHz grade is the one that goes forward, so its base layers carry
+spare cells, and its next functional change is made in metal alone. The
+1.125 GHz grade has no spares and keeps its released layouts.
+
+A spare group holds two ``INVx2``, two ``NAND2xp5`` and two ``NOR2xp33``, one
+each of ``AND2x2``, ``OR2x2``, ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``,
+``BUFx4`` and ``SDFHx1``, and a ``TIEHIx1`` and a ``TIELOx1``, all RVT. Between
+them they give either polarity and a buffer pair, any two-input function
+twice, gating and forcing of a bit, a two-way select, a compare bit, a driver
+for a long wire, one new register and both constants, which covers a small
+fix such as a changed reset value or a changed read constant. The 15 cells sit
+in two abutting rows of 5.1 um (1.385 um2). Every input of a group (29 of
+them, the flop's clock included) is tied low by the group's own ``TIELOx1``,
+and every output is left open. The combinational spares, the ties and the tie
+net are ``dont_touch``, so that no repair removes, resizes or buffers them.
+The flop is not, because a ``dont_touch`` flop stops the tree builder. The
+groups go in at the end of global placement, after the scan stitch, so no
+spare flop is on a chain, and CI's placement of the grade slice already holds
+them.
+
+Every placed logic cell outside the channels between SRAMs must lie within
+25 um (Manhattan) of a group's centre. A staggered grid with pitch ``p`` along
+the rows and rows ``s`` apart reaches every point within ``p/4 + s/2``, so we
+lay it for 23 um and keep 2 um for the moves of detailed placement and repair.
+The script tries pitches from 24 um up with the row spacing that the bound
+gives, adds a group for any point still out of reach, drops every group whose
+points another group also reaches, and keeps the grid with the fewest groups.
+No group stands in a macro's halo, in a channel of 10 um or less between
+macros, in a region or placement blockage, or in rows that global placement
+filled past 70%. One more group stands beside each of the slice's
+configuration decoder and ``STEAL_THRESHOLD`` register (``u_config``), its
+steal arbiter (``u_steal_arbiter``), the spine's AHB register file
+(``u_ahb_regs``) and its configuration registers.
+
+The slice's logic band and the room between the weight banks of lanes 3 and
+4 take 18 grid groups at a 30 um pitch with rows 31 um apart. With the two
+named groups that is 20 groups and 300 cells, 1.2% of the slice's cells. The
+spine keeps its 10 um of rows along each slice for the port buffers, so its
+groups stand in the 16 um between them, at a 48 um pitch in staggered rows
+20 um apart: 36 groups and 540 cells with the named ones, 1.7% of its cells.
+The spares count in every figure of the level, utilization included
+(``runs/grade_spares.rst``).
+
+The metal revision makes two changes that software sees. ``STEAL_THRESHOLD``
+resets to 8, because a list of 8 entries or fewer gains less from a steal than
+the steal costs, and ``ID`` reads version 2 (0x5A5D0208). The RTL change is
+``eco/metal_1250.patch`` on top of the threshold patch, and its bench change
+``eco/metal_1250_tests.patch``. Both are made on the base's routed databases
+by a script that rewires spares and ties and routes only the nets it touches.
+No cell is added, removed, moved or resized, and fill stays.
+
+In the slice, bit 3 of the threshold is written through an ``AO32`` whose
+released-reset input also feeds the address decode. We tie that input high
+with the group's ``TIEHIx1`` and give the write-data input an ``OR2`` of the
+data bit and the reset (made by a spare ``INVx2`` from the released reset), so
+the reset sets the bit and the decode path gains no gate. At the top the
+netlist already has an ``ID`` select net, which feeds every one-bit of the old
+``ID``. Bit 8 loses it (its ``AO221`` input moves to a tie-low net), and bit 9
+gains it through a spare ``OR2`` ahead of its port buffer. The revision's
+figures and the masks it changes are in ``runs/grade_metal_eco.rst``.
+
 References
 ----------
 
