@@ -69,10 +69,10 @@ GLOBAL_ROUTE_TOOL_HOOK_stonefish_zsd_1250 := $(GLOBAL_ROUTE_TOOL_HOOK_stonefish_
 # laypnr's setting at the grade top's floorplan, which keeps every port's
 # buffer through the repairs
 FLOORPLAN_TOOL_HOOK_stonefish_zsd_1250 := tools/top_floorplan.tcl
-# The grade top's routed repair holds the slice budgets again on the routed clock
+# The grade top's routed repair also takes back hold buffers that cost setup
 DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd_1250 := tools/top_routed_1250.tcl
 ROUTE_TOOL_HOOKS_stonefish_zsd_1250 := $(GLOBAL_ROUTE_TOOL_HOOK_stonefish_zsd_1250) $(DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd_1250) \
-  flow/stonefish_zsd_1250/slice_limits.tcl flow/stonefish_zsd_1250/hold_trim.tcl
+  flow/stonefish_zsd_1250/hold_trim.tcl
 
 # Layout stages in the stock flow, with the synthesized netlist in place of
 # its own synthesis step
