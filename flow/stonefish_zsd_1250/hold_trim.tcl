@@ -32,7 +32,7 @@ proc trim_hold_buffers {hold_margin} {
     }
   }
   set removed [lsort -unique $removed]
-  utl::info FLW 936 "[llength $removed] hold buffers removed from setup misses"
+  utl::info FLW 937 "[llength $removed] hold buffers removed from setup misses"
   if {![llength $removed]} {
     return
   }

@@ -1,4 +1,4 @@
-# Slice input budgets and input hold of the 1.25 GHz top's repairs
+# Slice input budgets and input hold of the 1.25 GHz top's tree repair
 
 set ::slice_limits_dir [file dirname [file normalize [info script]]]
 
@@ -40,8 +40,7 @@ proc view_insertion {lib_file slew} {
 # constraints count it, and the repair margin comes on top. The limits are set in two steps, since
 # a limit to a view's pin keeps the view's setup time: a zero limit gives the required time that
 # the view adds, and the real limit is taken from that. They stay in the stage's constraints for
-# the later repairs, and never reach the sign-off constraints. The routed repair sets them again
-# from the routed clock, because the tree's arrivals at the slices move once it is routed.
+# the later repairs, and never reach the sign-off constraints.
 proc hold_slice_budgets {view_lib} {
   set slice_sdc [file join $::slice_limits_dir .. .. constraints zsd_slice_1250_func.sdc]
   set file [open $slice_sdc]
