@@ -958,3 +958,73 @@ The slice budget that holds least is the new ``scan_out`` hold of 20 ps, met
 by 0.6 ps at ``u_slice_3/scan_out[4]``. The global route's overflow equals
 run 1's, since the release run rebuilt the same layout, and stays listed in
 ``signoff/pending`` (``route_overflow_1250``).
+
+Release 1.3: spare cells, the M3 grid and the routed repair
+-----------------------------------------------------------
+
+The grade top was built again with spare groups (``runs/grade_spares.rst``)
+and with the spine's rails collected on M3 straps in place of M5
+(``runs/stonefish_zsd_1250_grid.rst``). Both changes place the top anew: the
+grade slice's views changed with its spares, so the top is synthesized again,
+and the routability-driven placement reads the grid's blockages. Three
+problems came up on the way, each in a build of its own
+(``make final-stonefish_zsd_1250 NUM_CORES=4``).
+
+With spares alone, two slice input pins missed their budget after routing
+(``u_slice_0/in_data[68]`` by 0.6 ps and ``u_slice_2/in_data[68]`` by 11.5
+ps), because the deal-buffer registers that feed them were placed 200 um from
+their pins. With the M3 grid as well, the same registers were placed near
+their pins and every budget was met, but ``act_data[470]`` missed setup by
+11.1 ps. The repair at global routing had put three ``BUFx4`` hold buffers on
+that input, and on the routed wires it kept 76 ps of hold at the fast corner.
+Setting the slice budgets' limits again in the routed hook, our first answer
+to the budget misses, made the routed repair read every setup path as 84 ps
+short, so it stopped repairing setup. We dropped that, and the routed hook
+now takes hold buffers back off any setup miss while 15 ps of hold stay
+(``flow/stonefish_zsd_1250/hold_trim.tcl``). It removed the three buffers, and
+then ``wgt_data[47]`` to ``u_weight_pipe.row_data[47]`` read +7.1 ps in the
+flow and -1.3 ps at sign-off. The routed repair's own extraction had read it
+at about +11 ps, so the grade top's repair now keeps 20 ps of setup.
+
+.. list-table:: Grade top, build by build
+   :header-rows: 1
+
+   * - build
+     - first global route overflow
+     - setup (flow; sign-off)
+     - hold, FF (flow; sign-off)
+     - slice budgets
+   * - release 1.2
+     - 371 tracks
+     - +15.1; +10.6 ps
+     - +14.6; +13.8 ps
+     - met
+   * - spares, M5 grid
+     - 21
+     - +20.7; +9.6 ps
+     - +2.1; +2.9 ps
+     - 2 pins missed (11.5 ps)
+   * - spares, M3 grid, limits set again after routing
+     - 2
+     - -11.1 ps (``act_data[470]``)
+     - +12.5 ps
+     - met
+   * - as above, hold buffers trimmed
+     - 2
+     - +7.1; -1.3 ps (``wgt_data[47]``)
+     - +12.5; +14.0 ps
+     - met
+   * - routed repair to 20 ps, no limits after routing
+     - 2
+     - +12.9; +4.0 ps
+     - +12.6; +14.1 ps
+     - met, least margin 1.3 ps
+
+The first global route of the last build leaves 2 tracks over the adjusted
+capacity, both on edges with free tracks, and detailed routing leaves no
+fault, so the ``route_overflow_1250`` row has left ``signoff/pending``. The
+sign-off figures of the last two builds are from ``signoff run
+signoff/stonefish_zsd_1250.toml --only slack,electrical``, in which
+electrical passed too. The slice budgets and the spare rule are from ``make
+check-1250``: 6,944 checks met, and 40 spare checks with the farthest logic
+cell 22.8 um from a group.
