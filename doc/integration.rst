@@ -436,15 +436,27 @@ and the following are known and left as they are:
 - In the 1.25 GHz grade, scan chain 39 holds the 119 ``hclk`` flops alone,
   85% under the mean chain, since joining it to a ``clk`` chain would need a
   lockup latch. It does not set the load time.
-- The 1.25 GHz top's first global route exceeds the adjusted capacity by 371
-  tracks in the spine band under the M5 straps, all with free tracks, and
-  detailed routing leaves no fault (``runs/stonefish_zsd_1250_closure.rst``).
-  The grade slice's exceeds it by 16 tracks, also with free tracks.
-- At 800 ps the bench lets one mutant of the slice's draw through (the claim
-  queue's place for a token pushed in the cycle of a claim), which its
-  ``done_burst`` run catches at 888.8 ps, and at 800 ps only with other
-  seeds than the bench's. The testbench is locked, so no run was added
-  (``doc/design_review.rst``, Mutants).
+- The 1.25 GHz grade is handed off as its metal revision (``ID`` 0x5A5D0208,
+  ``STEAL_THRESHOLD`` resetting to 8), made in metal alone on the base with
+  spare cells. Its masks against the base are V1 and M2 to M6 at both levels
+  (``runs/grade_metal_eco.rst``), and the base layers are sign-off's frozen
+  check. Software tells the revision by bits 15:8 of ``ID``.
+- The grade's spares used by the revision are three in the slice
+  (``spare_config_*``) and one OR2 and a tie net at the top. The other groups
+  stay tied off for a later change (``runs/grade_spares.rst``).
+- The grade top's first global route exceeds the adjusted capacity by 2
+  tracks, and the grade slice's by 7, all on edges with free tracks, and
+  detailed routing leaves no fault.
+- At 800 ps the grade slice's bench, as sign-off runs it, lets one mutant of
+  its draw through (the claim queue's place for a token pushed in the cycle
+  of a claim). The testbench's ``claim_push`` run catches it at 800 and
+  888.8 ps with the bench's seed, but it stands in no run list, because
+  sign-off takes twelve runs a bench and the grade's and the ECO's lists
+  hold twelve (``runs/claim_queue_run.rst``).
+- The least margin of the grade top's slice budgets is 1.3 ps
+  (``u_slice_0/in_data[68]``), and the top's setup at sign-off is +4.0 ps on
+  a weight input, whose wire from the south pins to the spine takes about
+  110 ps.
 
 What software does after a core reset
 -------------------------------------

@@ -18,19 +18,35 @@ stonefish_zsd,wire_length_um,800970
 stonefish_zsd_1250,bench_cycles,3391
 stonefish_zsd_1250,bench_first_pair_latency_cycles,13
 stonefish_zsd_1250,bench_pairs_per_kcycle,31934
-stonefish_zsd_1250,cell_area_um2,6223.18
+stonefish_zsd_1250,cell_area_um2,6248.14
 stonefish_zsd_1250,core_area_um2,14674.4
 stonefish_zsd_1250,die_area_um2,98502.3
 stonefish_zsd_1250,excepted_endpoints,656
 stonefish_zsd_1250,exceptions,16
-stonefish_zsd_1250,hold_slack_ns,0.013837
+stonefish_zsd_1250,hold_slack_ns,0.014058
 stonefish_zsd_1250,max_delays_ns,10.8
 stonefish_zsd_1250,period_ns,0.8
 stonefish_zsd_1250,power_mw,324.663
-stonefish_zsd_1250,setup_slack_ns,0.01061
-stonefish_zsd_1250,synth_cells,21465
+stonefish_zsd_1250,setup_slack_ns,0.004025
+stonefish_zsd_1250,synth_cells,21540
 stonefish_zsd_1250,timed_endpoints,48444
-stonefish_zsd_1250,wire_length_um,755455
+stonefish_zsd_1250,wire_length_um,865103
+stonefish_zsd_1250_metal,bench_cycles,3395
+stonefish_zsd_1250_metal,bench_first_pair_latency_cycles,13
+stonefish_zsd_1250_metal,bench_pairs_per_kcycle,31934
+stonefish_zsd_1250_metal,cell_area_um2,6248.14
+stonefish_zsd_1250_metal,core_area_um2,14674.4
+stonefish_zsd_1250_metal,die_area_um2,98502.3
+stonefish_zsd_1250_metal,excepted_endpoints,656
+stonefish_zsd_1250_metal,exceptions,16
+stonefish_zsd_1250_metal,hold_slack_ns,0.014058
+stonefish_zsd_1250_metal,max_delays_ns,10.8
+stonefish_zsd_1250_metal,period_ns,0.8
+stonefish_zsd_1250_metal,power_mw,325.18
+stonefish_zsd_1250_metal,setup_slack_ns,0.004025
+stonefish_zsd_1250_metal,synth_cells,21325
+stonefish_zsd_1250_metal,timed_endpoints,48444
+stonefish_zsd_1250_metal,wire_length_um,865135
 stonefish_zsd_eco,bench_cycles,3388
 stonefish_zsd_eco,bench_first_pair_latency_cycles,13
 stonefish_zsd_eco,bench_pairs_per_kcycle,31934
@@ -65,18 +81,33 @@ zsd_slice,wire_length_um,245800
 zsd_slice_1250,bench_cycles,3391
 zsd_slice_1250,bench_first_pair_latency_cycles,13
 zsd_slice_1250,bench_pairs_per_kcycle,31934
-zsd_slice_1250,cell_area_um2,3915.97
+zsd_slice_1250,cell_area_um2,3957.35
 zsd_slice_1250,core_area_um2,19546.8
 zsd_slice_1250,die_area_um2,19760.4
 zsd_slice_1250,excepted_endpoints,0
 zsd_slice_1250,exceptions,2
-zsd_slice_1250,hold_slack_ns,0.011217
+zsd_slice_1250,hold_slack_ns,0.014282
 zsd_slice_1250,period_ns,0.8
-zsd_slice_1250,power_mw,72.9093
-zsd_slice_1250,setup_slack_ns,0.045277
+zsd_slice_1250,power_mw,72.788
+zsd_slice_1250,setup_slack_ns,0.033958
 zsd_slice_1250,synth_cells,20763
 zsd_slice_1250,timed_endpoints,25294
-zsd_slice_1250,wire_length_um,236947
+zsd_slice_1250,wire_length_um,236415
+zsd_slice_1250_metal,bench_cycles,3395
+zsd_slice_1250_metal,bench_first_pair_latency_cycles,13
+zsd_slice_1250_metal,bench_pairs_per_kcycle,31934
+zsd_slice_1250_metal,cell_area_um2,3957.35
+zsd_slice_1250_metal,core_area_um2,19546.8
+zsd_slice_1250_metal,die_area_um2,19760.4
+zsd_slice_1250_metal,excepted_endpoints,0
+zsd_slice_1250_metal,exceptions,2
+zsd_slice_1250_metal,hold_slack_ns,0.014257
+zsd_slice_1250_metal,period_ns,0.8
+zsd_slice_1250_metal,power_mw,72.7775
+zsd_slice_1250_metal,setup_slack_ns,0.035096
+zsd_slice_1250_metal,synth_cells,20829
+zsd_slice_1250_metal,timed_endpoints,25294
+zsd_slice_1250_metal,wire_length_um,236419
 zsd_slice_eco,bench_cycles,3388
 zsd_slice_eco,bench_first_pair_latency_cycles,13
 zsd_slice_eco,bench_pairs_per_kcycle,31934
