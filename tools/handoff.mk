@@ -214,8 +214,8 @@ handoff_arguments = $(if $(1),--file $(wordlist 1,4,$(1)) $(call handoff_argumen
 handoff_masks = $$(sed -n 's/^masks to order: //p' $(1))
 handoff_grade_arguments = $(if $(HANDOFF_GRADE),--goal handoff-$(HANDOFF_GRADE) \
   --grade "$(HANDOFF_GRADE_NAME_$(HANDOFF_GRADE))" $(HANDOFF_GRADE_CLOCK_$(HANDOFF_GRADE)) \
-  --note "These are the views of the grade's metal revision (ID 0x5A5D0208, STEAL_THRESHOLD resets to 8), changed in metal alone on the base layers of the grade's base with spare cells." \
-  --note "Masks that the revision orders, against the base's GDS: slice $(call handoff_masks,$(HANDOFF_SLICE)/masks.txt), top $(call handoff_masks,$(HANDOFF_TOP)/masks.txt).")
+  --note "These are the views of the grade's metal revision (ID 0x5A5D0208$(comma) STEAL_THRESHOLD resets to 8)$(comma) changed in metal alone on the base layers of the grade's base with spare cells." \
+  --note "Masks that the revision orders$(comma) against the base's GDS: slice $(call handoff_masks,$(HANDOFF_SLICE)/masks.txt)$(comma) top $(call handoff_masks,$(HANDOFF_TOP)/masks.txt).")
 
 HANDOFF_SOURCES := $(call handoff_sources,$(HANDOFF_FILES))
 
