@@ -102,8 +102,8 @@ output and the select, between the gate and the port buffer ``output722``.
      - after
    * - ``_23654_/C`` (``AO221x1``, ``hrdata[8]``)
      - ``_12921_``
-     - ``spare_g25_tie_low`` (its tie cell 7.1 um away)
-   * - ``spare_ahb_regs_or2x2_1`` (6.6 um from ``hrdata[9]``'s gate)
+     - ``spare_g25_tie_low`` (its tie cell 8.7 um away)
+   * - ``spare_ahb_regs_or2x2_1`` (7.9 um from ``hrdata[9]``'s gate)
      - inputs on ``spare_ahb_regs_tie_low``, output open
      - ``net722`` or ``_12921_``, to ``metal_hrdata_9``
    * - ``output722/A``
@@ -120,8 +120,11 @@ Timing
 
 Both levels were timed at 800 ps with extracted parasitics. The flow's
 report (``final_report.txt``, worst slack of each mode at each corner on the
-finish stage's extraction) moved by less than 1 ps at the slice and not at all
-at the top:
+finish stage's extraction) moved by less than 1 ps at the slice and by at most
+0.02 ps at the top. The top's figures are those of the final base, built
+again with the M3 grid and the routed repair of
+``runs/stonefish_zsd_1250_closure.rst`` after the revision's first runs, on
+which the revision was made once more with the same spares and nets:
 
 .. list-table::
    :header-rows: 1
@@ -152,32 +155,32 @@ at the top:
      - 15.13
      - 15.13
    * - top, func, slow
-     - 20.71
-     - 20.71
-     - 15.85
-     - 15.85
+     - 12.86
+     - 12.86
+     - 35.99
+     - 35.99
    * - top, func, fast
-     - 165.92
-     - 165.92
-     - 2.11
-     - 2.11
+     - 155.92
+     - 155.92
+     - 12.58
+     - 12.58
    * - top, shift, slow
-     - 3605.98
-     - 3605.98
-     - 15.85
-     - 15.85
+     - 3594.59
+     - 3594.57
+     - 35.99
+     - 35.99
    * - top, shift, fast
-     - 3799.49
-     - 3799.49
-     - 2.11
-     - 2.11
+     - 3793.70
+     - 3793.69
+     - 12.58
+     - 12.58
 
 The slice's worst setup path is the same before and after, from ``cfg_valid``
 through the address decode to ``u_config.steal_threshold[5]``. It lost 0.8 ps
 in the decode's ``AND2`` (``_35610_``), whose net ``_20427_`` the revision does
 not touch, so we read it as coupling to the rerouted ``net2348`` nearby.
-Sign-off's own timing (``signoff run ... --only slack`` on the base,
-``--only timing`` on the revision) gives:
+Sign-off's own timing, from the whole runs of the release run at e3a5f91
+(``runs/*_1250*_signoff.txt``), gives:
 
 .. list-table::
    :header-rows: 1
@@ -208,25 +211,25 @@ Sign-off's own timing (``signoff run ... --only slack`` on the base,
      - 14.3
      - 14.3
    * - top, func, SS
-     - 9.6
-     - 9.6
-     - 15.0
-     - 15.0
+     - 4.0
+     - 4.0
+     - 33.3
+     - 33.3
    * - top, func, FF
-     - 163.5
-     - 163.5
-     - 2.9
-     - 2.9
+     - 155.1
+     - 155.1
+     - 14.1
+     - 14.1
    * - top, shift, SS
-     - 4110.3
-     - 4110.3
-     - 15.0
-     - 15.0
+     - 3620.0
+     - 3620.0
+     - 33.3
+     - 33.3
    * - top, shift, FF
-     - 4503.5
-     - 4503.5
-     - 2.9
-     - 2.9
+     - 3805.8
+     - 3805.8
+     - 14.1
+     - 14.1
 
 The changed ports of the top, from ``report_checks -to`` on each level's
 ``6_final.odb`` and ``6_final.spef`` in func mode:
@@ -262,82 +265,48 @@ the budgets on the revised layouts (``build/checks_1250_metal``):
      - hold (ps)
      - across a slice edge, setup and hold (ps)
    * - func, SS
-     - 32.1
-     - 11.0
-     - 70.2, 88.1
+     - 11.7
+     - 34.0
+     - 57.4, 96.8
    * - func, FF
-     - 160.4
-     - 7.4
-     - 415.2, 37.7
+     - 148.5
+     - 14.7
+     - 414.3, 43.0
    * - shift, SS
-     - 3605.9
-     - 11.0
-     - 4388.1, 88.1
+     - 3594.6
+     - 34.0
+     - 4357.3, 96.8
    * - shift, FF
-     - 3799.5
-     - 7.4
-     - 4671.3, 37.7
+     - 3793.7
+     - 14.7
+     - 4651.8, 38.5
 
 Flat timing passes in both modes at both corners, and the scan shift passes
-on all 8 slice chains and 40 top chains. The worst path into the revised
-threshold flops, from ``u_core_status.cfg_addr[3]`` to
-``u_slice_0/u_config.steal_threshold[5]``, has 71.4 ps (72.2 on the base). The
-base's own run (``make check-1250``, ``build/checks_1250``) read 24.2 and
-8.0 ps at func SS. The spine's port paths move because the clock's mean
-arrival, from which the port delays count, comes out 3 ps later with the
-revised slice's netlist and parasitics (349.0 against 346.0 ps). The revised
-top with the base slice's netlist and parasitics gives the base's 24.2 and
-8.0 ps again.
+on all 8 slice chains and 40 top chains. Every slice budget is met on the
+final base and on the revision, 6,944 checks each::
 
-The slice budgets fail on one pin, ``u_slice_2/in_data[68]``, 10.5 ps over
-its 300 ps budget::
+  budget result: 6944 checks on 879 slice ports in 4 instances, 0 failed
 
-  FAIL u_slice_2/in_data[68] input max 310.5 ps against its budget of 300.0 ps, 10.5 ps over
-  budget result: 6944 checks on 879 slice ports in 4 instances, 1 failed
-
-The base fails on the same pin by 11.5 ps, and on ``u_slice_0/in_data[68]``
-by 0.6 ps. The path runs from the spine's ingress to the slice pin and meets
-no net that the revision touches, so the miss is the base's, and the revision
-leaves it to the base.
+On the first base top the budgets had failed on ``u_slice_2/in_data[68]``
+(11.5 ps) and ``u_slice_0/in_data[68]`` (0.6 ps), on a path that meets no net
+of the revision. The final base places those deal-buffer registers near their
+pins (``runs/stonefish_zsd_1250_closure.rst``).
 
 Sign-off
 --------
 
-Each group of the slice's configuration passes under ``--only``, each run in
-a folder of its own under ``build/so_metal``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - slice
-     - top
-   * - ``lock,design,bench,mutants``
-     - pass (mutants 5 survivors, as CI prints)
-     - ``lock,design,bench`` pass, mutants not run
-   * - ``logic``: size, structure, crossings, equiv, frozen, rtl
-     - 6 of 6 pass
-     - 6 of 6 pass
-   * - ``timing``: slack, electrical, parasitics, corners, clocks, sdc,
-       constrained, exceptions
-     - 8 of 8 pass
-     - 8 of 8 pass
-   * - ``layout``: placement, grid, macros, routing, power, ir
-     - 6 of 6 pass, antenna not applicable
-     - 4 pass, power and ir cannot run
-   * - ``decks``: drc, lvs
-     - 2 of 2 pass
-     - lvs passes, drc not run
-   * - ``--early`` on the base's placed slice
-     - pass, 5 checks
-     -
-
-``frozen`` holds ``base_layers``, ``clock_tree``, ``pins``, ``pin_order`` and
-``outline`` against the base's ``final.def`` at both levels, with nothing
-under ``except``. The revised slice's abstract is the base's byte for byte.
-The top's ``power`` and ``ir`` read the revised slice's whole run
-(``build/signoff/zsd_slice_1250_metal/report.json``), which only a whole run
-writes (``make signoff-1250-metal``).
+In the release run (``make signoff-1250`` in a clean checkout of e3a5f91) both
+revised levels gave SIGNOFF PASS with the release bars, the slice with 30
+checks passed and the top with 31 (``runs/zsd_slice_1250_metal_signoff.txt``,
+``runs/stonefish_zsd_1250_metal_signoff.txt``). ``frozen`` holds
+``base_layers``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline``
+against the base's ``final.def`` at both levels, with nothing under
+``except``, and reports 0 changes for each. ``equiv`` proves each revised
+netlist against the patched RTL synthesized again. The mutants of the revised
+slice are caught as on the base (28 of 30, 17 of 20), and so are the top's
+(28 of 30, 20 of 20). The revised slice's abstract is the base's byte for byte.
+CI's ``function-1250-metal`` and ``early-slice-1250-metal`` run the revised
+slice's bench, mutants and early sign-off on every landing.
 
 Masks
 -----
@@ -383,13 +352,11 @@ What failed or went unchecked
   finished after ten minutes. It now works in 50 um tiles on four threads and
   lists the top in 2 min 21 s and the slice in 24 s, with the slice's result
   unchanged.
-- The slice budgets miss on ``u_slice_2/in_data[68]`` is the base's and is
-  open.
-- Not run here: the top's mutants and its DRC,
-  ``coverage`` and ``gatesim`` at both levels, and the whole runs, which
-  ``make signoff-1250-metal`` makes. The top's ``power`` and ``ir`` wait on
-  the slice's whole run. ``check-1250-metal`` runs scan, flat timing and the
-  budgets, and leaves the timed scan, reset and target checks to
-  ``check-1250``, since the revision changes no chain, clock or target.
+- The first base top's slice budget misses (``in_data[68]``) were the
+  base's and are gone on the final base.
+- ``check-1250-metal`` runs scan, flat timing and the budgets, and leaves
+  the timed scan, reset, target and spare checks to ``check-1250``, since the
+  revision changes no chain, clock or target, and the spare check would flag
+  the spares that it uses.
 - All timing through the SRAMs rests on their typical-only views and is an
   estimate.

@@ -66,3 +66,17 @@ release-1.2-c257a67-slice-eco,zsd_slice_eco,sign-off,48.2,0,12.1,,0,3884,c257a67
 release-1.2-c257a67-top-eco,stonefish_zsd_eco,sign-off,85.6,0,13.2,,0,6331,c257a67
 release-1.2-c257a67-slice-1250,zsd_slice_1250,sign-off,45.3,0,11.2,16,0,3916,c257a67
 release-1.2-c257a67-top-1250,stonefish_zsd_1250,sign-off,10.6,0,13.8,371,0,6223,c257a67
+grade-spares-slice-1,zsd_slice_1250,sign-off (slack and electrical),34.0,0,14.3,7,,3957,b9886ee
+grade-spares-top-4,stonefish_zsd_1250,sign-off (slack and electrical),9.6,0,2.9,21,,,b9886ee
+grade-grid-top-1,stonefish_zsd_1250,sign-off (slack and electrical),12.9,0,13.6,25,0,,528d0e0
+grade-top-limits-after-route,stonefish_zsd_1250,GDS,-11.1,-11.1,12.5,2,0,,528d0e0
+grade-top-hold-trim,stonefish_zsd_1250,sign-off (slack and electrical),-1.3,-1.3,14.0,2,0,,528d0e0
+grade-top-repair-20,stonefish_zsd_1250,sign-off (slack and electrical),4.0,0,14.1,2,0,6248,c887f60
+release-1.3-e3a5f91-slice,zsd_slice,sign-off,69.0,0,13.1,,0,3873,e3a5f91
+release-1.3-e3a5f91-top,stonefish_zsd,sign-off,83.5,0,13.2,,0,6287,e3a5f91
+release-1.3-e3a5f91-slice-eco,zsd_slice_eco,sign-off,48.2,0,12.1,,0,3884,e3a5f91
+release-1.3-e3a5f91-top-eco,stonefish_zsd_eco,sign-off,85.6,0,13.2,,0,6331,e3a5f91
+release-1.3-e3a5f91-slice-1250,zsd_slice_1250,sign-off,34.0,0,14.3,7,0,3957,e3a5f91
+release-1.3-e3a5f91-top-1250,stonefish_zsd_1250,sign-off,4.0,0,14.1,2,0,6248,e3a5f91
+release-1.3-e3a5f91-slice-1250-metal,zsd_slice_1250_metal,sign-off,35.1,0,14.3,,0,3957,e3a5f91
+release-1.3-e3a5f91-top-1250-metal,stonefish_zsd_1250_metal,sign-off,4.0,0,14.1,,0,6248,e3a5f91
