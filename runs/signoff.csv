@@ -26,7 +26,7 @@ stonefish_zsd_1250,exceptions,16
 stonefish_zsd_1250,hold_slack_ns,0.014058
 stonefish_zsd_1250,max_delays_ns,10.8
 stonefish_zsd_1250,period_ns,0.8
-stonefish_zsd_1250,power_mw,324.663
+stonefish_zsd_1250,power_mw,325.245
 stonefish_zsd_1250,setup_slack_ns,0.004025
 stonefish_zsd_1250,synth_cells,21540
 stonefish_zsd_1250,timed_endpoints,48444
