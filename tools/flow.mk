@@ -58,6 +58,8 @@ TREE_OPTIONS_zsd_slice := -max_skew 20
 TREE_OPTIONS_stonefish_zsd := -max_skew 25
 TREE_OPTIONS_zsd_slice_1250 := $(TREE_OPTIONS_zsd_slice)
 TREE_OPTIONS_stonefish_zsd_1250 := $(TREE_OPTIONS_stonefish_zsd)
+TREE_OPTIONS_zsd_slice_1250_compact := $(TREE_OPTIONS_zsd_slice_1250)
+TREE_OPTIONS_stonefish_zsd_1250_compact := $(TREE_OPTIONS_stonefish_zsd_1250)
 
 # laypnr's own steps in a level's routing, as hooks of that stage: its
 # settings for global routing, and its repair on extracted wires after
@@ -73,6 +75,11 @@ FLOORPLAN_TOOL_HOOK_stonefish_zsd_1250 := tools/top_floorplan.tcl
 DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd_1250 := tools/top_routed_1250.tcl
 ROUTE_TOOL_HOOKS_stonefish_zsd_1250 := $(GLOBAL_ROUTE_TOOL_HOOK_stonefish_zsd_1250) $(DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd_1250) \
   flow/stonefish_zsd_1250/hold_trim.tcl
+# The compact top takes the grade top's steps
+FLOORPLAN_TOOL_HOOK_stonefish_zsd_1250_compact := $(FLOORPLAN_TOOL_HOOK_stonefish_zsd_1250)
+GLOBAL_ROUTE_TOOL_HOOK_stonefish_zsd_1250_compact := $(GLOBAL_ROUTE_TOOL_HOOK_stonefish_zsd_1250)
+DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd_1250_compact := $(DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd_1250)
+ROUTE_TOOL_HOOKS_stonefish_zsd_1250_compact := $(ROUTE_TOOL_HOOKS_stonefish_zsd_1250)
 
 # Layout stages in the stock flow, with the synthesized netlist in place of
 # its own synthesis step

@@ -6,13 +6,21 @@
 # 1.25 GHz grade's levels, into a folder of its own. The files keep the module
 # names, since the chip takes either grade in the same place. The manifest
 # names the grade and holds every functional SDC to the grade's clk period.
+# make handoff-compact does the same with HANDOFF_GRADE=1250_compact for the
+# grade's compact outline.
 HANDOFF_GRADE ?=
 HANDOFF_GRADE_NAME_1250 := 1.25 GHz
 HANDOFF_GRADE_CLOCK_1250 := clk 800
+HANDOFF_GOAL_1250 := handoff-1250
+HANDOFF_GRADE_NAME_1250_compact := $(HANDOFF_GRADE_NAME_1250)
+HANDOFF_GRADE_CLOCK_1250_compact := $(HANDOFF_GRADE_CLOCK_1250)
+HANDOFF_GOAL_1250_compact := handoff-compact
 
-.PHONY: handoff-1250
+.PHONY: handoff-1250 handoff-compact
 handoff-1250:
 	$(MAKE) --no-print-directory handoff HANDOFF_GRADE=1250
+handoff-compact:
+	$(MAKE) --no-print-directory handoff HANDOFF_GRADE=1250_compact
 
 ifneq ($(HANDOFF_GRADE),)
 ifeq ($(HANDOFF_GRADE_NAME_$(HANDOFF_GRADE)),)
@@ -33,13 +41,20 @@ HANDOFF_SLICE ?= $(BUILD)/zsd_slice_eco
 HANDOFF_SLICE_RESULTS ?= $(HANDOFF_SLICE)/results/asap7/zsd_slice/eco
 HANDOFF_TOP ?= $(BUILD)/stonefish_zsd_eco
 HANDOFF_TOP_RESULTS ?= $(HANDOFF_TOP)/results/asap7/stonefish_zsd/eco
-else
+else ifeq ($(HANDOFF_GRADE),1250)
 # The 1.25 GHz grade hands off its metal revision, with the base's constraints
 HANDOFF_DIR ?= $(BUILD)/handoff_$(HANDOFF_GRADE)
 HANDOFF_SLICE ?= $(call metal_build,$(HANDOFF_LEVEL_zsd_slice))
 HANDOFF_SLICE_RESULTS ?= $(call metal_results,$(HANDOFF_LEVEL_zsd_slice))
 HANDOFF_TOP ?= $(call metal_build,$(HANDOFF_LEVEL_stonefish_zsd))
 HANDOFF_TOP_RESULTS ?= $(call metal_results,$(HANDOFF_LEVEL_stonefish_zsd))
+else
+# The compact outline hands off its own levels, each from its build folder
+HANDOFF_DIR ?= $(BUILD)/handoff_$(HANDOFF_GRADE)
+HANDOFF_SLICE ?= $(BUILD)/$(HANDOFF_LEVEL_zsd_slice)
+HANDOFF_SLICE_RESULTS ?= $(call results,$(HANDOFF_LEVEL_zsd_slice))
+HANDOFF_TOP ?= $(BUILD)/$(HANDOFF_LEVEL_stonefish_zsd)
+HANDOFF_TOP_RESULTS ?= $(call results,$(HANDOFF_LEVEL_stonefish_zsd))
 endif
 HANDOFF_CORNERS := slow typ fast
 
@@ -105,6 +120,13 @@ handoff_slice_view = $(if $(filter stonefish_zsd,$(1)),$(abspath $(HANDOFF_SLICE
 handoff_built = $(if $(HANDOFF_GRADE),$(abspath $(1)),$(1))
 
 ifneq ($(HANDOFF_GRADE),)
+# Goals that write a grade's layouts and its views, for the messages below
+# $(1) level
+HANDOFF_LAYOUT_GOAL_1250 = metal-$(1)
+HANDOFF_VIEW_GOAL_1250 = metal-zsd_slice_1250 or views-$(1)_metal
+HANDOFF_LAYOUT_GOAL_1250_compact = final-$(1)
+HANDOFF_VIEW_GOAL_1250_compact = views-$(1)
+
 # $(1) module, $(2) level, $(3) layout folder, $(4) results folder. The layout
 # itself is a prerequisite of the hand-off. The Makefile makes every file
 # secondary, and make would otherwise not miss a layout that was removed while
@@ -113,21 +135,23 @@ define handoff_layout_rules
 handoff: $(abspath $(4)/6_final.gds $(4)/6_final.odb)
 
 $(foreach type,gds odb spef v,$(abspath $(4)/6_final.$(type))):
-	@echo "handoff: $$@ is missing, make metal-$(2) writes it"; exit 1
+	@echo "handoff: $$@ is missing, make $(call HANDOFF_LAYOUT_GOAL_$(HANDOFF_GRADE),$(2)) writes it"; exit 1
 
 $(abspath $(3)/final.gds): $(abspath $(4)/6_final.gds)
-	@echo "handoff: $$@ is missing or older than $$?, make metal-$(2) writes it"; exit 1
+	@echo "handoff: $$@ is missing or older than $$?, make $(call HANDOFF_LAYOUT_GOAL_$(HANDOFF_GRADE),$(2)) writes it"; exit 1
 
 $(abspath $(addprefix $(3)/views/$(1),.lef $(HANDOFF_CORNERS:%=_%.lib))): $(abspath $(4)/6_final.gds)
-	@echo "handoff: $$@ is missing or older than $$?, make metal-zsd_slice_1250 or views-$(2)_metal writes it"; exit 1
+	@echo "handoff: $$@ is missing or older than $$?, make $(call HANDOFF_VIEW_GOAL_$(HANDOFF_GRADE),$(2)) writes it"; exit 1
 endef
 $(eval $(call handoff_layout_rules,zsd_slice,$(HANDOFF_LEVEL_zsd_slice),$(HANDOFF_SLICE),$(HANDOFF_SLICE_RESULTS)))
 $(eval $(call handoff_layout_rules,stonefish_zsd,$(HANDOFF_LEVEL_stonefish_zsd),$(HANDOFF_TOP),$(HANDOFF_TOP_RESULTS)))
 
 # The mask lists of the metal revision go into the notes
+ifeq ($(HANDOFF_GRADE),1250)
 handoff: $(abspath $(HANDOFF_SLICE)/masks.txt $(HANDOFF_TOP)/masks.txt)
 $(abspath $(HANDOFF_SLICE)/masks.txt $(HANDOFF_TOP)/masks.txt):
 	@echo "handoff: $@ is missing, make metal-zsd_slice_1250 and metal-stonefish_zsd_1250 write it"; exit 1
+endif
 
 # The top's model reads the slice's of the same corner
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(abspath $(HANDOFF_TOP)/views/stonefish_zsd_$(corner).lib): \
@@ -212,10 +236,11 @@ HANDOFF_FILES := $(call handoff_files,zsd_slice,$(HANDOFF_SLICE),$(HANDOFF_SLICE
 handoff_sources = $(if $(1),$(word 4,$(1)) $(call handoff_sources,$(wordlist 5,$(words $(1)),$(1))))
 handoff_arguments = $(if $(1),--file $(wordlist 1,4,$(1)) $(call handoff_arguments,$(wordlist 5,$(words $(1)),$(1))))
 handoff_masks = $$(sed -n 's/^masks to order: //p' $(1))
-handoff_grade_arguments = $(if $(HANDOFF_GRADE),--goal handoff-$(HANDOFF_GRADE) \
-  --grade "$(HANDOFF_GRADE_NAME_$(HANDOFF_GRADE))" $(HANDOFF_GRADE_CLOCK_$(HANDOFF_GRADE)) \
-  --note "These are the views of the grade's metal revision (ID 0x5A5D0208$(comma) STEAL_THRESHOLD resets to 8)$(comma) changed in metal alone on the base layers of the grade's base with spare cells." \
-  --note "Masks that the revision orders$(comma) against the base's GDS: slice $(call handoff_masks,$(HANDOFF_SLICE)/masks.txt)$(comma) top $(call handoff_masks,$(HANDOFF_TOP)/masks.txt).")
+handoff_grade_arguments = $(if $(HANDOFF_GRADE),--goal $(HANDOFF_GOAL_$(HANDOFF_GRADE)) \
+  --grade "$(HANDOFF_GRADE_NAME_$(HANDOFF_GRADE))" $(HANDOFF_GRADE_CLOCK_$(HANDOFF_GRADE)) $(HANDOFF_GRADE_NOTES_$(HANDOFF_GRADE)))
+HANDOFF_GRADE_NOTES_1250 = --note "These are the views of the grade's metal revision (ID 0x5A5D0208$(comma) STEAL_THRESHOLD resets to 8)$(comma) changed in metal alone on the base layers of the grade's base with spare cells." \
+  --note "Masks that the revision orders$(comma) against the base's GDS: slice $(call handoff_masks,$(HANDOFF_SLICE)/masks.txt)$(comma) top $(call handoff_masks,$(HANDOFF_TOP)/masks.txt)."
+HANDOFF_GRADE_NOTES_1250_compact = --note "These are the views of the grade's compact outline$(comma) which is the metal revision's design (ID 0x5A5D0208$(comma) STEAL_THRESHOLD resets to 8) synthesized again and laid out on a smaller die$(comma) with the same ports and pin order."
 
 HANDOFF_SOURCES := $(call handoff_sources,$(HANDOFF_FILES))
 
