@@ -17,11 +17,21 @@ BASE_zsd_slice_1250 := zsd_slice
 BASE_stonefish_zsd_1250 := stonefish_zsd
 design_of = $(or $(DESIGN_$(1)),$(1))
 
-ALL_LEVELS := $(LEVELS) $(GRADE_LEVELS)
+# Compact outline of the 1.25 GHz grade
+# The metal revision's design, synthesized again from its RTL and laid out on
+# a smaller outline in folders of its own. Its settings start from those of
+# the grade level named as its base.
+COMPACT_LEVELS := zsd_slice_1250_compact stonefish_zsd_1250_compact
+DESIGN_zsd_slice_1250_compact := zsd_slice
+DESIGN_stonefish_zsd_1250_compact := stonefish_zsd
+BASE_zsd_slice_1250_compact := zsd_slice_1250
+BASE_stonefish_zsd_1250_compact := stonefish_zsd_1250
+
+ALL_LEVELS := $(LEVELS) $(GRADE_LEVELS) $(COMPACT_LEVELS)
 LAYOUT_LEVELS := $(filter $(ALL_LEVELS),$(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk)))
 
-# A level's script, its own or else its base level's
-hook = $(or $(wildcard flow/$(1)/$(2).tcl),flow/$(or $(BASE_$(1)),$(1))/$(2).tcl)
+# A level's script, its own or else the nearest of its base levels'
+hook = $(or $(wildcard flow/$(1)/$(2).tcl),$(if $(BASE_$(1)),$(call hook,$(BASE_$(1)),$(2)),flow/$(1)/$(2).tcl))
 synth_netlist = $(BUILD)/$(1)/synth/$(call design_of,$(1)).v
 view_file = $(BUILD)/$(1)/views/$(call design_of,$(1))
 
@@ -39,8 +49,18 @@ RTL_zsd_slice_1250 := $(addprefix $(GRADE_SOURCE)/,$(RTL_zsd_slice))
 RTL_stonefish_zsd_1250 := $(addprefix $(GRADE_SOURCE)/,$(RTL_stonefish_zsd))
 REFERENCE_RTL_zsd_slice_1250 := $(sort $(RTL_stonefish_zsd_1250))
 REFERENCE_RTL_stonefish_zsd_1250 := $(sort $(RTL_stonefish_zsd_1250))
+COMPACT_SOURCE := $(BUILD)/zsd_slice_1250_metal/source
+RTL_zsd_slice_1250_compact := $(addprefix $(COMPACT_SOURCE)/,$(RTL_zsd_slice))
+RTL_stonefish_zsd_1250_compact := $(addprefix $(COMPACT_SOURCE)/,$(RTL_stonefish_zsd))
+REFERENCE_RTL_zsd_slice_1250_compact := $(sort $(RTL_stonefish_zsd_1250_compact))
+REFERENCE_RTL_stonefish_zsd_1250_compact := $(sort $(RTL_stonefish_zsd_1250_compact))
+SOURCE_STAMP_zsd_slice_1250 := $(GRADE_SOURCE)/applied
+SOURCE_STAMP_stonefish_zsd_1250 := $(GRADE_SOURCE)/applied
+SOURCE_STAMP_zsd_slice_1250_compact := $(COMPACT_SOURCE)/applied
+SOURCE_STAMP_stonefish_zsd_1250_compact := $(COMPACT_SOURCE)/applied
 KEEP_MODULES_stonefish_zsd := zsd_reset_sync
 KEEP_MODULES_stonefish_zsd_1250 := zsd_reset_sync
+KEEP_MODULES_stonefish_zsd_1250_compact := zsd_reset_sync
 SDC_zsd_slice := constraints/zsd_slice_func.sdc
 SHIFT_SDC_zsd_slice := constraints/zsd_slice_shift.sdc
 SDC_stonefish_zsd := constraints/stonefish_zsd_func.sdc
@@ -49,6 +69,10 @@ SDC_zsd_slice_1250 := constraints/zsd_slice_1250_func.sdc
 SHIFT_SDC_zsd_slice_1250 := constraints/zsd_slice_shift.sdc
 SDC_stonefish_zsd_1250 := constraints/stonefish_zsd_1250_func.sdc
 SHIFT_SDC_stonefish_zsd_1250 := constraints/stonefish_zsd_shift.sdc
+SDC_zsd_slice_1250_compact := $(SDC_zsd_slice_1250)
+SHIFT_SDC_zsd_slice_1250_compact := $(SHIFT_SDC_zsd_slice_1250)
+SDC_stonefish_zsd_1250_compact := $(SDC_stonefish_zsd_1250)
+SHIFT_SDC_stonefish_zsd_1250_compact := $(SHIFT_SDC_stonefish_zsd_1250)
 KIT_MACROS := $(FLOW_HOME)/platforms/asap7
 MACRO_LIBS_zsd_slice := $(KIT_MACROS)/lib/NLDM/fakeram_256x64.lib $(KIT_MACROS)/lib/NLDM/fakeregfile_128x64.lib
 MACRO_LEFS_zsd_slice := $(KIT_MACROS)/lef/fakeram_256x64.lef $(KIT_MACROS)/lef/fakeregfile_128x64.lef
@@ -65,10 +89,19 @@ MACRO_LIBS_stonefish_zsd_1250 := $(GRADE_SLICE_VIEWS)/zsd_slice_slow.lib
 MACRO_LEFS_stonefish_zsd_1250 := $(GRADE_SLICE_VIEWS)/zsd_slice.lef
 LAYOUT_VIEWS_zsd_slice_1250 := $(LAYOUT_VIEWS_zsd_slice)
 LAYOUT_VIEWS_stonefish_zsd_1250 := $(addprefix $(GRADE_SLICE_VIEWS)/zsd_slice,.lef _slow.lib _fast.lib)
+MACRO_LIBS_zsd_slice_1250_compact := $(MACRO_LIBS_zsd_slice)
+MACRO_LEFS_zsd_slice_1250_compact := $(MACRO_LEFS_zsd_slice)
+BLACKBOXES_stonefish_zsd_1250_compact := zsd_slice
+COMPACT_SLICE_VIEWS ?= $(BUILD)/zsd_slice_1250_compact/views
+MACRO_LIBS_stonefish_zsd_1250_compact := $(COMPACT_SLICE_VIEWS)/zsd_slice_slow.lib
+MACRO_LEFS_stonefish_zsd_1250_compact := $(COMPACT_SLICE_VIEWS)/zsd_slice.lef
+LAYOUT_VIEWS_zsd_slice_1250_compact := $(LAYOUT_VIEWS_zsd_slice)
+LAYOUT_VIEWS_stonefish_zsd_1250_compact := $(addprefix $(COMPACT_SLICE_VIEWS)/zsd_slice,.lef _slow.lib _fast.lib)
 
 # The grade top's scripts read the grade slice's views, where the top's read
 # build/zsd_slice/views when nothing is set
 SLICE_VIEW_DIR_stonefish_zsd_1250 = $(GRADE_SLICE_VIEWS)
+SLICE_VIEW_DIR_stonefish_zsd_1250_compact = $(COMPACT_SLICE_VIEWS)
 slice_view_env = $(if $(SLICE_VIEW_DIR_$(1)),SLICE_VIEW_DIR=$(SLICE_VIEW_DIR_$(1)) \
   SLICE_SLOW_LIB=$(SLICE_VIEW_DIR_$(1))/zsd_slice_slow.lib SLICE_LEF=$(SLICE_VIEW_DIR_$(1))/zsd_slice.lef)
 
@@ -91,6 +124,10 @@ GLOBAL_PLACE_HOOKS_stonefish_zsd_1250 := $(GLOBAL_PLACE_HOOKS_stonefish_zsd) spa
 GLOBAL_PLACE_SCRIPTS_stonefish_zsd_1250 := flow/stonefish_zsd_1250/slice_chains.tcl flow/zsd_slice_1250/spare_groups.tcl
 PLACE_HOOKS_stonefish_zsd_1250 := $(PLACE_HOOKS_stonefish_zsd)
 TREE_HOOKS_stonefish_zsd_1250 := $(TREE_HOOKS_stonefish_zsd) slice_limits
+$(foreach stage,FLOORPLAN GLOBAL_PLACE PLACE TREE,$(foreach level,$(COMPACT_LEVELS),\
+  $(eval $(stage)_HOOKS_$(level) := $($(stage)_HOOKS_$(BASE_$(level))))))
+GLOBAL_PLACE_SCRIPTS_zsd_slice_1250_compact := $(GLOBAL_PLACE_SCRIPTS_zsd_slice_1250)
+GLOBAL_PLACE_SCRIPTS_stonefish_zsd_1250_compact := $(GLOBAL_PLACE_SCRIPTS_stonefish_zsd_1250)
 
 # Spare cells
 # The grade's levels get spare groups after global placement. The rule's
@@ -104,13 +141,17 @@ SPARE_NAMED_stonefish_zsd := u_ahb_regs.* u_core_status.cfg_*
 CI_CHECK_ENV_zsd_slice_1250 = $(SPARE_ENV) SPARE_HALO=$(call spare_halo,zsd_slice) \
   SPARE_NAMED="$(SPARE_NAMED_zsd_slice)" SPARE_CHECK=scripts/spare_check.tcl
 CI_CHECK_SCRIPTS_zsd_slice_1250 := scripts/spare_check.tcl
+CI_CHECK_ENV_zsd_slice_1250_compact = $(CI_CHECK_ENV_zsd_slice_1250)
+CI_CHECK_SCRIPTS_zsd_slice_1250_compact := $(CI_CHECK_SCRIPTS_zsd_slice_1250)
 
 # The grade top's scan stitch reads the slice chains' lengths from the grade
 # slice's stitch report, so the top is stitched again when they change
 GLOBAL_PLACE_READS_stonefish_zsd_1250 := $(BUILD)/zsd_slice_1250/logs/asap7/zsd_slice/base/3_1_place_gp_skip_io.log
+GLOBAL_PLACE_READS_stonefish_zsd_1250_compact := $(BUILD)/zsd_slice_1250_compact/logs/asap7/zsd_slice/base/3_1_place_gp_skip_io.log
 # The top's GDS is merged with the slice's, and made again when that changes
 FINISH_INPUTS_stonefish_zsd := $(BUILD)/zsd_slice/final.gds
 FINISH_INPUTS_stonefish_zsd_1250 := $(BUILD)/zsd_slice_1250/final.gds
+FINISH_INPUTS_stonefish_zsd_1250_compact := $(BUILD)/zsd_slice_1250_compact/final.gds
 hooks = $(foreach name,$(2),$(call hook,$(1),$(name)))
 
 include tools/flow.mk
@@ -123,7 +164,7 @@ update_key = mkdir -p $(dir $@); { $(1); } | sha256sum > $@.new; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 define key_rules
-$(BUILD)/$(1)/synth.key: $(if $(filter $(GRADE_LEVELS),$(1)),$(GRADE_SOURCE)/applied) FORCE
+$(BUILD)/$(1)/synth.key: $(SOURCE_STAMP_$(1)) FORCE
 	@$$(call update_key,sha256sum $(RTL_$(1)) tools/synth.tcl $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LEFS_$(1)); echo '$(TOOL_VERSIONS) $(SYNTH_VT) $(KEEP_MODULES_$(1))')
 
 $(BUILD)/$(1)/floorplan.key: $(call synth_netlist,$(1)) FORCE
@@ -215,4 +256,5 @@ include ci.mk
 include signoff.mk
 include tools/eco.mk
 include tools/metal.mk
+include tools/compact.mk
 include tools/handoff.mk

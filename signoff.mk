@@ -47,3 +47,16 @@ signoff-zsd_slice_1250_metal: metal-zsd_slice_1250
 
 signoff-stonefish_zsd_1250_metal: signoff-zsd_slice_1250_metal metal-stonefish_zsd_1250
 	signoff run signoff/stonefish_zsd_1250_metal.toml --release --out $(BUILD)/signoff/stonefish_zsd_1250_metal
+
+# The compact outline of the 1.25 GHz grade: its slice, then its top, whose
+# levels check reads the slice's run, both against the release bars, and the
+# project's own checks on both
+.PHONY: signoff-compact signoff-zsd_slice_1250_compact signoff-stonefish_zsd_1250_compact
+signoff-compact: signoff-zsd_slice_1250_compact signoff-stonefish_zsd_1250_compact
+	$(MAKE) --no-print-directory check-compact
+
+signoff-zsd_slice_1250_compact: final-zsd_slice_1250_compact views-zsd_slice_1250_compact
+	signoff run signoff/zsd_slice_1250_compact.toml --release --out $(BUILD)/signoff/zsd_slice_1250_compact
+
+signoff-stonefish_zsd_1250_compact: signoff-zsd_slice_1250_compact final-stonefish_zsd_1250_compact
+	signoff run signoff/stonefish_zsd_1250_compact.toml --release --out $(BUILD)/signoff/stonefish_zsd_1250_compact
