@@ -83,8 +83,18 @@ $(foreach level,$(CHECK_LEVELS),$(eval LAYOUT_DB_$(level) = $(abspath $(BUILD)/$
 $(foreach level,$(CHECK_LEVELS),$(eval LAYOUT_PARASITICS_$(level) = extracted))
 $(foreach level,$(CHECK_LEVELS),$(eval LAYOUT_CLOCK_TREE_$(level) = 1))
 LAYOUT_LIBS_stonefish_zsd = $(SLOW_LIBS) $(abspath $(BUILD)/zsd_slice_1250_metal/views)/zsd_slice_slow.lib
+
+# The grade's compact outline
+# With CHECK_LAYOUTS=1250_compact (make check-compact) the checks read the
+# compact levels as they stand, each routed or else placed, with the compact
+# slice's views and its own stitch report, and write to
+# build/checks_1250_compact/.
+else ifeq ($(CHECK_LAYOUTS),1250_compact)
+CHECKS = $(BUILD)/checks_1250_compact
+$(foreach level,$(CHECK_LEVELS),$(eval $(call layout_variables,$(level),$(level)_1250_compact)))
+LAYOUT_LIBS_stonefish_zsd = $(SLOW_LIBS) $(abspath $(COMPACT_SLICE_VIEWS))/zsd_slice_slow.lib
 else ifneq ($(CHECK_LAYOUTS),closed)
-$(error CHECK_LAYOUTS is '$(CHECK_LAYOUTS)', not closed, eco, 1250 or 1250_metal)
+$(error CHECK_LAYOUTS is '$(CHECK_LAYOUTS)', not closed, eco, 1250, 1250_metal or 1250_compact)
 endif
 
 # Simulation models of the kit's cells in every Vt flavour
@@ -106,7 +116,7 @@ SCAN_OPTIONS_zsd_slice :=
 SCAN_OPTIONS_stonefish_zsd :=
 # The grade top appends a segment of spine flops behind each slice chain, and
 # its stitch report gives that segment's length on the chain's own line
-ifneq ($(filter 1250 1250_metal,$(CHECK_LAYOUTS)),)
+ifneq ($(filter 1250 1250_metal 1250_compact,$(CHECK_LAYOUTS)),)
 SCAN_OPTIONS_stonefish_zsd := --add-segments
 endif
 scan_stitch = --chains $(SCAN_CHAINS_$(1)) $(SCAN_OPTIONS_$(1)) $(addprefix --stitch ,$(SCAN_STITCH_$(1)))
@@ -189,6 +199,11 @@ ifeq ($(CHECK_LAYOUTS),1250)
 RESET_RTL = $(ECO_SLICE_BUILD)/source
 RESET_FILES_synth = $(abspath $(call synth_netlist,stonefish_zsd_1250) $(call synth_netlist,zsd_slice_1250))
 endif
+# The compact outline is built from the metal revision's copy
+ifeq ($(CHECK_LAYOUTS),1250_compact)
+RESET_RTL = $(COMPACT_SOURCE)
+RESET_FILES_synth = $(abspath $(call synth_netlist,stonefish_zsd_1250_compact) $(call synth_netlist,zsd_slice_1250_compact))
+endif
 
 define reset_rules
 $(CHECKS)/reset/$(1).f: $(RESET_FILES_$(1)) $(CHECKS)/cells.v tests/reset_top_tb.sv
@@ -218,11 +233,15 @@ FLAT_SLICE_SPEF = $(CHECKS)/zsd_slice/parasitics.spef
 parasitics_source = $(if $(filter extracted,$(1)),extracted from the routes,estimated from the placement)
 FLAT_PARASITICS = top $(call parasitics_source,$(LAYOUT_PARASITICS_stonefish_zsd)), slice $(call parasitics_source,$(LAYOUT_PARASITICS_zsd_slice))
 FLAT_LOGIC =
-ifneq ($(filter eco 1250 1250_metal,$(CHECK_LAYOUTS)),)
+ifneq ($(filter eco 1250 1250_metal 1250_compact,$(CHECK_LAYOUTS)),)
 FLAT_LOGIC = u_config.steal_threshold* u_steal_arbiter.plan_valid*
 endif
 ifneq ($(filter 1250 1250_metal,$(CHECK_LAYOUTS)),)
 FLAT_SDC_func = $(SDC_stonefish_zsd_1250)
+endif
+ifeq ($(CHECK_LAYOUTS),1250_compact)
+FLAT_SDC_func = $(SDC_stonefish_zsd_1250_compact)
+FLAT_SDC_shift = $(SHIFT_SDC_stonefish_zsd_1250_compact)
 endif
 FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat/$(mode)_$(corner).rpt))
 
@@ -238,6 +257,9 @@ BUDGET_SLICE_SDC = $(SDC_zsd_slice)
 BUDGET_TOP_SDC = $(FLAT_SDC_func)
 ifneq ($(filter 1250 1250_metal,$(CHECK_LAYOUTS)),)
 BUDGET_SLICE_SDC = $(SDC_zsd_slice_1250)
+endif
+ifeq ($(CHECK_LAYOUTS),1250_compact)
+BUDGET_SLICE_SDC = $(SDC_zsd_slice_1250_compact)
 endif
 
 $(CHECKS)/budgets/table.txt: $(CHECKS)/budgets/flat.rpt
@@ -272,10 +294,24 @@ target_stages = synth floorplan place $(if $(filter 6_final,$(call layout_stage,
 TARGET_SDC_zsd_slice = $(SDC_zsd_slice_1250)
 TARGET_SDC_stonefish_zsd = $(SDC_stonefish_zsd_1250)
 endif
+ifeq ($(CHECK_LAYOUTS),1250_compact)
+TARGET_DB_synth = $(call flow_results,$(1)_1250_compact)/1_synth.odb
+TARGET_DB_floorplan = $(call flow_results,$(1)_1250_compact)/2_floorplan.odb
+TARGET_DB_place = $(call flow_results,$(1)_1250_compact)/3_place.odb
+TARGET_DB_final = $(call flow_results,$(1)_1250_compact)/6_final.odb
+target_stages = synth floorplan place $(if $(filter 6_final,$(call layout_stage,$(1)_1250_compact)),final)
+TARGET_SDC_zsd_slice = $(SDC_zsd_slice_1250_compact)
+TARGET_SDC_stonefish_zsd = $(SDC_stonefish_zsd_1250_compact)
+endif
 TARGET_FIGURES = $(foreach level,$(CHECK_LEVELS),$(foreach stage,$(call target_stages,$(level)),$(CHECKS)/targets/$(level)_$(stage).txt))
 
+# Bounds of the layouts that have their own. The compact outline starts the
+# slice at 60% and not 50%, on a die near 2:1, and keeps the grades' channels.
+TARGET_BOUNDS_1250_compact := --slice-start-utilization 58 62 --slice-die-ratio 1.9 2.1 --channel-max 12
+TARGET_BOUNDS = $(TARGET_BOUNDS_$(CHECK_LAYOUTS))
+
 $(CHECKS)/targets/table.txt: $(TARGET_FIGURES) scripts/targets.py
-	@$(call keep_if_passed,$@,python3 scripts/targets.py $(TARGET_FIGURES))
+	@$(call keep_if_passed,$@,python3 scripts/targets.py $(TARGET_BOUNDS) $(TARGET_FIGURES))
 
 # Spare cells
 # The grade's routed levels against the floorplan's rule for spare groups,
@@ -298,6 +334,9 @@ CASES := scan_1250_closed_slice flat_1250_closed_slice stitch_seven_chains spare
 endif
 ifeq ($(CHECK_LAYOUTS),1250_metal)
 CASES := flat_1250_metal_closed_slice masks_unreadable
+endif
+ifeq ($(CHECK_LAYOUTS),1250_compact)
+CASES := targets_start_utilization targets_die_ratio targets_channel_width
 endif
 
 # $(1) result file, $(2) the command that must fail
@@ -401,6 +440,32 @@ $(CHECKS)/cases/spares_in_halo.txt: $(CHECKS)/cases/spares_in_halo/zsd_slice.odb
 $(CHECKS)/cases/masks_unreadable.txt: tests/cases/masks_unreadable.gds scripts/mask_layers.py
 	@$(call expect_failure,$@,$(PYTHON_EXE) scripts/mask_layers.py $< $<)
 
+# The compact outline's bounds on the figures of the grade's placed levels,
+# measured in a folder of their own. The grade slice starts at 50.8%, so its
+# utilization must fail them. The other two cases each put a figure of
+# tests/cases/ over the grade's, and pass only when that figure's row fails.
+GRADE_TARGETS = $(CHECKS)/cases/grade_targets
+GRADE_TARGET_STAGES = synth floorplan place
+GRADE_TARGET_FIGURES = $(foreach level,$(CHECK_LEVELS),$(foreach stage,$(GRADE_TARGET_STAGES),$(GRADE_TARGETS)/targets/$(level)_$(stage).txt))
+
+$(GRADE_TARGET_FIGURES) &: $(foreach level,$(CHECK_LEVELS),$(addprefix $(call flow_results,$(level)_1250)/,1_synth.odb 2_floorplan.odb 3_place.odb)) \
+  scripts/measure_targets.tcl scripts/measure_clocks.tcl
+	$(CHECKS_MAKE) CHECK_LAYOUTS=1250 CHECKS=$(GRADE_TARGETS) 'target_stages=$(GRADE_TARGET_STAGES)' $(GRADE_TARGET_FIGURES)
+
+# $(1) case, $(2) figures put over the grade's, $(3) the row that must fail
+compact_targets_case = mkdir -p $(CHECKS)/cases/$(1); \
+  python3 scripts/targets.py $(TARGET_BOUNDS_1250_compact) $(GRADE_TARGET_FIGURES) $(2) > $(CHECKS)/cases/$(1)/table.txt; \
+  cat $(CHECKS)/cases/$(1)/table.txt; ! grep -Eq '$(3)' $(CHECKS)/cases/$(1)/table.txt
+
+$(CHECKS)/cases/targets_start_utilization.txt: $(GRADE_TARGET_FIGURES) scripts/targets.py
+	@$(call expect_failure,$@,( $(call compact_targets_case,targets_start_utilization,,^utilization.* zsd_slice +synth .* 58 to 62% +FAIL$$) ))
+
+$(CHECKS)/cases/targets_die_ratio.txt: $(GRADE_TARGET_FIGURES) tests/cases/targets_die_ratio.txt scripts/targets.py
+	@$(call expect_failure,$@,( $(call compact_targets_case,targets_die_ratio,tests/cases/targets_die_ratio.txt,^slice die.* zsd_slice +place .* 1.9 to 2.1 +FAIL$$) ))
+
+$(CHECKS)/cases/targets_channel_width.txt: $(GRADE_TARGET_FIGURES) tests/cases/targets_channel_width.txt scripts/targets.py
+	@$(call expect_failure,$@,( $(call compact_targets_case,targets_channel_width,tests/cases/targets_channel_width.txt,^channel between the slices.* stonefish_zsd +place .* 0 to 12 um +FAIL$$) ))
+
 # A check whose inputs from the flow are missing cannot run. With the
 # makefile's .SECONDARY, make would take an older result instead.
 # $(1) files
@@ -466,5 +531,12 @@ check-1250-metal:
 	@$(call run_checks,1250_metal,check-scan check-flat check-budgets)
 check-1250-metal-cases:
 	@$(CHECKS_MAKE) CHECK_LAYOUTS=1250_metal check-cases
+
+# The grade's checks on its compact outline
+.PHONY: check-compact check-compact-cases
+check-compact:
+	@$(call run_checks,1250_compact,$(CHECK_TARGETS) check-spares)
+check-compact-cases:
+	@$(CHECKS_MAKE) CHECK_LAYOUTS=1250_compact check-cases
 
 endif

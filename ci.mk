@@ -5,22 +5,26 @@ include checks.mk
 
 CI_OUT := $(BUILD)/ci
 CI_STEPS := model function-top function-slice function-eco place-slice place-top early-slice early-top \
-  function-1250 place-slice-1250 early-slice-1250 function-1250-metal early-slice-1250-metal
+  function-1250 place-slice-1250 early-slice-1250 function-1250-metal early-slice-1250-metal \
+  place-slice-1250-compact early-slice-1250-compact
 
-# The steps run in three lanes side by side, to keep CI within its 20 minutes: the testbench
+# The steps run in four lanes side by side, to keep CI within its 20 minutes: the testbench
 # runs of the 1.125 GHz levels and those of the 1.25 GHz grade, which read only the RTL and its
-# patched copies, and the layout steps. Each lane runs its steps one at a time, and the patched
-# copies that the lanes share are made before any starts.
+# patched copies, the layout steps, and the compact outline's slice, which is placed from a
+# netlist of its own. Each lane runs its steps one at a time, and the patched copies that the
+# lanes share are made before any starts.
 CI_LANE_grade := $(filter function-1250%,$(CI_STEPS))
 CI_LANE_function := $(filter-out $(CI_LANE_grade),$(filter model function-%,$(CI_STEPS)))
-CI_LANE_layout := $(filter-out $(CI_LANE_function) $(CI_LANE_grade),$(CI_STEPS))
+CI_LANE_compact := $(filter %-compact,$(CI_STEPS))
+CI_LANE_layout := $(filter-out $(CI_LANE_function) $(CI_LANE_grade) $(CI_LANE_compact),$(CI_STEPS))
+CI_LANES := function grade layout compact
 CI_SOURCES := $(BUILD)/zsd_slice_eco/source/applied $(BUILD)/zsd_slice_1250_metal/source/applied
 
-.PHONY: ci ci-lane-function ci-lane-grade ci-lane-layout $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci $(addprefix ci-lane-,$(CI_LANES)) $(addprefix ci-,$(CI_STEPS))
 ci:
 	@rm -rf $(CI_OUT); mkdir -p $(CI_OUT)
 	@$(MAKE) --no-print-directory $(CI_SOURCES) > $(CI_OUT)/sources.log 2>&1 || { tail -15 $(CI_OUT)/sources.log; exit 1; }
-	@$(MAKE) --no-print-directory -j 3 ci-lane-function ci-lane-grade ci-lane-layout
+	@$(MAKE) --no-print-directory -j $(words $(CI_LANES)) $(addprefix ci-lane-,$(CI_LANES))
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if grep -qx PASS $(CI_OUT)/$$step.result; then \
@@ -32,7 +36,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-lane-function ci-lane-grade ci-lane-layout:
+$(addprefix ci-lane-,$(CI_LANES)):
 	@for step in $(CI_LANE_$(@:ci-lane-%=%)); do \
 	  if $(MAKE) --no-print-directory -j 1 ci-$$step > $(CI_OUT)/$$step.log 2>&1; then echo PASS; else echo FAIL; fi \
 	    > $(CI_OUT)/$$step.result; \
@@ -86,3 +90,10 @@ ci-function-1250-metal: $(BUILD)/zsd_slice_1250_metal/source/applied
 
 ci-early-slice-1250-metal: $(call results,zsd_slice_1250)/3_3_place_gp.def $(BUILD)/zsd_slice_1250_metal/source/applied
 	signoff run signoff/zsd_slice_1250_metal.toml --early $< --out $(CI_OUT)/early_slice_1250_metal
+
+# The compact outline's slice through global placement, with the grade slice's checks and the
+# equivalence of that netlist with the metal revision's RTL, and its early sign-off
+ci-place-slice-1250-compact: ci-place-zsd_slice_1250_compact
+
+ci-early-slice-1250-compact: $(call results,zsd_slice_1250_compact)/3_3_place_gp.def $(COMPACT_SOURCE)/applied
+	signoff run signoff/zsd_slice_1250_compact.toml --early $< --out $(CI_OUT)/early_slice_1250_compact

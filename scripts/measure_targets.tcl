@@ -67,13 +67,14 @@ if {$level eq "stonefish_zsd" && $stage ne "synth"} {
   }
 }
 
-# Slice pins
+# Slice outline and pins
 # Every signal pin stands on the north edge, the long one, on M5, and the
 # groups follow the spine's bus order from west to east.
 if {$level eq "zsd_slice" && $stage ne "synth"} {
   set order {out_west cfg in clock scan wgt done out_east}
   set die [$block getDieArea]
   figure long_edge [expr {[$die dx] > [$die dy] ? "north" : "east"}]
+  figure die_ratio [format %.3f [expr {double([$die dx]) / [$die dy]}]]
   set pins 0
   set off_edge 0
   set off_layer 0

@@ -11,7 +11,8 @@ SLVT_SHARE_MAX = 28.0
 CHANNEL_MAX_UM = 12.0
 # The specification starts the slice at 50% utilization. Its outline is
 # snapped to rows and sites and fixed at RTL freeze, so the figure from the
-# synthesized netlist is held to 50% within two points.
+# synthesized netlist is held to 50% within two points. A derivative on
+# another outline gives its own bounds, and the die ratio, by option.
 SLICE_START_UTILIZATION = (48.0, 52.0)
 LINE = re.compile(r"^figure (\S+) (\S+) (\S+) (.+)$")
 
@@ -87,7 +88,7 @@ def utilization(figures, level, stage, core_stage):
 # Rows of one level as (target, stage, measure), where measure gives the
 # figure, the limit and whether it is met (None where no limit applies). A
 # figure that is missing or cannot be read fails its row.
-def rows(figures, level):
+def rows(figures, level, bounds):
     latest = "final" if figures.has(level, "final") else "place"
 
     # Utilization
@@ -100,13 +101,21 @@ def rows(figures, level):
         text = f"{value:.1f}%" + (f" with {spares:.1f} um2 of spares" if spares else "")
         if level != "zsd_slice":
             return text, "none", None
-        low, high = SLICE_START_UTILIZATION
-        return text, f"{low:.0f} to {high:.0f}%", low <= value <= high
+        low, high = bounds.slice_start_utilization
+        return text, f"{low:g} to {high:g}%", low <= value <= high
     yield "utilization, synthesized netlist at the floorplan", "synth", start
 
     for stage in ("place", "final"):
         if stage == "place" or figures.has(level, stage):
             yield "utilization", stage, lambda stage=stage: (f"{utilization(figures, level, stage, stage):.1f}%", "none", None)
+
+    # Slice outline
+    if level == "zsd_slice" and bounds.slice_die_ratio:
+        def ratio():
+            value = figures.number(level, latest, "die_ratio")
+            low, high = bounds.slice_die_ratio
+            return f"{value:.3f}", f"{low:g} to {high:g}", low <= value <= high
+        yield "slice die, width over height", latest, ratio
 
     # Threshold flavours
     def slvt():
@@ -119,7 +128,7 @@ def rows(figures, level):
         for row in ("south", "north"):
             def channel(row=row):
                 width = figures.number(level, latest, f"channel_{row}_um")
-                return f"{width:.3f} um", f"0 to {CHANNEL_MAX_UM:.0f} um", 0 < width <= CHANNEL_MAX_UM
+                return f"{width:.3f} um", f"0 to {bounds.channel_max:g} um", 0 < width <= bounds.channel_max
             yield f"channel between the slices, {row} row", latest, channel
     if level == "zsd_slice":
         def pins():
@@ -149,7 +158,14 @@ def rows(figures, level):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("figures", type=pathlib.Path, nargs="+")
+    parser.add_argument("figures", type=pathlib.Path, nargs="+",
+                        help="files of figure lines; a later file's figure stands over an earlier one's")
+    parser.add_argument("--slice-start-utilization", type=float, nargs=2, metavar=("LOW", "HIGH"),
+                        default=SLICE_START_UTILIZATION, help="bounds of the slice's starting utilization, in percent")
+    parser.add_argument("--slice-die-ratio", type=float, nargs=2, metavar=("LOW", "HIGH"),
+                        help="bounds of the slice die's width over its height, which is not judged without them")
+    parser.add_argument("--channel-max", type=float, default=CHANNEL_MAX_UM, metavar="UM",
+                        help="widest channel between the slices of a row")
     arguments = parser.parse_args()
     figures = Figures(arguments.figures)
 
@@ -157,7 +173,7 @@ def main():
     passed = 0
     failed = 0
     for level in LEVELS:
-        for target, stage, measure in rows(figures, level):
+        for target, stage, measure in rows(figures, level, arguments):
             try:
                 figure, limit, met = measure()
             except Missing as error:
