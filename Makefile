@@ -69,7 +69,7 @@ SDC_zsd_slice_1250 := constraints/zsd_slice_1250_func.sdc
 SHIFT_SDC_zsd_slice_1250 := constraints/zsd_slice_shift.sdc
 SDC_stonefish_zsd_1250 := constraints/stonefish_zsd_1250_func.sdc
 SHIFT_SDC_stonefish_zsd_1250 := constraints/stonefish_zsd_shift.sdc
-SDC_zsd_slice_1250_compact := $(SDC_zsd_slice_1250)
+SDC_zsd_slice_1250_compact := constraints/zsd_slice_1250_compact_func.sdc
 SHIFT_SDC_zsd_slice_1250_compact := $(SHIFT_SDC_zsd_slice_1250)
 SDC_stonefish_zsd_1250_compact := $(SDC_stonefish_zsd_1250)
 SHIFT_SDC_stonefish_zsd_1250_compact := $(SHIFT_SDC_stonefish_zsd_1250)
@@ -126,8 +126,9 @@ PLACE_HOOKS_stonefish_zsd_1250 := $(PLACE_HOOKS_stonefish_zsd)
 TREE_HOOKS_stonefish_zsd_1250 := $(TREE_HOOKS_stonefish_zsd) slice_limits
 $(foreach stage,FLOORPLAN GLOBAL_PLACE PLACE TREE,$(foreach level,$(COMPACT_LEVELS),\
   $(eval $(stage)_HOOKS_$(level) := $($(stage)_HOOKS_$(BASE_$(level))))))
-GLOBAL_PLACE_SCRIPTS_zsd_slice_1250_compact := $(GLOBAL_PLACE_SCRIPTS_zsd_slice_1250)
-GLOBAL_PLACE_SCRIPTS_stonefish_zsd_1250_compact := $(GLOBAL_PLACE_SCRIPTS_stonefish_zsd_1250)
+GLOBAL_PLACE_SCRIPTS_zsd_slice_1250_compact := $(GLOBAL_PLACE_SCRIPTS_zsd_slice_1250) \
+  $(addprefix flow/zsd_slice_1250_compact/,global_place.tcl port_buffers.tcl)
+GLOBAL_PLACE_SCRIPTS_stonefish_zsd_1250_compact := $(GLOBAL_PLACE_SCRIPTS_stonefish_zsd_1250) flow/stonefish_zsd_1250/spares.tcl
 
 # Spare cells
 # The grade's levels get spare groups after global placement. The rule's

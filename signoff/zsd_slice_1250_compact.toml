@@ -11,7 +11,7 @@ gds = "build/zsd_slice_1250_compact/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/zsd_slice_1250_func.sdc"]
+sdc = ["constraints/zsd_slice_1250_compact_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -25,8 +25,8 @@ input_ns = [0.01, 0.30]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-# The scan pins' budgets come from the routed top: scan_in arrives up to 443 ps after the
-# clock, and scan_out is held 20 ps
+# The scan pins' budgets come from the routed compact top: scan_in arrives up to 393 ps
+# after the clock, and scan_out is held 40 ps
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]

@@ -43,6 +43,9 @@ proc view_insertion {lib_file slew} {
 # the later repairs, and never reach the sign-off constraints.
 proc hold_slice_budgets {view_lib} {
   set slice_sdc [file join $::slice_limits_dir .. .. constraints zsd_slice_1250_func.sdc]
+  if {[info exists ::env(SLICE_BUDGET_SDC)]} {
+    set slice_sdc $::env(SLICE_BUDGET_SDC)
+  }
   set file [open $slice_sdc]
   set text [read $file]
   close $file
