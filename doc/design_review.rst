@@ -12,7 +12,9 @@ as written for 888.8 ps and as rewritten in shares and multiples of the
 ``clk`` period, before the rewrite was committed, by arithmetic and by short
 runs of a copy of the testbench with a monitor on the resets. Cases M1 to M3
 were worked through the plan for spare cells and a metal-only change of the
-1.25 GHz grade, before its layouts were built again. The last column
+1.25 GHz grade, before its layouts were built again. Cases C1 to C4 were
+worked through the plan of the grade's compact outline, from its area
+arithmetic, geometry and budgets, before its layouts were built. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers the case.
 
 .. list-table::
@@ -300,6 +302,54 @@ names the testbench run (``+test=NAME``) or the flow run that covers the case.
      - The metal revision's ``threshold`` run on the RTL and the netlists
        (sign-off of ``zsd_slice_1250_metal``), failing on the base's RTL
        (``runs/metal_bench.rst``)
+   * - C1
+     - The released bump rule (rows 35 um apart about the centre line, pads
+       8 um inside the die) gives five rows on the compact top's 223 um die.
+       The south weight-bank row (y 4.3 to 46.3 um) is then 37 um from the
+       only row that reaches it and fed from one side, with 55 bumps a net in
+       place of 77. That costs an estimated 4 mV on ``VDD`` and 12 mV on
+       ``VSS``, against about 2 mV left under the top's 2.25% share.
+     - high
+     - The compact top has its own bump table
+       (``flow/stonefish_zsd_1250_compact/bumps.tcl``): the outer rows 9 um
+       inside the die and as many rows between them as keep them at most
+       35 um apart, seven rows 34.17 um apart. The script stops if a bank row
+       of any slice does not lie between two rows.
+     - Sign-off ``ir`` of the compact top with its own table and with the
+       released rule's (``runs/stonefish_zsd_1250_compact_floorplan.rst``)
+   * - C2
+     - A top goal of 85,000 um2 would leave less than one 0.432 um snap step
+       of the east slices over the plan's top, so a slice 2 um2 larger at
+       synthesis would fail the top while the slice passed.
+     - high
+     - The slice's outline is derived once from the first synthesis and kept
+       (``flow/zsd_slice_1250_compact/outline.mk``), and the top's goal is
+       derived from the slice's through the top's outline rule (85,300 um2).
+     - Sign-off ``goals`` at both compact levels: 16,755 and 85,072 um2
+   * - C3
+     - The grades' targets check holds the slice's start at 48 to 52%, and a
+       check of 60% or more would pass a 65% slice that the plan rejects as
+       unroutable.
+     - medium
+     - The compact levels' targets check holds the start at 58 to 62%, the
+       die ratio at 1.9 to 2.1 and the channels at 12 um or less.
+     - ``make check-compact`` and its cases ``targets_start_utilization``,
+       ``targets_die_ratio`` and ``targets_channel_width``
+   * - C4
+     - Centred under the ``in_`` pins on the compact slice, entry bank 0
+       covers the whole mouth of the channel between lanes 2 and 3 (278 bank
+       pins, with only M5 and M6 above them), and the strip between the entry
+       banks and the pins narrows to about 6 um.
+     - medium
+     - The entry group is centred on the gap between lanes 3 and 4, and
+       ``macros.tcl`` stops if an entry bank covers a channel's mouth. Global
+       route then showed the grade's arrangement of the group (two facing
+       pairs, back to back over the gap) congesting the entry channels, so
+       the pairs stand back to back at the ends and face each other across a
+       channel over the gap, 0.9 um east of its centre so that detailed
+       routing closes.
+     - Placed and global-routed slice record with the congestion map of the
+       strip (``runs/zsd_slice_1250_compact_floorplan.rst``)
 
 Cases that were suspected and not shown are left to the design and are tested
 where they can be: a core reset between a token's two beats (``core_reset``),

@@ -405,6 +405,25 @@ before the ECO, cycle for cycle. A core reset returns the register to 0 and an
 AHB reset leaves it as it is, so software writes it again after a core reset
 with the other slice registers.
 
+Compact outline
+---------------
+
+The 1.25 GHz grade also comes on a smaller die, as levels
+``zsd_slice_1250_compact`` and ``stonefish_zsd_1250_compact``. It is the
+metal revision's design (``ID`` 0x5A5D0208, ``STEAL_THRESHOLD`` resetting to
+8) with the same modules, instance names, ports, pin order, clocks and
+macros, laid out anew at 60% starting utilization. The slice is
+183.6 x 91.26 um and the top 381.456 x 223.02 um, 13.6% less than the
+grade's 409.914 x 240.3 um, so the chip's floorplan must change to take it,
+and the top's bump table is its own: seven rows 34.17 um apart, the outer
+rows 9 um inside the die, 77 bumps a net
+(``signoff/stonefish_zsd_1250_compact_bumps.toml``). The ports, their budgets
+outside the block and the scan chains are as in the grade. Inside, the
+entry banks are arranged differently and the slice holds ``scan_out`` 40 ps
+past ``clk`` in place of 20 ps, which only the spine sees. ``make
+handoff-compact`` writes its views into ``build/handoff_1250_compact`` with
+the grade's file names, and the manifest's notes name the outline.
+
 Open items
 ----------
 
@@ -457,6 +476,18 @@ and the following are known and left as they are:
   (``u_slice_0/in_data[68]``), and the top's setup at sign-off is +4.0 ps on
   a weight input, whose wire from the south pins to the spine takes about
   110 ps.
+  In the grade slice that pin's port buffer stands 45 um from the pin, and
+  the wire between them counts against the top. The compact slice moves
+  every input port buffer to its pin after global placement, and its least
+  budget margin is 22.2 ps. The grade keeps its released layouts.
+- The compact slice's first global route exceeds the adjusted capacity by
+  82 tracks and the compact top's by 16, all on edges with free tracks, and
+  detailed routing leaves no fault. The slice's entry group stands 0.9 um
+  east of the gap's centre, where detailed routing found every bank pin.
+  At four other shifts it left 390 to 466 faults along one bank's pin edge,
+  and no rule was found that predicts which shifts fail, so a change to the
+  slice's grid or macro places must be routed again before it is kept
+  (``runs/zsd_slice_1250_compact_floorplan.rst``).
 
 What software does after a core reset
 -------------------------------------

@@ -603,6 +603,84 @@ logic and the entry banks (33.6 um high). The low density outside the macros
 leaves room for the crowding under the pins and for the hold cells at the
 macro inputs. The outline is fixed at RTL freeze.
 
+Compact outline of the 1.25 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's compact outline (levels ``zsd_slice_1250_compact`` and
+``stonefish_zsd_1250_compact``) is the metal revision's design on a smaller
+die. The slice starts at 60% utilization in place of 50%. Its outline is
+derived by ``flow/zsd_slice_1250_compact/outline.tcl`` from the first
+synthesis, written to ``outline.mk`` and kept, so a later synthesis moves the
+utilization figure and not the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - arithmetic
+     - value
+   * - synthesized cells, macros, spares
+     - 3,156.6 + 6,741.5 + 20 x 1.385 um2
+     - 9,925.8 um2
+   * - core at 60%
+     - 9,925.8 / 0.60
+     - 16,543 um2
+   * - die height near 2:1
+     - W = 2H and W (H - 1.08) = 16,543, H to the nearest 0.54 um
+     - 91.26 um
+   * - die width
+     - 16,543 / 90.18, up to the next 0.432 um
+     - 183.6 um
+   * - die, ratio, start
+     - 183.6 x 91.26 um
+     - 16,755 um2, 2.01, 59.95%
+
+The height is a whole number of row pairs, as the MX copies need, and the
+width a whole number of 0.432 um steps (sites and M5 tracks). The script
+counts the grade slice's 20 spare groups. The rule gave 17 on this outline,
+which leaves the start at 59.9%. The specification's goal is 16,800 um2.
+
+The weight banks keep their row. Its four pairs take 165.8 um of the
+183.6 um width, which leaves a 17.8 um gap between lanes 3 and 4 where the
+logic reaches down to the entry banks. The band above the banks is 46.6 um
+high, and the entry banks (33.6 um) stand halfway up it. The entry group is
+centred on the gap, so that no entry bank covers the mouth of a weight-bank
+channel (x 58.2 to 66.2 and 117.4 to 125.4 um), where 278 bank pins have only
+M5 and M6 above them. Banks 0 and 1 and banks 2 and 3 stand back to back, and
+banks 1 and 2 face each other across an 8 um channel over the gap. Banks 0
+and 3 turn their pins outward to the open band. The grade's arrangement, two
+facing pairs with the middle banks back to back over the gap, closed the gap
+from above and left the entry channels congested at global route
+(``runs/zsd_slice_1250_compact_floorplan.rst``). The group stands 0.9 um, half
+an M5 strap pitch, east of the gap's centre, where detailed routing found
+every bank pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - lower left x (um)
+     - y (um)
+     - orientation
+   * - weight banks of lanes 0 to 3
+     - 0, 24.732, 41.526, 66.204
+     - 2.16
+     - MY, R0, MY, R0
+   * - weight banks of lanes 4 to 7
+     - 100.656, 125.388, 142.182, 166.86
+     - 2.16
+     - MY, R0, MY, R0
+   * - entry banks 0 to 3
+     - 71.982, 80.46, 96.714, 105.192
+     - 51.84
+     - R0, MY, R0, MY
+
+The top's outline follows from the slice's abstract by the same rule as the
+grade's: 2.16 um margins, a 10 um channel (9.936 um on the 0.432 um step) and
+the 36.18 um spine band, which gives a die of 381.456 x 223.02 um
+(85,072 um2, against the goal of 85,300 um2). Its bump table is its own (see
+Power).
+
 Pins on the slice edge
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1107,6 +1185,19 @@ therefore widened from 1.6 to 2.0 um, the widest the kit allows, which took
 about 1 mV off ``VDD`` and 1.7 mV off ``VSS``. The M7 straps stay at their
 pitch, because the egress wires need the tracks between them, and the bump
 array is unchanged.
+
+Bumps of the compact top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact top's die is 223.02 um high. The released rule (rows 35 um apart
+about the centre line, pads 8 um inside) gives it five rows, and leaves the
+south and north weight-bank rows 37 um from the one row that reaches each of
+them. Its own table (``flow/stonefish_zsd_1250_compact/bumps.tcl``) puts the
+outer rows 9 um inside the die, where the outer columns keep their pads, and
+spreads as many rows between them as keep them at most 35 um apart: seven
+rows 34.17 um apart, 77 bumps a net. Every bank row of the four slices lies
+between two rows, which the script checks. The columns follow the grade's
+rule from the die's width, 22 columns 17.3 um apart.
 
 Bump pitch
 ~~~~~~~~~~

@@ -80,3 +80,22 @@ release-1.3-e3a5f91-slice-1250,zsd_slice_1250,sign-off,34.0,0,14.3,7,0,3957,e3a5
 release-1.3-e3a5f91-top-1250,stonefish_zsd_1250,sign-off,4.0,0,14.1,2,0,6248,e3a5f91
 release-1.3-e3a5f91-slice-1250-metal,zsd_slice_1250_metal,sign-off,35.1,0,14.3,,0,3957,e3a5f91
 release-1.3-e3a5f91-top-1250-metal,stonefish_zsd_1250_metal,sign-off,4.0,0,14.1,,0,6248,e3a5f91
+compact-slice-place-1,zsd_slice_1250_compact,detailed placement,82.7,0,,,,3882,a7bab9a
+compact-slice-grt-1,zsd_slice_1250_compact,global route,43.7,0,16.0,170,,,a7bab9a
+compact-slice-grt-A,zsd_slice_1250_compact,global route,36.4,0,16.0,262,,,a7bab9a
+compact-slice-grt-B,zsd_slice_1250_compact,global route,37.8,0,16.0,67,,,a7bab9a
+compact-slice-grt-B3,zsd_slice_1250_compact,global route,34.3,0,16.0,96,,,a7bab9a
+compact-slice-route-B,zsd_slice_1250_compact,detailed route,,,,67,466,,a7bab9a
+compact-slice-route-B-m0.27,zsd_slice_1250_compact,detailed route,,,,144,421,,a7bab9a
+compact-slice-route-B-p0.27,zsd_slice_1250_compact,detailed route,,,,175,390,,a7bab9a
+compact-slice-route-B-p0.54,zsd_slice_1250_compact,detailed route,,,,154,421,,a7bab9a
+compact-slice-route-1,zsd_slice_1250_compact,GDS,26.5,0,6.1,102,0,,a7bab9a
+compact-slice-signoff-1,zsd_slice_1250_compact,sign-off,29.9,0,12.3,,0,3938,a7bab9a
+compact-top-route-1,stonefish_zsd_1250_compact,GDS,21.5,0,14.4,50,0,,a7bab9a
+compact-top-route-2,stonefish_zsd_1250_compact,GDS,12.9,0,13.8,579,0,,ec7f390
+compact-top-signoff-2,stonefish_zsd_1250_compact,sign-off,19.7,0,13.7,,0,,ec7f390
+compact-top-route-3,stonefish_zsd_1250_compact,GDS,22.6,0,13.8,210,0,,ec7f390
+compact-top-route-skip,stonefish_zsd_1250_compact,detailed route,33.3,0,12.8,5,0,,ec7f390
+compact-slice-route-4,zsd_slice_1250_compact,GDS,51.4,0,15.8,82,0,,971746d
+compact-slice-signoff-4,zsd_slice_1250_compact,sign-off,61.7,0,15.2,,0,3942,971746d
+compact-top-route-4,stonefish_zsd_1250_compact,GDS,33.0,0,11.0,16,0,,971746d

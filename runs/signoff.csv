@@ -31,6 +31,22 @@ stonefish_zsd_1250,setup_slack_ns,0.004025
 stonefish_zsd_1250,synth_cells,21540
 stonefish_zsd_1250,timed_endpoints,48444
 stonefish_zsd_1250,wire_length_um,865103
+stonefish_zsd_1250_compact,bench_cycles,3395
+stonefish_zsd_1250_compact,bench_first_pair_latency_cycles,13
+stonefish_zsd_1250_compact,bench_pairs_per_kcycle,31934
+stonefish_zsd_1250_compact,cell_area_um2,6247.81
+stonefish_zsd_1250_compact,core_area_um2,13644.8
+stonefish_zsd_1250_compact,die_area_um2,85072.3
+stonefish_zsd_1250_compact,excepted_endpoints,656
+stonefish_zsd_1250_compact,exceptions,16
+stonefish_zsd_1250_compact,hold_slack_ns,0.010013
+stonefish_zsd_1250_compact,max_delays_ns,10.8
+stonefish_zsd_1250_compact,period_ns,0.8
+stonefish_zsd_1250_compact,power_mw,325.143
+stonefish_zsd_1250_compact,setup_slack_ns,0.031724
+stonefish_zsd_1250_compact,synth_cells,21505
+stonefish_zsd_1250_compact,timed_endpoints,48444
+stonefish_zsd_1250_compact,wire_length_um,717757
 stonefish_zsd_1250_metal,bench_cycles,3395
 stonefish_zsd_1250_metal,bench_first_pair_latency_cycles,13
 stonefish_zsd_1250_metal,bench_pairs_per_kcycle,31934
@@ -93,6 +109,21 @@ zsd_slice_1250,setup_slack_ns,0.033958
 zsd_slice_1250,synth_cells,20763
 zsd_slice_1250,timed_endpoints,25294
 zsd_slice_1250,wire_length_um,236415
+zsd_slice_1250_compact,bench_cycles,3395
+zsd_slice_1250_compact,bench_first_pair_latency_cycles,13
+zsd_slice_1250_compact,bench_pairs_per_kcycle,31934
+zsd_slice_1250_compact,cell_area_um2,3942.14
+zsd_slice_1250_compact,core_area_um2,16557
+zsd_slice_1250_compact,die_area_um2,16755.3
+zsd_slice_1250_compact,excepted_endpoints,0
+zsd_slice_1250_compact,exceptions,2
+zsd_slice_1250_compact,hold_slack_ns,0.015245
+zsd_slice_1250_compact,period_ns,0.8
+zsd_slice_1250_compact,power_mw,73.1064
+zsd_slice_1250_compact,setup_slack_ns,0.061744
+zsd_slice_1250_compact,synth_cells,20829
+zsd_slice_1250_compact,timed_endpoints,25294
+zsd_slice_1250_compact,wire_length_um,229828
 zsd_slice_1250_metal,bench_cycles,3395
 zsd_slice_1250_metal,bench_first_pair_latency_cycles,13
 zsd_slice_1250_metal,bench_pairs_per_kcycle,31934
