@@ -99,3 +99,5 @@ compact-top-route-skip,stonefish_zsd_1250_compact,detailed route,33.3,0,12.8,5,0
 compact-slice-route-4,zsd_slice_1250_compact,GDS,51.4,0,15.8,82,0,,971746d
 compact-slice-signoff-4,zsd_slice_1250_compact,sign-off,61.7,0,15.2,,0,3942,971746d
 compact-top-route-4,stonefish_zsd_1250_compact,GDS,33.0,0,11.0,16,0,,971746d
+release-1.4-036d158-slice-compact,zsd_slice_1250_compact,sign-off,61.7,0,15.2,82,0,3942,036d158
+release-1.4-036d158-top-compact,stonefish_zsd_1250_compact,sign-off,31.7,0,10.0,16,0,6248,036d158
