@@ -60,6 +60,8 @@ TREE_OPTIONS_zsd_slice_1250 := $(TREE_OPTIONS_zsd_slice)
 TREE_OPTIONS_stonefish_zsd_1250 := $(TREE_OPTIONS_stonefish_zsd)
 TREE_OPTIONS_zsd_slice_1250_compact := $(TREE_OPTIONS_zsd_slice_1250)
 TREE_OPTIONS_stonefish_zsd_1250_compact := $(TREE_OPTIONS_stonefish_zsd_1250)
+TREE_OPTIONS_zsd_slice_1250_lp := $(TREE_OPTIONS_zsd_slice_1250_compact)
+TREE_OPTIONS_stonefish_zsd_1250_lp := $(TREE_OPTIONS_stonefish_zsd_1250_compact)
 
 # laypnr's own steps in a level's routing, as hooks of that stage: its
 # settings for global routing, and its repair on extracted wires after
@@ -80,6 +82,11 @@ FLOORPLAN_TOOL_HOOK_stonefish_zsd_1250_compact := $(FLOORPLAN_TOOL_HOOK_stonefis
 GLOBAL_ROUTE_TOOL_HOOK_stonefish_zsd_1250_compact := $(GLOBAL_ROUTE_TOOL_HOOK_stonefish_zsd_1250)
 DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd_1250_compact := $(DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd_1250)
 ROUTE_TOOL_HOOKS_stonefish_zsd_1250_compact := $(ROUTE_TOOL_HOOKS_stonefish_zsd_1250)
+# The low-power top takes the compact top's steps
+FLOORPLAN_TOOL_HOOK_stonefish_zsd_1250_lp := $(FLOORPLAN_TOOL_HOOK_stonefish_zsd_1250_compact)
+GLOBAL_ROUTE_TOOL_HOOK_stonefish_zsd_1250_lp := $(GLOBAL_ROUTE_TOOL_HOOK_stonefish_zsd_1250_compact)
+DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd_1250_lp := $(DETAIL_ROUTE_TOOL_HOOK_stonefish_zsd_1250_compact)
+ROUTE_TOOL_HOOKS_stonefish_zsd_1250_lp := $(ROUTE_TOOL_HOOKS_stonefish_zsd_1250_compact)
 
 # Layout stages in the stock flow, with the synthesized netlist in place of
 # its own synthesis step

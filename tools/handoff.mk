@@ -7,7 +7,9 @@
 # names, since the chip takes either grade in the same place. The manifest
 # names the grade and holds every functional SDC to the grade's clk period.
 # make handoff-compact does the same with HANDOFF_GRADE=1250_compact for the
-# grade's compact outline.
+# grade's compact outline, and make handoff-lp with HANDOFF_GRADE=1250_lp for
+# its low-power derivative. Each of these targets first builds the layouts and
+# views that it hands off.
 HANDOFF_GRADE ?=
 HANDOFF_GRADE_NAME_1250 := 1.25 GHz
 HANDOFF_GRADE_CLOCK_1250 := clk 800
@@ -15,12 +17,20 @@ HANDOFF_GOAL_1250 := handoff-1250
 HANDOFF_GRADE_NAME_1250_compact := $(HANDOFF_GRADE_NAME_1250)
 HANDOFF_GRADE_CLOCK_1250_compact := $(HANDOFF_GRADE_CLOCK_1250)
 HANDOFF_GOAL_1250_compact := handoff-compact
+HANDOFF_GRADE_NAME_1250_lp := $(HANDOFF_GRADE_NAME_1250)
+HANDOFF_GRADE_CLOCK_1250_lp := $(HANDOFF_GRADE_CLOCK_1250)
+HANDOFF_GOAL_1250_lp := handoff-lp
 
-.PHONY: handoff-1250 handoff-compact
+.PHONY: handoff-1250 handoff-compact handoff-lp
 handoff-1250:
+	$(MAKE) --no-print-directory metal-zsd_slice_1250 metal-stonefish_zsd_1250
 	$(MAKE) --no-print-directory handoff HANDOFF_GRADE=1250
 handoff-compact:
+	$(MAKE) --no-print-directory $(foreach level,$(COMPACT_LEVELS),final-$(level) views-$(level))
 	$(MAKE) --no-print-directory handoff HANDOFF_GRADE=1250_compact
+handoff-lp:
+	$(MAKE) --no-print-directory $(foreach level,$(LP_LEVELS),final-$(level) views-$(level))
+	$(MAKE) --no-print-directory handoff HANDOFF_GRADE=1250_lp
 
 ifneq ($(HANDOFF_GRADE),)
 ifeq ($(HANDOFF_GRADE_NAME_$(HANDOFF_GRADE)),)
@@ -49,7 +59,8 @@ HANDOFF_SLICE_RESULTS ?= $(call metal_results,$(HANDOFF_LEVEL_zsd_slice))
 HANDOFF_TOP ?= $(call metal_build,$(HANDOFF_LEVEL_stonefish_zsd))
 HANDOFF_TOP_RESULTS ?= $(call metal_results,$(HANDOFF_LEVEL_stonefish_zsd))
 else
-# The compact outline hands off its own levels, each from its build folder
+# The compact outline and its low-power derivative hand off their own levels,
+# each from its build folder
 HANDOFF_DIR ?= $(BUILD)/handoff_$(HANDOFF_GRADE)
 HANDOFF_SLICE ?= $(BUILD)/$(HANDOFF_LEVEL_zsd_slice)
 HANDOFF_SLICE_RESULTS ?= $(call results,$(HANDOFF_LEVEL_zsd_slice))
@@ -126,6 +137,8 @@ HANDOFF_LAYOUT_GOAL_1250 = metal-$(1)
 HANDOFF_VIEW_GOAL_1250 = metal-zsd_slice_1250 or views-$(1)_metal
 HANDOFF_LAYOUT_GOAL_1250_compact = final-$(1)
 HANDOFF_VIEW_GOAL_1250_compact = views-$(1)
+HANDOFF_LAYOUT_GOAL_1250_lp = final-$(1)
+HANDOFF_VIEW_GOAL_1250_lp = views-$(1)
 
 # $(1) module, $(2) level, $(3) layout folder, $(4) results folder. The layout
 # itself is a prerequisite of the hand-off. The Makefile makes every file
@@ -241,6 +254,7 @@ handoff_grade_arguments = $(if $(HANDOFF_GRADE),--goal $(HANDOFF_GOAL_$(HANDOFF_
 HANDOFF_GRADE_NOTES_1250 = --note "These are the views of the grade's metal revision (ID 0x5A5D0208$(comma) STEAL_THRESHOLD resets to 8)$(comma) changed in metal alone on the base layers of the grade's base with spare cells." \
   --note "Masks that the revision orders$(comma) against the base's GDS: slice $(call handoff_masks,$(HANDOFF_SLICE)/masks.txt)$(comma) top $(call handoff_masks,$(HANDOFF_TOP)/masks.txt)."
 HANDOFF_GRADE_NOTES_1250_compact = --note "These are the views of the grade's compact outline$(comma) which is the metal revision's design (ID 0x5A5D0208$(comma) STEAL_THRESHOLD resets to 8) synthesized again and laid out on a smaller die$(comma) with the same ports and pin order."
+HANDOFF_GRADE_NOTES_1250_lp = --note "These are the views of the grade's low-power derivative: the compact outline's design with a clock gate on each SRAM clock pin (ID 0x5A5D0208$(comma) STEAL_THRESHOLD resets to 8)$(comma) laid out on the compact outline with the same die$(comma) ports and pin order."
 
 HANDOFF_SOURCES := $(call handoff_sources,$(HANDOFF_FILES))
 
