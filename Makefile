@@ -27,7 +27,17 @@ DESIGN_stonefish_zsd_1250_compact := stonefish_zsd
 BASE_zsd_slice_1250_compact := zsd_slice_1250
 BASE_stonefish_zsd_1250_compact := stonefish_zsd_1250
 
-ALL_LEVELS := $(LEVELS) $(GRADE_LEVELS) $(COMPACT_LEVELS)
+# Power recovery of the 1.25 GHz grade
+# The compact outline's design with a clock gate on each SRAM clock pin
+# (eco/lp_1250.patch), laid out on the compact outline in folders of its own.
+# Its settings start from those of the compact level named as its base.
+LP_LEVELS := zsd_slice_1250_lp stonefish_zsd_1250_lp
+DESIGN_zsd_slice_1250_lp := zsd_slice
+DESIGN_stonefish_zsd_1250_lp := stonefish_zsd
+BASE_zsd_slice_1250_lp := zsd_slice_1250_compact
+BASE_stonefish_zsd_1250_lp := stonefish_zsd_1250_compact
+
+ALL_LEVELS := $(LEVELS) $(GRADE_LEVELS) $(COMPACT_LEVELS) $(LP_LEVELS)
 LAYOUT_LEVELS := $(filter $(ALL_LEVELS),$(patsubst flow/%/config.mk,%,$(wildcard flow/*/config.mk)))
 
 # A level's script, its own or else the nearest of its base levels'
@@ -54,13 +64,22 @@ RTL_zsd_slice_1250_compact := $(addprefix $(COMPACT_SOURCE)/,$(RTL_zsd_slice))
 RTL_stonefish_zsd_1250_compact := $(addprefix $(COMPACT_SOURCE)/,$(RTL_stonefish_zsd))
 REFERENCE_RTL_zsd_slice_1250_compact := $(sort $(RTL_stonefish_zsd_1250_compact))
 REFERENCE_RTL_stonefish_zsd_1250_compact := $(sort $(RTL_stonefish_zsd_1250_compact))
+LP_SOURCE := $(BUILD)/zsd_slice_1250_lp/source
+LP_FILES := rtl/zsd_memory_clock_gate.sv
+RTL_zsd_slice_1250_lp := $(addprefix $(LP_SOURCE)/,$(RTL_zsd_slice) $(LP_FILES))
+RTL_stonefish_zsd_1250_lp := $(addprefix $(LP_SOURCE)/,$(RTL_stonefish_zsd) $(LP_FILES))
+REFERENCE_RTL_zsd_slice_1250_lp := $(sort $(RTL_stonefish_zsd_1250_lp))
+REFERENCE_RTL_stonefish_zsd_1250_lp := $(sort $(RTL_stonefish_zsd_1250_lp))
 SOURCE_STAMP_zsd_slice_1250 := $(GRADE_SOURCE)/applied
 SOURCE_STAMP_stonefish_zsd_1250 := $(GRADE_SOURCE)/applied
 SOURCE_STAMP_zsd_slice_1250_compact := $(COMPACT_SOURCE)/applied
 SOURCE_STAMP_stonefish_zsd_1250_compact := $(COMPACT_SOURCE)/applied
+SOURCE_STAMP_zsd_slice_1250_lp := $(LP_SOURCE)/applied
+SOURCE_STAMP_stonefish_zsd_1250_lp := $(LP_SOURCE)/applied
 KEEP_MODULES_stonefish_zsd := zsd_reset_sync
 KEEP_MODULES_stonefish_zsd_1250 := zsd_reset_sync
 KEEP_MODULES_stonefish_zsd_1250_compact := zsd_reset_sync
+KEEP_MODULES_stonefish_zsd_1250_lp := zsd_reset_sync
 SDC_zsd_slice := constraints/zsd_slice_func.sdc
 SHIFT_SDC_zsd_slice := constraints/zsd_slice_shift.sdc
 SDC_stonefish_zsd := constraints/stonefish_zsd_func.sdc
@@ -73,6 +92,10 @@ SDC_zsd_slice_1250_compact := constraints/zsd_slice_1250_compact_func.sdc
 SHIFT_SDC_zsd_slice_1250_compact := $(SHIFT_SDC_zsd_slice_1250)
 SDC_stonefish_zsd_1250_compact := $(SDC_stonefish_zsd_1250)
 SHIFT_SDC_stonefish_zsd_1250_compact := $(SHIFT_SDC_stonefish_zsd_1250)
+SDC_zsd_slice_1250_lp := constraints/zsd_slice_1250_lp_func.sdc
+SHIFT_SDC_zsd_slice_1250_lp := $(SHIFT_SDC_zsd_slice_1250)
+SDC_stonefish_zsd_1250_lp := $(SDC_stonefish_zsd_1250)
+SHIFT_SDC_stonefish_zsd_1250_lp := $(SHIFT_SDC_stonefish_zsd_1250)
 KIT_MACROS := $(FLOW_HOME)/platforms/asap7
 MACRO_LIBS_zsd_slice := $(KIT_MACROS)/lib/NLDM/fakeram_256x64.lib $(KIT_MACROS)/lib/NLDM/fakeregfile_128x64.lib
 MACRO_LEFS_zsd_slice := $(KIT_MACROS)/lef/fakeram_256x64.lef $(KIT_MACROS)/lef/fakeregfile_128x64.lef
@@ -97,11 +120,20 @@ MACRO_LIBS_stonefish_zsd_1250_compact := $(COMPACT_SLICE_VIEWS)/zsd_slice_slow.l
 MACRO_LEFS_stonefish_zsd_1250_compact := $(COMPACT_SLICE_VIEWS)/zsd_slice.lef
 LAYOUT_VIEWS_zsd_slice_1250_compact := $(LAYOUT_VIEWS_zsd_slice)
 LAYOUT_VIEWS_stonefish_zsd_1250_compact := $(addprefix $(COMPACT_SLICE_VIEWS)/zsd_slice,.lef _slow.lib _fast.lib)
+MACRO_LIBS_zsd_slice_1250_lp := $(MACRO_LIBS_zsd_slice)
+MACRO_LEFS_zsd_slice_1250_lp := $(MACRO_LEFS_zsd_slice)
+BLACKBOXES_stonefish_zsd_1250_lp := zsd_slice
+LP_SLICE_VIEWS ?= $(BUILD)/zsd_slice_1250_lp/views
+MACRO_LIBS_stonefish_zsd_1250_lp := $(LP_SLICE_VIEWS)/zsd_slice_slow.lib
+MACRO_LEFS_stonefish_zsd_1250_lp := $(LP_SLICE_VIEWS)/zsd_slice.lef
+LAYOUT_VIEWS_zsd_slice_1250_lp := $(LAYOUT_VIEWS_zsd_slice)
+LAYOUT_VIEWS_stonefish_zsd_1250_lp := $(addprefix $(LP_SLICE_VIEWS)/zsd_slice,.lef _slow.lib _fast.lib)
 
 # The grade top's scripts read the grade slice's views, where the top's read
 # build/zsd_slice/views when nothing is set
 SLICE_VIEW_DIR_stonefish_zsd_1250 = $(GRADE_SLICE_VIEWS)
 SLICE_VIEW_DIR_stonefish_zsd_1250_compact = $(COMPACT_SLICE_VIEWS)
+SLICE_VIEW_DIR_stonefish_zsd_1250_lp = $(LP_SLICE_VIEWS)
 slice_view_env = $(if $(SLICE_VIEW_DIR_$(1)),SLICE_VIEW_DIR=$(SLICE_VIEW_DIR_$(1)) \
   SLICE_SLOW_LIB=$(SLICE_VIEW_DIR_$(1))/zsd_slice_slow.lib SLICE_LEF=$(SLICE_VIEW_DIR_$(1))/zsd_slice.lef)
 
@@ -129,6 +161,12 @@ $(foreach stage,FLOORPLAN GLOBAL_PLACE PLACE TREE,$(foreach level,$(COMPACT_LEVE
 GLOBAL_PLACE_SCRIPTS_zsd_slice_1250_compact := $(GLOBAL_PLACE_SCRIPTS_zsd_slice_1250) \
   $(addprefix flow/zsd_slice_1250_compact/,global_place.tcl port_buffers.tcl)
 GLOBAL_PLACE_SCRIPTS_stonefish_zsd_1250_compact := $(GLOBAL_PLACE_SCRIPTS_stonefish_zsd_1250) flow/stonefish_zsd_1250/spares.tcl
+$(foreach stage,FLOORPLAN GLOBAL_PLACE PLACE TREE,$(foreach level,$(LP_LEVELS),\
+  $(eval $(stage)_HOOKS_$(level) := $($(stage)_HOOKS_$(BASE_$(level))))))
+GLOBAL_PLACE_SCRIPTS_zsd_slice_1250_lp := $(GLOBAL_PLACE_SCRIPTS_zsd_slice_1250_compact) \
+  flow/zsd_slice_1250_compact/spares.tcl $(addprefix flow/zsd_slice_1250_lp/,global_place.tcl fixed_spares.tcl)
+GLOBAL_PLACE_SCRIPTS_stonefish_zsd_1250_lp := $(GLOBAL_PLACE_SCRIPTS_stonefish_zsd_1250_compact) \
+  flow/stonefish_zsd_1250_compact/spares.tcl flow/zsd_slice_1250_lp/fixed_spares.tcl
 
 # Spare cells
 # The grade's levels get spare groups after global placement. The rule's
@@ -144,18 +182,44 @@ CI_CHECK_ENV_zsd_slice_1250 = $(SPARE_ENV) SPARE_HALO=$(call spare_halo,zsd_slic
 CI_CHECK_SCRIPTS_zsd_slice_1250 := scripts/spare_check.tcl
 CI_CHECK_ENV_zsd_slice_1250_compact = $(CI_CHECK_ENV_zsd_slice_1250)
 CI_CHECK_SCRIPTS_zsd_slice_1250_compact := $(CI_CHECK_SCRIPTS_zsd_slice_1250)
+CI_CHECK_ENV_zsd_slice_1250_lp = $(CI_CHECK_ENV_zsd_slice_1250)
+CI_CHECK_SCRIPTS_zsd_slice_1250_lp := $(CI_CHECK_SCRIPTS_zsd_slice_1250)
 
 # The grade top's scan stitch reads the slice chains' lengths from the grade
 # slice's stitch report, so the top is stitched again when they change
 GLOBAL_PLACE_READS_stonefish_zsd_1250 := $(BUILD)/zsd_slice_1250/logs/asap7/zsd_slice/base/3_1_place_gp_skip_io.log
 GLOBAL_PLACE_READS_stonefish_zsd_1250_compact := $(BUILD)/zsd_slice_1250_compact/logs/asap7/zsd_slice/base/3_1_place_gp_skip_io.log
+GLOBAL_PLACE_READS_stonefish_zsd_1250_lp := $(BUILD)/zsd_slice_1250_lp/logs/asap7/zsd_slice/base/3_1_place_gp_skip_io.log
 # The top's GDS is merged with the slice's, and made again when that changes
 FINISH_INPUTS_stonefish_zsd := $(BUILD)/zsd_slice/final.gds
 FINISH_INPUTS_stonefish_zsd_1250 := $(BUILD)/zsd_slice_1250/final.gds
 FINISH_INPUTS_stonefish_zsd_1250_compact := $(BUILD)/zsd_slice_1250_compact/final.gds
+FINISH_INPUTS_stonefish_zsd_1250_lp := $(BUILD)/zsd_slice_1250_lp/final.gds
 hooks = $(foreach name,$(2),$(call hook,$(1),$(name)))
 
 include tools/flow.mk
+
+# Power recovery RTL
+# The metal revision's copy with eco/lp_1250.patch applied on top, and the
+# design descriptions of both levels rewritten to name the copies and the
+# memory clock gate's file
+LP_PATCH := eco/lp_1250.patch
+$(LP_SOURCE)/applied: $(COMPACT_SOURCE)/applied $(LP_PATCH)
+	rm -rf $(LP_SOURCE)
+	mkdir -p $(LP_SOURCE)
+	cp -r $(COMPACT_SOURCE)/rtl $(COMPACT_SOURCE)/tb $(COMPACT_SOURCE)/model $(LP_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(LP_SOURCE) < $(LP_PATCH)
+	@for level in zsd_slice_1250 stonefish_zsd_1250; do \
+	  python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    copy = lambda path: sys.argv[3] + path[len(sys.argv[2]):] if path.startswith(sys.argv[2]) else path; \
+	    design["files"] = [copy(path) for path in design["files"]] + [sys.argv[3] + sys.argv[5]]; \
+	    design["model"] = copy(design["model"]); \
+	    design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
+	    json.dump(design, open(sys.argv[4], "w"), indent=2)' \
+	    $(COMPACT_SOURCE)/$${level}_metal.json $(COMPACT_SOURCE)/ $(LP_SOURCE)/ $(LP_SOURCE)/$${level}_lp.json $(LP_FILES) || exit 1; \
+	done
+	touch $@
+$(sort $(RTL_stonefish_zsd_1250_lp)): $(LP_SOURCE)/applied ;
 
 # Content keys
 # A stage is redone when the hash of its inputs changes, whatever the files'

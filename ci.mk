@@ -6,19 +6,20 @@ include checks.mk
 CI_OUT := $(BUILD)/ci
 CI_STEPS := model function-top function-slice function-eco place-slice place-top early-slice early-top \
   function-1250 place-slice-1250 early-slice-1250 function-1250-metal early-slice-1250-metal \
-  place-slice-1250-compact early-slice-1250-compact
+  place-slice-1250-compact early-slice-1250-compact function-1250-lp place-slice-1250-lp early-slice-1250-lp
 
-# The steps run in four lanes side by side, to keep CI within its 20 minutes: the testbench
+# The steps run in five lanes side by side, to keep CI within its 20 minutes: the testbench
 # runs of the 1.125 GHz levels and those of the 1.25 GHz grade, which read only the RTL and its
-# patched copies, the layout steps, and the compact outline's slice, which is placed from a
-# netlist of its own. Each lane runs its steps one at a time, and the patched copies that the
-# lanes share are made before any starts.
-CI_LANE_grade := $(filter function-1250%,$(CI_STEPS))
-CI_LANE_function := $(filter-out $(CI_LANE_grade),$(filter model function-%,$(CI_STEPS)))
+# patched copies, the layout steps, the compact outline's slice, which is placed from a
+# netlist of its own, and the low-power slice with its own testbench run. Each lane runs its
+# steps one at a time, and the patched copies that the lanes share are made before any starts.
+CI_LANE_lp := $(filter %-lp,$(CI_STEPS))
+CI_LANE_grade := $(filter-out $(CI_LANE_lp),$(filter function-1250%,$(CI_STEPS)))
+CI_LANE_function := $(filter-out $(CI_LANE_grade) $(CI_LANE_lp),$(filter model function-%,$(CI_STEPS)))
 CI_LANE_compact := $(filter %-compact,$(CI_STEPS))
-CI_LANE_layout := $(filter-out $(CI_LANE_function) $(CI_LANE_grade) $(CI_LANE_compact),$(CI_STEPS))
-CI_LANES := function grade layout compact
-CI_SOURCES := $(BUILD)/zsd_slice_eco/source/applied $(BUILD)/zsd_slice_1250_metal/source/applied
+CI_LANE_layout := $(filter-out $(CI_LANE_function) $(CI_LANE_grade) $(CI_LANE_compact) $(CI_LANE_lp),$(CI_STEPS))
+CI_LANES := function grade layout compact lp
+CI_SOURCES := $(BUILD)/zsd_slice_eco/source/applied $(BUILD)/zsd_slice_1250_metal/source/applied $(LP_SOURCE)/applied
 
 .PHONY: ci $(addprefix ci-lane-,$(CI_LANES)) $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -97,3 +98,14 @@ ci-place-slice-1250-compact: ci-place-zsd_slice_1250_compact
 
 ci-early-slice-1250-compact: $(call results,zsd_slice_1250_compact)/3_3_place_gp.def $(COMPACT_SOURCE)/applied
 	signoff run signoff/zsd_slice_1250_compact.toml --early $< --out $(CI_OUT)/early_slice_1250_compact
+
+# The low-power derivative: its testbench and mutants on the gated RTL, its slice through
+# global placement with the compact slice's checks and the equivalence of that netlist with
+# the gated RTL, and its early sign-off
+ci-function-1250-lp: $(LP_SOURCE)/applied
+	signoff run signoff/zsd_slice_1250_lp.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_1250_lp
+
+ci-place-slice-1250-lp: ci-place-zsd_slice_1250_lp
+
+ci-early-slice-1250-lp: $(call results,zsd_slice_1250_lp)/3_3_place_gp.def $(LP_SOURCE)/applied
+	signoff run signoff/zsd_slice_1250_lp.toml --early $< --out $(CI_OUT)/early_slice_1250_lp

@@ -60,3 +60,17 @@ signoff-zsd_slice_1250_compact: final-zsd_slice_1250_compact views-zsd_slice_125
 
 signoff-stonefish_zsd_1250_compact: signoff-zsd_slice_1250_compact final-stonefish_zsd_1250_compact
 	signoff run signoff/stonefish_zsd_1250_compact.toml --release --out $(BUILD)/signoff/stonefish_zsd_1250_compact
+
+# The low-power derivative of the compact outline: its slice, then its top,
+# whose levels check reads the slice's run, both against the release bars, and
+# the project's own checks on both. The [frozen] tables compare each level with
+# the compact outline's final layout, which is built first.
+.PHONY: signoff-lp signoff-zsd_slice_1250_lp signoff-stonefish_zsd_1250_lp
+signoff-lp: signoff-zsd_slice_1250_lp signoff-stonefish_zsd_1250_lp
+	$(MAKE) --no-print-directory check-lp
+
+signoff-zsd_slice_1250_lp: final-zsd_slice_1250_lp views-zsd_slice_1250_lp final-zsd_slice_1250_compact
+	signoff run signoff/zsd_slice_1250_lp.toml --release --out $(BUILD)/signoff/zsd_slice_1250_lp
+
+signoff-stonefish_zsd_1250_lp: signoff-zsd_slice_1250_lp final-stonefish_zsd_1250_lp final-stonefish_zsd_1250_compact
+	signoff run signoff/stonefish_zsd_1250_lp.toml --release --out $(BUILD)/signoff/stonefish_zsd_1250_lp
