@@ -133,3 +133,29 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call check_spare_rules,$(level))))
 $(CHECKS)/cases/spares_in_halo/zsd_slice.odb: $(call flow_results,zsd_slice_1250)/6_final.odb tests/cases/spares_in_halo.tcl
 	mkdir -p $(@D)
 	DESIGN_DB=$< BAD_DB=$@ $(LAYPNR) -exit tests/cases/spares_in_halo.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+# Bench run with the memory gate checks bound in. poppy exits 1 on a failed
+# check, so the log is kept whatever the exit and the gate table judges it.
+# $(1) file list, $(2) bench test, $(3) clk period in ns
+memory_gate_sim = $(CHECK_TIMEOUT) $(POPPY) sim -f $(1) --top stonefish_zsd_tb -nospecify --threads $(CHECK_THREADS) \
+  +test=$(2) +period_ns=$(3)
+
+# Memory clock pins of the routed low-power slice, and of the routed compact
+# slice for a bad case
+ifeq ($(CHECK_LAYOUTS),1250_lp)
+define check_memory_clock_rules
+$(1): $(2) scripts/measure_memory_clocks.tcl
+	mkdir -p $$(@D)
+	LEVEL=zsd_slice STAGE=final DESIGN_DB=$(2) \
+	  $(CHECK_TIMEOUT) $(LAYPNR) -threads $(CHECK_THREADS) -exit scripts/measure_memory_clocks.tcl > $$@.tmp 2>&1 \
+	  || { tail $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+endef
+$(eval $(call check_memory_clock_rules,$(CHECKS)/targets/zsd_slice_memory_clocks.txt,$(call TARGET_DB_final,zsd_slice)))
+$(eval $(call check_memory_clock_rules,$(CHECKS)/cases/targets_memory_compact_slice/memory_clocks.txt,$(call flow_results,zsd_slice_1250_compact)/6_final.odb))
+
+# Memory clock gates enabled without scan_en, on a copy of the latest slice
+$(CHECKS)/cases/scan_memory_clock_ungated/zsd_slice.odb: $(LAYOUT_DB_zsd_slice) tests/cases/scan_memory_clock_ungated.tcl
+	mkdir -p $(@D)
+	DESIGN_DB=$< BAD_DB=$@ $(LAYPNR) -exit tests/cases/scan_memory_clock_ungated.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+endif
