@@ -93,8 +93,17 @@ else ifeq ($(CHECK_LAYOUTS),1250_compact)
 CHECKS = $(BUILD)/checks_1250_compact
 $(foreach level,$(CHECK_LEVELS),$(eval $(call layout_variables,$(level),$(level)_1250_compact)))
 LAYOUT_LIBS_stonefish_zsd = $(SLOW_LIBS) $(abspath $(COMPACT_SLICE_VIEWS))/zsd_slice_slow.lib
+
+# The compact outline with its memory clocks gated
+# With CHECK_LAYOUTS=1250_lp (make check-lp) the checks read the low-power
+# levels as they stand, each routed or else placed, with the low-power
+# slice's views and its own stitch report, and write to build/checks_1250_lp/.
+else ifeq ($(CHECK_LAYOUTS),1250_lp)
+CHECKS = $(BUILD)/checks_1250_lp
+$(foreach level,$(CHECK_LEVELS),$(eval $(call layout_variables,$(level),$(level)_1250_lp)))
+LAYOUT_LIBS_stonefish_zsd = $(SLOW_LIBS) $(abspath $(LP_SLICE_VIEWS))/zsd_slice_slow.lib
 else ifneq ($(CHECK_LAYOUTS),closed)
-$(error CHECK_LAYOUTS is '$(CHECK_LAYOUTS)', not closed, eco, 1250, 1250_metal or 1250_compact)
+$(error CHECK_LAYOUTS is '$(CHECK_LAYOUTS)', not closed, eco, 1250, 1250_metal, 1250_compact or 1250_lp)
 endif
 
 # Simulation models of the kit's cells in every Vt flavour
@@ -116,16 +125,25 @@ SCAN_OPTIONS_zsd_slice :=
 SCAN_OPTIONS_stonefish_zsd :=
 # The grade top appends a segment of spine flops behind each slice chain, and
 # its stitch report gives that segment's length on the chain's own line
-ifneq ($(filter 1250 1250_metal 1250_compact,$(CHECK_LAYOUTS)),)
+ifneq ($(filter 1250 1250_metal 1250_compact 1250_lp,$(CHECK_LAYOUTS)),)
 SCAN_OPTIONS_stonefish_zsd := --add-segments
+endif
+# The low-power slice's memory clock gates stay closed in shift. A watch is
+# bound to each SRAM clock pin, 16 a slice, and any rise with scan_en high is
+# an error. Other levels clock their SRAMs in shift, so only these get it.
+SCAN_WATCH :=
+ifeq ($(CHECK_LAYOUTS),1250_lp)
+SCAN_WATCH := tests/scan_memory_clocks.sv
+SCAN_OPTIONS_zsd_slice += --memory-clocks 16
+SCAN_OPTIONS_stonefish_zsd += --memory-clocks 64
 endif
 scan_stitch = --chains $(SCAN_CHAINS_$(1)) $(SCAN_OPTIONS_$(1)) $(addprefix --stitch ,$(SCAN_STITCH_$(1)))
 stitch_logs = $(sort $(foreach item,$(SCAN_STITCH_$(1)),$(word 2,$(subst :, ,$(item)))))
 
 define scan_rules
-$(CHECKS)/scan/$(1).f: $(SCAN_NETLISTS_$(1)) $(CHECKS)/cells.v tests/$(SCAN_BENCH_$(1)).sv
+$(CHECKS)/scan/$(1).f: $(SCAN_NETLISTS_$(1)) $(CHECKS)/cells.v tests/$(SCAN_BENCH_$(1)).sv $(SCAN_WATCH)
 	mkdir -p $$(@D)
-	printf '%s\n' tests/$(SCAN_BENCH_$(1)).sv $(SCAN_NETLISTS_$(1)) $(SIM_MODELS) > $$@
+	printf '%s\n' tests/$(SCAN_BENCH_$(1)).sv $(SCAN_NETLISTS_$(1)) $(SIM_MODELS) $(SCAN_WATCH) > $$@
 
 $(CHECKS)/scan/$(1).cycles: $(call stitch_logs,$(1)) scripts/scan_check.py
 	mkdir -p $$(@D)
@@ -204,6 +222,13 @@ ifeq ($(CHECK_LAYOUTS),1250_compact)
 RESET_RTL = $(COMPACT_SOURCE)
 RESET_FILES_synth = $(abspath $(call synth_netlist,stonefish_zsd_1250_compact) $(call synth_netlist,zsd_slice_1250_compact))
 endif
+# The low-power levels are built from their own copy, which adds the memory
+# clock gate's file
+ifeq ($(CHECK_LAYOUTS),1250_lp)
+RESET_RTL = $(LP_SOURCE)
+RESET_FILES_rtl = $(addprefix $(RESET_RTL)/,$(RTL_stonefish_zsd) $(LP_FILES))
+RESET_FILES_synth = $(abspath $(call synth_netlist,stonefish_zsd_1250_lp) $(call synth_netlist,zsd_slice_1250_lp))
+endif
 
 define reset_rules
 $(CHECKS)/reset/$(1).f: $(RESET_FILES_$(1)) $(CHECKS)/cells.v tests/reset_top_tb.sv
@@ -233,7 +258,7 @@ FLAT_SLICE_SPEF = $(CHECKS)/zsd_slice/parasitics.spef
 parasitics_source = $(if $(filter extracted,$(1)),extracted from the routes,estimated from the placement)
 FLAT_PARASITICS = top $(call parasitics_source,$(LAYOUT_PARASITICS_stonefish_zsd)), slice $(call parasitics_source,$(LAYOUT_PARASITICS_zsd_slice))
 FLAT_LOGIC =
-ifneq ($(filter eco 1250 1250_metal 1250_compact,$(CHECK_LAYOUTS)),)
+ifneq ($(filter eco 1250 1250_metal 1250_compact 1250_lp,$(CHECK_LAYOUTS)),)
 FLAT_LOGIC = u_config.steal_threshold* u_steal_arbiter.plan_valid*
 endif
 ifneq ($(filter 1250 1250_metal,$(CHECK_LAYOUTS)),)
@@ -242,6 +267,10 @@ endif
 ifeq ($(CHECK_LAYOUTS),1250_compact)
 FLAT_SDC_func = $(SDC_stonefish_zsd_1250_compact)
 FLAT_SDC_shift = $(SHIFT_SDC_stonefish_zsd_1250_compact)
+endif
+ifeq ($(CHECK_LAYOUTS),1250_lp)
+FLAT_SDC_func = $(SDC_stonefish_zsd_1250_lp)
+FLAT_SDC_shift = $(SHIFT_SDC_stonefish_zsd_1250_lp)
 endif
 FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat/$(mode)_$(corner).rpt))
 
@@ -260,6 +289,9 @@ BUDGET_SLICE_SDC = $(SDC_zsd_slice_1250)
 endif
 ifeq ($(CHECK_LAYOUTS),1250_compact)
 BUDGET_SLICE_SDC = $(SDC_zsd_slice_1250_compact)
+endif
+ifeq ($(CHECK_LAYOUTS),1250_lp)
+BUDGET_SLICE_SDC = $(SDC_zsd_slice_1250_lp)
 endif
 
 $(CHECKS)/budgets/table.txt: $(CHECKS)/budgets/flat.rpt
@@ -303,6 +335,15 @@ target_stages = synth floorplan place $(if $(filter 6_final,$(call layout_stage,
 TARGET_SDC_zsd_slice = $(SDC_zsd_slice_1250_compact)
 TARGET_SDC_stonefish_zsd = $(SDC_stonefish_zsd_1250_compact)
 endif
+ifeq ($(CHECK_LAYOUTS),1250_lp)
+TARGET_DB_synth = $(call flow_results,$(1)_1250_lp)/1_synth.odb
+TARGET_DB_floorplan = $(call flow_results,$(1)_1250_lp)/2_floorplan.odb
+TARGET_DB_place = $(call flow_results,$(1)_1250_lp)/3_place.odb
+TARGET_DB_final = $(call flow_results,$(1)_1250_lp)/6_final.odb
+target_stages = synth floorplan place $(if $(filter 6_final,$(call layout_stage,$(1)_1250_lp)),final)
+TARGET_SDC_zsd_slice = $(SDC_zsd_slice_1250_lp)
+TARGET_SDC_stonefish_zsd = $(SDC_stonefish_zsd_1250_lp)
+endif
 TARGET_FIGURES = $(foreach level,$(CHECK_LEVELS),$(foreach stage,$(call target_stages,$(level)),$(CHECKS)/targets/$(level)_$(stage).txt))
 
 # Bounds of the layouts that have their own. The compact outline starts the
@@ -310,7 +351,24 @@ TARGET_FIGURES = $(foreach level,$(CHECK_LEVELS),$(foreach stage,$(call target_s
 TARGET_BOUNDS_1250_compact := --slice-start-utilization 58 62 --slice-die-ratio 1.9 2.1 --channel-max 12
 TARGET_BOUNDS = $(TARGET_BOUNDS_$(CHECK_LAYOUTS))
 
-$(CHECKS)/targets/table.txt: $(TARGET_FIGURES) scripts/targets.py
+# Memory clocks and SRAM power of the low-power slice
+# The compact's bounds, and each of the 16 memory clock pins with its gate,
+# measured on the routed slice, with the enable's activity in the sign-off
+# run's workload. Each SRAM's power in that run is held to the
+# specification's 3 mW floor. A sign-off file that is missing fails its
+# rows, and the table is made again when one appears or changes.
+LP_SIGNOFF = $(abspath $(BUILD)/signoff/zsd_slice_1250_lp)
+LP_ACTIVITY = $(LP_SIGNOFF)/activity/activity.tcl
+LP_POWER = $(LP_SIGNOFF)/power/instances.tsv
+TARGET_BOUNDS_1250_lp = $(TARGET_BOUNDS_1250_compact) --memory-clock-pins 16 --activity $(LP_ACTIVITY) --power $(LP_POWER)
+TARGET_INPUTS :=
+ifeq ($(CHECK_LAYOUTS),1250_lp)
+TARGET_MEMORY_FIGURES = $(if $(filter final,$(call target_stages,zsd_slice)),$(CHECKS)/targets/zsd_slice_memory_clocks.txt)
+TARGET_FIGURES += $(TARGET_MEMORY_FIGURES)
+TARGET_INPUTS = $(wildcard $(LP_ACTIVITY) $(LP_POWER))
+endif
+
+$(CHECKS)/targets/table.txt: $(TARGET_FIGURES) $(TARGET_INPUTS) scripts/targets.py
 	@$(call keep_if_passed,$@,python3 scripts/targets.py $(TARGET_BOUNDS) $(TARGET_FIGURES))
 
 # Spare cells
@@ -337,6 +395,10 @@ CASES := flat_1250_metal_closed_slice masks_unreadable
 endif
 ifeq ($(CHECK_LAYOUTS),1250_compact)
 CASES := targets_start_utilization targets_die_ratio targets_channel_width
+endif
+ifeq ($(CHECK_LAYOUTS),1250_lp)
+CASES := scan_memory_clock_ungated targets_memory_compact_slice targets_memory_gate_far targets_sram_power_low \
+  targets_power_missing targets_activity_unreadable
 endif
 
 # $(1) result file, $(2) the command that must fail
@@ -466,6 +528,41 @@ $(CHECKS)/cases/targets_die_ratio.txt: $(GRADE_TARGET_FIGURES) tests/cases/targe
 $(CHECKS)/cases/targets_channel_width.txt: $(GRADE_TARGET_FIGURES) tests/cases/targets_channel_width.txt scripts/targets.py
 	@$(call expect_failure,$@,( $(call compact_targets_case,targets_channel_width,tests/cases/targets_channel_width.txt,^channel between the slices.* stonefish_zsd +place .* 0 to 12 um +FAIL$$) ))
 
+# The low-power slice with each memory clock gate enabled by its port alone,
+# without the scan_en term. Shift then opens the gates, and the case passes
+# only when the watch on the SRAM clock pins stops the simulation.
+UNGATED_CASE = $(CHECKS)/cases/scan_memory_clock_ungated
+$(CHECKS)/cases/scan_memory_clock_ungated.txt: $(UNGATED_CASE)/zsd_slice.odb tests/scan_memory_clocks.sv
+	rm -rf $(UNGATED_CASE)/scan
+	@$(call expect_failure,$@,( $(CHECKS_MAKE) CHECKS=$(UNGATED_CASE) LAYOUT_DB_zsd_slice=$< LAYOUT_PARASITICS_zsd_slice=estimated \
+	  $(UNGATED_CASE)/scan/zsd_slice.txt; ! grep -Eq '^ERROR: .*memory clock .* rose at' $(UNGATED_CASE)/scan/zsd_slice.log.tmp ))
+
+# The low-power bounds on the level's own figures and sign-off files, with a
+# bad input put over them. The compact slice's SRAM clock pins are driven by
+# lead buffers from the ungated tree, and the other inputs stand in
+# tests/cases/. Each case passes only when its own rows fail.
+LP_CASE_INPUTS = $(TARGET_FIGURES) $(CHECKS)/targets/zsd_slice_memory_clocks.txt $(LP_ACTIVITY) $(LP_POWER) scripts/targets.py
+
+# $(1) case, $(2) options, $(3) figures put over the level's, $(4) the row that must fail
+lp_targets_case = mkdir -p $(CHECKS)/cases/$(1); \
+  python3 scripts/targets.py $(TARGET_BOUNDS_1250_lp) $(2) $(TARGET_FIGURES) $(3) > $(CHECKS)/cases/$(1)/table.txt; \
+  cat $(CHECKS)/cases/$(1)/table.txt; ! grep -Eq '$(4)' $(CHECKS)/cases/$(1)/table.txt
+
+$(CHECKS)/cases/targets_memory_compact_slice.txt: $(LP_CASE_INPUTS) $(CHECKS)/cases/targets_memory_compact_slice/memory_clocks.txt
+	@$(call expect_failure,$@,( $(call lp_targets_case,targets_memory_compact_slice,,$(CHECKS)/cases/targets_memory_compact_slice/memory_clocks.txt,^memory clock g_lane\[0\]\.u_lane\.u_weight_bank\.u_macro/clk +zsd_slice +final +BUF.* not a clock gate .*FAIL$$) ))
+
+$(CHECKS)/cases/targets_memory_gate_far.txt: $(LP_CASE_INPUTS) tests/cases/targets_memory_gate_far.txt
+	@$(call expect_failure,$@,( $(call lp_targets_case,targets_memory_gate_far,,tests/cases/targets_memory_gate_far.txt,^memory clock g_lane\[3\]\.u_lane\.u_weight_bank\.u_macro/clk +zsd_slice +final +ICG.* at 24\.0 um.* FAIL$$) ))
+
+$(CHECKS)/cases/targets_sram_power_low.txt: $(LP_CASE_INPUTS) tests/cases/targets_sram_power_low.tsv
+	@$(call expect_failure,$@,( $(call lp_targets_case,targets_sram_power_low,--power tests/cases/targets_sram_power_low.tsv,,^SRAM power g_lane\[5\]\.u_lane\.u_weight_bank\.u_macro +zsd_slice +signoff +2\.95 mW +at least 3 mW +FAIL$$) ))
+
+$(CHECKS)/cases/targets_power_missing.txt: $(LP_CASE_INPUTS)
+	@$(call expect_failure,$@,( $(call lp_targets_case,targets_power_missing,--power $(CHECKS)/cases/targets_power_missing/none.tsv,,^SRAM power +zsd_slice +signoff +cannot be read: no power report .*/none\.tsv +FAIL$$) ))
+
+$(CHECKS)/cases/targets_activity_unreadable.txt: $(LP_CASE_INPUTS) tests/cases/targets_activity_unreadable.tcl
+	@$(call expect_failure,$@,( $(call lp_targets_case,targets_activity_unreadable,--activity tests/cases/targets_activity_unreadable.tcl,,^memory clock .*targets_activity_unreadable\.tcl:2: line not understood.* FAIL$$) ))
+
 # A check whose inputs from the flow are missing cannot run. With the
 # makefile's .SECONDARY, make would take an older result instead.
 # $(1) files
@@ -538,5 +635,101 @@ check-compact:
 	@$(call run_checks,1250_compact,$(CHECK_TARGETS) check-spares)
 check-compact-cases:
 	@$(CHECKS_MAKE) CHECK_LAYOUTS=1250_compact check-cases
+
+# The compact's checks on the low-power levels, with their memory clocks,
+# and the memory gates' assertion on the RTL
+.PHONY: check-lp check-lp-cases
+check-lp:
+	@$(call run_checks,1250_lp,$(CHECK_TARGETS) check-spares check-lp-gates)
+check-lp-cases:
+	@$(call run_checks,1250_lp,check-cases check-lp-gates-case check-power-split-case)
+
+# Memory clock gates on the RTL
+# The low-power RTL runs the bench, with tests/memory_gates_bind.sv bound into
+# every SRAM wrapper, at the grade's period, once for each test that its design
+# description lists. Each gate must clock its SRAM in exactly the cycles in
+# which the port's enable is high.
+LP_GATES = $(BUILD)/checks_1250_lp/gates
+LP_GATE_SOURCE = $(LP_SOURCE)
+LP_GATE_DESIGN = $(LP_GATE_SOURCE)/stonefish_zsd_1250_lp.json
+LP_GATE_PERIOD := 0.8
+LP_GATE_TESTS := workload latency core_reset ahb_reset regs steal zeros done_burst ring_full weight_load threshold \
+  threshold_traffic
+# Four slices, each with four write, four read and eight weight bank gates
+LP_GATE_PINS := wclk=16 rclk=16 clk=32
+# The gates take the port enables themselves, so no extra open cycle is allowed
+LP_GATE_EXTRA_LIMIT := 0
+LP_GATE_CELLS := $(BUILD)/checks_1250_lp/gates/cells.v
+LP_GATE_MODELS = rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_128x64.v $(LP_GATE_CELLS) tests/memory_gates_bind.sv
+LP_GATE_LOGS = $(foreach test,$(LP_GATE_TESTS),$(LP_GATES)/$(test).log)
+LP_GATE_TABLE = python3 scripts/memory_gates.py table --period $(LP_GATE_PERIOD) $(addprefix --pin ,$(LP_GATE_PINS)) \
+  --extra-limit $(LP_GATE_EXTRA_LIMIT)
+
+$(LP_GATE_CELLS): scripts/cell_models.py
+	mkdir -p $(@D)
+	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+$(LP_GATES)/bench.f: $(LP_GATE_SOURCE)/applied $(LP_GATE_MODELS) scripts/memory_gates.py
+	mkdir -p $(@D)
+	python3 scripts/memory_gates.py files $(LP_GATE_DESIGN) --moved $(LP_SOURCE) $(LP_GATE_SOURCE) \
+	  --add $(LP_GATE_MODELS) > $@.tmp
+	mv $@.tmp $@
+
+# The simulator's exit status ends the log
+$(LP_GATE_LOGS): $(LP_GATES)/%.log: $(LP_GATES)/bench.f
+	$(call memory_gate_sim,$<,$*,$(LP_GATE_PERIOD)) > $@.tmp 2>&1; echo "simulator exit $$?" >> $@.tmp
+	mv $@.tmp $@
+
+$(LP_GATES)/%.txt: $(LP_GATES)/%.log scripts/memory_gates.py
+	@$(call keep_if_passed,$@,$(LP_GATE_TABLE) --gates $<)
+
+$(LP_GATES)/summary.txt: $(LP_GATE_LOGS) scripts/memory_gates.py
+	@$(call keep_if_passed,$@,$(LP_GATE_TABLE) --all-tests-of $(LP_GATE_DESIGN) $(LP_GATE_LOGS))
+
+# Bank 1's read gate in every slice a cycle late, on a copy of the low-power
+# source. The case passes only when those read gates fail with missed reads.
+LP_GATE_CASE = $(LP_GATES)/cases/lp_read_gate_miss
+
+$(LP_GATE_CASE)/source/applied: $(LP_SOURCE)/applied tests/cases/lp_read_gate_miss.patch
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(LP_SOURCE)/rtl $(LP_SOURCE)/tb $(LP_SOURCE)/stonefish_zsd_1250_lp.json $(@D)/
+	patch -s -p1 -d $(@D) < tests/cases/lp_read_gate_miss.patch
+	touch $@
+
+$(LP_GATES)/cases/lp_read_gate_miss.txt: $(LP_GATE_CASE)/source/applied $(LP_GATE_CELLS)
+	@$(call expect_failure,$@,( $(CHECKS_MAKE) LP_GATES=$(LP_GATE_CASE) LP_GATE_SOURCE=$(LP_GATE_CASE)/source \
+	  LP_GATE_TESTS=workload $(LP_GATE_CASE)/workload.txt; \
+	  ! grep -Eq '^u_slice_[0-3]\.g_entry_bank\[1\]\.u_entry_bank\.u_read_gate +rclk .*FAIL: [0-9]+ missed' \
+	  $(LP_GATE_CASE)/workload.txt.out ))
+
+.PHONY: check-lp-gates check-lp-gates-case
+check-lp-gates: $(LP_GATES)/summary.txt $(foreach test,$(LP_GATE_TESTS),$(LP_GATES)/$(test).txt)
+	@cat $(LP_GATES)/summary.txt $(LP_GATES)/workload.txt
+check-lp-gates-case: $(LP_GATES)/cases/lp_read_gate_miss.txt
+
+# Power split of the low-power slice against the compact one, from their
+# sign-off power reports
+POWER_SPLIT_BASE = $(BUILD)/signoff/zsd_slice_1250_compact/power/instances.tsv
+POWER_SPLIT_LP = $(BUILD)/signoff/zsd_slice_1250_lp/power/instances.tsv
+POWER_SPLIT_GATES := 16
+
+$(BUILD)/checks_1250_lp/power_split.txt: $(wildcard $(POWER_SPLIT_BASE) $(POWER_SPLIT_LP)) scripts/power_split.py
+	@$(call require,$(POWER_SPLIT_BASE) $(POWER_SPLIT_LP))
+	mkdir -p $(@D)
+	@$(call keep_if_passed,$@,python3 scripts/power_split.py $(POWER_SPLIT_BASE) $(POWER_SPLIT_LP) \
+	  --memory-gates $(POWER_SPLIT_GATES))
+
+# A report without SRAM rows, against the compact slice's own
+$(BUILD)/checks_1250_lp/cases/power_split_no_macros.txt: $(wildcard $(POWER_SPLIT_BASE)) \
+  tests/cases/power_split_no_macros.tsv scripts/power_split.py
+	@$(call require,$(POWER_SPLIT_BASE))
+	@$(call expect_failure,$@,( python3 scripts/power_split.py $(POWER_SPLIT_BASE) tests/cases/power_split_no_macros.tsv \
+	  > $@.split 2>&1; result=$$?; cat $@.split; test $$result -eq 0 || ! grep -q 'no SRAM rows' $@.split ))
+
+.PHONY: power-split-lp check-power-split-case
+power-split-lp: $(BUILD)/checks_1250_lp/power_split.txt
+	@cat $<
+check-power-split-case: $(BUILD)/checks_1250_lp/cases/power_split_no_macros.txt
 
 endif

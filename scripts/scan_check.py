@@ -9,6 +9,8 @@ LINE = re.compile(r"scan (\d+) in ([01xz]+) out ([01xz]+)$")
 STITCH = re.compile(r"scan chain (\d+): (\d+) flops")
 SEGMENT = re.compile(r"scan chain (\d+): (\d+) spine flops behind (\S+)\s*$")
 SEGMENT_HEAD = re.compile(r"/scan_out\[(\d+)\]$")
+WATCHED = re.compile(r"memory clock (\S.*) watched$")
+RISES = re.compile(r"memory clock (\S.*): (\d+) rises in shift$")
 MINIMUM_CHECKED = 64
 
 
@@ -127,6 +129,34 @@ def judge(chain, length, inputs, outputs):
     return ""
 
 
+# Lines of the watches that tests/scan_memory_clocks.sv binds to the SRAM
+# clock pins: one when it starts and one with its count of rises at the end
+def memory_clocks(path, expected):
+    watched = set()
+    rises = {}
+    for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
+        line = line.strip()
+        if not line.startswith("memory clock"):
+            continue
+        match = WATCHED.match(line)
+        if match:
+            watched.add(match.group(1))
+            continue
+        match = RISES.match(line)
+        if not match:
+            raise CheckError(f"{path}:{number}: line not understood: {line}")
+        rises[match.group(1)] = int(match.group(2))
+    figure = f"{len(watched)} watched, {sum(rises.values())} rises in shift"
+    if len(watched) != expected:
+        return figure, f"{expected} pins must be watched"
+    if set(rises) != watched:
+        return figure, "a watch gave no count at the end"
+    risen = sorted(name for name, count in rises.items() if count)
+    if risen:
+        return figure, f"{len(risen)} pins rose, first {risen[0]}"
+    return figure, ""
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("log", type=pathlib.Path, nargs="?", help="simulation log")
@@ -137,6 +167,8 @@ def main():
                         help="add the spine flops that a report appends behind a chain of another report")
     parser.add_argument("--cycles-needed", action="store_true",
                         help="print the cycles that the simulation must run, and stop")
+    parser.add_argument("--memory-clocks", type=int, metavar="COUNT",
+                        help="SRAM clock pins that the simulation watches, none of which may rise in shift")
     arguments = parser.parse_args()
 
     if arguments.cycles_needed:
@@ -152,9 +184,12 @@ def main():
     try:
         lengths, parts = stitch_lengths(arguments.stitch, arguments.chains, arguments.add_segments)
         inputs, outputs = simulation(arguments.log, arguments.chains)
+        if arguments.memory_clocks is not None:
+            memory = memory_clocks(arguments.log, arguments.memory_clocks)
     except CheckError as error:
+        checks = arguments.chains + (arguments.memory_clocks is not None)
         print(f"scan check cannot run: {error}")
-        print(f"0 passed, {arguments.chains} failed")
+        print(f"0 passed, {checks} failed")
         sys.exit(1)
 
     passed = 0
@@ -168,7 +203,16 @@ def main():
         else:
             print(f"chain {chain:2d}: length {length:5d}{sum_text} {polarity:13s} pass")
             passed += 1
-    failed = arguments.chains - passed
+    checks = arguments.chains
+    if arguments.memory_clocks is not None:
+        checks += 1
+        figure, fault = memory
+        if fault:
+            print(f"memory clocks: {figure} FAIL: {fault}")
+        else:
+            print(f"memory clocks: {figure} pass")
+            passed += 1
+    failed = checks - passed
     print(f"{passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 

@@ -14,7 +14,18 @@ CHANNEL_MAX_UM = 12.0
 # synthesized netlist is held to 50% within two points. A derivative on
 # another outline gives its own bounds, and the die ratio, by option.
 SLICE_START_UTILIZATION = (48.0, 52.0)
+# Each memory clock gate is hung on the tree where its pin stands, outside
+# the macro's 1 um halo, and detailed placement moves it by a few rows at
+# most. Within 10 um its wire adds little to the pin's 25 fF, and the pin's
+# lead is the one that the tree set. A gate further off has been moved by
+# the placer after the tree.
+MEMORY_GATE_DISTANCE_UM = 10.0
+# The specification takes every SRAM at 3 mW or more for static drop
+SRAM_POWER_FLOOR_MW = 3.0
+SRAM_CELLS = ("fakeram_256x64", "fakeregfile_128x64")
 LINE = re.compile(r"^figure (\S+) (\S+) (\S+) (.+)$")
+ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
 
 class Missing(Exception):
@@ -59,6 +70,77 @@ class Figures:
         if len(values) != count:
             raise Missing(f"figure {name} of {level} at {stage} is '{' '.join(words)}'")
         return values
+
+
+# Toggles per second and duty of each pin in the sign-off run's workload,
+# by instance.pin. A later file stands over an earlier one.
+class Activity:
+    def __init__(self, paths):
+        self.values = {}
+        self.error = "" if paths else "no activity file given"
+        for path in paths:
+            if not path.is_file():
+                self.error = f"no activity file {path}"
+                return
+            for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
+                match = ACTIVITY.match(line.strip())
+                if match:
+                    try:
+                        rate, duty = float(match.group(2)), float(match.group(3))
+                    except ValueError:
+                        match = None
+                if match:
+                    self.values[match.group(1).replace("\\", "")] = (rate, duty)
+                elif line.startswith("set ") and "::so::activity(" in line:
+                    self.error = f"{path}:{number}: line not understood: {line.strip()[:80]}"
+                    return
+            if not self.values:
+                self.error = f"{path} gives no activity"
+                return
+
+    def pin(self, name):
+        if self.error:
+            raise Missing(self.error)
+        try:
+            return self.values[name]
+        except KeyError:
+            raise Missing(f"no activity of {name}")
+
+
+# Power of each instance from the sign-off run's power report, in W. A later
+# file stands over an earlier one.
+class Power:
+    def __init__(self, paths):
+        self.rows = {}
+        self.error = "" if paths else "no power report given"
+        for path in paths:
+            if not path.is_file():
+                self.error = f"no power report {path}"
+                return
+            lines = path.read_text(errors="replace").splitlines()
+            if not lines or lines[0].split("\t") != POWER_COLUMNS:
+                self.error = f"{path} does not start with the columns {' '.join(POWER_COLUMNS)}"
+                return
+            for number, line in enumerate(lines[1:], 2):
+                fields = line.split("\t")
+                try:
+                    self.rows[fields[0]] = (fields[1], float(fields[5]))
+                except (IndexError, ValueError):
+                    self.error = f"{path}:{number}: line not understood: {line[:80]}"
+                    return
+
+    def srams(self):
+        if self.error:
+            raise Missing(self.error)
+        return sorted(name for name, (cell, _) in self.rows.items() if cell in SRAM_CELLS)
+
+    def total_mw(self, instance):
+        if self.error:
+            raise Missing(self.error)
+        try:
+            return 1000.0 * self.rows[instance][1]
+        except KeyError:
+            raise Missing(f"no power of {instance}")
 
 
 def out_of_order(text):
@@ -155,6 +237,71 @@ def rows(figures, level, bounds):
                 return f"insertion {low:.1f} to {high:.1f} ps, skew {high - low:.1f} ps, {count:.0f} flops", "none", None
             yield f"{clock} insertion delay and skew, {label}", latest, latency
 
+    if level == "zsd_slice" and bounds.memory_clock_pins:
+        yield from memory_rows(figures, level, bounds)
+
+
+# Memory clock gates on the routed slice and SRAM power in the sign-off run
+def memory_rows(figures, level, bounds):
+    activity = Activity(bounds.activity)
+    power = Power(bounds.power)
+    prefix = "memory_clock:"
+    pins = sorted(key[2][len(prefix):] for key in figures.values if key[:2] == (level, "final") and key[2].startswith(prefix))
+
+    def count():
+        found = figures.number(level, "final", "memory_clock_pins")
+        return f"{found:.0f} on {figures.number(level, 'final', 'srams'):.0f} SRAMs", \
+            f"{bounds.memory_clock_pins}", found == bounds.memory_clock_pins and len(pins) == found
+    yield "memory clock pins", "final", count
+
+    for pin in pins:
+        def gate(pin=pin):
+            words = figures.text(level, "final", prefix + pin).split()
+            if len(words) != 3:
+                raise Missing(f"figure {prefix + pin} is '{' '.join(words)}'")
+            cell, instance, distance = words
+            limit = f"clock gate within {bounds.memory_gate_distance:g} um"
+            if cell == "none":
+                return "not driven", limit, False
+            try:
+                distance = float(distance)
+            except ValueError:
+                raise Missing(f"distance of {instance} is '{distance}'")
+            text = f"{cell} {instance} at {distance:.1f} um"
+            if not cell.startswith("ICG"):
+                return f"{text}, not a clock gate", limit, False
+            _, enable_duty = activity.pin(f"{instance}.ENA")
+            clock_rate, _ = activity.pin(f"{instance}.CLK")
+            gated_rate, _ = activity.pin(f"{instance}.GCLK")
+            if clock_rate <= 0:
+                raise Missing(f"{instance}.CLK does not toggle in the workload")
+            text += f", enable high {100 * enable_duty:.1f}%, clocked in {100 * gated_rate / clock_rate:.1f}% of cycles"
+            return text, limit, distance <= bounds.memory_gate_distance
+        yield f"memory clock {pin}", "final", gate
+
+    # Every SRAM of the layout and of the report
+    def sram_names():
+        names = set(power.srams())
+        names.update(pin.rpartition("/")[0] for pin in pins)
+        return sorted(names)
+    try:
+        names = sram_names()
+    except Missing as error:
+        names = []
+        failure = str(error)
+    else:
+        failure = "no SRAM in the power report or the layout"
+    if not names:
+        def none():
+            raise Missing(failure)
+        yield "SRAM power", "signoff", none
+    for name in names:
+        def sram(name=name):
+            value = power.total_mw(name)
+            floor = bounds.sram_power_floor
+            return f"{value:.2f} mW", f"at least {floor:g} mW", value >= floor
+        yield f"SRAM power {name}", "signoff", sram
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
@@ -166,6 +313,17 @@ def main():
                         help="bounds of the slice die's width over its height, which is not judged without them")
     parser.add_argument("--channel-max", type=float, default=CHANNEL_MAX_UM, metavar="UM",
                         help="widest channel between the slices of a row")
+    parser.add_argument("--memory-clock-pins", type=int, metavar="COUNT",
+                        help="memory clock pins of the slice, each of which must be driven by a clock gate; "
+                             "without it the gates and the SRAM power are not judged")
+    parser.add_argument("--memory-gate-distance", type=float, default=MEMORY_GATE_DISTANCE_UM, metavar="UM",
+                        help="farthest that a memory clock gate may stand from its pin")
+    parser.add_argument("--activity", type=pathlib.Path, action="append", default=[], metavar="FILE",
+                        help="activity of the sign-off run's workload, as Tcl settings of ::so::activity")
+    parser.add_argument("--power", type=pathlib.Path, action="append", default=[], metavar="FILE",
+                        help="power of each instance in the sign-off run, as a table of tab-separated columns")
+    parser.add_argument("--sram-power-floor", type=float, default=SRAM_POWER_FLOOR_MW, metavar="MW",
+                        help="least power of each SRAM")
     arguments = parser.parse_args()
     figures = Figures(arguments.figures)
 
