@@ -29,21 +29,19 @@ set_load 5 [all_outputs]
 
 # Port budgets
 # Every input comes from a spine register in the band beside the slice's north
-# edge and every output goes to one. The compact top keeps the grade's
-# budgets on every functional pin: timed flat with the routed compact slice
-# on the first compact tops, the link inputs reached the pins within 295 ps,
-# the weight rows within 262 ps, the configuration port within 267 ps and the
-# reset within 244 ps, all under their 300 ps, once every input port buffer
-# stood at its pin. On the output side the spine needed at most 225 ps after
-# a slice pin, 5 ps past the 220 ps that outputs get, only where hold buffers
-# from the repair at global routing lengthened its paths, and the compact
-# top leaves that repair to the routed stage. The least input delay is the
-# fast corner's clock-to-output of 40 ps less 30 ps of port skew.
-# The scan pins' budgets come from the routed compact top as in the grade.
-# scan_in arrives within 393 ps of the 500 ps that it gets. The spine's
-# segment heads need up to 26.8 ps of hold after a scan_out pin, past the
-# grade's 20 ps, so scan_out is held 40 ps past the clock here. Its -max
-# stays with the other outputs.
+# edge and every output goes to one. The low-power top keeps the compact
+# top's budgets on every functional pin. Timed flat with the routed
+# low-power slice, its link inputs reached the pins within 289 ps, the weight
+# rows within 270 ps, the configuration port within 252 ps and the reset
+# within 252 ps, all under their 300 ps. On the output side the spine needed
+# at most 175 ps after a slice pin, under the 220 ps that outputs get. The
+# least input delay is the fast corner's clock-to-output of 40 ps less 30 ps
+# of port skew.
+# The scan pins' budgets come from the routed low-power top. scan_in arrives
+# within 355 ps of the 500 ps that it gets. The spine's segment heads need no
+# hold after a scan_out pin there (14.5 ps to spare at the pin), and scan_out
+# stays held 40 ps past the clock, as in the compact slice. Its -max stays
+# with the other outputs.
 source /opt/signoff/sdc.tcl
 set clock_side [at_mean_arrival clk]
 set link_budget 300

@@ -14,7 +14,10 @@ runs of a copy of the testbench with a monitor on the resets. Cases M1 to M3
 were worked through the plan for spare cells and a metal-only change of the
 1.25 GHz grade, before its layouts were built again. Cases C1 to C4 were
 worked through the plan of the grade's compact outline, from its area
-arithmetic, geometry and budgets, before its layouts were built. The last column
+arithmetic, geometry and budgets, before its layouts were built. Cases P1 to
+P5 were worked through the plan for the grade's power recovery, from the
+released grade's RTL, tree hooks and records and the memory views' Liberty,
+before its RTL change was written. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers the case.
 
 .. list-table::
@@ -351,6 +354,81 @@ names the testbench run (``+test=NAME``) or the flow run that covers the case.
      - Placed and global-routed slice record with the congestion map of the
        strip (``runs/zsd_slice_1250_compact_floorplan.rst``)
 
+   * - P1
+     - The grade's tree hooks give each SRAM clock pin a buffer of its own on
+       the ungated tree, for its lead. Kept as they are, a memory clock gate
+       would drive nothing and the power would stay at 73 mW. Left to the
+       tree builder as an ordinary sink, the gate would put its pin about
+       80 ps behind the registers at FF in place of 39 to 46 ps ahead, and
+       some 300 entry-bank inputs a slice would fall from +17 ps of hold to
+       between -55 and -100 ps.
+     - high
+     - ``flow/zsd_slice_1250_lp/tree_prepare.tcl`` takes the sixteen gates'
+       clock inputs off ``clk`` before the tree, and ``tree_repair.tcl``
+       feeds each gate from a lead buffer hung where the compact slice hangs
+       its SRAM's own, moved up the tree while the pin's inputs have under
+       15 ps of hold. The plan put the gate itself in the buffer's place. The
+       first slice built that way missed sign-off's port skew (49 ps against
+       40 ps), because the gate's 5.9 fF clock pin slowed the subtrees of the
+       nets that took one, so the buffer stays in front of the gate.
+     - The tree log, which lists all sixteen pins with their gate, buffer,
+       level and input hold; sign-off ``slack`` at FF and ``clocks`` of
+       ``zsd_slice_1250_lp`` (``runs/zsd_slice_1250_lp_closure.rst``)
+   * - P2
+     - The wrapper's ``ICGx1`` on a 25 fF SRAM clock pin gives about 229 ps
+       of slew at TT, against sign-off's 60 ps at clock pins, and 186 ps of
+       delay at SS. Its enable is then checked about 190 ps before the port
+       enable at the macro, still about 65 ps before with a strong gate, and
+       ``bank_read[b]``, which carries 7.6 of the 10.8 mW, is decided late in
+       its cycle across the slice.
+     - high
+     - Each memory gate is an ``ICGx8DC`` (25 to 28 ps at TT on the routed
+       slice). The enables had at least 161 ps of setup at the macros of the
+       routed compact slice, so every gate, ``bank_read[b]``'s too, takes the
+       port's own enable, and no covering enable is needed.
+     - Placed timing with the gate enables as a path class of their own
+       (least 186.7 ps with ideal clocks, 47.6 ps after the tree); sign-off
+       ``electrical`` and ``slack``; ``make check-lp-gates``, the bench on
+       the RTL with an assertion at every SRAM that its clock rises exactly
+       in the cycles of its port's enable, seen failing on
+       ``tests/cases/lp_read_gate_miss.patch`` (``make check-lp-gates-case``)
+   * - P3
+     - A top goal of 285 mW (four slices at 63 mW and the compact spine's
+       32.7 mW) fails at slices of 62.8 mW and a spine of 34.1 mW, because
+       the spine has read 32.7 to 35.5 mW for the same RTL. A ``macro_mw``
+       top-up is added to every instance of a macro, so 0.1 mW short in one
+       weight bank adds 0.8 mW to the slice.
+     - medium
+     - The goals are 63.5 mW a slice and 290 mW at the top. Each SRAM is held
+       to 3 mW from the power report, with any top-up inside the goal; none
+       is needed.
+     - Sign-off ``goals`` of both low-power levels; the targets check of
+       ``make check-lp``, which lists each SRAM against 3 mW
+   * - P4
+     - Gated on a lane's valid, the spine's egress register would keep a
+       lane's last pair in ``mac_value`` after the slice's own register
+       loads zero, so the MAC array would add it every cycle, and it would
+       miss the first reset edge. It loads in 87 to 100% of cycles, so a gate
+       would save at most about 13% of its clock power.
+     - medium
+     - The egress register stays ungated, since it loads in about 88% of the
+       workload's cycles. The two register groups that are gated (the input
+       buffer's entries and the slot fields written at an allocation) are
+       clocked in every cycle and loaded in about one in nine, and their
+       gates open in every core reset cycle as well.
+     - ``runs/zsd_slice_1250_lp_power.rst``; the bench's idle-lane and reset
+       runs on the netlists (sign-off ``gatesim``); the four-state reset
+       simulation of ``make check-lp``
+   * - P5
+     - Nothing tests that the memory gates stay closed in shift: equivalence
+       compares only with ``scan_en`` low, the bench never raises it, and
+       sign-off sets aside mutants that show only in scan mode.
+     - low
+     - The scan shift simulation of the low-power levels asserts that no
+       SRAM clock pin rises while ``scan_en`` is high.
+     - ``make check-lp`` scan check, seen failing on a netlist whose gates
+       lose the ``scan_en`` term (``make check-lp-cases``)
+
 Cases that were suspected and not shown are left to the design and are tested
 where they can be: a core reset between a token's two beats (``core_reset``),
 ``act_last`` held at 0 (``regs``, through ``PROTO_ERR``), an AHB reset during a
@@ -508,3 +586,17 @@ as the rows above explain), the queue's last place written on every claim
 (never read, as above), and one window entry written in cycles without a
 block. That entry lies at or past the write pointer, so the next block writes
 it again before any lane may read it.
+
+On the low-power derivative (``eco/lp_1250.patch`` on the metal revision,
+bench unchanged), the slice's draw catches 28 of 30 and 17 of 20, with
+survivors of the kinds above (a staging window end, the claim queue's places,
+an egress gate's reset term and ``weight_write``'s reset). The top's draw catches 27 of 30 and 20 of
+20. Its survivors are ``rows_after`` (row above), a compaction step's
+distance bit on the select of ``step_distance``, which was not analysed and
+stands as a miss, and ``ce_in`` of one weight bank stuck at 1. That bank is
+then read in every cycle, and the lane takes the row only when it issues, so
+nothing at the ports changes. ``make check-lp-gates`` catches the last one,
+since its assertion sees the port enable high in cycles in which the gate,
+which keeps the port's own enable, gives no clock edge
+(``runs/stonefish_zsd_1250_lp_closure.rst``). The testbench stays as it is
+in this release, so sign-off still counts both as survivors.

@@ -424,6 +424,29 @@ past ``clk`` in place of 20 ps, which only the spine sees. ``make
 handoff-compact`` writes its views into ``build/handoff_1250_compact`` with
 the grade's file names, and the manifest's notes name the outline.
 
+Low-power derivative
+--------------------
+
+The compact outline also comes with its memory clocks gated, as levels
+``zsd_slice_1250_lp`` and ``stonefish_zsd_1250_lp``. It takes the compact's
+place on the chip unchanged: the same die, ports, pins, pin order, bump table,
+budgets outside the block and scan chains, which sign-off's frozen check
+holds to the compact layouts. Each SRAM clock pin has a gate of its own,
+opened only in the cycles in which its port is used, and the input buffer's
+entries and the slot fields written at an allocation are gated as well. In
+the bench's workload the slice takes 59.3 mW and the top 269.2 mW, against
+73.1 and 325.1 mW for the compact outline. Most of that saving is the
+memory views' charge for every clock edge, which a compiled SRAM that stops
+its own clock on a low chip enable would not show, so the chip should count
+on the standard cells' share (about 3 mW a slice) and take the SRAMs' from
+its own memories' views.
+
+In shift mode the memory gates stay closed, so shifting neither writes nor
+clocks an SRAM, and a test that needs the SRAMs clocked in shift cannot have
+it. Capture and functional mode are unchanged. ``make handoff-lp`` builds its
+layouts and views and writes them into ``build/handoff_1250_lp`` with the
+grade's file names, and the manifest's notes name the derivative.
+
 Open items
 ----------
 
@@ -488,6 +511,9 @@ and the following are known and left as they are:
   and no rule was found that predicts which shifts fail, so a change to the
   slice's grid or macro places must be routed again before it is kept
   (``runs/zsd_slice_1250_compact_floorplan.rst``).
+- The low-power top's least slice budget margin is 10.9 ps
+  (``u_slice_0/in_data[85]``), and flat timing across both levels keeps
+  +9.3 ps of setup at SS (``runs/stonefish_zsd_1250_lp_closure.rst``).
 
 What software does after a core reset
 -------------------------------------

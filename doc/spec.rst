@@ -1239,12 +1239,129 @@ is left for the logic above and beside them. The weight banks' views give
 3.2 mW each, about what this estimate takes, and the measured drop is given in
 the previous section.
 
+Low-power derivative of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact slice spends most of its power in its SRAMs. The kit's memory
+views charge 1.345 pJ for every rising and every falling clock edge, whatever
+the enables, so each of a slice's sixteen SRAM clock pins (eight weight-bank
+``clk``, four entry-bank ``wclk`` and four ``rclk``) takes 3.36 mW at
+1.25 GHz whether its port is used or not. The derivative
+``zsd_slice_1250_lp`` and ``stonefish_zsd_1250_lp`` stops each of those
+clocks in the cycles in which its port does nothing. It is the compact
+outline's design with ``eco/lp_1250.patch`` applied after the metal patch,
+laid out on the compact outline with the same die, macro places, pins, pin
+order, M6 straps, bump table and spare rule. The ``[frozen]`` tables of both
+levels hold ``ports``, ``pins``, ``pin_order`` and ``outline`` to the compact
+layouts, so a chip can take the derivative in the compact outline's place.
+Nothing seen at the ports changes: ``ID`` reads 0x5A5D0208,
+``STEAL_THRESHOLD`` resets to 8 and a token's first pair leaves after 13
+cycles.
+
+Each memory clock pin has a gate of its own, ``zsd_memory_clock_gate``, whose
+enable is the port's own enable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock pin
+     - gate enable
+     - used in the workload (slice 0)
+   * - entry bank ``wclk``
+     - ``row_write``
+     - 87.3% of cycles
+   * - entry bank ``rclk``
+     - ``bank_read[b]``
+     - 43.6%
+   * - weight bank ``clk``
+     - ``fire || weight_write``
+     - 94.6%
+
+The gate is the kit's ``ICGx8DC``. The wrapper's ``ICGx1`` would give about
+230 ps of slew at TT on the macro's 25 fF clock pin, and ``ICGx5`` about
+50 ps, too near the 60 ps that sign-off allows at a clock pin. On the routed
+slice ``ICGx8DC`` gives the pins 24.8 to 27.9 ps at TT, standing 2.4 to
+5.1 um from them. Its enable is checked at the gate, about one gate delay
+before the port enable is checked at the macro, and with the gate's own
+setup. The enables had at least 161 ps of setup slack at the macros of the
+routed compact slice, so even ``bank_read[b]``, which is decided late in its
+cycle from the claim queue and the eight lanes' requests, drives its gate
+directly and no covering enable is needed. On the placed slice with ideal
+clocks the gate enables are a path class of their own with at least
+186.7 ps, and after the tree, with each gate's lead, at least 47.6 ps
+(``runs/zsd_slice_1250_lp_closure.rst``).
+
+In shift mode the memory gates stay closed. Their enable is the port enable
+with ``scan_en`` low, and their test enable is tied low, unlike every other
+clock gate of the design. Shifting then writes no SRAM and spends no memory
+clock power. The project's scan shift simulation of the low-power levels
+checks that no SRAM clock pin rises while ``scan_en`` is high. In shift the
+SRAM pins are therefore untimed, and CI's check of the placed slice accepts
+them, and only them, as unclocked or unconstrained in that mode.
+
+The tree hooks keep the compact slice's clock lead. Every SRAM input asks for
+50 ps of hold, and the entry banks' write clocks arrive 39 to 46 ps ahead of
+the registers at FF. A gate left to the tree builder as an ordinary sink would
+put its pin about 80 ps behind them instead. So ``tree_prepare.tcl`` takes the
+sixteen gates' clock inputs off ``clk`` before the tree is built, and
+``tree_repair.tcl`` feeds each gate from a lead buffer of its own, hung where
+the compact slice hangs its SRAM's buffer and moved up the tree while the
+pin's inputs have under 15 ps of hold slack. Gate and buffer stand beside the
+pin. The gate's clock input (5.9 fF) is six times a buffer's, and hung on the
+tree directly it slowed every subtree below a net that took one. The first
+slice built that way missed sign-off's port skew (49 ps at SS against 40 ps),
+so the buffer stays and the tree's loads are the compact slice's.
+
+Two groups of registers are gated as well, where the power report shows them
+clocked in every cycle and loaded in few (``runs/zsd_slice_1250_lp_power.rst``).
+The input buffer's eight entries (1,256 flops, 1.8 mW at their clock pins)
+are written in about one cycle in nine of the workload, and each gets a gate
+that opens in the cycle that writes it. The slot table's tag, first row and
+age bits (360 flops) change only at an allocation, and share one gate that
+opens with ``alloc_valid``. Both gates open during a core reset as well. The
+claim queue's entries, loaded in about a fifth of the cycles, are left as
+they are, because a gate would save about 0.2 mW and their enable is decided
+late in its cycle. The lanes' buffers and egress registers and the staging
+window are gated already, and the spine's egress register loads in about 88%
+of cycles and must clear from the first reset edge, so it stays ungated.
+
+The saving is the model's. The kit's views charge every clock edge, so the
+gated SRAM clocks show their full 3.36 mW a pin for every cycle that they
+stop. A compiled SRAM usually stops its own clock when its chip enable is low,
+and in silicon the memory share of the saving would be smaller: the macro's
+clock input and the leaf of the tree. Each SRAM is still taken at no less than
+the specification's 3 mW for the drop, and the power report gives every
+instance more than that (targets check of ``make check-lp``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power, compact
+     - power, low-power
+     - of the saving in the SRAMs
+     - run
+   * - slice
+     - 73.1 mW
+     - 59.3 mW (goal 63.5)
+     - 10.8 of 13.8 mW
+     - slice sign-off, ``runs/zsd_slice_1250_lp_power.rst``
+   * - top, slices included
+     - 325.1 mW
+     - 269.2 mW (goal 290)
+     - 4 x 10.8 mW
+     - top sign-off, ``runs/stonefish_zsd_1250_lp_closure.rst``
+
+The static drop falls with the power, to 0.16% in the slice and 1.72% at the
+top, 1.88% together.
+
 Test
 ----
 
 Full scan uses the kit's scan flip-flops, with eight chains in each slice and
 eight in the spine (seven in ``clk``, one in ``hclk``), 40 in all, each brought
-to the top's pins. Every clock gate has its test enable on ``scan_en``.
+to the top's pins. Every clock gate has its test enable on ``scan_en``, but
+for the low-power derivative's memory clock gates, which stay closed in shift.
 Synchronizers are behind ``zsd_sync`` and ``zsd_reset_sync``, and ``test_mode``
 bypasses the reset synchronizers so that the tester drives the reset from the
 pin. Shift runs at 100 MHz.

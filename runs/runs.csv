@@ -101,3 +101,10 @@ compact-slice-signoff-4,zsd_slice_1250_compact,sign-off,61.7,0,15.2,,0,3942,9717
 compact-top-route-4,stonefish_zsd_1250_compact,GDS,33.0,0,11.0,16,0,,971746d
 release-1.4-036d158-slice-compact,zsd_slice_1250_compact,sign-off,61.7,0,15.2,82,0,3942,036d158
 release-1.4-036d158-top-compact,stonefish_zsd_1250_compact,sign-off,31.7,0,10.0,16,0,6248,036d158
+lp-slice-route-1,zsd_slice_1250_lp,GDS,27.3,0,11.1,,0,4039,uncommitted (gates hung on the tree)
+lp-slice-signoff-1,zsd_slice_1250_lp,sign-off,36.6,0,9.7,,0,4053,uncommitted (port skew 49.2 ps failed)
+lp-slice-route-2,zsd_slice_1250_lp,GDS,38.8,0,15.1,,0,3968,uncommitted (lead buffers in front of the gates)
+lp-slice-route-3,zsd_slice_1250_lp,GDS,38.7,0,2.5,196,0,3957,cff0361
+lp-slice-signoff-3,zsd_slice_1250_lp,sign-off,46.6,0,10.4,196,0,3971,cff0361
+lp-top-route-1,stonefish_zsd_1250_lp,GDS,19.3,0,10.8,29,0,6190,cff0361
+lp-top-signoff-1,stonefish_zsd_1250_lp,sign-off,26.4,0,12.8,29,0,6193,cff0361

@@ -47,6 +47,22 @@ stonefish_zsd_1250_compact,setup_slack_ns,0.031724
 stonefish_zsd_1250_compact,synth_cells,21505
 stonefish_zsd_1250_compact,timed_endpoints,48444
 stonefish_zsd_1250_compact,wire_length_um,717757
+stonefish_zsd_1250_lp,bench_cycles,3395
+stonefish_zsd_1250_lp,bench_first_pair_latency_cycles,13
+stonefish_zsd_1250_lp,bench_pairs_per_kcycle,31934
+stonefish_zsd_1250_lp,cell_area_um2,6193.16
+stonefish_zsd_1250_lp,core_area_um2,13644.8
+stonefish_zsd_1250_lp,die_area_um2,85072.3
+stonefish_zsd_1250_lp,excepted_endpoints,656
+stonefish_zsd_1250_lp,exceptions,16
+stonefish_zsd_1250_lp,hold_slack_ns,0.012823
+stonefish_zsd_1250_lp,max_delays_ns,10.8
+stonefish_zsd_1250_lp,period_ns,0.8
+stonefish_zsd_1250_lp,power_mw,269.165
+stonefish_zsd_1250_lp,setup_slack_ns,0.026449
+stonefish_zsd_1250_lp,synth_cells,21545
+stonefish_zsd_1250_lp,timed_endpoints,48444
+stonefish_zsd_1250_lp,wire_length_um,723277
 stonefish_zsd_1250_metal,bench_cycles,3395
 stonefish_zsd_1250_metal,bench_first_pair_latency_cycles,13
 stonefish_zsd_1250_metal,bench_pairs_per_kcycle,31934
@@ -124,6 +140,21 @@ zsd_slice_1250_compact,setup_slack_ns,0.061744
 zsd_slice_1250_compact,synth_cells,20829
 zsd_slice_1250_compact,timed_endpoints,25294
 zsd_slice_1250_compact,wire_length_um,229828
+zsd_slice_1250_lp,bench_cycles,3395
+zsd_slice_1250_lp,bench_first_pair_latency_cycles,13
+zsd_slice_1250_lp,bench_pairs_per_kcycle,31934
+zsd_slice_1250_lp,cell_area_um2,3971.29
+zsd_slice_1250_lp,core_area_um2,16557
+zsd_slice_1250_lp,die_area_um2,16755.3
+zsd_slice_1250_lp,excepted_endpoints,0
+zsd_slice_1250_lp,exceptions,2
+zsd_slice_1250_lp,hold_slack_ns,0.010366
+zsd_slice_1250_lp,period_ns,0.8
+zsd_slice_1250_lp,power_mw,59.269
+zsd_slice_1250_lp,setup_slack_ns,0.0466
+zsd_slice_1250_lp,synth_cells,20934
+zsd_slice_1250_lp,timed_endpoints,24416
+zsd_slice_1250_lp,wire_length_um,236291
 zsd_slice_1250_metal,bench_cycles,3395
 zsd_slice_1250_metal,bench_first_pair_latency_cycles,13
 zsd_slice_1250_metal,bench_pairs_per_kcycle,31934
