@@ -69,7 +69,7 @@ signoff-stonefish_zsd_1250_compact: signoff-zsd_slice_1250_compact final-stonefi
 signoff-lp: signoff-zsd_slice_1250_lp signoff-stonefish_zsd_1250_lp
 	$(MAKE) --no-print-directory check-lp
 
-signoff-zsd_slice_1250_lp: final-zsd_slice_1250_lp views-zsd_slice_1250_lp final-zsd_slice_1250_compact
+signoff-zsd_slice_1250_lp: final-zsd_slice_1250_lp views-zsd_slice_1250_lp final-zsd_slice_1250_compact views-zsd_slice_1250_compact
 	signoff run signoff/zsd_slice_1250_lp.toml --release --out $(BUILD)/signoff/zsd_slice_1250_lp
 
 signoff-stonefish_zsd_1250_lp: signoff-zsd_slice_1250_lp final-stonefish_zsd_1250_lp final-stonefish_zsd_1250_compact
@@ -85,7 +85,8 @@ RELEASED_LAYOUT_RECORDS := runs/layouts_1125.txt runs/layouts_1250.txt runs/layo
 .PHONY: released-layouts
 released-layouts:
 	$(MAKE) --no-print-directory views-zsd_slice final-zsd_slice final-stonefish_zsd eco-zsd_slice eco-stonefish_zsd
-	$(MAKE) --no-print-directory final-zsd_slice_1250 final-stonefish_zsd_1250 metal-zsd_slice_1250 metal-stonefish_zsd_1250
+	$(MAKE) --no-print-directory views-zsd_slice_1250 final-zsd_slice_1250 final-stonefish_zsd_1250 \
+	  metal-zsd_slice_1250 metal-stonefish_zsd_1250
 	$(MAKE) --no-print-directory $(foreach level,$(COMPACT_LEVELS),final-$(level) views-$(level))
 	mkdir -p $(BUILD)/released
 	grep -h '^[0-9a-f]\{64\}  build/' $(RELEASED_LAYOUT_RECORDS) | sort -u > $(BUILD)/released/layouts.sha256
