@@ -2010,6 +2010,10 @@ module stonefish_zsd_tb;
     repeat (150) @(posedge clk);
     set_steal(-1, 1'b1);
     repeat (150) @(posedge clk);
+
+    // Pushes in the cycle of a claim, at every queue depth
+    wait_quiet();
+    test_claim_push();
   endtask
 
   // A token reaches a slice's claim queue in the cycle that a lane claims its
