@@ -75,7 +75,7 @@ diff --git a/tb/stonefish_zsd_tb.sv b/tb/stonefish_zsd_tb.sv
    endfunction
  
    function automatic void drive_activations(input bit taken);
-@@ -2569,8 +2586,11 @@
+@@ -2591,8 +2608,11 @@
    // A threshold of 0 to 4 leaves a slice as it was, cycle for cycle. The
    // same traffic after a core reset must give FROZEN_SIGNATURE, which this
    // run printed on the frozen slice RTL under rtl/, where a write to the
@@ -83,12 +83,12 @@ diff --git a/tb/stonefish_zsd_tb.sv b/tb/stonefish_zsd_tb.sv
 +  // register's address changes nothing. The reset value 8 must give
 +  // RESET_SIGNATURE, which this run printed on the threshold change's RTL
 +  // before the metal revision, with 8 written.
-   localparam logic [31:0] FROZEN_SIGNATURE = 32'h52F5_C7CC;
-+  localparam logic [31:0] RESET_SIGNATURE = 32'h803E_0116;
+   localparam logic [31:0] FROZEN_SIGNATURE = 32'h54ED_1318;
++  localparam logic [31:0] RESET_SIGNATURE = 32'hFBF5_9EA5;
  
    task automatic threshold_signature(input int value);
      bit [31:0] saved_state;
-@@ -2603,10 +2623,12 @@
+@@ -2625,10 +2645,12 @@
      signature_armed = 1'b0;
      random_state = saved_state;
  
@@ -105,7 +105,7 @@ diff --git a/tb/stonefish_zsd_tb.sv b/tb/stonefish_zsd_tb.sv
    endtask
  
    function automatic int splits_total();
-@@ -2617,16 +2639,112 @@
+@@ -2639,16 +2661,112 @@
      return total;
    endfunction
  
@@ -126,9 +126,9 @@ diff --git a/tb/stonefish_zsd_tb.sv b/tb/stonefish_zsd_tb.sv
 +
 +  // The first transfer after a core reset reads ID, and the weights are loaded again
 +  task automatic after_core_reset();
-+    @(posedge clk);
++    @(core_edge_done);
 +    while (rst_n !== 1'b1 || core_rise_edges <= 4)
-+      @(posedge clk);
++      @(core_edge_done);
 +    set_transfer(0, ID_ADDRESS, 1'b0, '0);
 +    ahb_run(1);
 +    check_transfer(0, 1'b0);
@@ -158,7 +158,7 @@ diff --git a/tb/stonefish_zsd_tb.sv b/tb/stonefish_zsd_tb.sv
 +    for (int delay = 0; delay < 16; delay++) begin
 +      set_transfer(0, BROADCAST_WINDOW + 4 * THRESHOLD_ADDRESS, 1'b1, 32'h0);
 +      ahb_post(1);
-+      repeat (delay) @(posedge clk);
++      repeat (delay) @(core_edge_done);
 +      core_reset_pulse(0.3375 * period_ns, 12.0 * period_ns);
 +      wait (ahb_completed == ahb_requested);
 +      after_core_reset();
@@ -168,9 +168,9 @@ diff --git a/tb/stonefish_zsd_tb.sv b/tb/stonefish_zsd_tb.sv
 +    // A write of 0 offered from the rise of rst_n on, which gets ERROR until
 +    // the register file sees the core out of reset. The first OKAY applies.
 +    core_reset_pulse(0.3375 * period_ns, 12.0 * period_ns);
-+    @(posedge clk);
++    @(core_edge_done);
 +    while (rst_n !== 1'b1)
-+      @(posedge clk);
++      @(core_edge_done);
 +    attempts = 0;
 +    do begin
 +      set_transfer(0, BROADCAST_WINDOW + 4 * THRESHOLD_ADDRESS, 1'b1, 32'h0);

@@ -1,10 +1,9 @@
 Testbench runs of the steal threshold, the late change, and the bench lists that run them
 
 diff --git a/tb/stonefish_zsd_tb.sv b/tb/stonefish_zsd_tb.sv
-index bc8913d..956ffa8 100644
 --- a/tb/stonefish_zsd_tb.sv
 +++ b/tb/stonefish_zsd_tb.sv
-@@ -215,6 +215,22 @@ module stonefish_zsd_tb;
+@@ -215,6 +215,22 @@
    bit expect_proto_err = 1'b0;
    bit steal_en [SLICES];
    longint steal_known_since [SLICES];
@@ -27,7 +26,7 @@ index bc8913d..956ffa8 100644
    localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
  
    longint measure_from = NEVER;
-@@ -353,6 +369,10 @@ module stonefish_zsd_tb;
+@@ -353,6 +369,10 @@
        if (latency_armed && latency_beat < 0)
          latency_beat = cycle;
        token_deal[tag] = tokens_in_flight == 0 && deal_known ? deal_next : -1;
@@ -38,7 +37,7 @@ index bc8913d..956ffa8 100644
        deal_latest = tag;
        deal_latest_open = 1'b1;
        deal_known = 1'b0;
-@@ -408,6 +428,11 @@ module stonefish_zsd_tb;
+@@ -408,6 +428,11 @@
      return 1'b0;
    endfunction
  
@@ -50,7 +49,7 @@ index bc8913d..956ffa8 100644
    // Pairs, collected by slice and slot until the slot's done report
  
    function automatic void clear_set(input int slice, input int slot);
-@@ -457,6 +482,8 @@ module stonefish_zsd_tb;
+@@ -457,6 +482,8 @@
        end
        pair_last[slice][slot] = cycle;
        pair_lanes[slice][slot][lane % LANES] = 1'b1;
@@ -59,7 +58,7 @@ index bc8913d..956ffa8 100644
      end
    endfunction
  
-@@ -603,12 +630,35 @@ module stonefish_zsd_tb;
+@@ -603,12 +630,35 @@
          if (lanes_used != 1)
            fail($sformatf("tag %0d used %0d lanes of slice %0d with STEAL_EN 0", tag, lanes_used, slice));
        end else if (token_spread[tag]) begin
@@ -97,7 +96,7 @@ index bc8913d..956ffa8 100644
      if (order_check && pair_count[slice][slot] > 0)
        check_order(slice, slot, tag);
      check_report_delay(slice, slot, tag);
-@@ -717,6 +767,9 @@ module stonefish_zsd_tb;
+@@ -717,6 +767,9 @@
      for (int slice = 0; slice < SLICES; slice++) begin
        steal_en[slice] = 1'b1;
        steal_known_since[slice] = cycle;
@@ -107,7 +106,7 @@ index bc8913d..956ffa8 100644
      end
      pairs_since_reset = 0;
      tokens_since_reset = 0;
-@@ -1232,6 +1285,35 @@ module stonefish_zsd_tb;
+@@ -1250,6 +1303,35 @@
      end
    endtask
  
@@ -143,7 +142,7 @@ index bc8913d..956ffa8 100644
    // Sequences
  
    task automatic do_wait_ready();
-@@ -1375,6 +1457,7 @@ module stonefish_zsd_tb;
+@@ -1393,6 +1475,7 @@
      COMMAND_RECOVER,
      COMMAND_DENSE,
      COMMAND_ALONE,
@@ -151,7 +150,7 @@ index bc8913d..956ffa8 100644
      COMMAND_TOKEN
    } command_t;
  
-@@ -1411,6 +1494,7 @@ module stonefish_zsd_tb;
+@@ -1429,6 +1512,7 @@
          COMMAND_RECOVER: do_recover_core();
          COMMAND_DENSE: do_send_dense_groups(command_number);
          COMMAND_ALONE: do_send_alone(command_token);
@@ -159,7 +158,7 @@ index bc8913d..956ffa8 100644
          default: command_token = token_with(command_number, command_flag, command_first, command_last);
        endcase
        command_completed++;
-@@ -1472,6 +1556,12 @@ module stonefish_zsd_tb;
+@@ -1490,6 +1574,12 @@
      run_command(COMMAND_STEAL);
    endtask
  
@@ -172,15 +171,15 @@ index bc8913d..956ffa8 100644
    task automatic wait_quiet(input int limit = 6000);
      command_number = limit;
      run_command(COMMAND_QUIET);
-@@ -2392,6 +2482,169 @@ module stonefish_zsd_tb;
-     repeat (300) @(posedge clk);
+@@ -2498,6 +2588,169 @@
+     repeat (300) @(core_edge_done);
    endtask
  
 +  // A threshold of 0 to 4 leaves a slice as it was, cycle for cycle. The
 +  // same traffic after a core reset must give FROZEN_SIGNATURE, which this
 +  // run printed on the frozen slice RTL under rtl/, where a write to the
 +  // register's address changes nothing.
-+  localparam logic [31:0] FROZEN_SIGNATURE = 32'h52F5_C7CC;
++  localparam logic [31:0] FROZEN_SIGNATURE = 32'h54ED_1318;
 +
 +  task automatic threshold_signature(input int value);
 +    bit [31:0] saved_state;
@@ -208,7 +207,7 @@ index bc8913d..956ffa8 100644
 +    random_nonzeros = -1;
 +    random_tile = 2;
 +    random_traffic = 1'b1;
-+    repeat (300) @(posedge clk);
++    repeat (300) @(core_edge_done);
 +    wait_quiet();
 +    signature_armed = 1'b0;
 +    random_state = saved_state;
@@ -248,7 +247,7 @@ index bc8913d..956ffa8 100644
 +    random_tile = 2;
 +    gap_percent = 40;
 +    random_traffic = 1'b1;
-+    repeat (400) @(posedge clk);
++    repeat (400) @(core_edge_done);
 +    wait_quiet();
 +    gap_percent = 0;
 +
@@ -267,7 +266,7 @@ index bc8913d..956ffa8 100644
 +    wait_quiet();
 +    gap_percent = 40;
 +    random_traffic = 1'b1;
-+    repeat (400) @(posedge clk);
++    repeat (400) @(core_edge_done);
 +    wait_quiet();
 +    gap_percent = 0;
 +    if (splits_total() != splits_before[0] + splits_before[1] + splits_before[2] + splits_before[3])
@@ -325,12 +324,12 @@ index bc8913d..956ffa8 100644
 +        if (threshold_now[slice] != 0)
 +          all_open = 1'b0;
 +      splits_before = splits_total();
-+      repeat (300) @(posedge clk);
++      repeat (300) @(core_edge_done);
 +      if (all_open)
 +        splits_open += splits_total() - splits_before;
 +      set_threshold(target[index], value[index]);
 +    end
-+    repeat (300) @(posedge clk);
++    repeat (300) @(core_edge_done);
 +    wait_quiet();
 +    gap_percent = 0;
 +    $display("threshold_traffic: %0d tokens split while every threshold was 0, %0d one-lane bounds judged", splits_open,
@@ -342,7 +341,7 @@ index bc8913d..956ffa8 100644
    // Watchdog
  
    initial begin
-@@ -2435,6 +2688,8 @@ module stonefish_zsd_tb;
+@@ -2542,6 +2795,8 @@
        "done_burst": test_done_burst();
        "ring_full": test_ring_full();
        "weight_load": test_weight_load();

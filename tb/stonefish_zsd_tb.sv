@@ -887,7 +887,11 @@ module stonefish_zsd_tb;
     end
   endfunction
 
-  // Core clock: judge what the last cycle showed, then drive the next one
+  // Core clock: judge what the last cycle showed, then drive the next one.
+  // Tasks wait for core_edge_done, not for the edge. Woken by the edge itself,
+  // a task ran before this block in one simulator and after it in another, so
+  // its queued beats and rows went out an edge apart.
+  event core_edge_done;
 
   always @(posedge clk) begin
     bit taken;
@@ -929,6 +933,7 @@ module stonefish_zsd_tb;
 
     drive_weights();
     drive_activations(taken);
+    -> core_edge_done;
   end
 
   // AHB-Lite protocol monitor
@@ -943,7 +948,7 @@ module stonefish_zsd_tb;
   always @(negedge hresetn) ahb_fall_edges = 0;
   always @(posedge hresetn) ahb_rise_edges = 0;
 
-  always @(posedge hclk) begin
+  function automatic void ahb_monitor_edge();
     bit low;
     bit window;
     if (ahb_fall_edges < 1000000)
@@ -988,7 +993,7 @@ module stonefish_zsd_tb;
         ahb_error_first = 1'b0;
       end
     end
-  end
+  endfunction
 
   // AHB-Lite manager: up to eight transfers in a pipeline
 
@@ -1062,13 +1067,25 @@ module stonefish_zsd_tb;
     ahb_completed++;
   endfunction
 
-  always @(posedge hclk or negedge hresetn) begin
+  function automatic void manager_reset();
+    if (manager_running) begin
+      xfer_lost = 1'b1;
+      drive_idle();
+      manager_finish();
+    end
+  endfunction
+
+  always @(negedge hresetn)
+    manager_reset();
+
+  // One block takes every hclk edge: the monitor, then the manager, then
+  // ahb_edge_done, on which tasks wait for the same reason as on core_edge_done
+  event ahb_edge_done;
+
+  always @(posedge hclk) begin
+    ahb_monitor_edge();
     if (hresetn !== 1'b1) begin
-      if (manager_running) begin
-        xfer_lost = 1'b1;
-        drive_idle();
-        manager_finish();
-      end
+      manager_reset();
     end else if (manager_running) begin
       if (manager_active >= 0) begin
         if (hreadyout === 1'b1) begin
@@ -1098,6 +1115,7 @@ module stonefish_zsd_tb;
     end else if (ahb_requested != ahb_completed && !ahb_start_now) begin
       manager_start();
     end
+    -> ahb_edge_done;
   end
 
   // A transfer posted to start at once goes on the bus as hresetn rises
@@ -1171,7 +1189,7 @@ module stonefish_zsd_tb;
   // The sticky bits reach STATUS through a synchronizer, so give it a few hclk cycles
   task automatic do_status_check();
     do_wait_not_busy();
-    repeat (6) @(posedge hclk);
+    repeat (6) @(ahb_edge_done);
     do_reg_expect(STATUS_ADDRESS, {30'b0, expect_proto_err, expect_core_reset});
   endtask
 
@@ -1236,7 +1254,7 @@ module stonefish_zsd_tb;
 
   task automatic do_wait_ready();
     for (int edge_count = 0; edge_count < 40; edge_count++) begin
-      @(posedge clk);
+      @(core_edge_done);
       if (core_ready_seen)
         return;
     end
@@ -1248,9 +1266,9 @@ module stonefish_zsd_tb;
     #0.1;
     rst_n = 1'b0;
     hresetn = 1'b0;
-    repeat (6) @(posedge clk);
+    repeat (6) @(core_edge_done);
     #0.21 hresetn = 1'b1;
-    repeat (3) @(posedge clk);
+    repeat (3) @(core_edge_done);
     #(0.3375 * period_ns) rst_n = 1'b1;
     wait_ready();
   endtask
@@ -1268,8 +1286,8 @@ module stonefish_zsd_tb;
 
   task automatic do_wait_weights();
     while (weight_queue.size() > 0)
-      @(posedge clk);
-    repeat (2) @(posedge clk);
+      @(core_edge_done);
+    repeat (2) @(core_edge_done);
   endtask
 
   task automatic check_sets_empty();
@@ -1282,9 +1300,9 @@ module stonefish_zsd_tb;
   task automatic do_wait_quiet(input int limit = 6000);
     random_traffic = 1'b0;
     for (int edge_count = 0; edge_count < limit; edge_count++) begin
-      @(posedge clk);
+      @(core_edge_done);
       if (token_queue.size() == 0 && !driver_busy && weight_queue.size() == 0 && tokens_in_flight == 0) begin
-        repeat (24) @(posedge clk);
+        repeat (24) @(core_edge_done);
         check_sets_empty();
         return;
       end
@@ -1295,7 +1313,7 @@ module stonefish_zsd_tb;
   // The queue is kept short, so a long loop of sends also lets time pass
   task automatic send(input int token);
     while (token_queue.size() >= 32)
-      @(posedge clk);
+      @(core_edge_done);
     token_queue.push_back(token);
   endtask
 
@@ -1318,16 +1336,16 @@ module stonefish_zsd_tb;
   endtask
 
   task automatic core_reset_pulse(input real before_edge_ns, input real width_ns);
-    @(posedge clk);
+    @(core_edge_done);
     #(period_ns - before_edge_ns) rst_n = 1'b0;
     #(width_ns) rst_n = 1'b1;
   endtask
 
   // After a core reset, software reloads the weights before new work
   task automatic do_recover_core();
-    @(posedge clk);
+    @(core_edge_done);
     while (rst_n !== 1'b1 || core_rise_edges <= 4)
-      @(posedge clk);
+      @(core_edge_done);
     do_wait_ready();
     weight_queue.delete();
     load_tile(0, 0);
@@ -1531,12 +1549,12 @@ module stonefish_zsd_tb;
     random_nonzeros = 64;
     random_tile = 2;
     random_traffic = 1'b1;
-    repeat (300) @(posedge clk);
+    repeat (300) @(core_edge_done);
     snapshot_in_traffic();
     measure_from = cycle + 200;
     measure_to = measure_from + 2500;
     while (cycle < measure_to)
-      @(posedge clk);
+      @(core_edge_done);
     wait_quiet();
     window = measure_to - measure_from;
     rate = measure_pairs * 1000 / window;
@@ -1594,7 +1612,7 @@ module stonefish_zsd_tb;
 
   task automatic core_reset_status_checks();
     logic [31:0] status;
-    repeat (8) @(posedge hclk);
+    repeat (8) @(ahb_edge_done);
     reg_read(STATUS_ADDRESS, status);
     if (status[CORE_IN_RESET_BIT] !== 1'b1 || status[CORE_RESET_BIT] !== 1'b1)
       fail($sformatf("STATUS reads %h during a core reset", status));
@@ -1628,10 +1646,10 @@ module stonefish_zsd_tb;
       random_tile = 2;
       gap_percent = 10 * (index % 3);
       random_traffic = 1'b1;
-      repeat (60 + random_below(120)) @(posedge clk);
+      repeat (60 + random_below(120)) @(core_edge_done);
       if (index % 2 == 1) begin
         load_tile(1, 0);
-        repeat (10 + random_below(60)) @(posedge clk);
+        repeat (10 + random_below(60)) @(core_edge_done);
       end
       $display("core_reset pulse %0d: falls %0.4f of a clk cycle before an edge, lasts %0.4f cycles",
                index, before_edge[index] / period_ns, width[index] / period_ns);
@@ -1653,7 +1671,7 @@ module stonefish_zsd_tb;
       fail("too few core resets hit busy lanes to judge act_ready at the reset edge");
 
     // A core reset of two clk cycles between two hclk edges
-    @(posedge hclk);
+    @(ahb_edge_done);
     #0.1 rst_n = 1'b0;
     #(2.0 * period_ns) rst_n = 1'b1;
     recover_core();
@@ -1664,26 +1682,26 @@ module stonefish_zsd_tb;
     // so act_ready falls with the pin. test_mode returns to 0 before the pin
     // rises, and the core leaves reset through the synchronizer as usual.
     wait_quiet();
-    @(posedge clk);
+    @(core_edge_done);
     #(0.2250 * period_ns) test_mode = 1'b1;
-    @(posedge clk);
+    @(core_edge_done);
     #(0.3375 * period_ns) rst_n = 1'b0;
     for (int edge_count = 0; edge_count < 3; edge_count++) begin
       if (edge_count > 0)
-        @(posedge clk);
+        @(core_edge_done);
       #(0.1125 * period_ns);
       if (act_ready !== 1'b0)
         fail($sformatf("act_ready is %b %0d edges after rst_n fell with test_mode at 1", act_ready, edge_count));
     end
     #(0.1125 * period_ns) test_mode = 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (4) @(core_edge_done);
     #(0.3375 * period_ns) rst_n = 1'b1;
     recover_core();
     status_check();
     clear_status(32'h1);
     random_nonzeros = 64;
     random_traffic = 1'b1;
-    repeat (200) @(posedge clk);
+    repeat (200) @(core_edge_done);
   endtask
 
   task automatic ahb_reset_pulse(input real width_ns, input bit cut_write = 1'b0);
@@ -1691,9 +1709,9 @@ module stonefish_zsd_tb;
       // A window write to an unused address is in its data phase when the reset hits
       set_transfer(0, SLICE_WINDOW + 32'h100 * random_below(4) + 4 * 5, 1'b1, 32'h0);
       ahb_post(1);
-      @(posedge hclk);
+      @(ahb_edge_done);
     end
-    @(posedge hclk);
+    @(ahb_edge_done);
     #0.7 hresetn = 1'b0;
     #(width_ns);
     // The first transfer goes on the bus as hresetn rises
@@ -1722,9 +1740,9 @@ module stonefish_zsd_tb;
 
     // The reset lands about 20 rows into a 32-row reload of tile 1, so lanes issue during it
     for (int index = 0; index < 4; index++) begin
-      repeat (80) @(posedge clk);
+      repeat (80) @(core_edge_done);
       load_tile(1, 0, 32);
-      repeat (20) @(posedge clk);
+      repeat (20) @(core_edge_done);
       work_before = work_in_ahb_reset;
       if (index % 2 == 1) begin
         // This one is crossing to clk when the reset hits
@@ -1752,7 +1770,7 @@ module stonefish_zsd_tb;
     clear_status(32'h1);
 
     // A core reset that starts and ends inside a longer AHB reset
-    @(posedge hclk);
+    @(ahb_edge_done);
     #0.5 hresetn = 1'b0;
     #12.0 rst_n = 1'b0;
     #5.0 rst_n = 1'b1;
@@ -1762,23 +1780,23 @@ module stonefish_zsd_tb;
     clear_status(32'h1);
     set_steal(-1, 1'b0);
     random_traffic = 1'b1;
-    repeat (300) @(posedge clk);
+    repeat (300) @(core_edge_done);
   endtask
 
   // Tasks that drive the bus themselves do it just after an edge, never at it
   task automatic ahb_non_transfer(input logic [1:0] trans, input bit select, input logic [31:0] address, input logic [31:0] data);
-    @(posedge hclk);
+    @(ahb_edge_done);
     #DRIVE_DELAY;
     hsel = select;
     haddr = address;
     htrans = trans;
     hwrite = 1'b1;
     hsize = 3'd2;
-    @(posedge hclk);
+    @(ahb_edge_done);
     #DRIVE_DELAY;
     hwdata = data;
     drive_idle();
-    repeat (2) @(posedge hclk);
+    repeat (2) @(ahb_edge_done);
   endtask
 
   task automatic test_regs();
@@ -1901,18 +1919,18 @@ module stonefish_zsd_tb;
 
     // An ERROR transfer held in its address phase by another subordinate
     errors_before = ahb_errors_seen;
-    @(posedge hclk);
+    @(ahb_edge_done);
     #DRIVE_DELAY;
     hready_low = 1'b1;
     set_transfer(0, STATUS_ADDRESS, 1'b1, 32'h2, 3'd0);
     drive_address(0);
-    repeat (3) @(posedge hclk);
+    repeat (3) @(ahb_edge_done);
     #DRIVE_DELAY;
     hready_low = 1'b0;
-    @(posedge hclk);
+    @(ahb_edge_done);
     #DRIVE_DELAY;
     drive_idle();
-    repeat (3) @(posedge hclk);
+    repeat (3) @(ahb_edge_done);
     if (ahb_errors_seen != errors_before + 1)
       fail("a transfer held by hready did not get exactly one ERROR response");
 
@@ -1936,7 +1954,7 @@ module stonefish_zsd_tb;
     random_nonzeros = -1;
     random_tile = 2;
     random_traffic = 1'b1;
-    repeat (200) @(posedge clk);
+    repeat (200) @(core_edge_done);
     snapshot_in_traffic();
     wait_quiet();
     snapshot_check();
@@ -2003,13 +2021,13 @@ module stonefish_zsd_tb;
     random_nonzeros = -1;
     random_tile = 2;
     random_traffic = 1'b1;
-    repeat (150) @(posedge clk);
+    repeat (150) @(core_edge_done);
     set_steal(-1, 1'b0);
-    repeat (150) @(posedge clk);
+    repeat (150) @(core_edge_done);
     set_steal(2, 1'b1);
-    repeat (150) @(posedge clk);
+    repeat (150) @(core_edge_done);
     set_steal(-1, 1'b1);
-    repeat (150) @(posedge clk);
+    repeat (150) @(core_edge_done);
 
     // Pushes in the cycle of a claim, at every queue depth
     wait_quiet();
@@ -2042,25 +2060,25 @@ module stonefish_zsd_tb;
     longint stream_end;
     int stream;
     core_reset_pulse(0.3375 * period_ns, 4.5 * period_ns);
-    @(posedge clk);
+    @(core_edge_done);
     while (rst_n !== 1'b1 || core_rise_edges <= 4)
-      @(posedge clk);
+      @(core_edge_done);
     wait_ready();
     if (!split)
       set_steal(-1, 1'b0);
-    @(posedge clk);
+    @(core_edge_done);
 
     // The stream also loads the rows of tile 0 that the tokens use
     stream = split ? SPLIT_STREAM : CLAIM_SETUP + 8 * depth;
     weight_stream(0, 8'(depth), stream, 4);
     stream_end = cycle + stream;
     if (split) begin
-      repeat (135) @(posedge clk);
+      repeat (135) @(core_edge_done);
       for (int slice = 0; slice < SLICES; slice++)
         send_new(CHANNELS, 1'b0);
-      repeat (30) @(posedge clk);
+      repeat (30) @(core_edge_done);
     end else begin
-      repeat (40) @(posedge clk);
+      repeat (40) @(core_edge_done);
       for (int slice = 0; slice < SLICES; slice++)
         send_new(12, 1'b0, 0, 15);
       for (int index = 0; index < SLICES * (LANES - 1); index++)
@@ -2070,7 +2088,7 @@ module stonefish_zsd_tb;
       send_new(16, 1'b0, 0, 31);
 
     while (cycle < stream_end + offset)
-      @(posedge clk);
+      @(core_edge_done);
     for (int slice = 0; slice < SLICES; slice++)
       send_new(16, 1'b0, 0, 15);
     wait_quiet();
@@ -2166,7 +2184,7 @@ module stonefish_zsd_tb;
         pool_beat_gap[token] = 40;
         send(token);
         while (!(driver_busy && driver_second && driver_token == token))
-          @(posedge clk);
+          @(core_edge_done);
         set_steal(-1, 1'b1);
         wait_quiet();
       end
@@ -2193,7 +2211,7 @@ module stonefish_zsd_tb;
     gap_percent = 30;
     change_waiting = 1'b1;
     random_traffic = 1'b1;
-    repeat (1500) @(posedge clk);
+    repeat (1500) @(core_edge_done);
     wait_quiet();
     change_waiting = 1'b0;
     gap_percent = 0;
@@ -2237,7 +2255,7 @@ module stonefish_zsd_tb;
     for (int round = 0; round < 12; round++) begin
       if (round == 6)
         set_steal(-1, 1'b0);
-      repeat (40 + random_below(40)) @(posedge clk);
+      repeat (40 + random_below(40)) @(core_edge_done);
       load_tile(1, 8'(round), 16 + random_below(48));
     end
     wait_quiet();
@@ -2247,7 +2265,7 @@ module stonefish_zsd_tb;
     short_percent = 70;
     random_traffic = 1'b1;
     for (int round = 0; round < 24; round++) begin
-      repeat (30 + random_below(40)) @(posedge clk);
+      repeat (30 + random_below(40)) @(core_edge_done);
       load_tile(1, 8'(round), 8 + random_below(32));
     end
     wait_quiet();
@@ -2265,7 +2283,7 @@ module stonefish_zsd_tb;
       if (round % 8 == 0)
         set_steal(-1, round % 16 == 8);
       load_tile(1, 8'(round + 20));
-      repeat (random_below(100)) @(posedge clk);
+      repeat (random_below(100)) @(core_edge_done);
       for (int index = 0; index < 48; index++) begin
         if (random_below(10) < 7) begin
           make_token(token, 1, 1'b0, 112, 127);
@@ -2294,7 +2312,7 @@ module stonefish_zsd_tb;
     for (int edge_count = 0; edge_count < 3000; edge_count++) begin
       if (token_queue.size() == 0 && !driver_busy && weight_queue.size() == 0 && tokens_in_flight <= count)
         return;
-      @(posedge clk);
+      @(core_edge_done);
     end
     fail($sformatf("%0d tokens still in flight, expected %0d", tokens_in_flight, count));
   endtask
@@ -2319,9 +2337,9 @@ module stonefish_zsd_tb;
     longint stalls_before;
 
     core_reset_pulse(0.3375 * period_ns, 4.5 * period_ns);
-    @(posedge clk);
+    @(core_edge_done);
     while (rst_n !== 1'b1 || core_rise_edges <= 4)
-      @(posedge clk);
+      @(core_edge_done);
     wait_ready();
     set_steal(-1, 1'b0);
     load_tile(0, 8'(oldest));
@@ -2362,8 +2380,8 @@ module stonefish_zsd_tb;
       for (int index = 0; index < 28; index++)
         send_new(1, 1'b0);
       while (token_queue.size() > 0 || driver_busy)
-        @(posedge clk);
-      repeat (30) @(posedge clk);
+        @(core_edge_done);
+      repeat (30) @(core_edge_done);
       // Loading both tiles stalls every lane for 256 cycles while dense tokens
       // fill the ring. Tile 0 gets its own rows again, so its tokens see no change.
       // The last pass mixes token lengths, so the ring fills at many row counts.
@@ -2405,7 +2423,7 @@ module stonefish_zsd_tb;
     random_tile = 0;
     random_traffic = 1'b1;
     for (int round = 0; round < 60; round++) begin
-      repeat (20 + random_below(60)) @(posedge clk);
+      repeat (20 + random_below(60)) @(core_edge_done);
       load_tile(1, 8'(round), 8 + random_below(56));
     end
     wait_quiet();
@@ -2441,19 +2459,19 @@ module stonefish_zsd_tb;
     random_nonzeros = 64;
     random_tile = 0;
     random_traffic = 1'b1;
-    repeat (300) @(posedge clk);
+    repeat (300) @(core_edge_done);
     measure_pairs = 0;
     measure_from = cycle + 1;
     measure_to = measure_from + 128;
     while (cycle < measure_to + 1)
-      @(posedge clk);
+      @(core_edge_done);
     without_load = measure_pairs;
     measure_pairs = 0;
     load_tile(1, 1);
     measure_from = cycle + 1;
     measure_to = measure_from + 128;
     while (cycle < measure_to + 1)
-      @(posedge clk);
+      @(core_edge_done);
     with_load = measure_pairs;
     $display("weight_load: %0d pairs in 128 cycles with no load, %0d during a 128-row load, %0d lost (the specification allows up to 4,096)",
       without_load, with_load, without_load - with_load);
@@ -2461,12 +2479,12 @@ module stonefish_zsd_tb;
 
     // Tile 0 is loaded while tokens use tile 1
     random_tile = 1;
-    repeat (100) @(posedge clk);
+    repeat (100) @(core_edge_done);
     load_tile(0, 2);
     wait_weights();
     random_tile = 2;
     random_nonzeros = -1;
-    repeat (400) @(posedge clk);
+    repeat (400) @(core_edge_done);
     wait_quiet();
 
     // A row written at the edge that takes a token's first beat is the one it carries
@@ -2477,7 +2495,7 @@ module stonefish_zsd_tb;
     send_new(CHANNELS, 1'b1);
     wait_quiet();
     random_traffic = 1'b1;
-    repeat (300) @(posedge clk);
+    repeat (300) @(core_edge_done);
   endtask
 
   // Watchdog
