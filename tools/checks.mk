@@ -159,3 +159,123 @@ $(CHECKS)/cases/scan_memory_clock_ungated/zsd_slice.odb: $(LAYOUT_DB_zsd_slice) 
 	mkdir -p $(@D)
 	DESIGN_DB=$< BAD_DB=$@ $(LAYPNR) -exit tests/cases/scan_memory_clock_ungated.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
 endif
+
+# Mutant proofs of the compaction crossbar. The survivor's copy and the
+# module as written are both read by Yosys and written as plain Verilog, and
+# eqcheck must prove them equal for every input.
+# $(1) proof name, $(2) mutate_compact.py arguments
+define compact_proof_rules
+$(PROOFS)/$(1)/in/mutant.sv: $(LP_SOURCE)/applied scripts/mutate_compact.py
+	python3 scripts/mutate_compact.py $(LP_SOURCE)/rtl/zsd_compact.sv $(2) --out $$(@D)
+
+$(PROOFS)/$(1).txt: $(PROOFS)/$(1)/in/mutant.sv
+	for design in golden mutant; do \
+	  yosys -q -p "read_slang $(PROOFS)/$(1)/in/$$$$design.sv --top zsd_compact; proc; techmap; \
+	    write_verilog -noattr $(PROOFS)/$(1)/in/$$$$design.v" || exit 1; \
+	done
+	cd $$(realpath $(PROOFS)/$(1)) && $(CHECK_TIMEOUT) $(EQCHECK) in/golden.v in/mutant.v --top zsd_compact \
+	  --threads 2 --wall 600 --report report.json --log eqcheck.log > result.txt 2>&1; \
+	  result=$$$$?; cat result.txt; echo "equivalence exit $$$$result"; \
+	  test $$$$result -eq 0 && grep -q '^EQUIVALENT' result.txt
+	cp $(PROOFS)/$(1)/result.txt $$@
+endef
+$(eval $(call compact_proof_rules,compact_distance_unread,--step 2 --channel 10 --bit 2))
+$(eval $(call compact_proof_rules,compact_distance_read,--step 2 --channel 10 --bit 3))
+
+# The bench's ordering race in a few lines, under the project's simulator and
+# under Verilator, which sign-off runs. Both are printed, and nothing is judged.
+EDGE_ORDER_CASE := $(BUILD)/checks_proofs/edge_order_case
+edge-order-case: tests/cases/edge_order_case.sv
+	mkdir -p $(EDGE_ORDER_CASE)
+	@echo "project's simulator:"
+	@$(POPPY) sim tests/cases/edge_order_case.sv --top edge_order_case 2>&1 | grep '^row'
+	@$(POPPY) sim tests/cases/edge_order_case.sv --top edge_order_case +edge_done 2>&1 | grep '^row'
+	@verilator --binary --timing -Wno-fatal tests/cases/edge_order_case.sv --top-module edge_order_case \
+	  --Mdir $(EDGE_ORDER_CASE) -o edge_order_case > $(EDGE_ORDER_CASE)/build.log 2>&1 || { tail $(EDGE_ORDER_CASE)/build.log; exit 1; }
+	@echo "Verilator:"
+	@$(EDGE_ORDER_CASE)/edge_order_case | grep '^row'
+	@$(EDGE_ORDER_CASE)/edge_order_case +edge_done | grep '^row'
+
+# The bench under both simulators (checks.mk, check-bench-simulators). Each
+# log ends with the simulator's exit status. Verilator builds the bench once
+# for each set, with the timescale that the design description gives.
+define bench_sim_tool_rules
+$(BENCH_SIM)/$(1)/%.poppy.log: $(BENCH_SIM)/$(1)/bench.f $(BENCH_SIM)/$(1)/period.txt
+	$(CHECK_TIMEOUT) $(POPPY) sim -f $$< --top stonefish_zsd_tb -nospecify --threads $(CHECK_THREADS) \
+	  +test=$$* +period_ns=$$$$(cat $(BENCH_SIM)/$(1)/period.txt) > $$@.tmp 2>&1; echo "simulator exit $$$$?" >> $$@.tmp
+	mv $$@.tmp $$@
+
+$(BENCH_SIM)/$(1)/verilator/bench: $(BENCH_SIM)/$(1)/bench.f
+	rm -rf $$(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module stonefish_zsd_tb \
+	  -f $$< -j $(CHECK_THREADS) --Mdir $$(@D) -o bench > $(BENCH_SIM)/$(1)/verilator.log 2>&1 \
+	  || { tail $(BENCH_SIM)/$(1)/verilator.log; exit 1; }
+
+$(BENCH_SIM)/$(1)/%.verilator.log: $(BENCH_SIM)/$(1)/verilator/bench $(BENCH_SIM)/$(1)/period.txt
+	$(CHECK_TIMEOUT) $$< +test=$$* +period_ns=$$$$(cat $(BENCH_SIM)/$(1)/period.txt) > $$@.tmp 2>&1; \
+	  echo "simulator exit $$$$?" >> $$@.tmp
+	mv $$@.tmp $$@
+endef
+$(foreach set,$(BENCH_SIM_SETS),$(eval $(call bench_sim_tool_rules,$(set))))
+
+# The placement check at spare group g07 of the low-power top, probe by probe
+# (scripts/spare_blocked_probe.tcl, runs/spare_blocked_layers.rst). The lines
+# are printed, and nothing is judged.
+SPARE_PROBES := as_refused no_m3_power no_other_power signal_pins_open no_edge_cell lone_cell lone_cell_tied
+SPARE_PROBE_DIR = $(PROOFS)/spare_blocked_probe
+SPARE_PROBE_DB = $(call flow_results,stonefish_zsd_1250_lp)/3_3_place_gp.odb
+$(SPARE_PROBE_DIR)/%.log: $(SPARE_PROBE_DB) scripts/spare_blocked_probe.tcl
+	mkdir -p $(@D)
+	DESIGN_DB=$< PROBE=$* REPORT=$(@D)/$*.json $(CHECK_TIMEOUT) $(LAYPNR) -threads 2 -exit scripts/spare_blocked_probe.tcl \
+	  > $@.tmp 2>&1 || { tail $@.tmp; exit 1; }
+	grep -q '^probe $*: [0-9]* blocked-layer failures' $@.tmp || { tail $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: spare-blocked-probe
+spare-blocked-probe: $(foreach probe,$(SPARE_PROBES),$(SPARE_PROBE_DIR)/$(probe).log)
+	@grep -h '^probe ' $^
+
+# Port traces of one bench run under both simulators, and their first
+# difference (make bench-port-trace PORT_TRACE_SET=lp PORT_TRACE_TEST=threshold).
+# The comparison exits 1 on a difference, which this target prints and does
+# not judge.
+PORT_TRACE_SET ?= lp
+PORT_TRACE_TEST ?= threshold
+PORT_TRACE = $(BENCH_SIM)/trace_$(PORT_TRACE_SET)
+$(PORT_TRACE)/bench.f: $(BENCH_SIM)/$(PORT_TRACE_SET)/bench.f tests/bench_port_trace.sv
+	mkdir -p $(@D)
+	cat $< > $@.tmp
+	echo tests/bench_port_trace.sv >> $@.tmp
+	mv $@.tmp $@
+
+$(PORT_TRACE)/verilator/bench: $(PORT_TRACE)/bench.f
+	rm -rf $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module stonefish_zsd_tb \
+	  -f $< -j $(CHECK_THREADS) --Mdir $(@D) -o bench > $(PORT_TRACE)/verilator.log 2>&1 \
+	  || { tail $(PORT_TRACE)/verilator.log; exit 1; }
+
+.PHONY: bench-port-trace
+bench-port-trace: $(PORT_TRACE)/bench.f $(PORT_TRACE)/verilator/bench $(BENCH_SIM)/$(PORT_TRACE_SET)/period.txt
+	$(CHECK_TIMEOUT) $(POPPY) sim -f $(PORT_TRACE)/bench.f --top stonefish_zsd_tb -nospecify --threads $(CHECK_THREADS) \
+	  +test=$(PORT_TRACE_TEST) +period_ns=$$(cat $(BENCH_SIM)/$(PORT_TRACE_SET)/period.txt) \
+	  > $(PORT_TRACE)/$(PORT_TRACE_TEST).poppy.log 2>&1; echo "simulator exit $$?"
+	$(CHECK_TIMEOUT) $(PORT_TRACE)/verilator/bench +test=$(PORT_TRACE_TEST) \
+	  +period_ns=$$(cat $(BENCH_SIM)/$(PORT_TRACE_SET)/period.txt) > $(PORT_TRACE)/$(PORT_TRACE_TEST).verilator.log 2>&1; \
+	  echo "simulator exit $$?"
+	-python3 scripts/bench_port_trace.py $(PORT_TRACE)/$(PORT_TRACE_TEST).poppy.log \
+	  $(PORT_TRACE)/$(PORT_TRACE_TEST).verilator.log --names "the project's simulator" Verilator
+
+# The same run under the project's simulator with its registers started at 0
+# (--x-initial 0) and on one thread (--threads 1, --repeat), to show whether
+# the start values or the threads change the run. Printed, not judged.
+.PHONY: bench-start-values
+bench-start-values: $(BENCH_SIM)/$(PORT_TRACE_SET)/bench.f $(BENCH_SIM)/$(PORT_TRACE_SET)/period.txt
+	mkdir -p $(PORT_TRACE)
+	$(CHECK_TIMEOUT) $(POPPY) sim -f $< --top stonefish_zsd_tb -nospecify --threads $(CHECK_THREADS) --x-initial 0 \
+	  +test=$(PORT_TRACE_TEST) +period_ns=$$(cat $(BENCH_SIM)/$(PORT_TRACE_SET)/period.txt) \
+	  > $(PORT_TRACE)/$(PORT_TRACE_TEST).x_initial_0.log 2>&1; echo "simulator exit $$?"
+	$(CHECK_TIMEOUT) $(POPPY) sim -f $< --top stonefish_zsd_tb -nospecify --threads 1 --repeat \
+	  +test=$(PORT_TRACE_TEST) +period_ns=$$(cat $(BENCH_SIM)/$(PORT_TRACE_SET)/period.txt) \
+	  > $(PORT_TRACE)/$(PORT_TRACE_TEST).one_thread.log 2>&1; echo "simulator exit $$?"
+	@for start in x_initial_0 one_thread; do echo "$$start:"; \
+	  grep -E 'signature|^core reset at|^BENCH' $(PORT_TRACE)/$(PORT_TRACE_TEST).$$start.log | head -4; done
