@@ -16,6 +16,7 @@ CHECK_TIMEOUT := timeout --kill-after=60 1800
 CHECK_LEVELS := zsd_slice stonefish_zsd
 SIM_MODELS = $(CHECKS)/cells.v rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_128x64.v
 CHECKS_MAKE = $(MAKE) --no-print-directory -f Makefile -f checks.mk
+PROOFS = $(BUILD)/checks_proofs
 
 # A check's table is kept if it passes, and printed at once if it fails
 # $(1) result file, $(2) command that prints the table
@@ -376,6 +377,31 @@ $(CHECKS)/targets/table.txt: $(TARGET_FIGURES) $(TARGET_INPUTS) scripts/targets.
 # which the makefile gives with the levels' named logic
 spare_env = DESIGN_DB=$(2) $(SPARE_ENV) SPARE_HALO=$(call spare_halo,$(1)) SPARE_NAMED="$(SPARE_NAMED_$(1))"
 
+# The bench under two simulators
+# Every run of the bench, under the project's simulator and under Verilator,
+# which sign-off runs, on each RTL that a released level carries: the base,
+# the changed slice's, the grade's (the changed slice's RTL at 800 ps), the
+# metal revision's and the low-power one. Both start from the same sources,
+# test, seed and period; the table of each set passes only when every run
+# passes under both and prints the same lines.
+BENCH_SIM = $(BUILD)/checks_bench_simulators
+BENCH_SIM_SETS := base eco grade metal lp
+BENCH_SIM_DESIGN_base := design.json
+BENCH_SIM_DESIGN_eco = $(GRADE_SOURCE)/stonefish_zsd.json
+BENCH_SIM_DESIGN_grade := designs/stonefish_zsd_1250.json
+BENCH_SIM_DESIGN_metal = $(BUILD)/zsd_slice_1250_metal/source/stonefish_zsd_1250_metal.json
+BENCH_SIM_DESIGN_lp = $(LP_SOURCE)/stonefish_zsd_1250_lp.json
+BENCH_SIM_SOURCE_base :=
+BENCH_SIM_SOURCE_eco = $(GRADE_SOURCE)/applied
+BENCH_SIM_SOURCE_grade = $(GRADE_SOURCE)/applied
+BENCH_SIM_SOURCE_metal = $(BUILD)/zsd_slice_1250_metal/source/applied
+BENCH_SIM_SOURCE_lp = $(LP_SOURCE)/applied
+BENCH_SIM_RUNS := workload latency core_reset ahb_reset regs steal zeros done_burst ring_full weight_load
+BENCH_SIM_RUNS_base := $(BENCH_SIM_RUNS)
+$(foreach set,eco grade metal lp,$(eval BENCH_SIM_RUNS_$(set) := $(BENCH_SIM_RUNS) threshold threshold_traffic))
+BENCH_SIM_MODELS = $(CHECKS)/cells.v rtl/macros/fakeram_256x64.v rtl/macros/fakeregfile_128x64.v
+BENCH_SIM_COMPARE = python3 scripts/bench_simulators.py compare
+
 include tools/checks.mk
 
 # Bad inputs
@@ -637,12 +663,13 @@ check-compact-cases:
 	@$(CHECKS_MAKE) CHECK_LAYOUTS=1250_compact check-cases
 
 # The compact's checks on the low-power levels, with their memory clocks,
-# and the memory gates' assertion on the RTL
+# the memory gates' assertion on the RTL and the proof of the top's compaction
+# survivor
 .PHONY: check-lp check-lp-cases
 check-lp:
-	@$(call run_checks,1250_lp,$(CHECK_TARGETS) check-spares check-lp-gates)
+	@$(call run_checks,1250_lp,$(CHECK_TARGETS) check-spares check-lp-gates check-mutant-proofs)
 check-lp-cases:
-	@$(call run_checks,1250_lp,check-cases check-lp-gates-case check-power-split-case)
+	@$(call run_checks,1250_lp,check-cases check-lp-gates-case check-power-split-case check-mutant-proofs-case)
 
 # Memory clock gates on the RTL
 # The low-power RTL runs the bench, with tests/memory_gates_bind.sv bound into
@@ -703,10 +730,25 @@ $(LP_GATES)/cases/lp_read_gate_miss.txt: $(LP_GATE_CASE)/source/applied $(LP_GAT
 	  ! grep -Eq '^u_slice_[0-3]\.g_entry_bank\[1\]\.u_entry_bank\.u_read_gate +rclk .*FAIL: [0-9]+ missed' \
 	  $(LP_GATE_CASE)/workload.txt.out ))
 
+# The workload's log with its verdict turned into a bench failure. Every gate
+# still passes, so only the bench's own verdict can fail the table.
+$(LP_GATES)/cases/bench_verdict_fail.txt: $(LP_GATES)/workload.log scripts/memory_gates.py
+	mkdir -p $(@D)/bench_verdict_fail
+	sed 's/^BENCH PASS$$/BENCH FAIL: workload with 1 failed checks/' $< > $(@D)/bench_verdict_fail/workload.log
+	@$(call expect_failure,$@,( $(LP_GATE_TABLE) --gates $(@D)/bench_verdict_fail/workload.log \
+	  > $@.table 2>&1; result=$$?; cat $@.table; test $$result -eq 0 || ! grep -q 'the bench failed' $@.table ))
+
+# Survivor 4 of the low-power top's mutant draw, and its case
+.PHONY: check-mutant-proofs check-mutant-proofs-case edge-order-case
+check-mutant-proofs: $(PROOFS)/compact_distance_unread.txt
+check-mutant-proofs-case: $(PROOFS)/cases/compact_distance_read.txt
+$(PROOFS)/cases/compact_distance_read.txt: $(PROOFS)/compact_distance_read/in/mutant.sv
+	@$(call expect_failure,$@,$(CHECKS_MAKE) $(PROOFS)/compact_distance_read.txt)
+
 .PHONY: check-lp-gates check-lp-gates-case
 check-lp-gates: $(LP_GATES)/summary.txt $(foreach test,$(LP_GATE_TESTS),$(LP_GATES)/$(test).txt)
 	@cat $(LP_GATES)/summary.txt $(LP_GATES)/workload.txt
-check-lp-gates-case: $(LP_GATES)/cases/lp_read_gate_miss.txt
+check-lp-gates-case: $(LP_GATES)/cases/lp_read_gate_miss.txt $(LP_GATES)/cases/bench_verdict_fail.txt
 
 # Power split of the low-power slice against the compact one, from their
 # sign-off power reports
@@ -731,5 +773,41 @@ $(BUILD)/checks_1250_lp/cases/power_split_no_macros.txt: $(wildcard $(POWER_SPLI
 power-split-lp: $(BUILD)/checks_1250_lp/power_split.txt
 	@cat $<
 check-power-split-case: $(BUILD)/checks_1250_lp/cases/power_split_no_macros.txt
+
+
+
+define bench_sim_rules
+$(BENCH_SIM)/$(1)/bench.f: $(BENCH_SIM_SOURCE_$(1)) $(BENCH_SIM_MODELS) scripts/memory_gates.py
+	mkdir -p $$(@D)
+	python3 scripts/memory_gates.py files $(BENCH_SIM_DESIGN_$(1)) --add $(BENCH_SIM_MODELS) > $$@.tmp
+	mv $$@.tmp $$@
+
+$(BENCH_SIM)/$(1)/period.txt: $(BENCH_SIM_SOURCE_$(1)) scripts/bench_simulators.py
+	mkdir -p $$(@D)
+	python3 scripts/bench_simulators.py period $(BENCH_SIM_DESIGN_$(1)) > $$@.tmp
+	mv $$@.tmp $$@
+
+$(BENCH_SIM)/$(1).txt: $(foreach run,$(BENCH_SIM_RUNS_$(1)),$(BENCH_SIM)/$(1)/$(run).poppy.log \
+  $(BENCH_SIM)/$(1)/$(run).verilator.log) scripts/bench_simulators.py
+	@$$(call keep_if_passed,$$@,$(BENCH_SIM_COMPARE) $(BENCH_SIM_DESIGN_$(1)) $(BENCH_SIM)/$(1) --name $(1))
+endef
+$(foreach set,$(BENCH_SIM_SETS),$(eval $(call bench_sim_rules,$(set))))
+
+# The low-power threshold run's Verilator log with its signature changed by
+# one digit: the bench still passes there, so only the comparison can fail it
+BENCH_SIM_CASE = $(BENCH_SIM)/cases/signature_differs
+$(BENCH_SIM)/cases/signature_differs.txt: $(foreach run,$(BENCH_SIM_RUNS_lp),$(BENCH_SIM)/lp/$(run).poppy.log \
+  $(BENCH_SIM)/lp/$(run).verilator.log) scripts/bench_simulators.py
+	rm -rf $(BENCH_SIM_CASE)
+	mkdir -p $(BENCH_SIM_CASE)
+	cp $(BENCH_SIM)/lp/*.log $(BENCH_SIM_CASE)/
+	sed -i '0,/signature /s/\(signature [0-9a-f]*\)[0-9a-f]$$/\1x/' $(BENCH_SIM_CASE)/threshold.verilator.log
+	! cmp -s $(BENCH_SIM)/lp/threshold.verilator.log $(BENCH_SIM_CASE)/threshold.verilator.log
+	@$(call expect_failure,$@,$(BENCH_SIM_COMPARE) $(BENCH_SIM_DESIGN_lp) $(BENCH_SIM_CASE) --name signature_differs)
+
+.PHONY: check-bench-simulators check-bench-simulators-case
+check-bench-simulators: $(foreach set,$(BENCH_SIM_SETS),$(BENCH_SIM)/$(set).txt)
+	@cat $^
+check-bench-simulators-case: $(BENCH_SIM)/cases/signature_differs.txt
 
 endif

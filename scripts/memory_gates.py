@@ -44,10 +44,9 @@ def design_tests(path):
     return tests
 
 
-# One bench run: its gates, the bench's own verdict, and what keeps the run
-# from counting. The bench's failed checks are its own verdict and do not
-# stop the count, but the run must reach its end, and the simulator may exit
-# with an error only for that verdict.
+# One bench run: its gates, the bench's own verdict, and what fails the run.
+# The gates are counted whatever the verdict, but a run passes only with the
+# bench's own BENCH PASS at its end and a clean exit of the simulator.
 def read_run(path, test, period):
     faults = []
     gates = []
@@ -84,6 +83,8 @@ def read_run(path, test, period):
         faults.append("the bench did not reach its end")
     elif "stopped after" in verdict:
         faults.append(f"the bench stopped early ({verdict})")
+    elif verdict.startswith("BENCH FAIL"):
+        faults.append(f"the bench failed ({verdict})")
     bench_failed = verdict.startswith("BENCH FAIL")
     other_errors = [line for line in errors if not (bench_failed and line.endswith(": bench failed"))]
     if exit_code is None:
@@ -148,11 +149,8 @@ def main():
     print(header)
     totals = {"gates": 0, "missed": 0, "extra": 0}
     passed = 0
-    bench_failures = []
     for log, test in zip(arguments.logs, tests):
         gates, verdict, faults = read_run(log, test, arguments.period)
-        if verdict.startswith("BENCH FAIL"):
-            bench_failures.append(f"{test}: {verdict}")
         for pin, count in expected.items():
             seen = sum(1 for gate in gates if gate["pin"] == pin)
             if seen != count:
@@ -195,8 +193,6 @@ def main():
         else:
             passed += 1
 
-    for line in bench_failures:
-        print(f"{line}, a verdict of the bench's own scoreboard and not of the gates")
     print(f"{totals['gates']} gates judged in {len(tests)} runs, {totals['missed']} missed accesses, "
           f"{totals['extra']} extra open cycles")
     print(f"{passed} passed, {failed} failed")
