@@ -79,15 +79,17 @@ signoff-stonefish_zsd_1250_lp: signoff-zsd_slice_1250_lp final-stonefish_zsd_125
 # Every layout released before is built again from this checkout and compared
 # byte for byte with the digests that its release recorded in runs/: the
 # 1.125 GHz levels of release 1.1, the grade's base and metal revision of
-# release 1.3 and the compact outline of release 1.4. A path whose digests
-# differ between the records stops the comparison.
-RELEASED_LAYOUT_RECORDS := runs/layouts_1125.txt runs/layouts_1250.txt runs/layouts_compact.txt
+# release 1.3, the compact outline of release 1.4 and the low-power derivative
+# of release 1.5. A path whose digests differ between the records stops the
+# comparison.
+RELEASED_LAYOUT_RECORDS := runs/layouts_1125.txt runs/layouts_1250.txt runs/layouts_compact.txt runs/layouts_lp.txt
 .PHONY: released-layouts
 released-layouts:
 	$(MAKE) --no-print-directory views-zsd_slice final-zsd_slice final-stonefish_zsd eco-zsd_slice eco-stonefish_zsd
 	$(MAKE) --no-print-directory views-zsd_slice_1250 final-zsd_slice_1250 final-stonefish_zsd_1250 \
 	  metal-zsd_slice_1250 metal-stonefish_zsd_1250
 	$(MAKE) --no-print-directory $(foreach level,$(COMPACT_LEVELS),final-$(level) views-$(level))
+	$(MAKE) --no-print-directory final-zsd_slice_1250_lp views-zsd_slice_1250_lp final-stonefish_zsd_1250_lp
 	mkdir -p $(BUILD)/released
 	grep -h '^[0-9a-f]\{64\}  build/' $(RELEASED_LAYOUT_RECORDS) | sort -u > $(BUILD)/released/layouts.sha256
 	test $$(wc -l < $(BUILD)/released/layouts.sha256) -eq $$(awk '{print $$2}' $(BUILD)/released/layouts.sha256 | sort -u | wc -l)
