@@ -560,17 +560,18 @@ on the same RTL).
      - A token pushed in the cycle of a claim is written to another place
        of the queue than the one after the last waiting token, so the head
        can take a stale entry and a token can be lost.
-     - Caught by ``claim_push`` at 800 ps and at 888.8 ps with the bench's
-       seed, on the frozen RTL and on the grade's (``runs/claim_queue_run.rst``).
-       The run drives a push in the cycle of a claim at queue depths 1 to 13,
-       and the mutant's lost token hangs it in the episodes with stealing on.
-       Listed as a miss all the same: ``claim_push`` stands in the testbench
-       but in no run list, because sign-off takes at most twelve runs a bench
-       and the grade's and the ECO's lists have twelve. Sign-off's mutant
-       check of ``zsd_slice_1250`` therefore still counts the mutant as a
-       survivor at 800 ps (28 of 30). ``done_burst`` catches it at 888.8 ps
-       with seed 1 and at 800 ps only with seeds 4 and 5, by the traffic
-       that the seed draws.
+     - Caught by sign-off's own mutant check since release 1.6. The
+       ``claim_push`` run drives a push in the cycle of a claim at queue
+       depths 1 to 13, and the mutant's lost token hangs it in the episodes
+       with stealing on (``runs/claim_queue_run.rst``). It stood in the
+       testbench but in no run list, because sign-off takes at most twelve
+       runs a bench and the grade's and the ECO's lists have twelve, so
+       sign-off counted the mutant as a survivor at 800 ps (28 of 30). Its
+       stimulus and checks now run at the end of ``steal``, after
+       ``steal``'s own checks and a quiet bus (``wait_quiet``), in the bench
+       of every level, so sign-off's ``steal`` run catches it; ``steal``
+       keeps every check it had. The README's mutant table gives the
+       figures of every level.
 
 On the slice with the threshold (the RTL under ``rtl/`` with the patch of
 ``eco/`` applied, and the bench with the ``threshold`` and
@@ -587,16 +588,38 @@ as the rows above explain), the queue's last place written on every claim
 block. That entry lies at or past the write pointer, so the next block writes
 it again before any lane may read it.
 
-On the low-power derivative (``eco/lp_1250.patch`` on the metal revision,
-bench unchanged), the slice's draw catches 28 of 30 and 17 of 20, with
-survivors of the kinds above (a staging window end, the claim queue's places,
-an egress gate's reset term and ``weight_write``'s reset). The top's draw catches 27 of 30 and 20 of
-20. Its survivors are ``rows_after`` (row above), a compaction step's
-distance bit on the select of ``step_distance``, which was not analysed and
-stands as a miss, and ``ce_in`` of one weight bank stuck at 1. That bank is
-then read in every cycle, and the lane takes the row only when it issues, so
-nothing at the ports changes. ``make check-lp-gates`` catches the last one,
-since its assertion sees the port enable high in cycles in which the gate,
-which keeps the port's own enable, gives no clock edge
-(``runs/stonefish_zsd_1250_lp_closure.rst``). The testbench stays as it is
-in this release, so sign-off still counts both as survivors.
+On the low-power derivative (``eco/lp_1250.patch`` on the metal revision),
+the slice's draw left survivors of the kinds above (a staging window end, an
+egress gate's reset term and ``weight_write``'s reset, and before release 1.6
+the claim queue's place). The top's draw left three:
+
+- ``rows_after`` (row above).
+- A compaction step's distance bit inverted on the select of
+  ``step_distance`` (``zsd_compact.sv``, the distance a channel keeps when it
+  stays in place): bit 2 of channel 10's distance in the third step's result.
+  Cannot be seen. The crossbar moves each nonzero channel down in four steps
+  of 1, 2, 4 and 8 places, and step ``s`` reads only bit ``s`` of each
+  distance. The third step's result feeds only the fourth step, which reads
+  bit 3, so bit 2 is never read again and no output of the crossbar changes.
+  ``make -f Makefile -f checks.mk check-mutant-proofs`` proves the mutant's
+  crossbar equal to the crossbar as written for every input (eqcheck,
+  EQUIVALENT); its case, bit 3 at the same place, which the fourth step
+  reads, is not proved and fails as it must (``check-mutant-proofs-case``).
+  Both run in ``make check-lp`` and ``make check-lp-cases``. An earlier probe
+  inverted bit 2 after the second step, which the third step reads; that is
+  another mutant and every run but ``latency`` caught it.
+- ``ce_in`` of lane 4's weight bank in slice 2 stuck at 1. The bank is then
+  read in every cycle, and the lane takes the row only when it issues, so
+  nothing at the ports changes, and the clock gate, whose enable stays the
+  port's, gives its edges as before. ``make
+  check-lp-gates`` catches it, since its assertion sees the port enable high
+  in cycles in which the gate, which keeps the port's own enable, gives no
+  clock edge (``runs/stonefish_zsd_1250_lp_closure.rst``). Sign-off's bench
+  cannot carry that assertion. It is bound into the SRAM wrappers, and
+  sign-off's design check refuses a bench that reaches inside the design:
+  run on the low-power top's description with ``tests/memory_gates_bind.sv``
+  added to the bench's files (``signoff run --only design``, sign-off 1.6d),
+  it failed with "fail bench/inside: 3 places where the bench reaches inside
+  the design", naming the three ``bind`` lines (into ``zsd_entry_bank``
+  twice and ``zsd_weight_bank``). The ports show nothing of the mutant, so no run of sign-off's bench can catch
+  it, and sign-off keeps counting it as a survivor.

@@ -489,12 +489,16 @@ and the following are known and left as they are:
 - The grade top's first global route exceeds the adjusted capacity by 2
   tracks, and the grade slice's by 7, all on edges with free tracks, and
   detailed routing leaves no fault.
-- At 800 ps the grade slice's bench, as sign-off runs it, lets one mutant of
-  its draw through (the claim queue's place for a token pushed in the cycle
-  of a claim). The testbench's ``claim_push`` run catches it at 800 and
-  888.8 ps with the bench's seed, but it stands in no run list, because
-  sign-off takes twelve runs a bench and the grade's and the ECO's lists
-  hold twelve (``runs/claim_queue_run.rst``).
+- At 800 ps the grade slice's bench, as sign-off ran it up to release 1.5,
+  let one mutant of its draw through (the claim queue's place for a token
+  pushed in the cycle of a claim). The testbench's ``claim_push`` run catches
+  it; since release 1.6 that run's stimulus and checks run at the end of
+  ``steal``, one of the twelve runs that sign-off takes, at every level
+  (``runs/claim_queue_run.rst``).
+- Up to release 1.5 the bench's tasks raced its clocked blocks at the clock
+  edge, so the project's simulator and sign-off's drove some rows an edge
+  apart and the ``threshold`` run failed under the project's simulator. The
+  bench of release 1.6 runs alike under both (``runs/bench_simulators.rst``).
 - The least margin of the grade top's slice budgets is 1.3 ps
   (``u_slice_0/in_data[68]``), and the top's setup at sign-off is +4.0 ps on
   a weight input, whose wire from the south pins to the spine takes about

@@ -1,6 +1,11 @@
 Claim queue run
 ===============
 
+Since release 1.6 the ``steal`` run ends with ``claim_push``'s stimulus and
+checks, after a quiet bus, at every level, so sign-off's twelve runs carry it
+and its mutant check catches mutant 10 (the README's mutant tables). What
+follows is the earlier record, from when the run stood in no run list.
+
 In release 1.2 the 1.25 GHz grade's slice let mutant 10 through at 800 ps
 (``zsd_claim_queue.sv:46``, listed under Mutants in ``doc/design_review.rst``).
 At 888.8 ps ``done_burst`` catches it only through the traffic that its seed

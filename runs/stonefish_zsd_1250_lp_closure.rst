@@ -86,6 +86,9 @@ along its row and at 0.108 um along and one row pair down), and it stands
 0.864 and 0.108 um off tap cells. Every group keeps its built extent of
 2.592 x 0.540 um to the routed layout, at both levels, and the spare check of
 ``make check-lp`` passes at both.
+Release 1.6 found the cause of the refusals: the group's scan flop has tied
+pins on M2, and at the refused places two power stripes of M3 lie over it
+(``runs/spare_blocked_layers.rst``).
 
 Survivors
 ---------
@@ -93,14 +96,17 @@ Survivors
 Sign-off's mutants at the top left three survivors. ``u_input.rows_after[4]``
 stuck at 1 is the compact top's, and cannot be seen (see the design review's
 mutant table). A compaction step's distance bit inverted on the select of
-``step_distance`` (``zsd_compact.sv`` line 36, survivor 4) is new to this
-draw and was not analysed. A probe that inverts bit 2 of one channel's
-distance after the second step fails every bench run but ``latency``, so the
-survivor is not that bit. The third, ``ce_in`` of lane 4's weight
+``step_distance`` (``zsd_compact.sv`` line 36, survivor 4) was new to this
+draw; release 1.6 shows that the bit is never read again and proves the
+mutant equal to the crossbar (the design review's mutant section). The probe
+of release 1.5, which inverted bit 2 after the second step and failed every
+bench run but ``latency``, was another mutant: the third step reads that bit.
+The third, ``ce_in`` of lane 4's weight
 bank in slice 2 stuck at 1, reads the bank in every cycle. The lane takes the
 row only when it issues, so nothing at the ports changes, and the gate, whose
 enable stays the port's, keeps the clock as it was. ``make check-lp-gates``
 catches it: on a copy of the low-power RTL with every weight bank's ``ce_in``
 tied to 1 the workload run gave 6,144 missed accesses over 32 gates
 (``u_slice_0.g_lane[4]``: enable high in 100% of 3,494 cycles, 3,300 edges,
-194 missed). The testbench stays as it is, so sign-off keeps counting it.
+194 missed). Sign-off's bench cannot carry that check (the design review's
+mutant section), so sign-off keeps counting it.
