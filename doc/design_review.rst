@@ -449,6 +449,10 @@ testbench of commit ce8c771, ``signoff run --only mutants`` catches 29 of 30
 mutants and 17 of 20 in control logic in the slice (27 of 30 and 16 of 20
 before), and 27 of 30 and 20 of 20 at the top (25 of 30 and 20 of 20 before,
 on the same RTL).
+The release 1.6 run gives sign-off's figures of all twelve levels with the
+bench of that release (``runs/release_1.6.rst``): every 800 ps slice catches
+29 of 30 and 17 of 20, one more than before, by the ``claim_push`` episodes
+at the end of ``steal``; the other levels keep their figures.
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +600,10 @@ the claim queue's place). The top's draw left three:
 - ``rows_after`` (row above).
 - A compaction step's distance bit inverted on the select of
   ``step_distance`` (``zsd_compact.sv``, the distance a channel keeps when it
-  stays in place): bit 2 of channel 10's distance in the third step's result.
+  stays in place): bit 2 of channel 10's distance in the third step's result
+  (sign-off's survivor 4, ``step_distance[170]`` inverted in ``if
+  (from_above)``, 170 = 2 x 64 + 10 x 4 + 2, on the input of the channel
+  that stays).
   Cannot be seen. The crossbar moves each nonzero channel down in four steps
   of 1, 2, 4 and 8 places, and step ``s`` reads only bit ``s`` of each
   distance. The third step's result feeds only the fourth step, which reads

@@ -110,3 +110,5 @@ lp-top-route-1,stonefish_zsd_1250_lp,GDS,19.3,0,10.8,29,0,6190,cff0361
 lp-top-signoff-1,stonefish_zsd_1250_lp,sign-off,26.4,0,12.8,29,0,6193,cff0361
 release-1.5-0ab67a1-slice-lp,zsd_slice_1250_lp,sign-off,46.6,0,10.4,196,0,3971,0ab67a1
 release-1.5-0ab67a1-top-lp,stonefish_zsd_1250_lp,sign-off,26.4,0,12.8,29,0,6193,0ab67a1
+release-1.6-c084f71-slice-lp,zsd_slice_1250_lp,sign-off,46.6,0,10.4,196,0,3971,c084f71
+release-1.6-c084f71-top-lp,stonefish_zsd_1250_lp,sign-off,26.4,0,12.8,29,0,6193,c084f71
