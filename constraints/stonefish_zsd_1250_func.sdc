@@ -17,18 +17,20 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The fake SRAMs have a typical view only. They are seen here when a slice is timed flat as a netlist.
+# The fake SRAMs have a typical view only. They are seen here when a slice is
+# timed flat as a netlist, and take the slice constraints' derate: their setup
+# checks grow with it, and their hold checks keep the view's figures.
 set srams [get_cells -hierarchical -quiet -filter "ref_name =~ fake*" *]
 if {[llength $srams] > 0} {
     set_timing_derate -early -cell_delay 0.90 $srams
-    set_timing_derate -late -cell_delay 1.10 $srams
+    set_timing_derate -late -cell_delay -cell_check 1.10 $srams
 }
 
 # A slice view written at the typical corner alone takes the same 10% as the SRAMs.
 if {[info exists ::env(SLICE_VIEW_CORNER)] && $::env(SLICE_VIEW_CORNER) eq "typical"} {
     set slices [get_cells -filter "ref_name == zsd_slice" u_slice_*]
     set_timing_derate -early -cell_delay 0.90 $slices
-    set_timing_derate -late -cell_delay 1.10 $slices
+    set_timing_derate -late -cell_delay -cell_check 1.10 $slices
 }
 
 # Port drivers and loads

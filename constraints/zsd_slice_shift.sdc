@@ -17,7 +17,9 @@ set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram_25
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeregfile_128x64]
 
-# scan_en is 1 throughout shift, which selects every flop's scan input and opens every clock gate
+# scan_en is 1 throughout shift, which selects every flop's scan input and opens
+# the registers' clock gates. The low-power slice's SRAM clock gates take
+# scan_en into their enable and stay closed in shift.
 set_case_analysis 1 [get_ports scan_en]
 
 # Port drivers and loads
