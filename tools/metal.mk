@@ -4,10 +4,12 @@
 
 # Changed RTL, bench and model
 # The grade's own copy with the threshold patches, with the metal patch and
-# the metal bench patch, if there is one, applied on top. The design
-# descriptions of both levels are rewritten to name the copies.
+# the metal bench patch, if there is one, applied on top, then the spine's
+# reset repair and its bench runs. The design descriptions of both levels are
+# rewritten to name the copies.
 METAL_SOURCE := $(BUILD)/zsd_slice_1250_metal/source
-METAL_PATCHES := eco/metal_1250.patch $(wildcard eco/metal_1250_tests.patch)
+METAL_PATCHES := eco/metal_1250.patch $(wildcard eco/metal_1250_tests.patch) eco/spine_reset.patch \
+  $(wildcard eco/spine_reset_tests.patch)
 METAL_DESIGNS := designs/zsd_slice_1250.json designs/stonefish_zsd_1250.json
 
 $(METAL_SOURCE)/applied: $(GRADE_SOURCE)/applied $(METAL_DESIGNS) $(METAL_PATCHES)
