@@ -1,4 +1,4 @@
-Spine repair of both resets and the configuration handshake: every core reset holds the synchronized reset for three edges or more, the AHB register file is in reset from the moment hresetn falls and holds a transfer that starts after the rise until its reset ends, and the core's acknowledge follows the request through a core reset.
+Spine repair of both resets and the configuration handshake: every core reset holds the synchronized reset for three edges or more, the AHB register file drops a transfer that hresetn cuts and serves every transfer after it as the register map gives, and the core's acknowledge follows the request through a core reset.
 
 --- a/rtl/stonefish_zsd.sv
 +++ b/rtl/stonefish_zsd.sv
@@ -44,24 +44,24 @@ Spine repair of both resets and the configuration handshake: every core reset ho
    input  logic        rst_n,
  
    input  logic        hsel,
-@@ -48,6 +49,7 @@
+@@ -48,6 +49,8 @@
    logic        proto_error_seen;
    logic        core_reset_seen;
    logic        busy;
-+  logic        resetting;
++  logic        early_last;
++  logic        phase_cut;
    logic        phase_valid;
    logic        phase_write;
    logic        phase_word;
-@@ -60,7 +62,7 @@
+@@ -60,7 +63,6 @@
    logic        error_tail;
    logic        command_wait;
    logic        command_issue;
 -  logic [1:0]  issue_recent;
-+  logic        reset_wait;
    logic [31:0] token_count;
    logic [31:0] pair_count;
    logic [31:0] status;
-@@ -77,14 +79,22 @@
+@@ -77,15 +79,28 @@
      .sync_out ({acknowledge_seen, core_running, proto_error_seen, core_reset_seen})
    );
  
@@ -69,54 +69,57 @@ Spine repair of both resets and the configuration handshake: every core reset ho
 -  // hresetn rises, and a transfer can start in the first of them, so the
 -  // address phase is sampled in reset too. A master is idle while hresetn is
 -  // low, which clears the phase.
-+  // Reset. The register file is in reset from the moment hresetn falls,
-+  // through the synchronizer's first stage, until the synchronized reset ends
-+  // four edges after hresetn rises. The first stage feeds register inputs
-+  // only, so that no path runs from hresetn to the bus outputs. A transfer cut
-+  // by hresetn still drives its response until the next edge, which its
-+  // master, being in reset, ignores.
-+  assign resetting = ~early_rst_n | ~rst_n;
+-  always_ff @(posedge hclk) begin
+-    if (hready) begin
++  // Reset. The register file reads the synchronizer's output, which falls as
++  // soon as hresetn does and rises at the second hclk edge after hresetn rises.
++  // A transfer in its data phase when hresetn falls is cut at the next edge: it
++  // has no effect and leaves no response. A master is idle while hresetn is
++  // low, so every transfer after that is new and gets its normal response, also
++  // one that starts in the first cycle after the rise. Only register inputs
++  // read the synchronizer, so that no path runs from hresetn to the bus outputs.
++  always_ff @(posedge hclk) begin
++    early_last <= early_rst_n;
++  end
 +
-+  // Address phase. A master is idle while hresetn is low, but it can start a
-+  // transfer in the first cycle after the rise, so the address phase is
-+  // sampled in reset too. A transfer in its data phase when hresetn falls is
-+  // dropped at the next edge, with OKAY and no effect.
-   always_ff @(posedge hclk) begin
-     if (hready) begin
++  assign phase_cut = early_last & ~early_rst_n;
++
++  // Address phase. An unknown hready in simulation takes the address phase,
++  // as the hardware does once a random start state has settled.
++  always_ff @(posedge hclk) begin
++    if (!hready) begin
++      if (error_first | phase_cut) begin
++        phase_valid <= 1'b0;
++      end
++    end else begin
        phase_valid <= hsel & htrans[1];
 -    end else if (error_first | ~rst_n) begin
-+    end else if (error_first | ~early_rst_n) begin
-       phase_valid <= 1'b0;
+-      phase_valid <= 1'b0;
      end
    end
-@@ -107,32 +117,32 @@
+ 
+@@ -106,33 +121,24 @@
+ 
    assign command_write = phase_valid & phase_write & phase_word & phase_command;
    assign busy          = command_request | acknowledge_seen;
-   assign command_wait  = command_write & core_running & busy & rst_n;
+-  assign command_wait  = command_write & core_running & busy & rst_n;
 -  assign command_issue = command_write & core_running & ~busy;
-+  assign command_issue = command_write & core_running & ~busy & ~resetting;
-+  assign error_first   = phase_valid & rst_n & (~phase_word | (command_write & ~core_running));
- 
+-
 -  // While this domain is in reset every transfer completes in one cycle with
 -  // OKAY, because the reset cannot hold a phase through wait states. A command
 -  // that finds the handshake busy then is dropped, and so is a wrong size.
 -  assign error_first = phase_valid & rst_n & (~phase_word | (command_write & ~core_running));
-+  // A transfer that starts after hresetn rises, while the synchronized reset
-+  // is still on, waits for it to end and then gets its normal response
-+  assign reset_wait = phase_valid & ~rst_n;
++  assign command_wait  = command_write & core_running & busy;
++  assign command_issue = command_write & core_running & ~busy & ~phase_cut;
++  assign error_first   = phase_valid & (~phase_word | (command_write & ~core_running));
  
    // Response
    always_ff @(posedge hclk) begin
 -    error_tail <= error_first;
-+    if (resetting) begin
-+      error_tail <= 1'b0;
-+    end else begin
-+      error_tail <= error_first;
-+    end
++    error_tail <= error_first & ~phase_cut;
    end
  
--  assign hreadyout = ~(error_first | command_wait);
-+  assign hreadyout = ~(error_first | command_wait | reset_wait);
+   assign hreadyout = ~(error_first | command_wait);
    assign hresp     = error_first | error_tail;
  
 -  // Command to clk. A command issued while this domain is still leaving reset
@@ -126,24 +129,27 @@ Spine repair of both resets and the configuration handshake: every core reset ho
 -    issue_recent <= {issue_recent[0], command_issue};
 -  end
 -
-+  // Command to clk
++  // Command to clk. A command from the first cycle after hresetn rises is
++  // issued at the edge at which the synchronizer's output rises.
    always_ff @(posedge hclk) begin
--    if (command_issue) begin
-+    if (resetting) begin
-+      command_request <= 1'b0;
-+    end else if (command_issue) begin
+     if (command_issue) begin
        command_request <= 1'b1;
 -    end else if (acknowledge_seen | (~rst_n & ~(|issue_recent))) begin
-+    end else if (acknowledge_seen) begin
++    end else if (acknowledge_seen | ~early_rst_n) begin
        command_request <= 1'b0;
      end
    end
-@@ -151,7 +161,7 @@
+@@ -149,9 +155,11 @@
+     end
+   end
  
-   // Snapshot capture, once the acknowledge shows the held counters are stable
+-  // Snapshot capture, once the acknowledge shows the held counters are stable
++  // Snapshot capture, once the acknowledge shows the held counters are stable.
++  // The counters stay clear until the synchronized reset ends, well before the
++  // acknowledge of a snapshot issued after the rise can arrive.
    always_ff @(posedge hclk) begin
 -    if (!rst_n) begin
-+    if (resetting) begin
++    if (~early_rst_n | ~rst_n) begin
        token_count <= '0;
        pair_count  <= '0;
      end else if (command_request & acknowledge_seen & command_snapshot) begin
@@ -190,15 +196,13 @@ Spine repair of both resets and the configuration handshake: every core reset ho
    output logic sync_rst_n
  );
  
-@@ -16,12 +17,25 @@
+@@ -16,12 +17,23 @@
        meta_stage <= {meta_stage[0], 1'b1};
    end
  
-+  // The first stage, low from the moment the pin falls until the first edge
-+  // after it rises. Logic that must drop a transfer cut by the reset, and
-+  // hold one that starts in the first cycle after it, samples it one period
-+  // after its release, as a second stage would.
-+  assign early_rst_n = meta_stage[0];
++  // The synchronizer's output, low from the moment the pin falls until the
++  // second edge after it rises
++  assign early_rst_n = meta_stage[1];
 +
    // Two plain stages after the synchronizer, so the reset also asserts on a
    // clock edge and every synchronous reset and act_ready see it together.
@@ -216,7 +220,7 @@ Spine repair of both resets and the configuration handshake: every core reset ho
    // Test bypass: scan controls the reset straight from the pin. The select is
    // one kit AND-OR cell with test_mode on the pin's term, so that test_mode at 0
    // closes the pin's arc under case analysis. A multiplexer left to synthesis
-@@ -34,7 +48,7 @@
+@@ -34,7 +46,7 @@
      .A1 (test_mode),
      .A2 (async_rst_n),
      .B1 (functional_mode),
