@@ -49,14 +49,14 @@ ci-model:
 
 # Testbench, coverage and mutants on the RTL, at each level
 ci-function-top:
-	signoff run signoff/stonefish_zsd.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_top
+	signoff run signoff/stonefish_zsd.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function_top
 
 ci-function-slice:
-	signoff run signoff/zsd_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_slice
+	signoff run signoff/zsd_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function_slice
 
 # The changed slice of the ECO: the frozen RTL, bench and model with the patches of eco/
 ci-function-eco: $(BUILD)/zsd_slice_eco/source/applied
-	signoff run signoff/zsd_slice_eco.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_eco
+	signoff run signoff/zsd_slice_eco.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function_eco
 
 # The slice through global placement, with its floorplan, scan and constraint checks and the
 # equivalence of that netlist with the RTL; then the top's floorplan, scan and constraint
@@ -73,9 +73,9 @@ ci-early-slice: $(call results,zsd_slice)/3_3_place_gp.def
 ci-early-top: $(call results,stonefish_zsd)/3_3_place_gp.def
 	signoff run signoff/stonefish_zsd.toml --early $< --out $(CI_OUT)/early_top
 
-# The 1.25 GHz grade's testbench runs at 800 ps on the changed slice's RTL
+# The 1.25 GHz grade's testbench runs, coverage and mutants at 800 ps on the changed slice's RTL
 ci-function-1250: $(GRADE_SOURCE)/applied
-	signoff run signoff/zsd_slice_1250.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_1250
+	signoff run signoff/zsd_slice_1250.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function_1250
 
 # The 1.25 GHz grade's slice through global placement, with the same checks and
 # equivalence, and its early sign-off
@@ -84,10 +84,10 @@ ci-place-slice-1250: ci-place-zsd_slice_1250
 ci-early-slice-1250: $(call results,zsd_slice_1250)/3_3_place_gp.def
 	signoff run signoff/zsd_slice_1250.toml --early $< --out $(CI_OUT)/early_slice_1250
 
-# The grade's metal revision: its slice's testbench and mutants on the revised RTL, and its
+# The grade's metal revision: its slice's testbench, coverage and mutants on the revised RTL, and its
 # early sign-off on the base's placed slice, which holds the spares that the revision uses
 ci-function-1250-metal: $(BUILD)/zsd_slice_1250_metal/source/applied
-	signoff run signoff/zsd_slice_1250_metal.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_1250_metal
+	signoff run signoff/zsd_slice_1250_metal.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function_1250_metal
 
 ci-early-slice-1250-metal: $(call results,zsd_slice_1250)/3_3_place_gp.def $(BUILD)/zsd_slice_1250_metal/source/applied
 	signoff run signoff/zsd_slice_1250_metal.toml --early $< --out $(CI_OUT)/early_slice_1250_metal
@@ -99,11 +99,11 @@ ci-place-slice-1250-compact: ci-place-zsd_slice_1250_compact
 ci-early-slice-1250-compact: $(call results,zsd_slice_1250_compact)/3_3_place_gp.def $(COMPACT_SOURCE)/applied
 	signoff run signoff/zsd_slice_1250_compact.toml --early $< --out $(CI_OUT)/early_slice_1250_compact
 
-# The low-power derivative: its testbench and mutants on the gated RTL, its slice through
+# The low-power derivative: its testbench, coverage and mutants on the gated RTL, its slice through
 # global placement with the compact slice's checks and the equivalence of that netlist with
 # the gated RTL, and its early sign-off
 ci-function-1250-lp: $(LP_SOURCE)/applied
-	signoff run signoff/zsd_slice_1250_lp.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_1250_lp
+	signoff run signoff/zsd_slice_1250_lp.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function_1250_lp
 
 ci-place-slice-1250-lp: ci-place-zsd_slice_1250_lp
 
