@@ -119,9 +119,9 @@ reason = "levels of the configuration handshake and the core's sticky status bit
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.command_address", "u_ahb_regs.command_data", "u_ahb_regs.command_window", "u_ahb_regs.command_clear", "u_ahb_regs.command_snapshot"]
-reason = "command fields, held from before the request rises until its acknowledge, which clk takes on the synchronized request"
+reason = "command fields, loaded at the hclk edge that raises the request and held until its acknowledge; clk takes them two edges after its synchronizer first samples the request, and the 888.8 ps bound on the crossing is shorter than those two edges"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_status.token_held", "u_core_status.pair_held"]
-reason = "counter snapshots, held from before the acknowledge rises until the next request, which hclk takes on the synchronized acknowledge"
+reason = "counter snapshots, loaded at the clk edge that raises the acknowledge and held until the next request; hclk takes them two edges after its synchronizer first samples the acknowledge, and the 888.8 ps bound on the crossing is shorter than those two edges"

@@ -125,8 +125,8 @@ reason = "AHB reset, asserted at once and released through the two first stages 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.edge_stage[1]"]
-reason = "the core reset as released on clk, whose level the AHB side reads through a synchronizer of its status bits"
+from = ["u_core_reset_sync.edge_stage"]
+reason = "the core reset as released on clk by both plain stages after its synchronizer, whose level the AHB side reads through a synchronizer of its status bits"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -136,9 +136,9 @@ reason = "levels of the configuration handshake and the core's sticky status bit
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.command_address", "u_ahb_regs.command_data", "u_ahb_regs.command_window", "u_ahb_regs.command_clear", "u_ahb_regs.command_snapshot"]
-reason = "command fields, held from before the request rises until its acknowledge, which clk takes on the synchronized request"
+reason = "command fields, loaded at the hclk edge that raises the request and held until its acknowledge; clk takes them two edges after its synchronizer first samples the request, and the 800 ps bound on the crossing is shorter than those two edges"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_status.token_held", "u_core_status.pair_held"]
-reason = "counter snapshots, held from before the acknowledge rises until the next request, which hclk takes on the synchronized acknowledge"
+reason = "counter snapshots, loaded at the clk edge that raises the acknowledge and held until the next request; hclk takes them two edges after its synchronizer first samples the acknowledge, and the 800 ps bound on the crossing is shorter than those two edges"
