@@ -61,7 +61,7 @@ Spine repair of both resets and the configuration handshake: every core reset ho
    logic [31:0] token_count;
    logic [31:0] pair_count;
    logic [31:0] status;
-@@ -77,15 +79,28 @@
+@@ -77,15 +79,29 @@
      .sync_out ({acknowledge_seen, core_running, proto_error_seen, core_reset_seen})
    );
  
@@ -73,11 +73,12 @@ Spine repair of both resets and the configuration handshake: every core reset ho
 -    if (hready) begin
 +  // Reset. The register file reads the synchronizer's output, which falls as
 +  // soon as hresetn does and rises at the second hclk edge after hresetn rises.
-+  // A transfer in its data phase when hresetn falls is cut at the next edge: it
-+  // has no effect and leaves no response. A master is idle while hresetn is
-+  // low, so every transfer after that is new and gets its normal response, also
-+  // one that starts in the first cycle after the rise. Only register inputs
-+  // read the synchronizer, so that no path runs from hresetn to the bus outputs.
++  // A transfer in its data phase when hresetn falls is cut: its response ends
++  // at once and it has no effect at the next edge. A master is idle while
++  // hresetn is low, so every transfer after that is new and gets its normal
++  // response, also one that starts in the first cycle after the rise. The cut
++  // reaches the bus outputs without an edge, because a pulse that no edge
++  // samples ends before the master's first edge after it.
 +  always_ff @(posedge hclk) begin
 +    early_last <= early_rst_n;
 +  end
@@ -98,7 +99,7 @@ Spine repair of both resets and the configuration handshake: every core reset ho
      end
    end
  
-@@ -106,33 +121,24 @@
+@@ -106,33 +122,24 @@
  
    assign command_write = phase_valid & phase_write & phase_word & phase_command;
    assign busy          = command_request | acknowledge_seen;
@@ -119,16 +120,18 @@ Spine repair of both resets and the configuration handshake: every core reset ho
 +    error_tail <= error_first & ~phase_cut;
    end
  
-   assign hreadyout = ~(error_first | command_wait);
-   assign hresp     = error_first | error_tail;
- 
+-  assign hreadyout = ~(error_first | command_wait);
+-  assign hresp     = error_first | error_tail;
+-
 -  // Command to clk. A command issued while this domain is still leaving reset
 -  // keeps its request through the remaining reset edges, which end at most two
 -  // edges after the issue.
 -  always_ff @(posedge hclk) begin
 -    issue_recent <= {issue_recent[0], command_issue};
 -  end
--
++  assign hreadyout = ~((error_first | command_wait) & ~phase_cut);
++  assign hresp     = (error_first | error_tail) & ~phase_cut;
+ 
 +  // Command to clk. A command from the first cycle after hresetn rises is
 +  // issued at the edge at which the synchronizer's output rises.
    always_ff @(posedge hclk) begin
@@ -139,7 +142,7 @@ Spine repair of both resets and the configuration handshake: every core reset ho
        command_request <= 1'b0;
      end
    end
-@@ -149,9 +155,11 @@
+@@ -149,9 +156,11 @@
      end
    end
  
@@ -196,7 +199,7 @@ Spine repair of both resets and the configuration handshake: every core reset ho
    output logic sync_rst_n
  );
  
-@@ -16,12 +17,23 @@
+@@ -16,10 +17,18 @@
        meta_stage <= {meta_stage[0], 1'b1};
    end
  
@@ -205,27 +208,15 @@ Spine repair of both resets and the configuration handshake: every core reset ho
 +  assign early_rst_n = meta_stage[1];
 +
    // Two plain stages after the synchronizer, so the reset also asserts on a
-   // clock edge and every synchronous reset and act_ready see it together.
+-  // clock edge and every synchronous reset and act_ready see it together.
++  // clock edge and every synchronous reset and act_ready see it together. The
++  // second stage also reads the synchronizer's output, so that a pulse that no
++  // edge samples, which reaches the stages one edge late, still holds the
++  // reset for three edges as a pulse across an edge does.
    always_ff @(posedge clk) begin
-     edge_stage <= {edge_stage[0], meta_stage[1]};
+-    edge_stage <= {edge_stage[0], meta_stage[1]};
++    edge_stage[0] <= meta_stage[1];
++    edge_stage[1] <= edge_stage[0] & meta_stage[1];
    end
  
-+  // The reset is held while either plain stage is low. A pulse that no edge
-+  // samples reaches the plain stages one edge later than one across an edge,
-+  // and would otherwise hold the reset for two edges instead of three.
-+  logic edge_rst_n;
-+
-+  assign edge_rst_n = edge_stage[0] & edge_stage[1];
-+
    // Test bypass: scan controls the reset straight from the pin. The select is
-   // one kit AND-OR cell with test_mode on the pin's term, so that test_mode at 0
-   // closes the pin's arc under case analysis. A multiplexer left to synthesis
-@@ -34,7 +46,7 @@
-     .A1 (test_mode),
-     .A2 (async_rst_n),
-     .B1 (functional_mode),
--    .B2 (edge_stage[1]),
-+    .B2 (edge_rst_n),
-     .Y  (sync_rst_n)
-   );
- 

@@ -140,8 +140,8 @@ reason = "AHB reset, asserted at once and released through the two first stages 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.edge_stage"]
-reason = "the core reset as released on clk by both plain stages after its synchronizer, whose level the AHB side reads through a synchronizer of its status bits"
+from = ["u_core_reset_sync.edge_stage[1]"]
+reason = "the core reset as released on clk, whose level the AHB side reads through a synchronizer of its status bits"
 
 [[crossing]]
 scheme = "synchroniser"
