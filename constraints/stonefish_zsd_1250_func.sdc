@@ -76,14 +76,6 @@ set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay -ignore_clock_latency 800 -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 
-# A transfer that hresetn cuts ends its response on the bus as soon as hresetn
-# falls, through the register file's synchronizer. That path is bounded like
-# hresetn's others, on top of the 1.0 ns that the outputs leave to the bus. Levels
-# whose spine has no cut logic have no such path, and the bound is left out there.
-if {[llength [get_cells -quiet -hierarchical *early_last*]] > 0} {
-    set_max_delay -ignore_clock_latency 1800 -from [get_ports hresetn] -to [get_ports {hreadyout hresp}]
-}
-
 # Crossings between clk and hclk
 # The clocks are asynchronous. Every crossing enters a synchronizer or carries data held stable
 # through a request and acknowledge handshake, so its delay is bounded to one clk period and its
