@@ -1,6 +1,5 @@
-Testbench runs of the spine's reset repair: a core reset pulse that no clk edge samples in full traffic, AHB resets against transfers in flight and in the first edges after the rise, and short core resets across the configuration handshake
+Testbench episodes of the spine's reset repair, at the end of the core_reset and ahb_reset runs: a core reset pulse that no clk edge samples in full traffic, AHB resets against transfers in flight and in the first edges after the rise, and short core resets across the configuration handshake
 
-diff --git a/tb/stonefish_zsd_tb.sv b/tb/stonefish_zsd_tb.sv
 --- a/tb/stonefish_zsd_tb.sv
 +++ b/tb/stonefish_zsd_tb.sv
 @@ -979,6 +979,7 @@
@@ -546,13 +545,21 @@ diff --git a/tb/stonefish_zsd_tb.sv b/tb/stonefish_zsd_tb.sv
    // Watchdog
  
    initial begin
-@@ -2915,6 +3437,9 @@
-       "weight_load": test_weight_load();
-       "threshold": test_threshold();
-       "threshold_traffic": test_threshold_traffic();
-+      "short_core_reset": test_short_core_reset();
-+      "ahb_reset_transfers": test_ahb_reset_transfers();
-+      "handshake_reset": test_handshake_reset();
-       default: fail($sformatf("unknown run %s", test_name));
-     endcase
-     finish_run();
+@@ -2904,8 +3426,15 @@
+     case (test_name)
+       "workload": test_workload();
+       "latency": test_latency();
+-      "core_reset": test_core_reset();
+-      "ahb_reset": test_ahb_reset();
++      "core_reset": begin
++        test_core_reset();
++        test_short_core_reset();
++        test_handshake_reset();
++      end
++      "ahb_reset": begin
++        test_ahb_reset();
++        test_ahb_reset_transfers();
++      end
+       "regs": test_regs();
+       "steal": test_steal();
+       "claim_push": test_claim_push();
