@@ -5,12 +5,11 @@
 # Changed RTL, bench and model
 # The grade's own copy with the threshold patches, with the metal patch and
 # the metal bench patch, if there is one, applied on top, then the spine's
-# reset repair and its bench runs. The design descriptions of both levels are
-# rewritten to name the copies and to list the repair's runs.
+# reset repair and its bench episodes. The design descriptions of both levels
+# are rewritten to name the copies.
 METAL_SOURCE := $(BUILD)/zsd_slice_1250_metal/source
 METAL_PATCHES := eco/metal_1250.patch $(wildcard eco/metal_1250_tests.patch) eco/spine_reset.patch \
   eco/spine_reset_tests.patch
-SPINE_RUNS := +test=short_core_reset +test=ahb_reset_transfers +test=handshake_reset
 METAL_DESIGNS := designs/zsd_slice_1250.json designs/stonefish_zsd_1250.json
 
 $(METAL_SOURCE)/applied: $(GRADE_SOURCE)/applied $(METAL_DESIGNS) $(METAL_PATCHES)
@@ -24,10 +23,8 @@ $(METAL_SOURCE)/applied: $(GRADE_SOURCE)/applied $(METAL_DESIGNS) $(METAL_PATCHE
 	    copy = lambda path: sys.argv[3] + path[len(sys.argv[2]):] if path.startswith(sys.argv[2]) else path; \
 	    design["files"] = [copy(path) for path in design["files"]]; design["model"] = copy(design["model"]); \
 	    design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
-	    design["bench"]["plusargs"] += sys.argv[5:]; \
 	    json.dump(design, open(sys.argv[4], "w"), indent=2)' \
-	    $(METAL_SOURCE)/designs/$$design $(GRADE_SOURCE)/ $(METAL_SOURCE)/ $(METAL_SOURCE)/$${design%.json}_metal.json \
-	    $(SPINE_RUNS) || exit 1; \
+	    $(METAL_SOURCE)/designs/$$design $(GRADE_SOURCE)/ $(METAL_SOURCE)/ $(METAL_SOURCE)/$${design%.json}_metal.json || exit 1; \
 	done
 	touch $@
 
