@@ -101,9 +101,8 @@ Resets
 
 ``rst_n`` (core) and ``hresetn`` (AHB) are asynchronous and active low, and
 either may be applied alone, in any order, at any time. Each is synchronized
-inside, so the logic enters reset within three edges of its clock after the
-pin falls and leaves it four edges after the pin rises. What each reset alone
-does is given in the interface document.
+inside. The interface document gives the clock edges at which the logic enters
+and leaves reset, and what each reset alone does.
 
 The last stages of each synchronizer have no reset of their own. At power-up
 the outputs are therefore defined only once each clock has run for three
@@ -159,12 +158,22 @@ checks include it.
      - ``hclk``
      - 1.0 ns
      - 975 ps
+   * - ``scan_in``, in ``func``
+     - in
+     - ``clk``, or ``hclk`` for chain 39
+     - 400 ps
+     - 463.8 ps, or 1,575 ps
+   * - ``scan_out``, in ``func``
+     - out
+     - ``clk``, or ``hclk`` for chain 39
+     - 350 ps
+     - 513.8 ps, or 1,625 ps
 
 The block is timed with a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on
 each output. The inside time covers the trip of about 100 um across a slice
 on M7 between the pin and the spine's port register. ``scan_`` ports are timed
-in ``shift`` only, against the 10 ns clock. ``rst_n`` and ``hresetn`` are
-asynchronous and have no budget outside.
+against the 10 ns clock in ``shift``, and in ``func`` with the budgets in the
+table. ``rst_n`` and ``hresetn`` are asynchronous and have no budget outside.
 Inside, each is bounded to one ``clk`` period on its way to the first stages of
 its synchronizer.
 
@@ -400,10 +409,11 @@ at slice address 0x01. Software writes it at AHB address 0x404 + 0x100 s for
 slice ``s`` or 0x804 for all four, and cannot read it back. Bits 6:0 hold the
 threshold and bits 15:7 are ignored. A lane steals from another lane's list
 only while that list holds more entries than the threshold, counted as the
-interface document gives. The reset value 0 keeps the behaviour of the slice
-before the ECO, cycle for cycle. A core reset returns the register to 0 and an
-AHB reset leaves it as it is, so software writes it again after a core reset
-with the other slice registers.
+interface document gives. The 1.125 GHz grade's reset value 0 keeps the
+behaviour of the slice before the ECO, cycle for cycle. A core reset returns the register to its
+reset value (0, or 8 in the metal revision) and an AHB reset leaves it as it
+is, so software writes it again after a core reset with the other slice
+registers.
 
 Compact outline
 ---------------

@@ -160,14 +160,16 @@ first beat. ``act_last`` is checked against that count. A first beat with
 
 ``act_ready`` is a registered signal, gated with the core reset. It is 0 in
 every cycle in which the core is in reset, so no beat is taken by logic that is
-being reset. It can also fall when the chosen slice has no room, so a beat can
-wait for any number of cycles. ``act_valid`` may fall again without a transfer,
-and ``act_data`` may change while a beat waits.
+being reset. It also falls when no slice has room for a whole token, so a
+first beat can wait for any number of cycles. A second beat never waits.
+``act_valid`` may fall again without a transfer, and ``act_data`` may change
+while a beat waits.
 
 Every nonzero channel of a token leaves the top exactly once as a pair on one
 lane of one slice. The whole token goes to one slice, which the spine chooses
 when the first beat is taken. The choice is free with one exception. When
-every token taken before has been reported, the token goes to the slice after
+every token taken before has been reported (a report in the cycle before the
+edge that takes the first beat counts), the token goes to the slice after
 the one that took the previous token (slice 3 is followed by slice 0), and the
 first token after a core reset goes to slice 0. A zero channel gives no pair.
 
@@ -205,15 +207,20 @@ are 0. A token is complete when its last channel has been accepted
 and all its pairs have been issued. A token with no nonzero channel issues no
 pair and completes when its second beat has passed through the slice.
 
-A report comes 1 to 16 cycles after the token's last pair leaves on ``mac_``
-(the first cycle after the pair is 1). Reports of one slice come one a cycle,
-oldest token first. A token with a nonzero channel in block 7 completes in the
-cycle of its last pair. It is reported in the next cycle, or, while older
-completed tokens of its slice are reported, in the first cycle that they leave
-free. No pair of a slot appears after that slot's report, until
-a later token is given the same slot. Every pair of a token appears before its
-report. A testbench can therefore collect the pairs that carry slot ``k`` of
-slice ``s`` and close that set at the report for ``(s, k)``.
+A report comes 1 to 16 cycles after the later of the token's last pair on
+``mac_`` and the close of its slot, which comes as its block 7 passes through
+the slice (the first cycle after the pair or the close is 1). The close comes
+at the eighth edge after the edge that takes the second beat, or at the
+seventh for a token with no nonzero channel, and later by every cycle that
+block 7 waits on its way (behind other blocks, for a credit or in the slice's
+input buffer). Reports of one slice come one a cycle, oldest token first. A
+token with a nonzero channel in block 7 completes in the cycle of its last
+pair. It is reported in the next cycle, or, while older completed tokens of its
+slice are reported, in the first cycle that they leave free. No pair of a slot
+appears after that slot's report, until a later token is given the same slot.
+Every pair of a token appears before its report. A testbench can therefore
+collect the pairs that carry slot ``k`` of slice ``s`` and close that set at
+the report for ``(s, k)``.
 
 Weight rows
 -----------
@@ -331,14 +338,29 @@ writes to one are ignored. All of these get an OKAY response.
 
 ``CORE_RESET`` and ``PROTO_ERR`` are held in the ``clk`` domain and read through
 a synchronizer. An AHB reset therefore never clears them, and a core reset that
-is shorter than an ``hclk`` cycle is never lost. A write of 1 clears a bit by a
-handshake into ``clk``, so the read value falls a few ``hclk`` cycles later.
-``CORE_RESET`` tells software that weight rows and slice registers were lost,
-and that both must be written again.
+is shorter than an ``hclk`` cycle still sets ``CORE_RESET``. A write of 1
+clears a bit by a handshake into ``clk``. Every write to ``STATUS`` crosses as
+a clear, whatever its data. ``CORE_RESET`` tells software that weight rows and
+slice registers were lost, and that both must be written again.
+
+A read shows bits 0 to 2 as they stood two ``hclk`` cycles before its data
+phase ends. ``BUSY`` reads 0 again at most six ``hclk`` and six ``clk`` cycles
+after the data phase of the last window write, clear or snapshot. Both figures
+count the synchronizers alone. In the layout each crossing also adds its wire
+delay, which the constraints bound to one ``clk`` cycle, so a bit can be up to
+one ``clk`` cycle older and ``BUSY``, whose handshake crosses four times, can
+read 1 for up to four ``clk`` cycles longer.
+
+A write of 1 to ``PROTO_ERR`` can meet a new framing error. A framing error
+whose beat is taken before the clearing write completes is cleared, one taken
+after ``BUSY`` reads 0 again is kept, and one in between may be either.
 
 Counters count in the ``clk`` domain from the end of a core reset and wrap at
 2^32. ``SNAPSHOT`` copies them by a handshake and the new values can be read once
-``BUSY`` is 0.
+``BUSY`` is 0. Before that a read returns the old or the new values. A snapshot
+copies both counters at one ``clk`` edge, when ``TOKEN_COUNT`` holds the second
+beats taken up to two edges before it and ``PAIR_COUNT`` the pairs registered
+onto ``mac_`` up to three edges before it.
 
 Window writes
 ~~~~~~~~~~~~~
@@ -347,9 +369,10 @@ A window write crosses to ``clk`` by a request and acknowledge handshake, with
 its address and data held stable. The slice sees it as one ``cfg_valid`` cycle.
 A second window write, clear or snapshot that arrives while ``BUSY`` is 1 is held
 with ``hreadyout = 0`` until the first has crossed. Writes therefore reach the
-slices in the order they were issued. A configuration write during traffic
-takes effect at one clock edge, and tokens in flight may see the old or the new
-value.
+slices in the order they were issued. Every other transfer is answered without
+wait states, also in the first cycles after an AHB reset. A configuration write
+during traffic takes effect at one clock edge, and tokens in flight may see the
+old or the new value.
 
 Slice configuration registers
 -----------------------------
@@ -416,7 +439,8 @@ before still apply, so the threshold can only withhold steals.
 
 - A threshold of 0 to 4 behaves exactly like a slice without the register,
   cycle for cycle, with the same pairs on the same lanes and the same reports,
-  because ``N >= 5`` already makes ``N > 4``. The reset value 0 is one of these.
+  because ``N >= 5`` already makes ``N > 4``. The reset value 0 of the
+  1.125 GHz revision and the 1.25 GHz base is one of these.
 - ``N`` is at most ``n - 8`` for a token of ``n`` nonzero channels, so a token
   with at most ``max(T, 4) + 8`` nonzero channels is issued on one lane. At
   ``T = 40`` that is every token of up to 48 nonzero channels.
@@ -455,7 +479,9 @@ Revisions
 ~~~~~~~~~
 
 Two reset values tell the revisions apart. Everything else in this document
-holds for all three, with ``clk`` at 800 ps in the 1.25 GHz grade.
+holds for all three, with ``clk`` at 800 ps in the 1.25 GHz grade, except that
+the 1.25 GHz base, which is not handed off, lacks the reset behaviour given
+under Resets.
 
 .. list-table::
    :header-rows: 1
@@ -489,10 +515,24 @@ Resets
 ------
 
 ``rst_n`` and ``hresetn`` are asynchronous and active low. Each is taken into its
-own clock domain by a synchronizer. The logic behind it enters reset within
-three edges of its clock after the pin falls, and leaves it four edges after the
-pin rises. A reset pulse of any length is seen, because the synchronizer's
-first stages clear at once.
+own clock domain by a synchronizer. Counting rising edges of that clock, the
+synchronized reset asserts at the first edge after the pin falls and releases
+at the fourth edge after the pin rises. The core is therefore reset at every
+``clk`` edge from the second after the fall to the fourth after the rise, and
+each slice one edge later (see Slice ports). A pulse that no edge samples
+falls and rises before the same first edge, and still resets the core at three
+edges. A weight row at the fifth ``clk`` edge after ``rst_n`` rises or later is
+written and one at the fourth is dropped, and ``act_ready`` can first be 1 in
+the cycle after the fifth edge.
+
+The AHB register file reads the synchronizer's output, which falls the moment
+``hresetn`` does and rises at the second ``hclk`` edge after the rise. A
+transfer in its data phase when ``hresetn`` falls is cut: ``hreadyout`` goes to
+1 and ``hresp`` to 0 at once, and the transfer has no effect. While
+``hresetn`` is low the master is idle and the register file answers nothing.
+Every transfer whose address phase is taken at the first ``hclk`` edge after
+the rise or later is answered as the register map gives, with no wait state
+of the reset's own.
 
 .. list-table::
    :header-rows: 1
@@ -503,34 +543,40 @@ first stages clear at once.
      - Every ``clk`` register is reset: tokens in flight and their pairs are
        lost, weight writes are dropped and the weight banks' contents are lost,
        slice registers return to their reset values and the counters clear.
-       ``act_ready``, every ``mac_`` output and ``mac_done_valid`` are 0 in every
-       cycle of the reset. ``CORE_RESET`` and ``CORE_IN_RESET`` are set. AHB
-       writes to a window, to ``SNAPSHOT`` or to ``STATUS`` get an ERROR
-       response, and reads answer as usual. A window write that was crossing
-       when the reset began is either dropped or applied after the reset ends.
+       ``act_ready`` is 0 from the first edge after ``rst_n`` falls. Every
+       ``mac_`` output, ``mac_done_valid`` included, is 0 from the second edge
+       until the first pair or report after the reset. Between the first and
+       second edges they may still carry a pair or a report.
+       ``CORE_RESET`` and ``CORE_IN_RESET`` are set. AHB writes to a window, to
+       ``SNAPSHOT`` or to ``STATUS`` get an ERROR response, and reads answer as
+       usual. A window write that was crossing when the reset began is
+       dropped.
    * - AHB (``hresetn``)
-     - Every ``hclk`` register is reset: ``TOKEN_COUNT`` and ``PAIR_COUNT``
-       read 0 until the next snapshot, and a transfer in progress is lost. The
-       core keeps running with its configuration and its weight rows. A window
-       write that was crossing when the reset began either takes effect once or
-       not at all.
+     - The register file is reset: ``TOKEN_COUNT`` and ``PAIR_COUNT`` read 0
+       from the first ``hclk`` edge after ``hresetn`` falls until the next
+       snapshot, and a transfer in progress is lost. The core keeps running
+       with its configuration and its weight rows. A window write that was
+       crossing when the reset began either takes effect once or not at all.
 
 The first transfer after either reset ends is served as usual: a beat offered
 in the first cycle in which ``act_ready`` is 1 is taken, and an AHB transfer in
 the first ``hclk`` cycle after ``hresetn`` rises gets a correct response.
 
-Three outcomes follow from the synchronizers' delay, and a testbench must allow
+Two outcomes follow from the synchronizers' delay, and a testbench must allow
 for them.
 
-- The AHB side sees a core reset two to three ``hclk`` cycles after it
-  asserts. A write that completes in that window gets OKAY and is dropped.
-- In the four ``hclk`` cycles after ``hresetn`` rises, reads and plain writes
-  are served, but a write that would have to wait for ``BUSY``, or that has
-  a size other than a word, gets OKAY and is dropped instead of ERROR. This
-  only happens after an AHB reset that cut a handshake short.
+- The register file sees a core reset at the second ``hclk`` edge after the
+  synchronized core reset asserts, one to two ``hclk`` cycles later (up to one
+  ``clk`` cycle more with the crossing's wire delay). A write to a window,
+  ``STATUS`` or ``SNAPSHOT`` whose data phase ends between the assertion and
+  that edge gets OKAY. It is dropped if its data phase ends before the third
+  ``clk`` edge after ``rst_n`` rises, and applied after the reset if it ends
+  later (near that edge, either), which only an ``rst_n`` pulse shorter than
+  two ``hclk`` cycles allows. A clear applied this way clears the
+  ``CORE_RESET`` that the reset has just set.
 - A window write, clear or snapshot still crossing when a core reset asserts
-  is acknowledged without effect after the reset, so a pending clear never
-  clears the new ``CORE_RESET``. A pending snapshot is still taken.
+  is acknowledged without effect, so a pending clear never clears the new
+  ``CORE_RESET``. A pending snapshot is still taken.
 
 Slice ports
 -----------

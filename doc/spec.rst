@@ -167,7 +167,8 @@ unit of the IR-GCN paper (a binary GCN inference accelerator, sections 2.4 and
   cut in the same cycle.
 * A list with fewer than two words past that pointer is not stolen from.
 * Nor is a list stolen from unless it holds more entries past that pointer
-  than the slice's steal threshold, which is 0 after reset.
+  than the slice's steal threshold, which a core reset returns to its reset
+  value (0, or 8 in the metal revision).
 
 The thief's pairs carry the victim's slot, so the MAC array sees no difference.
 
@@ -900,16 +901,29 @@ register file.
 
 ``rst_n`` and ``hresetn`` are asynchronous and active low. Each passes a reset
 synchronizer in its own domain, followed by two plain flip-flops, so the reset
-both asserts and releases on clock edges. The core reset reaches each slice
-already synchronous to ``clk``, and each slice registers it again. All other
-flip-flops reset synchronously or not at all, because ASAP7 has no scan
-flip-flop with an asynchronous reset. ``act_ready`` is gated by the
-synchronized reset itself, so no beat is taken by logic that is being reset.
+both asserts and releases on clock edges. The second plain flip-flop also
+reads the synchronizer's output, so a pulse that no edge samples, which
+reaches the plain flip-flops an edge later than one across an edge, still
+holds the reset for three edges. The core reset reaches each slice already synchronous to ``clk``,
+and each slice registers it again. All other flip-flops reset synchronously or
+not at all, because ASAP7 has no scan flip-flop with an asynchronous reset.
+``act_ready`` is gated by the synchronized reset itself, so no beat is taken by
+logic that is being reset.
+
+The AHB register file also reads the output of its synchronizer, which falls
+the moment ``hresetn`` does. A transfer that ``hresetn`` cuts ends its response
+at once and has no effect at the next edge. A master is idle while ``hresetn``
+is low, so every transfer after the cut is new, and the register file answers
+it as usual from the first ``hclk`` edge after the rise, while its counters
+stay clear until the synchronized reset ends. Only the synchronizer's last
+stage feeds logic, as sign-off's crossing check requires.
 
 Configuration writes cross from ``hclk`` to ``clk`` by a request and
 acknowledge handshake with the data held stable, and counters cross back as
-snapshots in the same way. The core-reset flag is held in the ``clk`` domain
-and read through a synchronizer. What a reset of either domain alone does is
+snapshots in the same way. The acknowledge follows the request through a core
+reset, so every request gets exactly one acknowledge, which falls only after
+the request has. The core-reset flag is held in the ``clk`` domain and read
+through a synchronizer. What a reset of either domain alone does is
 specified in the Stonefish-ZSD interface document.
 
 Top clock tree and slice trunk
@@ -1438,10 +1452,10 @@ After closure, stealing became conditional. A lane steals only from a list
 that holds more entries than a 7-bit threshold, which software writes to
 ``STEAL_THRESHOLD`` at configuration address 1 of a slice. The spine forwards
 window writes without decoding them, so the register needed no change outside
-the slice. Its reset value is 0, which keeps the slice's behaviour as it was,
-cycle for cycle. The exact rule, the AHB addresses and what a write does to
-steals in flight are given in the Stonefish-ZSD interface document, under
-slice configuration registers.
+the slice. Its reset value is 0 (8 in the metal revision, below), which keeps
+the slice's behaviour as it was, cycle for cycle. The exact rule, the AHB
+addresses and what a write does to steals in flight are given in the
+Stonefish-ZSD interface document, under slice configuration registers.
 
 The count is taken where the two-word floor already is, in the steal
 arbiter's planning cycle. There the victim's read pointer and range end are at
