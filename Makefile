@@ -321,5 +321,6 @@ include ci.mk
 include signoff.mk
 include tools/eco.mk
 include tools/metal.mk
+include tools/repair.mk
 include tools/compact.mk
 include tools/handoff.mk

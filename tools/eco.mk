@@ -212,12 +212,10 @@ $(ECO_TOP_BUILD)/eco_routed.odb: $(ECO_TOP_START)/6_final.gds $(ECO_SLICE_VIEWS)
 	mv $@.part $@
 	grep -E "^eco: [0-9]+ (of|cells|nets)" $(ECO_TOP_BUILD)/eco.log
 
-# Hold at the fast corner alone, fill and the record of the change
-$(ECO_TOP_RESULTS)/5_route.odb: $(ECO_TOP_BUILD)/eco_routed.odb $(ECO_TOP_BUILD)/slice_clock_fast.txt $(ECO_TOP_SCRIPTS) \
+# Hold at the fast corner alone, fill and the record of the change, into a
+# database of its own, from which the spine's repair starts (tools/repair.mk)
+$(ECO_TOP_BUILD)/hold_routed.odb: $(ECO_TOP_BUILD)/eco_routed.odb $(ECO_TOP_BUILD)/slice_clock_fast.txt $(ECO_TOP_SCRIPTS) \
   $(SDC_zsd_slice)
-	rm -rf $(ECO_TOP_RESULTS) $(ECO_TOP_BUILD)/logs
-	mkdir -p $(ECO_TOP_RESULTS)
-	cp $(ECO_TOP_START)/5_route.sdc $(ECO_TOP_RESULTS)/5_route.sdc
 	ECO_ROUTED_DB=$< ECO_SDC=$(SDC_stonefish_zsd) ECO_DB=$@.part ECO_REPORTS=$(ECO_TOP_REPORTS) \
 	SLICE_VIEW_DIR=$(ECO_BUILD)/views SLICE_CLOCK=$(ECO_TOP_BUILD)/slice_clock_fast.txt SLICE_SDC=$(SDC_zsd_slice) \
 	FAST_LIB_FILES="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE_CELLS="$(DONT_USE)" \

@@ -73,10 +73,13 @@ metal_results = $(BUILD)/$(1)_metal/results/asap7/$(call design_of,$(1))/metal
 
 # The change on the base's routed database, then the stock flow's finish
 # stage (extraction, final report, GDS merge) as variant metal, with the
-# base's fill as it is
+# base's fill as it is. The top's change goes into a database of its own,
+# from which the spine's repair starts (tools/repair.mk).
+metal_change_db = $(if $(filter stonefish_zsd_1250,$(1)),$(call metal_build,$(1))/metal_routed.odb,$(call metal_results,$(1))/5_route.odb)
+
 # $(1) grade level
 define metal_rules
-$(call metal_results,$(1))/5_route.odb: $(METAL_BASE_$(1))/6_final.odb flow/$(1)/metal.tcl scripts/metal_eco.tcl
+$(call metal_change_db,$(1)): $(METAL_BASE_$(1))/6_final.odb flow/$(1)/metal.tcl scripts/metal_eco.tcl
 	rm -rf $(call metal_results,$(1)) $(call metal_build,$(1))/logs $(call metal_build,$(1))/change
 	mkdir -p $(call metal_results,$(1)) $(call metal_build,$(1))/change
 	cp $(METAL_BASE_$(1))/6_final.sdc $(call metal_results,$(1))/5_route.sdc
