@@ -17,11 +17,34 @@ synth = "$metal/synth.v"
 def = "$metal/final.def"
 gds = "$metal/final.gds"
 
-# The revision rewires spares, tie cells and their nets in metal, and moves,
-# adds, removes and resizes no cell
+# The revision rewires spares, tie cells and their nets in metal, and the
+# spine's reset repair then replaces 18 cells of the reset synchronizers, the
+# AHB register file and the core's acknowledge with new ones beside them. No
+# other cell is added, removed, moved or resized.
 [frozen]
 start = "$start"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+keep = ["placement", "pins", "pin_order", "outline"]
+except = [
+  '_23597_',
+  '_24170_',
+  '_24173_',
+  '_30809_',
+  '_31504_',
+  '_31505_',
+  '_32645_',
+  '_32647_',
+  '_32649_',
+  '_32650_',
+  'u_ahb_regs.error_tail$_SDFF_PP0_',
+  'u_ahb_regs.issue_recent\[0\]$_SDFF_PP0_',
+  'u_ahb_regs.issue_recent\[1\]$_DFF_P_',
+  'u_bus_reset_sync/_14_',
+  'u_bus_reset_sync/edge_stage\[1\]$_DFF_P_',
+  'u_core_reset_sync/_14_',
+  'u_core_reset_sync/edge_stage\[1\]$_DFF_P_',
+  'u_core_status.command_acknowledge$_SDFF_PP0_',
+]
+reason = "the spine's reset repair removes these 18 cells, whose function its new cells take; the revision's metal change removes none"
 
 [[mode]]
 name = "func"

@@ -1,8 +1,8 @@
 # Top-level sign-off with the changed slice in all four places
 include = ["signoff/stonefish_zsd.limits.toml", "signoff/stonefish_zsd_bumps.toml"]
-# The frozen RTL, bench and model with the patches of eco/ applied, as make
-# eco-zsd_slice writes them
-design = "build/zsd_slice_eco/source/stonefish_zsd.json"
+# The frozen RTL, bench and model with the patches of eco/ applied, the spine's
+# reset repair among them, as make eco-stonefish_zsd writes them
+design = "build/stonefish_zsd_eco/source/stonefish_zsd.json"
 patience = 3
 
 # A trial can point these elsewhere with -D eco=... -D start=...
@@ -11,13 +11,14 @@ eco = "build/stonefish_zsd_eco"
 start = "build/stonefish_zsd/final.def"
 
 [files]
-synth = "build/stonefish_zsd/synth.v"
+synth = "$eco/synth.v"
 def = "$eco/final.def"
 gds = "$eco/final.gds"
 
-# The top's ECO only adds buffers and sizes cells on the spine's paths into
-# and out of the slice pins. Cells that grew and no longer fit their sites
-# are moved.
+# The top's ECO adds buffers and sizes cells on the spine's paths into and out
+# of the slice pins, and cells that grew and no longer fit their sites are
+# moved. The spine's reset repair then replaces 18 cells of the reset
+# synchronizers, the AHB register file and the core's acknowledge.
 [frozen]
 start = "$start"
 keep = ["pins", "pin_order", "outline", "placement"]
@@ -36,9 +37,27 @@ except = [
   "rebuffer5326", "rebuffer5341", "rebuffer5346", "rebuffer5349", "rebuffer5356", "rebuffer5363",
   "rebuffer5365", "rebuffer5370", "rebuffer5389", "rebuffer5404", "rebuffer5420", "rebuffer5421",
   "rebuffer5425", "rebuffer5437", "rebuffer5459", "rebuffer5469", "rebuffer5472", "rebuffer5483",
-  "rebuffer5509", "rebuffer5545", "rebuffer5578", "rebuffer12572", "rebuffer19321", "u_core_reset_sync/rebuffer23181"
+  "rebuffer5509", "rebuffer5545", "rebuffer5578", "rebuffer12572", "rebuffer19321", "u_core_reset_sync/rebuffer23181",
+  '_24482_',
+  '_24489_',
+  '_24490_',
+  '_25211_',
+  '_31815_',
+  '_31816_',
+  '_32981_',
+  '_32983_',
+  '_32985_',
+  '_32986_',
+  'u_ahb_regs.error_tail$_SDFF_PP0_',
+  'u_ahb_regs.issue_recent\[0\]$_SDFF_PP0_',
+  'u_ahb_regs.issue_recent\[1\]$_DFF_P_',
+  'u_bus_reset_sync/_14_',
+  'u_bus_reset_sync/edge_stage\[1\]$_DFF_P_',
+  'u_core_reset_sync/_14_',
+  'u_core_reset_sync/edge_stage\[1\]$_DFF_P_',
+  'u_core_status.command_acknowledge$_SDFF_PP0_',
 ]
-reason = "the budget repair of the spine's nets into and out of the slice pins gives cells on those paths larger sizes, and these 90 no longer fit their sites, so legalization moves them to the nearest free ones; no cell of the closed top is removed"
+reason = "the budget repair of the spine's nets into and out of the slice pins gives cells on those paths larger sizes, and these 90 no longer fit their sites, so legalization moves them to the nearest free ones; the spine's reset repair removes the last 18, whose function its new cells take, and moves no cell"
 
 [[mode]]
 name = "func"
