@@ -14,3 +14,6 @@ export SLICE_BUDGET_SDC = $(PROJECT_ROOT)/constraints/zsd_slice_1250_lp_func.sdc
 # Placement
 # The spare groups stand fixed before detailed placement, as in the slice.
 export POST_GLOBAL_PLACE_TCL = $(LP_DIR)/spares.tcl
+
+# Slew repair aims 10% under the limit, as at the compact top
+export SLEW_MARGIN = 10
