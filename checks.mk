@@ -48,13 +48,15 @@ LAYOUT_LIBS_stonefish_zsd = $(SLOW_LIBS) $(SLICE_VIEW)
 
 # Layouts after the ECO
 # With CHECK_LAYOUTS=eco (make check-eco) the checks read the changed slice
-# and the top that holds it, and write to build/checks_eco/. The top's layout
-# is the closed one finished again, so its own stitch report stands, while
-# the slice's chains are told by scripts/eco_chains.py.
+# and the top that holds it, and write to build/checks_eco/. The chains of
+# both are told by scripts/eco_chains.py from the closed ones and the records
+# of the slice's ECO and of the spine's reset repair.
 CHECK_LAYOUTS := closed
 eco_results = $(abspath $(BUILD)/$(1)_eco/results/asap7/$(1)/eco)
 ECO_SLICE_BUILD = $(abspath $(BUILD)/zsd_slice_eco)
 CLOSED_STITCH_LOG_zsd_slice := $(STITCH_LOG_zsd_slice)
+CLOSED_STITCH_LOG_stonefish_zsd := $(STITCH_LOG_stonefish_zsd)
+REPAIR_BUILD_stonefish_zsd = $(abspath $(BUILD)/stonefish_zsd_eco)
 ifeq ($(CHECK_LAYOUTS),eco)
 CHECKS = $(BUILD)/checks_eco
 $(foreach level,$(CHECK_LEVELS),$(eval LAYOUT_DB_$(level) = $(call eco_results,$(level))/6_final.odb))
@@ -62,6 +64,7 @@ $(foreach level,$(CHECK_LEVELS),$(eval LAYOUT_PARASITICS_$(level) = extracted))
 $(foreach level,$(CHECK_LEVELS),$(eval LAYOUT_CLOCK_TREE_$(level) = 1))
 LAYOUT_LIBS_stonefish_zsd = $(SLOW_LIBS) $(ECO_SLICE_BUILD)/views/zsd_slice_slow.lib
 STITCH_LOG_zsd_slice = $(CHECKS)/scan/zsd_slice_eco_chains.txt
+STITCH_LOG_stonefish_zsd = $(CHECKS)/scan/stonefish_zsd_repair_chains.txt
 
 # The 1.25 GHz grade
 # With CHECK_LAYOUTS=1250 (make check-1250) the checks read the grade's levels
@@ -75,11 +78,16 @@ LAYOUT_LIBS_stonefish_zsd = $(SLOW_LIBS) $(abspath $(GRADE_SLICE_VIEWS))/zsd_sli
 # The grade's metal revision
 # With CHECK_LAYOUTS=1250_metal (make check-1250-metal) the checks read both
 # revised levels, routed and extracted, with the revised slice's views, and
-# write to build/checks_1250_metal/. The revision leaves the scan chains as
-# the base stitched them, so the base's stitch reports stand.
+# write to build/checks_1250_metal/. The metal change leaves the scan chains
+# as the base stitched them, so the slice's stitch report stands, and the
+# top's chains are told by scripts/eco_chains.py from the base's and the
+# record of the spine's reset repair.
 else ifeq ($(CHECK_LAYOUTS),1250_metal)
 CHECKS = $(BUILD)/checks_1250_metal
 $(foreach level,$(CHECK_LEVELS),$(eval $(call layout_variables,$(level),$(level)_1250)))
+CLOSED_STITCH_LOG_stonefish_zsd := $(STITCH_LOG_stonefish_zsd)
+REPAIR_BUILD_stonefish_zsd = $(abspath $(BUILD)/stonefish_zsd_1250_metal)
+STITCH_LOG_stonefish_zsd = $(CHECKS)/scan/stonefish_zsd_repair_chains.txt
 $(foreach level,$(CHECK_LEVELS),$(eval LAYOUT_DB_$(level) = $(abspath $(BUILD)/$(level)_1250_metal/results/asap7/$(level)/metal)/6_final.odb))
 $(foreach level,$(CHECK_LEVELS),$(eval LAYOUT_PARASITICS_$(level) = extracted))
 $(foreach level,$(CHECK_LEVELS),$(eval LAYOUT_CLOCK_TREE_$(level) = 1))
@@ -154,6 +162,16 @@ $(CHECKS)/scan/$(1).txt: $(CHECKS)/scan/$(1).log $(call stitch_logs,$(1)) script
 	@$$(call keep_if_passed,$$@,python3 scripts/scan_check.py $$< $(call scan_stitch,$(1)))
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_rules,$(level))))
+
+# The top's chains after the spine's reset repair: those of the database that
+# the repair started from, with the flops that its scan netlist adds, renames
+# and bridges
+$(CHECKS)/scan/stonefish_zsd_repair_chains.txt: $(CLOSED_STITCH_LOG_stonefish_zsd) \
+  $(REPAIR_BUILD_stonefish_zsd)/repair/chains.txt $(REPAIR_BUILD_stonefish_zsd)/repair/scan_netlist.log scripts/eco_chains.py
+	mkdir -p $(@D)
+	python3 scripts/eco_chains.py --stitch $(CLOSED_STITCH_LOG_stonefish_zsd) \
+	  --links $(REPAIR_BUILD_stonefish_zsd)/repair/chains.txt --changes $(REPAIR_BUILD_stonefish_zsd)/repair/scan_netlist.log > $@.part
+	mv $@.part $@
 
 # The changed slice's chains: the closed ones with the new flops that the
 # ECO's scan netlist appends
@@ -411,13 +429,13 @@ CASES := scan_broken_chains reset_lane_egress reset_spine_egress flat_missing_sp
   flat_missing_corner flat_setup_miss targets_bad_layout scan_sdf_hold scan_sdf_race budgets_reset_cut \
   scan_segment_extra
 ifeq ($(CHECK_LAYOUTS),eco)
-CASES := scan_eco_closed_slice flat_eco_closed_slice
+CASES := scan_eco_closed_slice flat_eco_closed_slice repair_chains_unnamed
 endif
 ifeq ($(CHECK_LAYOUTS),1250)
 CASES := scan_1250_closed_slice flat_1250_closed_slice stitch_seven_chains spares_in_halo
 endif
 ifeq ($(CHECK_LAYOUTS),1250_metal)
-CASES := flat_1250_metal_closed_slice masks_unreadable
+CASES := flat_1250_metal_closed_slice masks_unreadable repair_chains_unnamed
 endif
 ifeq ($(CHECK_LAYOUTS),1250_compact)
 CASES := targets_start_utilization targets_die_ratio targets_channel_width
@@ -435,6 +453,16 @@ expect_failure = mkdir -p $(dir $(1)); \
     grep -E "FAIL|passed, [0-9]+ failed|cannot|^reset:|Error|No rule" $(1).out | tail -12; \
     echo "case $(notdir $(basename $(1))): the check failed, as it must"; mv $(1).out $(1); \
   fi
+
+# The repair's record with one bridged flop left unnamed, so that its chain
+# cannot be told
+$(CHECKS)/cases/repair_chains_unnamed.txt: $(CLOSED_STITCH_LOG_stonefish_zsd) $(REPAIR_BUILD_stonefish_zsd)/repair/chains.txt \
+  $(REPAIR_BUILD_stonefish_zsd)/repair/scan_netlist.log scripts/eco_chains.py
+	mkdir -p $(CHECKS)/cases/repair_chains_unnamed
+	awk '/chain bridged over/ && !dropped { dropped = 1; next } { print }' \
+	  $(REPAIR_BUILD_stonefish_zsd)/repair/scan_netlist.log > $(CHECKS)/cases/repair_chains_unnamed/scan_netlist.log
+	@$(call expect_failure,$@,python3 scripts/eco_chains.py --stitch $(CLOSED_STITCH_LOG_stonefish_zsd) \
+	  --links $(REPAIR_BUILD_stonefish_zsd)/repair/chains.txt --changes $(CHECKS)/cases/repair_chains_unnamed/scan_netlist.log)
 
 $(CHECKS)/cases/scan_broken_chains.txt: $(CHECKS)/cases/scan_broken_chains/zsd_slice.odb
 	@$(call expect_failure,$@,$(CHECKS_MAKE) CHECKS=$(CHECKS)/cases/scan_broken_chains \
