@@ -76,13 +76,15 @@ signoff-stonefish_zsd_1250_lp: signoff-zsd_slice_1250_lp final-stonefish_zsd_125
 	signoff run signoff/stonefish_zsd_1250_lp.toml --release --out $(BUILD)/signoff/stonefish_zsd_1250_lp
 
 # Released layouts
-# Every layout released before is built again from this checkout and compared
-# byte for byte with the digests that its release recorded in runs/: the
-# 1.125 GHz levels of release 1.1, the grade's base and metal revision of
-# release 1.3, the compact outline of release 1.4 and the low-power derivative
-# of release 1.5. A path whose digests differ between the records stops the
-# comparison.
-RELEASED_LAYOUT_RECORDS := runs/layouts_1125.txt runs/layouts_1250.txt runs/layouts_compact.txt runs/layouts_lp.txt
+# Every layout of the current release is built again from this checkout and
+# compared byte for byte with the digests that the release recorded in
+# runs/layouts_1.7.txt: 24 files of twelve levels. The slices, the closed
+# 1.125 GHz top and the 1.25 GHz base are those of releases 1.1 to 1.5
+# (runs/layouts_1125.txt, layouts_1250.txt, layouts_compact.txt,
+# layouts_lp.txt), and the four tops that the spine's reset repair rebuilt
+# replace those of release 1.6, which commit 2bd2217 builds. A path whose
+# digests differ between the records stops the comparison.
+RELEASED_LAYOUT_RECORDS := runs/layouts_1.7.txt
 .PHONY: released-layouts
 released-layouts:
 	$(MAKE) --no-print-directory views-zsd_slice final-zsd_slice final-stonefish_zsd eco-zsd_slice eco-stonefish_zsd
