@@ -485,14 +485,17 @@ and the following are known and left as they are:
   (``runs/slice_budgets.rst``). Timing across both levels meets there. The
   handed-off top, which holds the changed slice, is repaired in its ECO stage
   and meets every functional budget (``runs/stonefish_zsd_eco_repair.rst``).
-- In the 1.25 GHz grade, scan chain 39 holds the 119 ``hclk`` flops alone,
-  85% under the mean chain, since joining it to a ``clk`` chain would need a
-  lockup latch. It does not set the load time.
+- In the 1.25 GHz grade, scan chain 39 holds the ``hclk`` flops alone (118
+  in the tops with the spine's reset repair, 119 in the base), 85% under the
+  mean chain, since joining it to a ``clk`` chain would need a lockup latch.
+  It does not set the load time.
 - The 1.25 GHz grade is handed off as its metal revision (``ID`` 0x5A5D0208,
   ``STEAL_THRESHOLD`` resetting to 8), made in metal alone on the base with
-  spare cells. Its masks against the base are V1 and M2 to M6 at both levels
-  (``runs/grade_metal_eco.rst``), and the base layers are sign-off's frozen
-  check. Software tells the revision by bits 15:8 of ``ID``.
+  spare cells, and then, at the top, the spine's reset repair, which adds and
+  removes cells. The slice's masks against the base are V1 and M2 to M6
+  (``runs/grade_metal_eco.rst``), and its base layers are sign-off's frozen
+  check. The top's are V0 to M6 (``runs/spine_reset.rst``). Software tells
+  the revision by bits 15:8 of ``ID``.
 - The grade's spares used by the revision are three in the slice
   (``spare_config_*``) and one OR2 and a tie net at the top. The other groups
   stay tied off for a later change (``runs/grade_spares.rst``).

@@ -1511,7 +1511,10 @@ Spare cells and the metal revision
 
 The 1.25 GHz grade is the one that goes forward, so its base layers carry
 spare cells, and its next functional change is made in metal alone. The
-1.125 GHz grade has no spares and keeps its released layouts.
+1.125 GHz grade has no spares. The spine's reset repair, which followed the
+metal revision, needs more logic than a spare group holds, so the metal
+revision's top takes it as an ECO that adds and removes cells, and the slice
+stays a metal-only revision.
 
 A spare group holds two ``INVx2``, two ``NAND2xp5`` and two ``NOR2xp33``, one
 each of ``AND2x2``, ``OR2x2``, ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``,
