@@ -34,35 +34,35 @@ stonefish_zsd_1250,wire_length_um,865103
 stonefish_zsd_1250_compact,bench_cycles,3395
 stonefish_zsd_1250_compact,bench_first_pair_latency_cycles,13
 stonefish_zsd_1250_compact,bench_pairs_per_kcycle,31934
-stonefish_zsd_1250_compact,cell_area_um2,6247.81
+stonefish_zsd_1250_compact,cell_area_um2,6344.5
 stonefish_zsd_1250_compact,core_area_um2,13644.8
 stonefish_zsd_1250_compact,die_area_um2,85072.3
 stonefish_zsd_1250_compact,excepted_endpoints,656
 stonefish_zsd_1250_compact,exceptions,16
-stonefish_zsd_1250_compact,hold_slack_ns,0.010013
+stonefish_zsd_1250_compact,hold_slack_ns,0.011545
 stonefish_zsd_1250_compact,max_delays_ns,10.8
 stonefish_zsd_1250_compact,period_ns,0.8
-stonefish_zsd_1250_compact,power_mw,325.143
-stonefish_zsd_1250_compact,setup_slack_ns,0.031724
-stonefish_zsd_1250_compact,synth_cells,21505
-stonefish_zsd_1250_compact,timed_endpoints,48444
-stonefish_zsd_1250_compact,wire_length_um,717757
+stonefish_zsd_1250_compact,power_mw,326.58
+stonefish_zsd_1250_compact,setup_slack_ns,0.015344
+stonefish_zsd_1250_compact,synth_cells,21253
+stonefish_zsd_1250_compact,timed_endpoints,48440
+stonefish_zsd_1250_compact,wire_length_um,797580
 stonefish_zsd_1250_lp,bench_cycles,3395
 stonefish_zsd_1250_lp,bench_first_pair_latency_cycles,13
 stonefish_zsd_1250_lp,bench_pairs_per_kcycle,31934
-stonefish_zsd_1250_lp,cell_area_um2,6193.16
+stonefish_zsd_1250_lp,cell_area_um2,6224
 stonefish_zsd_1250_lp,core_area_um2,13644.8
 stonefish_zsd_1250_lp,die_area_um2,85072.3
 stonefish_zsd_1250_lp,excepted_endpoints,656
 stonefish_zsd_1250_lp,exceptions,16
-stonefish_zsd_1250_lp,hold_slack_ns,0.012823
+stonefish_zsd_1250_lp,hold_slack_ns,0.013324
 stonefish_zsd_1250_lp,max_delays_ns,10.8
 stonefish_zsd_1250_lp,period_ns,0.8
-stonefish_zsd_1250_lp,power_mw,269.165
-stonefish_zsd_1250_lp,setup_slack_ns,0.026449
-stonefish_zsd_1250_lp,synth_cells,21545
-stonefish_zsd_1250_lp,timed_endpoints,48444
-stonefish_zsd_1250_lp,wire_length_um,723277
+stonefish_zsd_1250_lp,power_mw,269.46
+stonefish_zsd_1250_lp,setup_slack_ns,0.011835
+stonefish_zsd_1250_lp,synth_cells,21262
+stonefish_zsd_1250_lp,timed_endpoints,48440
+stonefish_zsd_1250_lp,wire_length_um,724830
 stonefish_zsd_1250_metal,bench_cycles,3395
 stonefish_zsd_1250_metal,bench_first_pair_latency_cycles,13
 stonefish_zsd_1250_metal,bench_pairs_per_kcycle,31934
