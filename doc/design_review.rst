@@ -452,7 +452,12 @@ on the same RTL).
 The release 1.6 run gives sign-off's figures of all twelve levels with the
 bench of that release (``runs/release_1.6.rst``): every 800 ps slice catches
 29 of 30 and 17 of 20, one more than before, by the ``claim_push`` episodes
-at the end of ``steal``; the other levels keep their figures.
+at the end of ``steal``; the other levels keep their figures. The release 1.7
+run, with the spine's reset repair and its episodes at the end of
+``core_reset`` and ``ahb_reset``, gave the same figures on the eight levels
+that it signed off: 29 of 30 and 17 of 20 at each slice, 28 of 30 and 20 of 20
+at the ECO, metal and compact tops and 27 of 30 and 20 of 20 at the low-power
+top (``runs/release_1.7.rst``).
 
 .. list-table::
    :header-rows: 1

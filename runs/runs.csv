@@ -112,3 +112,10 @@ release-1.5-0ab67a1-slice-lp,zsd_slice_1250_lp,sign-off,46.6,0,10.4,196,0,3971,0
 release-1.5-0ab67a1-top-lp,stonefish_zsd_1250_lp,sign-off,26.4,0,12.8,29,0,6193,0ab67a1
 release-1.6-c084f71-slice-lp,zsd_slice_1250_lp,sign-off,46.6,0,10.4,196,0,3971,c084f71
 release-1.6-c084f71-top-lp,stonefish_zsd_1250_lp,sign-off,26.4,0,12.8,29,0,6193,c084f71
+spine-repair-eco-top,stonefish_zsd_eco,spine repair ECO on the routed top,84.9,0,12.7,,0,,d811f9e
+spine-repair-metal-top,stonefish_zsd_1250_metal,spine repair ECO on the routed top,12.9,0,12.6,,0,,d811f9e
+compact-top-first-repaired,stonefish_zsd_1250_compact,sign-off partial (slew failed on test_mode),6.0,0,12.8,,,,c6972a7
+release-1.7-cdc5319-top-eco,stonefish_zsd_eco,sign-off,85.7,0,12.9,,0,6331,cdc5319
+release-1.7-cdc5319-top-metal,stonefish_zsd_1250_metal,sign-off,1.9,0,14.3,,0,6248,cdc5319
+release-1.7-cdc5319-top-compact,stonefish_zsd_1250_compact,sign-off,15.3,0,11.5,,0,6344,cdc5319
+release-1.7-cdc5319-top-lp,stonefish_zsd_1250_lp,sign-off,11.8,0,13.3,,0,6224,cdc5319
