@@ -89,6 +89,11 @@ the slice constraints do. Flat timing and the budgets of the levels that did
 not change (the closed 1.125 GHz levels and the 1.25 GHz base) gave release
 1.6's figures again, so no SRAM check sets their worst paths.
 
-Not run in this release: ``make released-layouts`` as a target (the digests
-were compared by hand above), the hand-offs, ``check-bench-simulators`` and
-the own checks in the clean checkout.
+After the sign-offs, ``make handoff``, ``handoff-1250``, ``handoff-compact``
+and ``handoff-lp`` ran in the release checkout at cdc5319. Each wrote its
+hand-off with a manifest that names cdc5319 and is not dirty, and the 1.25
+GHz hand-off's top GDS equals the repaired metal top's ``final.gds``.
+
+Not run in this release: ``make released-layouts`` as a target (its digests
+were compared with ``sha256sum`` above), ``check-bench-simulators``, and the
+own checks in the clean checkout.
