@@ -569,11 +569,12 @@ for them.
   synchronized core reset asserts, one to two ``hclk`` cycles later (up to one
   ``clk`` cycle more with the crossing's wire delay). A write to a window,
   ``STATUS`` or ``SNAPSHOT`` whose data phase ends between the assertion and
-  that edge gets OKAY. It is dropped if its data phase ends before the third
-  ``clk`` edge after ``rst_n`` rises, and applied after the reset if it ends
-  later (near that edge, either), which only an ``rst_n`` pulse shorter than
-  two ``hclk`` cycles allows. A clear applied this way clears the
-  ``CORE_RESET`` that the reset has just set.
+  that edge gets OKAY. A window write or a clear is dropped if its data phase
+  ends before the third ``clk`` edge after ``rst_n`` rises, and applied after
+  the reset if it ends later (near that edge, either), which only an ``rst_n``
+  pulse shorter than two ``hclk`` cycles allows. A clear applied this way
+  clears the ``CORE_RESET`` that the reset has just set. A snapshot is taken
+  either way.
 - A window write, clear or snapshot still crossing when a core reset asserts
   is acknowledged without effect, so a pending clear never clears the new
   ``CORE_RESET``. A pending snapshot is still taken.
