@@ -109,6 +109,18 @@ if {$hold < $hold_margin} {
     $inst setPlacementStatus PLACED
   }
   global_route -end_incremental
+  foreach name [read_lines touched_cells.txt] {
+    set inst [$block findInst $name]
+    if {$name ne "" && $inst ne "NULL"} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach name [read_lines touched_nets.txt] {
+    set net [$block findNet $name]
+    if {$name ne "" && $net ne "NULL"} {
+      $net setDoNotTouch 1
+    }
+  }
 
   set changed 0
   foreach net [$block getNets] {

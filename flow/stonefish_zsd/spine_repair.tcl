@@ -42,6 +42,42 @@ foreach net [$block getNets] {
     set start_pins([$net getName]) [net_signature $net]
   }
 }
+
+# Cells and nets that the start holds dont_touch (spares, tree cells) take the
+# flag back after each repair, which holds every start cell for a while
+proc touched {objects} {
+  set names {}
+  foreach object $objects {
+    if {[$object isDoNotTouch]} {
+      lappend names [$object getName]
+    }
+  }
+  return $names
+}
+
+proc restore_touch {block cells nets} {
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+    }
+  }
+}
+
+set touched_cells [touched [$block getInsts]]
+set touched_nets [touched [$block getNets]]
 set fillers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -287,12 +323,7 @@ puts "repair: [expr {[array size start_pins] - [llength $held_nets]}] nets of th
 repair_design
 repair_timing -setup -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
+restore_touch $block $touched_cells $touched_nets
 lock_start_cells
 detailed_placement
 unlock_start_cells
@@ -331,6 +362,12 @@ foreach net $held_nets {
 close $file
 set file [open $::env(REPAIR_REPORTS)/rerouted_nets.txt w]
 puts $file [join [lsort [dict keys $rerouted]] \n]
+close $file
+set file [open $::env(REPAIR_REPORTS)/touched_cells.txt w]
+puts $file [join $touched_cells \n]
+close $file
+set file [open $::env(REPAIR_REPORTS)/touched_nets.txt w]
+puts $file [join $touched_nets \n]
 close $file
 set file [open $::env(REPAIR_REPORTS)/fillers.txt w]
 puts $file [join [dict keys $fillers] \n]
