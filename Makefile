@@ -43,6 +43,24 @@ LAYOUT_LEVELS := $(filter $(ALL_LEVELS),$(patsubst flow/%/config.mk,%,$(wildcard
 # A level's script, its own or else the nearest of its base levels'
 hook = $(or $(wildcard flow/$(1)/$(2).tcl),$(if $(BASE_$(1)),$(call hook,$(BASE_$(1)),$(2)),flow/$(1)/$(2).tcl))
 synth_netlist = $(BUILD)/$(1)/synth/$(call design_of,$(1)).v
+# A level is laid out from its own synthesis, or from that of the level named
+# by LAYOUT_SYNTH_<level>, and its final layout, reports, pictures and views
+# are those of its flow's routed database, or of the results folder named by
+# FINAL_RESULTS_<level> where an ECO stage writes the final one
+layout_synth = $(or $(LAYOUT_SYNTH_$(1)),$(1))
+layout_netlist = $(call synth_netlist,$(call layout_synth,$(1)))
+final_results = $(or $(FINAL_RESULTS_$(1)),$(call results,$(1)))
+
+# The compact top is laid out from the synthesis of the metal revision's RTL
+# without the spine's reset repair, which builds release 1.6's compact top
+# again, and takes the repair as an ECO on that routed database
+# (tools/repair.mk). Its own synthesis, of the repaired RTL, and its final
+# layout, reports, pictures and views are those of the repaired top.
+LAYOUT_SYNTH_stonefish_zsd_1250_compact := stonefish_zsd_1250_compact_start
+DESIGN_stonefish_zsd_1250_compact_start := stonefish_zsd
+COMPACT_REPAIR_BUILD := $(BUILD)/stonefish_zsd_1250_compact/eco
+FINAL_RESULTS_stonefish_zsd_1250_compact = $(COMPACT_REPAIR_BUILD)/results/asap7/stonefish_zsd/repair
+FINAL_KEYS_stonefish_zsd_1250_compact = $(COMPACT_REPAIR_BUILD)/repair.key
 view_file = $(BUILD)/$(1)/views/$(call design_of,$(1))
 
 .DELETE_ON_ERROR:
@@ -232,8 +250,8 @@ define key_rules
 $(BUILD)/$(1)/synth.key: $(SOURCE_STAMP_$(1)) FORCE
 	@$$(call update_key,sha256sum $(RTL_$(1)) tools/synth.tcl $(SDC_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LEFS_$(1)); echo '$(TOOL_VERSIONS) $(SYNTH_VT) $(KEEP_MODULES_$(1))')
 
-$(BUILD)/$(1)/floorplan.key: $(call synth_netlist,$(1)) FORCE
-	@$$(call update_key,sha256sum $(call synth_netlist,$(1)) $(SDC_$(1)) $(LAYOUT_VIEWS_$(1)) flow/$(1)/config.mk $(call hooks,$(1),$(FLOORPLAN_HOOKS_$(1))) $(FLOORPLAN_TOOL_HOOK_$(1)); echo '$(DONT_USE)')
+$(BUILD)/$(1)/floorplan.key: $(call layout_netlist,$(1)) FORCE
+	@$$(call update_key,sha256sum $(call layout_netlist,$(1)) $(SDC_$(1)) $(LAYOUT_VIEWS_$(1)) flow/$(1)/config.mk $(call hooks,$(1),$(FLOORPLAN_HOOKS_$(1))) $(FLOORPLAN_TOOL_HOOK_$(1)); echo '$(DONT_USE)')
 
 $(BUILD)/$(1)/global_place.key: $(call results,$(1))/2_floorplan.odb FORCE
 	@$$(call update_key,cat $(BUILD)/$(1)/floorplan.key; sha256sum flow/$(1)/config.mk $(call hooks,$(1),$(GLOBAL_PLACE_HOOKS_$(1))) $(GLOBAL_PLACE_SCRIPTS_$(1))$(if $(GLOBAL_PLACE_READS_$(1)),; grep -h FLW-0903 $(GLOBAL_PLACE_READS_$(1))))
@@ -258,8 +276,8 @@ $(BUILD)/$(1)/ci.key: $(call results,$(1))/3_3_place_gp.odb FORCE
 $(BUILD)/$(1)/report.key: $(call results,$(1))/3_place.odb FORCE
 	@$$(call update_key,cat $(BUILD)/$(1)/place.key; sha256sum $(SDC_$(1)) $(call hooks,$(1),report_place picture))
 
-$(BUILD)/$(1)/final.key: $(call results,$(1))/6_final.gds FORCE
-	@$$(call update_key,cat $(BUILD)/$(1)/finish.key; sha256sum $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(call hooks,$(1),final_report picture views))
+$(BUILD)/$(1)/final.key: $(call final_results,$(1))/6_final.gds FORCE
+	@$$(call update_key,cat $(BUILD)/$(1)/finish.key $(FINAL_KEYS_$(1)); sha256sum $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(call hooks,$(1),final_report picture views))
 endef
 
 $(foreach level,$(ALL_LEVELS),$(eval $(call key_rules,$(level))))
@@ -269,7 +287,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level),slow,$(SLOW_L
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level),fast,$(FAST_LIBS))))
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call view_rules,$(level),typ,$(TYP_LIBS))))
 $(foreach level,$(ALL_LEVELS),$(eval $(call equivalence_rules,$(level),$(call synth_netlist,$(level)),equivalence)))
-$(foreach level,$(LAYOUT_LEVELS),$(eval $(call equivalence_rules,$(level),$(BUILD)/$(level)/ci_netlist.v,ci_equivalence,scan_out)))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call equivalence_rules,$(level),$(BUILD)/$(level)/ci_netlist.v,ci_equivalence,scan_out,$(call layout_synth,$(level)))))
 $(eval $(bumps_rules))
 
 # Targets by level
@@ -292,12 +310,12 @@ final-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final_
   $(BUILD)/$(1)/synth.v
 
 # The routed layout where the sign-off configuration reads it
-$(BUILD)/$(1)/final.def: $(call results,$(1))/6_final.def
+$(BUILD)/$(1)/final.def: $(call final_results,$(1))/6_final.def
 	cp $$< $$@
 
 # The GDS is written again without time stamps, so that the same layout always
 # gives the same file, as the level above and sign-off compare them
-$(BUILD)/$(1)/final.gds: $(call results,$(1))/6_final.gds
+$(BUILD)/$(1)/final.gds: $(call final_results,$(1))/6_final.gds
 	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 	  options = db.SaveLayoutOptions(); options.gds2_write_timestamps = False; layout.write(sys.argv[2], options)' $$< $$@
 
@@ -308,7 +326,7 @@ $(BUILD)/$(1)/place.png: $(call results,$(1))/3_place.def $(BUILD)/$(1)/report.k
 	  openroad -no_init -no_splash -exit $(call hook,$(1),picture) > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 	convert $$@ -colors 8 PNG8:$$@
 
-$(BUILD)/$(1)/final.png: $(call results,$(1))/6_final.def $(BUILD)/$(1)/final.key
+$(BUILD)/$(1)/final.png: $(call final_results,$(1))/6_final.def $(BUILD)/$(1)/final.key
 	$(call slice_view_env,$(1)) PICTURE_DEF=$$< PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(call hook,$(1),picture) > $$@.log 2>&1 || { tail $$@.log; exit 1; }
 	convert $$@ -colors 8 PNG8:$$@

@@ -97,11 +97,19 @@ LAYOUT_LIBS_stonefish_zsd = $(SLOW_LIBS) $(abspath $(BUILD)/zsd_slice_1250_metal
 # With CHECK_LAYOUTS=1250_compact (make check-compact) the checks read the
 # compact levels as they stand, each routed or else placed, with the compact
 # slice's views and its own stitch report, and write to
-# build/checks_1250_compact/.
+# build/checks_1250_compact/. The top is the repaired one, routed and
+# extracted, whose chains are told by scripts/eco_chains.py from its start's
+# stitch report and the record of the spine's reset repair.
 else ifeq ($(CHECK_LAYOUTS),1250_compact)
 CHECKS = $(BUILD)/checks_1250_compact
 $(foreach level,$(CHECK_LEVELS),$(eval $(call layout_variables,$(level),$(level)_1250_compact)))
 LAYOUT_LIBS_stonefish_zsd = $(SLOW_LIBS) $(abspath $(COMPACT_SLICE_VIEWS))/zsd_slice_slow.lib
+CLOSED_STITCH_LOG_stonefish_zsd := $(STITCH_LOG_stonefish_zsd)
+REPAIR_BUILD_stonefish_zsd = $(abspath $(COMPACT_REPAIR_BUILD))
+STITCH_LOG_stonefish_zsd = $(CHECKS)/scan/stonefish_zsd_repair_chains.txt
+LAYOUT_DB_stonefish_zsd = $(abspath $(call final_results,stonefish_zsd_1250_compact))/6_final.odb
+LAYOUT_PARASITICS_stonefish_zsd = extracted
+LAYOUT_CLOCK_TREE_stonefish_zsd = 1
 
 # The compact outline with its memory clocks gated
 # With CHECK_LAYOUTS=1250_lp (make check-lp) the checks read the low-power
@@ -345,11 +353,13 @@ target_stages = synth floorplan place $(if $(filter 6_final,$(call layout_stage,
 TARGET_SDC_zsd_slice = $(SDC_zsd_slice_1250)
 TARGET_SDC_stonefish_zsd = $(SDC_stonefish_zsd_1250)
 endif
+# The compact top's repair starts from its routed start, so its synthesis,
+# floorplan and placement figures are the start's
 ifeq ($(CHECK_LAYOUTS),1250_compact)
 TARGET_DB_synth = $(call flow_results,$(1)_1250_compact)/1_synth.odb
 TARGET_DB_floorplan = $(call flow_results,$(1)_1250_compact)/2_floorplan.odb
 TARGET_DB_place = $(call flow_results,$(1)_1250_compact)/3_place.odb
-TARGET_DB_final = $(call flow_results,$(1)_1250_compact)/6_final.odb
+TARGET_DB_final = $(abspath $(call final_results,$(1)_1250_compact))/6_final.odb
 target_stages = synth floorplan place $(if $(filter 6_final,$(call layout_stage,$(1)_1250_compact)),final)
 TARGET_SDC_zsd_slice = $(SDC_zsd_slice_1250_compact)
 TARGET_SDC_stonefish_zsd = $(SDC_stonefish_zsd_1250_compact)
@@ -438,7 +448,7 @@ ifeq ($(CHECK_LAYOUTS),1250_metal)
 CASES := flat_1250_metal_closed_slice masks_unreadable repair_chains_unnamed
 endif
 ifeq ($(CHECK_LAYOUTS),1250_compact)
-CASES := targets_start_utilization targets_die_ratio targets_channel_width
+CASES := targets_start_utilization targets_die_ratio targets_channel_width repair_chains_unnamed
 endif
 ifeq ($(CHECK_LAYOUTS),1250_lp)
 CASES := scan_memory_clock_ungated targets_memory_compact_slice targets_memory_gate_far targets_sram_power_low \

@@ -10,6 +10,37 @@ synth = "build/stonefish_zsd_1250_compact/synth.v"
 def = "build/stonefish_zsd_1250_compact/final.def"
 gds = "build/stonefish_zsd_1250_compact/final.gds"
 
+# The top is laid out from the metal revision's RTL without the spine's reset
+# repair, and the repair then replaces 18 cells of the reset synchronizers, the
+# AHB register file and the core's acknowledge, and the hold buffer on the scan
+# input of a flop that it removes, with new cells beside them on the routed
+# database. No other cell is added, removed, moved or resized.
+[frozen]
+start = "build/stonefish_zsd_1250_compact/results/asap7/stonefish_zsd/base/6_final.def"
+keep = ["placement", "pins", "pin_order", "outline"]
+except = [
+  '_23559_',
+  '_24132_',
+  '_24135_',
+  '_30707_',
+  '_31407_',
+  '_31408_',
+  '_32578_',
+  '_32580_',
+  '_32582_',
+  '_32583_',
+  'hold28315',
+  'u_ahb_regs.error_tail$_SDFF_PP0_',
+  'u_ahb_regs.issue_recent\[0\]$_SDFF_PP0_',
+  'u_ahb_regs.issue_recent\[1\]$_DFF_P_',
+  'u_bus_reset_sync/_14_',
+  'u_bus_reset_sync/edge_stage\[1\]$_DFF_P_',
+  'u_core_reset_sync/_14_',
+  'u_core_reset_sync/edge_stage\[1\]$_DFF_P_',
+  'u_core_status.command_acknowledge$_SDFF_PP0_',
+]
+reason = "the spine's reset repair removes these 19 cells: 18 whose function its new cells take, and the hold buffer on the scan input of a flop that it removes"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/stonefish_zsd_1250_func.sdc"]

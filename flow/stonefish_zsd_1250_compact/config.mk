@@ -19,11 +19,5 @@ export SLICE_BUDGET_SDC = $(PROJECT_ROOT)/constraints/zsd_slice_1250_compact_fun
 # -37.0 / -12.0 ps to +33.3 / +12.8 ps with 562 hold buffers.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Slew repair aims 10% under the limit. test_mode reaches the AHB reset
-# synchronizer's bypass through one buffer across the spine, and that net came
-# out at 322.7 ps against the 320 ps limit in the first run with the repaired
-# spine.
-export SLEW_MARGIN = 10
-
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(COMPACT_DIR)/spares.tcl

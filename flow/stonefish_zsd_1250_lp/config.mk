@@ -15,5 +15,8 @@ export SLICE_BUDGET_SDC = $(PROJECT_ROOT)/constraints/zsd_slice_1250_lp_func.sdc
 # The spare groups stand fixed before detailed placement, as in the slice.
 export POST_GLOBAL_PLACE_TCL = $(LP_DIR)/spares.tcl
 
-# Slew repair aims 10% under the limit, as at the compact top
+# Slew repair aims 10% under the limit. test_mode reaches the AHB reset
+# synchronizer's bypass through one buffer across the spine, and a layout of
+# the repaired spine on this outline brought that net to 322.7 ps against the
+# 320 ps limit.
 export SLEW_MARGIN = 10
