@@ -97,7 +97,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(if $(FLOORPLAN_TOOL_HOOK_$(1)),PRE_FLOORPLAN_TCL=$(abspath $(FLOORPLAN_TOOL_HOOK_$(1)))) \
   $(if $(GLOBAL_ROUTE_TOOL_HOOK_$(1)),PRE_GLOBAL_ROUTE_TCL=$(abspath $(GLOBAL_ROUTE_TOOL_HOOK_$(1)))) \
   $(if $(DETAIL_ROUTE_TOOL_HOOK_$(1)),POST_DETAIL_ROUTE_TCL=$(abspath $(DETAIL_ROUTE_TOOL_HOOK_$(1)))) \
-  SYNTH_NETLIST_FILES=$(abspath $(call synth_netlist,$(1))) \
+  SYNTH_NETLIST_FILES=$(abspath $(call layout_netlist,$(1))) \
   -o $(abspath $(call results,$(1)))/1_2_yosys.v -o $(abspath $(call results,$(1)))/1_2_yosys.sdc
 
 # Results of earlier stages that a stage's run must take as they are
@@ -109,7 +109,7 @@ define layout_rules
 $(call results,$(1))/2_floorplan.odb: $(BUILD)/$(1)/floorplan.key
 	rm -rf $(call results,$(1)) $(call logs,$(1)) $(BUILD)/$(1)/reports $(BUILD)/$(1)/objects
 	mkdir -p $(call results,$(1))
-	cp $(call synth_netlist,$(1)) $(call results,$(1))/1_2_yosys.v
+	cp $(call layout_netlist,$(1)) $(call results,$(1))/1_2_yosys.v
 	cp $(SDC_$(1)) $(call results,$(1))/1_2_yosys.sdc
 	$(call ORFS,$(1)) floorplan
 
@@ -175,14 +175,14 @@ $(BUILD)/$(1)/place_report.txt: $(call results,$(1))/3_place.odb $(BUILD)/$(1)/r
 	grep -E "^(worst slack|tns|core|cells|utilization|ECO)" $$@
 
 # Routed timing of each mode at each corner, on the flow's extraction
-$(BUILD)/$(1)/final_report.txt: $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final.key
+$(BUILD)/$(1)/final_report.txt: $(call final_results,$(1))/6_final.gds $(BUILD)/$(1)/final.key
 	rm -f $$@ $$@.part
 	@for corner in slow fast; do for mode in func shift; do \
-	  echo "report of $(call results,$(1))/6_final.odb, $$$$mode mode, $$$$corner corner"; \
+	  echo "report of $(call final_results,$(1))/6_final.odb, $$$$mode mode, $$$$corner corner"; \
 	  if [ $$$$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
 	  if [ $$$$mode = func ]; then sdc=$(SDC_$(1)); else sdc=$(SHIFT_SDC_$(1)); fi; \
 	  $(call slice_view_env,$(1)) LIB_FILES="$$$$libs" REPORT_SDC=$$$$sdc REPORT_MODE=$$$$mode REPORT_CORNER=$$$$corner \
-	  DESIGN_DB=$(call results,$(1))/6_final.odb DESIGN_SPEF=$(call results,$(1))/6_final.spef \
+	  DESIGN_DB=$(call final_results,$(1))/6_final.odb DESIGN_SPEF=$(call final_results,$(1))/6_final.spef \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit $(call hook,$(1),final_report) > $$@.tmp 2>&1 || { tail $$@.tmp; exit 1; }; \
 	  grep -v "^read " $$@.tmp >> $$@.part; \
 	done; done
@@ -197,12 +197,12 @@ endef
 
 # $(1) level, $(2) corner, $(3) its libraries
 define view_rules
-$(call view_file,$(1))_$(2).lib: $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final.key
+$(call view_file,$(1))_$(2).lib: $(call final_results,$(1))/6_final.gds $(BUILD)/$(1)/final.key
 	mkdir -p $(BUILD)/$(1)/views
 	grep -v set_driving_cell $(SDC_$(1)) > $(call view_file,$(1)).sdc
 	@echo "timing view $$@"
-	@$(call slice_view_env,$(1)) VIEW_CORNER=$(2) VIEW_LIB_FILES="$(3)" DESIGN_DB=$(call results,$(1))/6_final.odb \
-	  VIEW_SPEF=$(call results,$(1))/6_final.spef VIEW_SDC=$(call view_file,$(1)).sdc \
+	@$(call slice_view_env,$(1)) VIEW_CORNER=$(2) VIEW_LIB_FILES="$(3)" DESIGN_DB=$(call final_results,$(1))/6_final.odb \
+	  VIEW_SPEF=$(call final_results,$(1))/6_final.spef VIEW_SDC=$(call view_file,$(1)).sdc \
 	  VIEW_DIR=$(BUILD)/$(1)/views DESIGN_NAME=$(call design_of,$(1)) \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit $(call hook,$(1),views) > $(BUILD)/$(1)/views/$(2).log 2>&1 \
 	  || { tail $(BUILD)/$(1)/views/$(2).log; exit 1; }
@@ -210,18 +210,19 @@ endef
 
 # Equivalence of a level's netlist with its RTL, scan held off
 # $(1) level, $(2) netlist, $(3) folder of the check, $(4) output ports that
-# the netlist lacks
+# the netlist lacks, $(5) the level whose RTL and synthesis the netlist is
+# compared with, if not $(1)
 define equivalence_rules
-$(BUILD)/$(1)/$(3)/pass: $(2) $(call synth_netlist,$(1))
+$(BUILD)/$(1)/$(3)/pass: $(2) $(call synth_netlist,$(or $(5),$(1)))
 	rm -rf $(BUILD)/$(1)/$(3)
 	mkdir -p $(BUILD)/$(1)/$(3)/in
 	$(if $(4),$(GATESYN) ref --top $(call design_of,$(1)) --ignore-assertions $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
-	  $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) $(foreach port,$(4),--remove-port $(port)) \
-	  --findings $(BUILD)/$(1)/$(3)/in/reference.findings -o $(BUILD)/$(1)/$(3)/in/reference.v $(or $(REFERENCE_RTL_$(1)),$(RTL)) \
+	  $(foreach box,$(BLACKBOXES_$(or $(5),$(1))),--blackbox $(box)) $(foreach port,$(4),--remove-port $(port)) \
+	  --findings $(BUILD)/$(1)/$(3)/in/reference.findings -o $(BUILD)/$(1)/$(3)/in/reference.v $(or $(REFERENCE_RTL_$(or $(5),$(1))),$(RTL)) \
 	  > $(BUILD)/$(1)/$(3)/reference.log 2>&1 || { tail $(BUILD)/$(1)/$(3)/reference.log; exit 1; },\
-	  cp $(BUILD)/$(1)/synth/reference.v $(BUILD)/$(1)/synth/reference.v.boxes $(BUILD)/$(1)/$(3)/in/)
+	  cp $(BUILD)/$(or $(5),$(1))/synth/reference.v $(BUILD)/$(or $(5),$(1))/synth/reference.v.boxes $(BUILD)/$(1)/$(3)/in/)
 	cp $(2) $(BUILD)/$(1)/$(3)/in/netlist.v
-	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/$(3)/in/stages
+	cp -r $(BUILD)/$(or $(5),$(1))/synth/stages $(BUILD)/$(1)/$(3)/in/stages
 	printf '%s\n' \
 	  "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/netlist.v', 'in/reference.v.boxes']" \
 	  "verilog_design1_top: $(call design_of,$(1))" "verilog_design2_top: $(call design_of,$(1))" \

@@ -60,12 +60,13 @@ HANDOFF_TOP ?= $(call metal_build,$(HANDOFF_LEVEL_stonefish_zsd))
 HANDOFF_TOP_RESULTS ?= $(call metal_results,$(HANDOFF_LEVEL_stonefish_zsd))
 else
 # The compact outline and its low-power derivative hand off their own levels,
-# each from its build folder
+# each from its build folder and the results of its final layout (the compact
+# top's are those of the spine's reset repair)
 HANDOFF_DIR ?= $(BUILD)/handoff_$(HANDOFF_GRADE)
 HANDOFF_SLICE ?= $(BUILD)/$(HANDOFF_LEVEL_zsd_slice)
-HANDOFF_SLICE_RESULTS ?= $(call results,$(HANDOFF_LEVEL_zsd_slice))
+HANDOFF_SLICE_RESULTS ?= $(call final_results,$(HANDOFF_LEVEL_zsd_slice))
 HANDOFF_TOP ?= $(BUILD)/$(HANDOFF_LEVEL_stonefish_zsd)
-HANDOFF_TOP_RESULTS ?= $(call results,$(HANDOFF_LEVEL_stonefish_zsd))
+HANDOFF_TOP_RESULTS ?= $(call final_results,$(HANDOFF_LEVEL_stonefish_zsd))
 endif
 HANDOFF_CORNERS := slow typ fast
 

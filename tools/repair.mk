@@ -1,10 +1,10 @@
 # Spine repair of both resets on the routed tops (make eco-stonefish_zsd, make
-# metal-stonefish_zsd_1250), run with gatesyn, laypnr, eqcheck and the stock
-# flow's finish stage
+# metal-stonefish_zsd_1250, make final-stonefish_zsd_1250_compact), run with
+# gatesyn, laypnr, eqcheck and the stock flow's finish stage
 #
 # Each top's database before the repair stays under its own name, written by
-# eco.mk and metal.mk, and the repaired one takes the name that the finish
-# stage reads.
+# eco.mk, metal.mk or the compact top's own flow, and the repaired one takes
+# the name that the finish stage reads.
 
 SPINE_PATCHES := eco/spine_reset.patch eco/spine_reset_tests.patch
 SPINE_SCRIPTS := $(addprefix flow/stonefish_zsd/,spine_repair.tcl spine_hold.tcl spine_timing.tcl) tools/eco_patch.tcl
@@ -187,3 +187,57 @@ $(eval $(call spine_equivalence_rules,stonefish_zsd_1250_metal,$(METAL_TOP_BUILD
 
 .PHONY: repair-stonefish_zsd_1250_metal
 repair-stonefish_zsd_1250_metal: $(METAL_TOP_BUILD)/repair_equivalence/pass
+
+# 1.25 GHz compact top
+# The compact top's flow lays out the synthesis of the metal revision's RTL
+# without the spine patches (stonefish_zsd_1250_compact_start), which builds
+# release 1.6's compact top again, and the repair starts from its final
+# database in a folder of its own, so that the flow's logs stay. The repaired
+# netlist is the compact top's own synthesis, whose source carries the spine
+# patches. The finish stage then runs on the repaired database as variant
+# repair, whose results the Makefile names as the level's final layout.
+COMPACT_START_SOURCE := $(BUILD)/stonefish_zsd_1250_compact_start/source
+COMPACT_START_PATCHES := $(filter-out $(SPINE_PATCHES),$(METAL_PATCHES))
+
+$(COMPACT_START_SOURCE)/applied: $(GRADE_SOURCE)/applied $(COMPACT_START_PATCHES)
+	rm -rf $(COMPACT_START_SOURCE)
+	mkdir -p $(COMPACT_START_SOURCE)
+	cp -r $(GRADE_SOURCE)/rtl $(GRADE_SOURCE)/tb $(GRADE_SOURCE)/model $(COMPACT_START_SOURCE)/
+	$(foreach patch,$(COMPACT_START_PATCHES),patch -p1 --no-backup-if-mismatch -d $(COMPACT_START_SOURCE) < $(patch) &&) true
+	touch $@
+
+# Synthesis of the start with the compact top's settings
+RTL_stonefish_zsd_1250_compact_start := $(addprefix $(COMPACT_START_SOURCE)/,$(RTL_stonefish_zsd))
+REFERENCE_RTL_stonefish_zsd_1250_compact_start := $(sort $(RTL_stonefish_zsd_1250_compact_start))
+SDC_stonefish_zsd_1250_compact_start := $(SDC_stonefish_zsd_1250_compact)
+KEEP_MODULES_stonefish_zsd_1250_compact_start := $(KEEP_MODULES_stonefish_zsd_1250_compact)
+BLACKBOXES_stonefish_zsd_1250_compact_start := $(BLACKBOXES_stonefish_zsd_1250_compact)
+MACRO_LIBS_stonefish_zsd_1250_compact_start := $(MACRO_LIBS_stonefish_zsd_1250_compact)
+MACRO_LEFS_stonefish_zsd_1250_compact_start := $(MACRO_LEFS_stonefish_zsd_1250_compact)
+$(sort $(RTL_stonefish_zsd_1250_compact_start)): $(COMPACT_START_SOURCE)/applied ;
+
+$(BUILD)/stonefish_zsd_1250_compact_start/synth.key: $(COMPACT_START_SOURCE)/applied FORCE
+	@$(call update_key,sha256sum $(RTL_stonefish_zsd_1250_compact_start) tools/synth.tcl $(SDC_stonefish_zsd_1250_compact) \
+	  $(MACRO_LIBS_stonefish_zsd_1250_compact) $(MACRO_LEFS_stonefish_zsd_1250_compact); \
+	  echo '$(TOOL_VERSIONS) $(SYNTH_VT) $(KEEP_MODULES_stonefish_zsd_1250_compact)')
+
+$(eval $(call synth_rules,stonefish_zsd_1250_compact_start))
+$(eval $(call equivalence_rules,stonefish_zsd_1250_compact_start,$(call synth_netlist,stonefish_zsd_1250_compact_start),equivalence))
+
+COMPACT_START_RESULTS := $(call results,stonefish_zsd_1250_compact)
+COMPACT_REPAIR_RESULTS := $(call final_results,stonefish_zsd_1250_compact)
+$(eval $(call spine_repair_rules,$(COMPACT_REPAIR_BUILD),$(COMPACT_START_RESULTS)/6_final.odb,$(call synth_netlist,stonefish_zsd_1250_compact),$(COMPACT_REPAIR_RESULTS),$(SDC_stonefish_zsd_1250_compact),$(COMPACT_SLICE_VIEWS),$(COMPACT_START_RESULTS)/6_final.sdc))
+$(eval $(call spine_equivalence_rules,stonefish_zsd_1250_compact,$(COMPACT_REPAIR_BUILD)/repair/final_netlist.v))
+
+# The stock flow's finish stage (extraction, final report, GDS merge) on the
+# repaired database, with the start's fill as the repair left it
+$(COMPACT_REPAIR_RESULTS)/6_final.gds: $(COMPACT_REPAIR_RESULTS)/5_route.odb $(FINISH_INPUTS_stonefish_zsd_1250_compact)
+	rm -f $(COMPACT_REPAIR_RESULTS)/6_*
+	$(TIME) $(call ORFS,stonefish_zsd_1250_compact) WORK_HOME=$(abspath $(COMPACT_REPAIR_BUILD)) FLOW_VARIANT=repair \
+	  -o $(abspath $(COMPACT_REPAIR_RESULTS))/5_route.odb -o $(abspath $(COMPACT_REPAIR_RESULTS))/5_route.sdc do-finish do-gds
+
+$(COMPACT_REPAIR_RESULTS)/6_final.odb $(COMPACT_REPAIR_RESULTS)/6_final.def $(COMPACT_REPAIR_RESULTS)/6_final.spef: \
+  $(COMPACT_REPAIR_RESULTS)/6_final.gds ;
+
+.PHONY: repair-stonefish_zsd_1250_compact
+repair-stonefish_zsd_1250_compact: $(BUILD)/stonefish_zsd_1250_compact/repair_equivalence/pass
