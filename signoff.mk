@@ -78,13 +78,16 @@ signoff-stonefish_zsd_1250_lp: signoff-zsd_slice_1250_lp final-stonefish_zsd_125
 # Released layouts
 # Every layout of the current release is built again from this checkout and
 # compared byte for byte with the digests that the release recorded in
-# runs/layouts_1.7.txt: 24 files of twelve levels. The slices, the closed
+# runs/layouts_1.8.txt: 24 files of twelve levels. The slices, the closed
 # 1.125 GHz top and the 1.25 GHz base are those of releases 1.1 to 1.5
 # (runs/layouts_1125.txt, layouts_1250.txt, layouts_compact.txt,
-# layouts_lp.txt), and the four tops that the spine's reset repair rebuilt
-# replace those of release 1.6, which commit 2bd2217 builds. A path whose
-# digests differ between the records stops the comparison.
-RELEASED_LAYOUT_RECORDS := runs/layouts_1.7.txt
+# layouts_lp.txt). The ECO, metal and low-power tops with the spine's reset
+# repair are release 1.7's, which replace release 1.6's (commit 2bd2217 builds
+# those). The compact top is release 1.6's with the repair taken as an ECO,
+# which replaces release 1.7's new run of its flow (commit fb17f4f builds
+# that). A path whose digests differ between the records stops the
+# comparison.
+RELEASED_LAYOUT_RECORDS := runs/layouts_1.8.txt
 .PHONY: released-layouts
 released-layouts:
 	$(MAKE) --no-print-directory views-zsd_slice final-zsd_slice final-stonefish_zsd eco-zsd_slice eco-stonefish_zsd

@@ -34,19 +34,19 @@ stonefish_zsd_1250,wire_length_um,865103
 stonefish_zsd_1250_compact,bench_cycles,3395
 stonefish_zsd_1250_compact,bench_first_pair_latency_cycles,13
 stonefish_zsd_1250_compact,bench_pairs_per_kcycle,31934
-stonefish_zsd_1250_compact,cell_area_um2,6344.5
+stonefish_zsd_1250_compact,cell_area_um2,6247.59
 stonefish_zsd_1250_compact,core_area_um2,13644.8
 stonefish_zsd_1250_compact,die_area_um2,85072.3
 stonefish_zsd_1250_compact,excepted_endpoints,656
 stonefish_zsd_1250_compact,exceptions,16
-stonefish_zsd_1250_compact,hold_slack_ns,0.011545
+stonefish_zsd_1250_compact,hold_slack_ns,0.010013
 stonefish_zsd_1250_compact,max_delays_ns,10.8
 stonefish_zsd_1250_compact,period_ns,0.8
-stonefish_zsd_1250_compact,power_mw,326.58
-stonefish_zsd_1250_compact,setup_slack_ns,0.015344
+stonefish_zsd_1250_compact,power_mw,325.133
+stonefish_zsd_1250_compact,setup_slack_ns,0.032174
 stonefish_zsd_1250_compact,synth_cells,21253
 stonefish_zsd_1250_compact,timed_endpoints,48440
-stonefish_zsd_1250_compact,wire_length_um,797580
+stonefish_zsd_1250_compact,wire_length_um,717793
 stonefish_zsd_1250_lp,bench_cycles,3395
 stonefish_zsd_1250_lp,bench_first_pair_latency_cycles,13
 stonefish_zsd_1250_lp,bench_pairs_per_kcycle,31934
