@@ -119,3 +119,7 @@ release-1.7-cdc5319-top-eco,stonefish_zsd_eco,sign-off,85.7,0,12.9,,0,6331,cdc53
 release-1.7-cdc5319-top-metal,stonefish_zsd_1250_metal,sign-off,1.9,0,14.3,,0,6248,cdc5319
 release-1.7-cdc5319-top-compact,stonefish_zsd_1250_compact,sign-off,15.3,0,11.5,,0,6344,cdc5319
 release-1.7-cdc5319-top-lp,stonefish_zsd_1250_lp,sign-off,11.8,0,13.3,,0,6224,cdc5319
+compact-top-start,stonefish_zsd_1250_compact,GDS (release 1.6's layout built again),33.0,0,11.0,16,0,6248,e1193df
+compact-top-repair,stonefish_zsd_1250_compact,spine repair ECO on the routed start,33.0,0,11.0,,0,6248,e1193df
+release-1.8-88a8b85-slice-compact,zsd_slice_1250_compact,sign-off,61.7,0,15.2,,0,3942,88a8b85
+release-1.8-88a8b85-top-compact,stonefish_zsd_1250_compact,sign-off,32.2,0,10.0,,0,6248,88a8b85
