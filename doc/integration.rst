@@ -432,7 +432,9 @@ outside the block and the scan chains are as in the grade. Inside, the
 entry banks are arranged differently and the slice holds ``scan_out`` 40 ps
 past ``clk`` in place of 20 ps, which only the spine sees. ``make
 handoff-compact`` writes its views into ``build/handoff_1250_compact`` with
-the grade's file names, and the manifest's notes name the outline.
+the grade's file names, and the manifest's notes name the outline. The top
+is the routed layout of release 1.6 with the spine's reset repair made on it
+as an ECO, so every cell outside the repair stands where it stood.
 
 Low-power derivative
 --------------------
@@ -444,7 +446,7 @@ budgets outside the block and scan chains, which sign-off's frozen check
 holds to the compact layouts. Each SRAM clock pin has a gate of its own,
 opened only in the cycles in which its port is used, and the input buffer's
 entries and the slot fields written at an allocation are gated as well. In
-the bench's workload the slice takes 59.3 mW and the top 269.2 mW, against
+the bench's workload the slice takes 59.3 mW and the top 269.5 mW, against
 73.1 and 325.1 mW for the compact outline. Most of that saving is the
 memory views' charge for every clock edge, which a compiled SRAM that stops
 its own clock on a low chip enable would not show, so the chip should count
@@ -519,7 +521,8 @@ and the following are known and left as they are:
   In the grade slice that pin's port buffer stands 45 um from the pin, and
   the wire between them counts against the top. The compact slice moves
   every input port buffer to its pin after global placement, and its least
-  budget margin is 22.2 ps. The grade keeps its released layouts.
+  budget margin on the compact top is 22.2 ps (``u_slice_2/out_value[34]``).
+  The grade keeps its released layouts.
 - The compact slice's first global route exceeds the adjusted capacity by
   82 tracks and the compact top's by 16, all on edges with free tracks, and
   detailed routing leaves no fault. The slice's entry group stands 0.9 um
@@ -528,9 +531,9 @@ and the following are known and left as they are:
   and no rule was found that predicts which shifts fail, so a change to the
   slice's grid or macro places must be routed again before it is kept
   (``runs/zsd_slice_1250_compact_floorplan.rst``).
-- The low-power top's least slice budget margin is 10.9 ps
-  (``u_slice_0/in_data[85]``), and flat timing across both levels keeps
-  +9.3 ps of setup at SS (``runs/stonefish_zsd_1250_lp_closure.rst``).
+- The low-power top's least slice budget margin is 7.0 ps
+  (``u_slice_2/wgt_data[6]``), and flat timing across both levels keeps
+  +23.2 ps of setup at SS (``runs/own_checks_lp.txt``).
 
 What software does after a core reset
 -------------------------------------
