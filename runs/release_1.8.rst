@@ -39,8 +39,28 @@ whose run the top's ``levels`` check reads.
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS stonefish_zsd_1250_compact: 31 passed; not applicable: antenna, rebuilt, faults
 
-The other levels' layouts are byte for byte those that release 1.7's run
-signed off (``runs/release_1.7.rst``), and they were not signed off again.
+The low-power levels' frozen checks compare them with the compact layouts,
+so both were signed off whole again in the same checkout, after the compact
+levels, and gave release 1.7's figures on the same bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - result (``--release``)
+     - figures
+   * - ``zsd_slice_1250_lp``
+     - SIGNOFF PASS, 30 checks, frozen against the compact slice
+     - setup +46.6 ps, hold +10.4 ps, 59.3 mW, mutants 29 of 30 and 17 of 20
+   * - ``stonefish_zsd_1250_lp``
+     - SIGNOFF PASS, 31 checks, frozen (ports, pins, pin order, outline)
+       against the repaired compact top, 0 changes
+     - setup +11.8 ps, hold +13.3 ps, 269.5 mW, IR drop 1.72%, mutants 27
+       of 30 and 20 of 20
+
+The other eight levels' layouts are byte for byte those that release 1.7's
+run signed off (``runs/release_1.7.rst``), and they were not signed off
+again.
 
 Own checks, hand-offs and CI
 ----------------------------
@@ -68,7 +88,7 @@ Own checks, hand-offs and CI
 CI passed 18 of 18 in 698 s in a third clean checkout of 88a8b85
 (``/work/ci18``) with an empty ``HOME``.
 
-Not run in this release: the whole sign-off of the ten unchanged levels, the
+Not run in this release: the whole sign-off of the eight other levels, the
 own checks of the unchanged 1.125 GHz closed layouts, of the base grade and of
 the low-power levels, and ``check-bench-simulators``, since no RTL or bench
 changed.

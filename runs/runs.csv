@@ -123,3 +123,5 @@ compact-top-start,stonefish_zsd_1250_compact,GDS (release 1.6's layout built aga
 compact-top-repair,stonefish_zsd_1250_compact,spine repair ECO on the routed start,33.0,0,11.0,,0,6248,e1193df
 release-1.8-88a8b85-slice-compact,zsd_slice_1250_compact,sign-off,61.7,0,15.2,,0,3942,88a8b85
 release-1.8-88a8b85-top-compact,stonefish_zsd_1250_compact,sign-off,32.2,0,10.0,,0,6248,88a8b85
+release-1.8-88a8b85-slice-lp,zsd_slice_1250_lp,sign-off,46.6,0,10.4,,0,3971,88a8b85
+release-1.8-88a8b85-top-lp,stonefish_zsd_1250_lp,sign-off,11.8,0,13.3,,0,6224,88a8b85
